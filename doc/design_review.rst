@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan of the slice was reviewed before design work, with only the requirements and the plan
+in hand, by working concrete cases through it. Findings R1 to R12 come from that review. The
+plan was then fixed and reviewed a second time, which gave cases S1 to S6. Every row names the
+failing case, its severity, the fix or the reason for none, and the bench run or flow check that
+covers it. Bench runs are named by their ``+test`` argument, and the Murphi models run with
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tokens carry only eight sequence bits. Tokens for primitives 0x010 and 0x110 at one
+       position are both live, so a quad matches two tokens and blends out of order, or waits
+       on itself.
+     - high
+     - The younger token enters the table marked as an alias, and ``order_ready`` stays low
+       until the alias is resolved. Matching on eight bits alone still gave the older token's
+       place to a younger quad that arrived first, so the first of two aliased quads now waits
+       parked and the pair is resolved by the full 13-bit sequence numbers. With a killed quad
+       or three such tokens the oldest token takes the first quad, and the interface
+       specification requires token order there.
+     - ``+test=order`` (alias pairs with the older quad first, sequence wrap), message model
+       (alias rules). The younger-first order is not yet in the bench.
+   * - R2
+     - A quad with all 16 coverage bits zero makes no slot and no write, so its token never
+       retires, and 64 such quads stop the order link.
+     - high
+     - A quad with no covered sample retires its token in the decision, with no slot.
+     - ``+test=msaa`` (80 killed quads in a row), message model
+   * - R3
+     - The tag was compared four edges after release. Quads of an uncached line are already
+       released when the miss is seen, and only one is replayed, so three tokens never retire.
+       A blocking miss also stalls every lane for about 28 cycles plus the L2 latency.
+     - high
+     - The tag is looked up once per token at acceptance, and a miss allocates and fills then.
+       A set is pinned while a live token maps to it. A quad is released only when its line is
+       resident, so a released quad always hits and nothing is replayed.
+     - ``+test=cache`` (cold start, streaming, revisits, slow fills, L2 back-pressure), message
+       model
+   * - R4
+     - A fully covered 4x MSAA quad makes four slots, and counted from the quad's release its
+       last slot writes at 12, or at 14 when it was parked.
+     - high
+     - Release-to-write is counted per sample slot and is 9 cycles for every slot. The
+       re-decision of a parked quad, hold-buffer read included, lies in the same-sample loop
+       (13 cycles), not in release-to-write.
+     - RTL assertion on every slot in every run, single, MSAA and parked probes in
+       ``+test=workload``, ``+test=blend``, ``+test=order`` and ``+test=msaa``,
+       ``FIGURE max_release_to_write_cycles`` and ``FIGURE same_sample_loop_cycles``
+   * - R5
+     - ``order_ready`` is registered and falls one cycle after the last hold slot is reserved,
+       so one more token at the same position is taken, and its quad arrives with no slot.
+     - high
+     - ``order_ready`` counts the tokens in the skid and lookup stages, the token taken on the
+       last edge and the token that may be accepted on the next, each as needing an entry and a
+       slot.
+     - ``+test=hold`` (one position back to back), message model
+   * - R6
+     - Fills return in order without an identifier. After a core reset alone, line A's beats
+       arrive for the new request B and are written into B. A reset during a write-back leaves
+       L2 waiting for beats that the next victim supplies.
+     - high
+     - The L2 side of the link shares ``rst_n``, stated as an integration rule. The bench's L2
+       model obeys it.
+     - ``+test=reset`` (``rst_n`` during a fill and during a write-back, first access after)
+   * - R7
+     - The ring has no back-pressure. A second packet arrives three ring cycles into a handshake
+       that lasts about eight and is lost or overwrites the held data. A request pending at a
+       core reset is carried out after it.
+     - high
+     - A packet that finds the handshake busy or the core in reset is answered not ready and
+       has no effect, and the master retries. The core ignores a request until it has seen it
+       low after its reset. The station waits for the acknowledge to fall before a new
+       handshake.
+     - ``+test=control`` (back-to-back packets, refusals), ``+test=handshake`` (each reset
+       in each cycle of a write and a read), ``+test=reset``
+   * - R8
+     - The links bring one quad per cycle, so single-sample quads give at most four samples per
+       cycle, which is 0.67 per lane with six lanes.
+     - medium
+     - Slots are formed per bank word, so one read serves every sample of a pixel and lanes'
+       writes to one word merge. Above four lanes the sustained workload uses fully covered 4x
+       MSAA quads.
+     - ``+test=workload`` at the chosen ``LANES``, ``FIGURE samples_per_lane_cycle``
+   * - R9
+     - A token lives for its advance over its quad plus about 12 cycles, so 64 tokens sustain
+       one quad per cycle only for an advance up to about 50 cycles (0.30 at 200).
+     - medium
+     - The interface specification states the bound (about 47 cycles) and the drop beyond it,
+       about 64 / (*L* + 17) quads per cycle.
+     - ``+test=workload`` at an advance of 40 cycles, ``+test=lead`` at 80 cycles against the
+       predicted rate
+   * - R10
+     - From the southwest pin the farthest sink is about 326 um away, and with RVT clock buffers
+       and gates the insertion delay comes to about 390 ps, over the 350 ps limit.
+     - high
+     - Clock buffers and clock gates are LVT. The budget is trunk 100 ps, H-tree 100 ps and
+       leaves 110 ps, and taps near the macro rows sit in the bank channels.
+     - clock tree stage, insertion and skew script at SS (not yet run)
+   * - R11
+     - At FF an SDFHx1 and an AO22x1 collar reach the SRAM pin about 7 to 10 ps short of its
+       58 ps hold need, and faster cells are shorter still. The SRAM clock advance that fixes
+       it was not in the 80 ps skew budget, and gated branches measured 84 ps alone.
+     - high
+     - The skew budget is split into 20 ps SRAM advance, 50 ps across flops and 10 ps margin.
+       Collar flops and cells stay RVT, and each bank's SRAM clock pins hang on one leaf buffer
+       a stage ahead.
+     - sign-off hold at every SRAM input at FF, skew script over flops and SRAM clock pins,
+       collar-depth script
+   * - R12
+     - 9,000 plus 4,991 um2 in 200 x 126 um is 55.5%, not 54%.
+     - low
+     - The outline is 203.904 x 127.44 um (3,776 sites by 472 rows) at 1.6:1, 53.8%.
+     - floorplan stage report, ``make check-floorplan`` (outline and utilization)
+   * - S1
+     - A token whose set was pinned by another line waited before the table. Its quad, already
+       dispatched, found no entry, so it was lost or the slice deadlocked.
+     - high
+     - Every accepted token enters the table on the fourth edge after acceptance. Only its
+       allocation waits, with ``order_ready`` low until it is made.
+     - ``+test=cache`` (set pinned by another line), message model
+   * - S2
+     - Bank channels of 8 to 10 um get no well taps.
+     - high
+     - Channels are at least 14 um wide, or receive explicit taps, and neighbouring banks abut.
+     - ``make check-floorplan`` (channel widths and a tap in every channel row), early
+       sign-off on the placed design
+   * - S3
+     - Tokens looked up tags while the tag array was being cleared after reset, walked by a
+       flush or overwritten by BIST.
+     - high
+     - ``order_ready`` stays low until the tag clear ends. Flush and BIST close the order port
+       first, and flush walks the sets only when the slice has drained. BIST checks idle again
+       after a quiet period of eight cycles and is refused if a token arrived meanwhile.
+     - ``+test=reset`` (first token in the first cycle after reset), ``+test=control`` (tokens
+       during a flush), ``+test=bist`` (BIST with tokens waiting), message model
+   * - S4
+     - A killed quad retired the last token of a line whose fill was in flight, unpinning the
+       set, so a later allocation could replace the line while its beats were arriving.
+     - high
+     - A set is pinned from its allocation to the write of its last fill beat, whatever the
+       token count.
+     - message model, ``+test=msaa``, ``+test=cache``
+   * - S5
+     - A quad waiting for a fill had no reserved hold slot, so with slots exhausted it could not
+       be parked and blocked the quad link.
+     - high
+     - A token whose line is not resident reserves a slot when it enters the table and counts
+       in the credit.
+     - ``+test=hold`` (quads waiting for fills at an L2 latency of 100), message model
+   * - S6
+     - Two quads on different samples of one pixel are both released, and the younger slot's
+       read falls on the edge of the older slot's write to the same SRAM word.
+     - high
+     - The slot unit holds such a slot for one cycle. The SRAM model returns unknown data and
+       fails an assertion on a read and write of one word on one edge.
+     - ``+test=order`` (one pixel, two samples, at every spacing), macro model assertion in
+       every run

@@ -1,0 +1,632 @@
+Color blend slice specification
+===============================
+
+Design
+------
+
+The color blend slice (``rop_slice``) is one of the 32 slices of a render output unit,
+interleaved across screen space. It takes shaded 2x2 quads out of order from the shader export
+crossbar, puts them back into primitive order per sample with the help of an order stream from
+the rasterizer, blends them into a 16 KB write-back color tile cache and exchanges cache lines
+with L2. It is built flat in ASAP7 at 1.0 GHz, with 21 SRAM macros, memory BIST on every macro
+and full scan.
+
+You drive the slice through four links. A quad link (184 bits) and an order link (32 bits) come
+from the east, a 256-bit L2 link leaves to the north, and a 16-bit register ring passes along the
+south edge on its own clock. The port lists, transfer rules and the outcomes you can observe are
+in the interface specification of the slice. This document describes how the slice produces them.
+
+=================  ========  ==================================================================
+Parameter          Value     Meaning
+=================  ========  ==================================================================
+``LANES``          2 to 6    blend lanes, default 4, set after the first synthesis
+``TOKENS``         64        order tokens held at once
+``HOLD_SLOTS``     32        quads that can be parked
+``SETS``           64        cache lines, one per set (direct mapped)
+``BANKS``          8         cache banks, each a pair of 128x64 macros
+=================  ========  ==================================================================
+
+====================  ==============================  ===========================================
+Clock                 Functional and BIST modes       Scan shift
+====================  ==============================  ===========================================
+``clk``               1.000 ns, core                  10.0 ns
+``ring_clk``          5.0 ns, asynchronous to clk     10.0 ns, same tester edge as ``clk``
+====================  ==============================  ===========================================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``quad_in``
+     - Skid buffer of the quad link and decode of its fields.
+   * - ``order_in``
+     - Four-entry skid buffer of order tokens.
+   * - ``tag``
+     - Looks up every accepted token in the 64x28 tag macro, allocates lines, sends allocations
+       to ``fill_evict``, keeps the pin count of every set, clears the tag array after reset and
+       walks it for a flush.
+   * - ``scoreboard``
+     - Token table of 64 entries in acceptance order, hold-slot reservation, matching of quads
+       to tokens, the match-and-release decision and retirement.
+   * - ``hold_buffer``
+     - 32 parked quads in four 1R1W 32x46 macros (one 184-bit quad per slot), with its free list.
+   * - ``issue``
+     - Splits a released quad into sample slots, gives each (pixel, sample) pair a lane and keeps
+       the schedule of claimed bank write edges. It holds a slot back on a read and write
+       collision and lets ``fill_evict`` use the bank ports. In this document it is called the
+       slot unit.
+   * - ``bank`` (8)
+     - Two 1R1W 128x64 macros with collars, address registers, read capture, write registers
+       and the BIST register stage.
+   * - ``xbar``
+     - Bank-to-lane read crossbar, the delay-balanced source path and the lane-to-bank write
+       crossbar with mask merging.
+   * - ``blend_lane`` (``LANES``)
+     - Three-stage blend of one sample per cycle (factors, products, rounding, equation, clamp
+       and channel write mask).
+   * - ``fill_evict``
+     - Allocation queue (two entries), victim reads and write-back beats, fill requests (up to
+       four outstanding) and fill beat writes.
+   * - ``blend_state``
+     - Eight blend state entries (control and constant color) in the core domain.
+   * - ``ring_station``
+     - Ring flit forwarding, packet decode and answers, on ``ring_clk``.
+   * - ``ring_core_port``
+     - Core side of the request and acknowledge handshake, register decode, STATUS and
+       sticky error bits.
+   * - ``bist``
+     - March C- engine with its own clock gate, per-macro comparators and pass bits.
+
+Every SRAM sits behind a wrapper that holds the macro, one collar cell per input pin and the read
+capture flops. Clock gates (``icg``) and synchronizers (``sync_bit``, ``sync_reset``) also sit
+behind wrappers.
+
+Normal operation
+----------------
+
+The rasterizer sends an order token (position and the low eight bits of the primitive sequence
+number) for every quad before the quad can reach the shaders. The slice looks up the token's
+cache line when it accepts the token and enters the token into the token table four edges later.
+When the quad arrives, it is matched to its token, and the decision either releases it to the
+slot unit or parks it in the hold buffer. A released quad is split into sample slots. Each slot
+reads the bank words of its pixels, blends them in the lanes and writes them back. The token
+retires on the write edge of the quad's last slot.
+
+The table below gives the edges of a quad that is accepted on edge *a*, whose token is already in
+the table, whose line is resident and which has no older quad at its position, on an otherwise
+idle slice.
+
+==============================================================  ==========
+Step                                                            Edge
+==============================================================  ==========
+quad in the ``quad_in`` output register                         *a*
+match with its token (decision stage 1)                         *a* + 1
+release or park decided (decision stage 2)                      *a* + 2
+first slot register loads (release, *t*)                        *a* + 3
+bank write of a single-slot quad and retirement (*w*)           *a* + 12
+``order_ready`` can rise again if the table was full            *w* + 2
+==============================================================  ==========
+
+A parked quad is written into its hold slot on edge *a* + 3.
+
+Release-to-write schedule
+-------------------------
+
+Release-to-write is counted per sample slot, from the edge *t* on which the slot register loads
+to the edge on which its bank write is performed. The schedule is fixed at 9 cycles against the
+11 allowed. The two spare cycles are kept for wire stages that placement may need between the
+east strip and the far banks.
+
+=========  ======================  ================  ====================================
+Edge       Stage                   Place             Action
+=========  ======================  ================  ====================================
+*t*        slot register           slot unit, east   pairs, lanes, banks, word, colors
+*t* + 1    bank address register   bank channel      read enable and word address
+*t* + 2    SRAM read               data macros       218 ps access
+*t* + 3    read capture            bank channel      destination words captured
+*t* + 4    crossbar register       lane input        destination meets source and state
+*t* + 5    blend stage 1           lane              factors and pass-through values
+*t* + 6    blend stage 2           lane              biased products
+*t* + 7    blend stage 3           lane              rounding, equation, clamp, mask
+*t* + 8    write register          bank channel      lane results and byte masks merged
+*t* + 9    SRAM write              data macros       word written, last slot retires
+=========  ======================  ================  ====================================
+
+A quad makes one slot per sample index that has any covered pixel, in sample order. Each cycle
+takes up to ``LANES`` (pixel, sample) pairs, so a quad with more pairs than lanes leaves over
+several cycles, and ``rel_ready`` stays low meanwhile. A bank reads at most one word per cycle,
+which serves every sample of that pixel, and writes at most one word per cycle with the lanes'
+masks merged. An RTL assertion in the slot unit checks every slot's write against its release
+edge.
+
+Ordering rule
+-------------
+
+The scoreboard keeps each accepted token until its quad retires. A quad may be released when its
+line is resident and every older live token at its position has received its quad and shares
+no covered sample with it. Otherwise the quad is parked. It always has a hold slot, because the
+credit rule below reserves one for every token that might need it. A quad with no covered sample
+retires its token in the decision, with no slot and no write.
+
+A parked quad is decided again when one of its blockers retires or arrives, or when its line
+becomes resident. One re-decision runs at a time. For a blocker whose retirement is taken on edge
+*w*, the pick and the hold-buffer read address load on *w* + 1, the hold macro is read on *w* + 2,
+and the decision is made on *w* + 3, so the parked quad's first slot loads on *w* + 4.
+
+A quad is matched to the live token at its position with the same eight sequence bits whose
+quad has not arrived. A younger token whose position and sequence bits equal those of a live
+token (primitives 256 apart) is accepted, enters the table at once marked as an alias, and
+``order_ready`` stays low until the alias is resolved. While both tokens wait for quads, the
+first of the two quads cannot be assigned from its token alone. It is parked under the younger
+token's entry and marked ambiguous, and when the second quad arrives the two are paired by their
+full 13-bit sequence numbers, the older primitive taking the older token. With three or more
+such tokens, or when one of the two quads is killed, the oldest token takes the first quad, so
+in those cases the quads must arrive in token order. The interface specification states this as
+an integration rule.
+
+Same-sample loop
+----------------
+
+For one sample of one pixel, the quads that cover it form a first-order recursion. Quad *k*
+writes blend(source of *k*, value written by quad *k* - 1), and the bank word is the loop's only
+delay element (N = 1). The loop runs from a slot's release through its write (9 cycles) and from
+that write edge to the next quad's release for the same sample (4 edges as built, including the
+hold-buffer read). The iteration period bound of Computational properties of DSP algorithms,
+section Maximal Sample Rate, is
+
+.. math::
+
+   T_{min} = \max_i \frac{T_{op,i}}{N_i} = \frac{(9 + 4)\ \mathrm{cycles}}{1} = 13\ \mathrm{ns}
+
+so one sample takes at most one quad every 13 cycles. At the 11-cycle release-to-write limit the
+bound would be 15 cycles. The recursion of each sample is independent of the others, so the
+slice still reaches one quad per cycle when no sample is covered twice within 13 consecutive
+releases. The same formula bounds the token loop (see Token and hold-slot accounting).
+
+Delay balancing
+---------------
+
+The source color and the destination word leave the slot register together on edge *t* and must
+meet at the lane input register on *t* + 4. The destination path takes four cycles (address
+register, SRAM read, capture, crossbar), and the source path has no operation. Following
+Computational properties of DSP algorithms, section Shimming Delay, the shimming delay of the
+source path is
+
+.. math::
+
+   \Delta t = (t_{0b} + t_b) - (t_{0a} + t_a) = (t + 4) - (t + 0) = 4\ \mathrm{cycles}
+
+It is built as three registers of the 128-bit slot color, the 3-bit blend state index and the
+lane selects in ``xbar``, followed by the lane input register. The blend state entry is selected
+at *t* + 4 with the delayed index, so the control word and constant color need no shimming
+registers. The bank word address and the lane-to-bank selects are delayed in the same way to the
+write register on *t* + 8.
+
+Token and hold-slot accounting
+------------------------------
+
+Every accepted token enters the table four edges after it is accepted (measured on the unit bench,
+4 to 11 edges over its random runs). An allocation write takes one cycle from the tag port, so it
+delays the token about to enter the lookup, and every token behind it, by one cycle. A token never
+waits for a pinned set or a full allocation queue. When the token enters, it reserves a hold slot
+if an older live token has the same position or if its line is not resident (a miss, an allocation
+that waits, or a fill in flight). The reservation is dropped when the quad is released directly,
+is killed, or leaves the hold buffer.
+
+``order_ready`` is a flop. It loads 1 on edge *e* only if all of the following hold in the cycle
+before *e*:
+
+* the core is out of reset and the tag clear has finished,
+* no flush is requested or running and BIST is not busy,
+* no live token waits for an allocation and no live token marked as an alias lacks its quad,
+* occupancy + in_flight + accepted + ready + 1 <= 64,
+* reserved + in_flight + accepted + ready + 1 <= 31,
+* the order skid has room (count + ready + 1 <= 4).
+
+Occupancy counts the table entries from the head to the tail, retired entries that the head has
+not yet passed included. The in_flight term counts tokens accepted but not yet in the table,
+each as needing a hold slot, and the accepted term is a registered flag for a token taken on the
+last edge. The ready term is the current value of ``order_ready``, because a token can still be
+accepted on edge *e*. The reserved term counts the reservations of tokens in the table. One of
+the 32 hold slots is kept out of the credit, because the older token of an ambiguous alias pair
+may need a reservation when the first quad parks. The head passes at most two retired entries
+per cycle, so an entry retired on *w* is free on *w* + 1 and ``order_ready`` can rise on
+*w* + 2.
+
+A token therefore holds a table entry from its acceptance until the head passes it, and the
+entry can carry a new token three edges after the retirement. The credit also counts each token
+twice for about two cycles (while the accepted flag and the in_flight term overlap, and again
+around its table entry). With the token accepted *L* cycles before its quad, a single-slot quad
+retiring *L* + 12 cycles after its token, one token cycle lasts about *L* + 17 cycles. Applying
+the iteration period bound to this loop, which holds 64 entries (N = 64), gives one token per
+(*L* + 17) / 64 cycles (derived). The resulting limit on *L* is an integration rule of the
+interface specification.
+
+Color tile cache
+----------------
+
+The cache holds 64 lines of 256 bytes, one line per set. A line covers 2x2 quads (4x4 pixels,
+four samples each).
+
+================  ===============================  ========================================
+Field             Bits                             Use
+================  ===============================  ========================================
+line address      {qy[11:1], qx[11:1]}, 22 bits    L2 request address
+set               {qy[3:1], qx[3:1]}, 6 bits       tag macro word, bank word address
+tag               {qy[11:4], qx[11:4]}, 16 bits    tag macro word [15:0]
+bank of pixel     {qx[0]^qy[0], y, x}, 3 bits      pixel (x, y) of the quad
+bank word         {set, qy[0]}, 7 bits             same in both macros of the bank
+================  ===============================  ========================================
+
+A tag macro word holds the tag in [15:0], valid in [16] and dirty in [17], and [27:18] are zero.
+An all-zero word is invalid and clean. The four pixels of a quad always lie in four different
+banks. A 128-bit bank word holds one pixel's four samples (sample *s* at [32s+31:32s]), with
+samples 0 and 1 in the low macro and samples 2 and 3 in the high macro.
+
+Lookup
+   Every token is looked up once, when it is accepted, in acceptance order. For a token accepted
+   on edge *k*, the tag macro reads the set on *k* + 2 and the token enters the table on
+   *k* + 4. Back-to-back tokens to one set see every earlier allocation through forwarding. A hit
+   needs valid and an equal tag.
+
+Allocation
+   A miss in a set that is not pinned writes {tag, valid = 1, dirty = 1} and sends an allocation
+   to ``fill_evict``, with the old line as victim if it was valid. The new line is marked dirty
+   at once, because a blend writes it next. Every valid line is therefore dirty, and every
+   eviction writes the line back. A miss in a set that another line pins enters the table as not
+   resident, with a reserved slot, and only its allocation waits. A replay lookup retries it, and
+   ``order_ready`` stays low meanwhile.
+
+Pinning
+   A set is pinned while any live token maps to it, and from its allocation until the last beat
+   of its fill is written. A killed quad that retires its token therefore cannot unpin a line
+   whose fill is in flight. Only older tokens pin a set against a younger one, and older tokens
+   never wait on younger ones, so a waiting allocation cannot deadlock.
+
+Evictions and fills
+   ``fill_evict`` takes allocations in order. It reads the victim through the bank ports (beats 0
+   to 7), sends each beat as a write request, and then sends the fill request, so a fill beat
+   never overwrites a word before its victim copy has been read. L2 answers fills in request
+   order with eight beats each. A fill beat accepted on edge *f* is loaded into the two bank write
+   registers on *f* + 1 and written on *f* + 2. After beat 7 is written the line is resident, and
+   its parked quads are decided again.
+
+Bank ports
+   Slots have priority on the bank ports. A victim read asks the slot unit for a cycle in which
+   the slot register leaves the beat's two banks unused. A fill beat is taken from L2
+   (``l2_rsp_ready``) only when no slot has claimed those banks' write registers for that edge.
+   When ``fill_evict`` has waited two cycles, it marks the bank pair urgent and the slot unit
+   leaves that pair free for one cycle, so fills and write-backs cannot be starved.
+
+Flush
+   A flush command closes the order port on the next edge. The walk starts when the cluster has
+   drained, the allocation register is empty and ``fill_evict`` is idle. It reads every set
+   (four cycles per set), sends an eviction-only allocation for each valid line, writes the set
+   to zero, waits for ``fill_evict`` to become idle and then reports flush done.
+
+Blend lanes
+-----------
+
+A lane takes one sample per cycle and produces its result three cycles after the lane input
+register. Stage 1 selects the factors and the values that bypass the multipliers (blending
+disabled, MIN and MAX). Stage 2 forms the biased products. Stage 3 rounds, applies the equation,
+clamps and forms the channel write mask. The factor and equation codes and the exact arithmetic
+are given in the interface specification, section Blend state.
+
+Register ring
+-------------
+
+The ring is a chain of stations, one per slice, on ``ring_clk``. A flit is 16 bits with a valid
+bit, and a packet is three flits on consecutive cycles.
+
+=======  ==========  ====================================================================
+Flit     Bits        Content
+=======  ==========  ====================================================================
+header   [15:14]     operation: 0 read, 1 write, 2 answer ok, 3 answer not ready
+header   [13:8]      hop count
+header   [7:0]       register address
+data 1   [15:0]      register bits 15:0
+data 2   [15:0]      register bits 31:16
+=======  ==========  ====================================================================
+
+Every flit leaves the station one ring cycle after it enters. A read or write with a nonzero hop
+count is passed on with the count decremented. With a zero hop count the packet is for this
+station, which replaces the operation with an answer and, for a read answered ok, the data flits
+with the register value. Answers pass unchanged. A station never drops or creates a flit.
+
+Every register is in the core domain. The station reaches it through a four-phase request and
+acknowledge handshake with held data, two-flop synchronizers on request and acknowledge, and one
+transfer at a time. The handshake counts as busy until the core has dropped its acknowledge.
+
+* A write is answered ok on its header if the handshake is free and the core is out of reset,
+  and the request is raised when its last data flit has been taken. Otherwise it is answered not
+  ready and has no effect. A write whose data flits arrive while the station sees the core in
+  reset is dropped, and a raised request is withdrawn when the station sees the core in reset,
+  so a write that overlaps a core reset has no effect after that reset.
+* A read is answered ok with the data if the station holds data fetched for exactly that address
+  and the handshake is free. Otherwise, if the handshake is free and the core is out of reset,
+  the station starts a fetch and answers not ready, and the master retries. A read therefore
+  takes two passes. Fetched data is dropped by any accepted write, by a new fetch and by a core
+  reset.
+
+=============  ===============  ======  ====================================================
+Address        Name             Access  Content
+=============  ===============  ======  ====================================================
+0x00 to 0x07   BLEND_CTRL[n]    RW      control word of blend state entry *n*
+0x08 to 0x0F   BLEND_CONST[n]   RW      constant color of entry *n*
+0x10           COMMAND          W       BIST start, flush
+0x11           STATUS           R       BIST and flush progress, idle, sticky errors
+0x12           BIST_RESULT      R       pass bit of every macro
+0x13           ERROR_CLEAR      W       clears the sticky error bits
+=============  ===============  ======  ====================================================
+
+The bit fields are in the interface specification, section Registers.
+
+Memory BIST
+-----------
+
+One COMMAND write starts BIST. The engine checks that the slice is idle, raises busy, which closes
+the order port one edge later, waits eight cycles and checks idle again, because a token may have
+been accepted on the start edge. The quad port stays open so that such a token's quad can still
+arrive, and BIST is refused if the slice is not idle by then. It then selects the BIST side of
+every collar and runs March C- on the 16 data macros in parallel, then the four hold macros in
+parallel, then the tag macro.
+
+March C- is the element sequence ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0),
+ten operations per word. The data pattern is all zeros or all ones. The engine performs one
+operation per cycle, and a word is read one cycle before it is written. Each group's controls
+pass one register stage beside its macros, so a read leaves the engine on edge *e*, reaches the
+macro on *e* + 2 and is compared on *e* + 4.
+
+=============================  =========================  ===================
+Phase                          Cycles                     Source
+=============================  =========================  ===================
+quiet period                   8                          RTL
+data macros (128 words)        10 x 128 = 1,280           March C-
+hold macros (32 words)         10 x 32 = 320              March C-
+tag macro (64 words)           10 x 64 = 640              March C-
+drain                          5                          RTL
+total from the start edge      2,253                      derived, planned
+=============================  =========================  ===================
+
+The 40,000-cycle limit leaves a wide margin. The testbench measures the count as
+``FIGURE bist_cycles``. BIST keeps one pass bit per macro and raises done when it ends. The last
+element reads zeros, so every macro is left all zero, and the tag array is invalid and clean.
+Dirty lines are lost, so you must flush the cache before you start BIST.
+
+Scan and test
+-------------
+
+Every flop is a scan flop of the SDFH family. The flow stitches 16 chains in placement order
+with lengths within 2% of each other, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south
+edge. ``scan_out`` is tied low in the RTL. Ring-domain flops share chains with core flops, and a
+lockup latch is placed wherever a chain passes from flops of one clock to flops of the other. It
+is transparent while the clock of the preceding flop is low, which gives the crossing half a
+shift period of hold margin against the difference between the two clock trees.
+
+``scan_en`` selects the scan input of every scan flop and is the test enable of every clock
+gate, so gated branches run during shift. ``test_mode`` = 1 holds both synchronized resets
+inactive, so that scan controls every flop, the synchronizer flops included. In functional use
+``test_mode`` and ``scan_en`` are 0. The SRAM macros are not in the chains. BIST covers them, and
+their capture flops are scanned.
+
+Clock gating
+------------
+
+Clock gates are ICG cells behind the ``icg`` wrapper. The enable is latched while the clock is
+low, and ``scan_en`` forces every gate open, so gated branches shift. In the datapath only data
+registers are gated, and their valid bits run on the free clock. The BIST engine is gated as a
+whole, and its gate opens in reset so that its registers are cleared.
+
+==============  =====================================================  ==========================
+Unit            Gated registers                                        Enable
+==============  =====================================================  ==========================
+``issue``       pending quad, slot register                            a quad taken, a slot leaves
+``xbar``        source path stages, lane input, blend state selection  valid in the stage before
+``blend_lane``  stages 1, 2 and 3                                      valid in the stage before
+``bank``        write registers                                        a lane or fill write
+``fill_evict``  victim beat buffer entries, request, request data,     the register loads
+                fill beat register
+``bist``        the whole engine                                       start, busy or reset
+==============  =====================================================  ==========================
+
+The clock tree balances the gated branches with the free ones inside the 50 ps flop skew budget.
+
+Resets
+------
+
+No register has an asynchronous reset, because the kit's scan flops have none. Each reset is
+synchronized in its own domain by ``sync_reset`` (two flops, on assertion and on release) and
+then acts synchronously.
+
+Core reset (``rst_n``)
+   The synchronized reset rises two edges after ``rst_n`` is sampled low, so the registered
+   outputs ``quad_ready``, ``order_ready``, ``l2_rsp_ready`` and ``l2_req_valid`` fall on the
+   third or fourth ``clk`` edge after ``rst_n`` falls. The reset clears the token table, the
+   skids, the hold-buffer free list, every pipeline valid bit, the allocation and fill queues,
+   the blend state entries, STATUS and the BIST result. The data macros are not cleared. From
+   the first edge *r* on which the synchronized reset is low again, the tag array is written
+   invalid, one set per edge, and ``order_ready`` and ``quad_ready`` load 1 on edge *r* + 64.
+   The cache contents, dirty lines included, are lost. The L2 end of the link shares ``rst_n``,
+   so every L2 transfer ends at both ends. The ring keeps running. The core port holds its
+   in-reset flag from the reset until it has seen the ring's request low, and the station
+   answers not ready while it sees that flag and withdraws a pending request.
+
+Ring reset (``ring_rst_n``)
+   The station is cleared on the first ``ring_clk`` edge in reset. While it is in reset it drops
+   every flit and ``ring_out_valid`` is low. A pending request is withdrawn. A write whose last
+   data flit was taken before the reset had already raised its request and takes effect, and an
+   earlier one does not. If the core had already taken the request, it completes its side and
+   drops its acknowledge when it sees the request low. The station starts no new handshake while
+   the synchronized acknowledge is high. The core, its traffic and the blend state are not
+   affected.
+
+The minimum low time of each reset is derived from what it must clear. The synchronized reset
+lasts as long as the pin is low, give or take one period of its clock.
+
+.. list-table:: Core reset
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Need
+     - Derivation
+     - Time
+   * - capture by the synchronizer
+     - ``rst_n`` low across one ``clk`` edge, with setup and hold
+     - 1 ns
+   * - core registers cleared
+     - every state register is reset on one edge of the synchronized reset
+     - 1 ns
+   * - reset seen by the ring station
+     - the core port's in-reset flag, high at least while the core is in reset, must span a full
+       ``ring_clk`` period with setup and hold, so that the station drops fetched data and
+       withdraws a pending request
+     - 5.1 ns
+   * - largest need
+     - capture, then the flag seen by the station
+     - 6.1 ns
+   * - specified minimum
+     - 4 ``ring_clk`` periods and at least 8 ``clk`` periods, about three times the need
+     - 20 ns
+
+.. list-table:: Ring reset
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Need
+     - Derivation
+     - Time
+   * - capture by the synchronizer
+     - ``ring_rst_n`` low across one ``ring_clk`` edge, with setup and hold
+     - 5 ns
+   * - station cleared
+     - one ``ring_clk`` edge in reset drops the request
+     - 5 ns
+   * - abandoned handshake
+     - the core may still answer a withdrawn request. Its acknowledge rises and falls within
+       about 5 ``clk`` edges of the withdrawal and then passes two ``ring_clk`` flops. It must
+       be gone before the station can raise a new request, or the new request would take it as
+       its own
+     - 5 ns + 10 ns
+   * - specified minimum
+     - 4 ``ring_clk`` periods, the sum of capture and abandoned handshake
+     - 20 ns
+
+A handshake does not lengthen the core reset, because the core ignores the request until it has
+seen it low after the reset. The ring reset minimum covers an abandoned handshake only while the
+``clk`` period is at most about 2.5 ns, which holds in every functional and BIST mode. In scan
+shift ``test_mode`` holds both resets inactive.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 at 54% starting utilization, fixed at RTL freeze. The figures
+below are planned from the cell area estimate of 9,000 um2.
+
+=======================================  ==============================================
+Item                                     Value
+=======================================  ==============================================
+data macros, 16 x 8.36 x 33.6 um         4,494.3 um2
+hold macros, 4 x 6.08 x 16.8 um          408.6 um2
+tag macro, 14.63 x 6.0 um                87.8 um2
+standard cells (estimate)                9,000 um2
+core area at 54%                         13,990.7 / 0.54 = 25,909 um2
+height at 1.6:1                          sqrt(25,909 / 1.6) = 127.25 um
+rows of 0.27 um                          472 rows, 127.44 um
+width, sites of 0.054 um                 3,776 sites, 203.904 um
+utilization of the chosen outline        13,990.7 / 25,986 = 53.8%
+=======================================  ==============================================
+
+The 16 data macros stand in two rows of four banks. Banks 0 to 3 form the south row, flush with
+the south edge of the core, and banks 4 to 7 the north row, flush with the north edge. Since the
+bank of a pixel is {qx[0]^qy[0], y, x}, all four pixels of a quad lie in one row. A bank is two
+macros facing each other across a channel, its low macro on the west side mirrored (MY) and its
+high macro on the east side in R0, because the macro pins are on the macro's west edge on M4. The
+channel holds the bank's collars, address registers, capture flops, write registers and BIST
+stage, an estimated 150 um2 of cells. The tap insertion places no well taps in channels narrower
+than 14 um, so every channel is 14 um wide, and neighbouring banks abut back to back because a
+narrower gap would get no taps either. Rows stop 1 um short of each macro. A bank is
+8.36 + 14 + 8.36 = 30.72 um wide, and a row of four banks is 122.88 um wide and 33.6 um high. This
+leaves a band of 127.44 - 2 x 33.6 = 60.24 um between the rows for the lanes, the crossbars and
+``fill_evict``.
+
+The east strip, 203.904 - 122.88 = 81.0 um wide, holds the quad and order inputs, the tag unit,
+the scoreboard, the hold macros and the tag macro. The four hold macros form two facing pairs
+across 14 um channels, one pair above the other around the middle of the strip, and the tag macro
+sits 14 um below them. The ring station and the BIST engine sit at the south-east of the band,
+beside their pins. The die is 2.16 um larger than the core on every side, to keep the core's
+straps clear of the pins. The floorplan check script holds the placed design to the channel
+widths, the orientations, the flush edges and the pin sides.
+
+=====================  =================================================  ======  ======
+Edge                   Ports and span                                     Pins    Layer
+=====================  =================================================  ======  ======
+east                   quad and order links, whole edge less 10 um ends   220     M4
+north                  L2 link, over the north row of banks               539     M5
+south                  ring, ``ring_clk``, ``ring_rst_n``, scan and       70      M5
+                       test, 2 to 30 um east of the south row
+west, southwest        ``clk``, ``rst_n``, just above the south row       2       M4
+=====================  =================================================  ======  ======
+
+The macros block M1 to M4 only, so the L2 wires route over the north row on M5 to M7. Signals use
+M1 to M7 and the clock M4 to M7. The power grid has the standard-cell rails, M5 and M6 straps, M5
+straps over each macro's M4 supply pins and an M8 and M9 mesh whose M9 straps are the block's
+supply pins. The macros draw 16 x 3 + 5 x 1 = 53 mW for the IR analysis, and static IR drop must
+stay within 2% on VDD and on VSS.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge just above the south row of banks. A trunk with double width and
+spacing on M6 and M7 runs from the pin to the middle of the die (about 130 um). An H-tree of large
+buffers drives about 16 taps, and the taps near the macro rows sit in the bank channels. The tree
+builder works below the taps. Clock buffers and clock gates are LVT, because with RVT the farthest
+sinks, about 300 um of wire from the pin, come to about 390 ps.
+
+==============================  =====================  =================
+Insertion delay at SS           Budget                 Source
+==============================  =====================  =================
+trunk                           100 ps                 planned
+H-tree                          100 ps                 planned
+leaves                          110 ps                 planned
+total                           310 ps of 350 ps       planned
+==============================  =====================  =================
+
+==============================  =====================  =================
+Skew at every corner            Budget                 Source
+==============================  =====================  =================
+SRAM clock advance              20 ps                  planned
+across flops, gated included    50 ps                  planned
+margin                          10 ps                  planned
+total                           80 ps of 80 ps         planned
+==============================  =====================  =================
+
+Each bank's four SRAM clock pins (25 fF each) hang on one leaf buffer a stage ahead of the
+channel flops, so the macros are clocked about 15 ps (at FF) before their collar flops. The
+advance is needed for SRAM input hold.
+
+===========================================================  ==========
+SRAM input hold at FF                                        Value
+===========================================================  ==========
+SDFHx1 clock to Q (RVT, 10 ps clock slew, 1.44 fF)           37 ps
+AO22x1 collar (RVT, 1.44 fF)                                 17 ps
+data arrival                                                 54 ps
+arrival with 5% early derate                                 51.3 ps
+macro hold (Liberty) + hold uncertainty, 50 + 8              58 ps
+slack with equal clock arrival                               -6.7 ps
+late derate of the uncommon leaf clock path, about           -3 ps
+slack before the advance                                     about -10 ps
+SRAM clock advance                                           +15 ps
+planned slack                                                about +5 ps
+===========================================================  ==========
+
+The collar's real load is the 5 fF macro pin plus wire, which makes the collar slower than the
+figure above, so the table is the worst case. Collar flops and collar cells stay RVT, because
+faster cells lose hold margin. The advance costs 15 ps of setup at the SRAM inputs, which have
+most of a cycle, and gives 15 ps to the 218 ps read path into the capture flops. The flow's own
+script measures insertion delay and skew over every sink, SRAM clock pins included.

@@ -1,0 +1,78 @@
+// Order token skid buffer
+module order_in (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        order_valid,
+  output logic        order_ready,
+  input  logic [31:0] order_data,
+
+  input  logic        credit,
+  output logic        accepted,
+
+  output logic        token_valid,
+  output logic [11:0] token_qx,
+  output logic [11:0] token_qy,
+  output logic [7:0]  token_sequence,
+  input  logic        token_take
+);
+
+  localparam int DEPTH = 4;
+
+  logic [31:0] entry [DEPTH];
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [2:0]  count;
+  logic        push;
+  logic        pop;
+  logic [31:0] head;
+
+  assign push = order_valid && order_ready;
+  assign pop  = token_take && token_valid;
+
+  // token storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= order_data;
+    end
+  end
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      count         <= 3'd0;
+    end
+    else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Ready is registered, so it also covers the token that may arrive on the edge where it
+  // loads: the room check ignores pops and counts the current ready as one more token.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_ready <= 1'b0;
+      accepted    <= 1'b0;
+    end
+    else begin
+      order_ready <= credit && ((4'(count) + 4'(order_ready) + 4'd1) <= 4'(DEPTH));
+      accepted    <= push;
+    end
+  end
+
+  // head decode
+  assign head           = entry[read_pointer];
+  assign token_valid    = (count != 3'd0);
+  assign token_qx       = head[11:0];
+  assign token_qy       = head[23:12];
+  assign token_sequence = head[31:24];
+
+endmodule
