@@ -358,11 +358,11 @@ module tag
       flush_done  <= 1'b0;
     end
     else begin
-      flush_done <= 1'b0;
       case (flush_state)
         FLUSH_IDLE: begin
           if (flush_start) begin
             flush_state <= FLUSH_DRAIN;
+            flush_done  <= 1'b0;
           end
         end
         FLUSH_DRAIN: begin
