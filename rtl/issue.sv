@@ -77,15 +77,155 @@ module issue #(
   logic [2:0]   pending_state;
   logic [5:0]   pending_token;
 
+  // schedule of claimed edges
+  logic [3:0]  schedule_low    [1:SCHEDULE];
+  logic [3:0]  schedule_high   [1:SCHEDULE];
+  logic [6:0]  schedule_word   [1:SCHEDULE];
+  logic        schedule_half   [1:SCHEDULE];
+  logic        schedule_retire [1:SCHEDULE];
+  logic [5:0]  schedule_token  [1:SCHEDULE];
+
+  // pairs of the slot write that a read leaving now would meet
+  logic [15:0] collision_pairs;
+  logic [6:0]  collision_word;
+  logic        collision_half;
+
+  assign collision_pairs = {schedule_high[COLLISION_STAGE], schedule_high[COLLISION_STAGE],
+                            schedule_low[COLLISION_STAGE], schedule_low[COLLISION_STAGE]};
+  assign collision_word  = schedule_word[COLLISION_STAGE];
+  assign collision_half  = schedule_half[COLLISION_STAGE];
+
+  // Ranks are kept as saturating thermometer codes (bit k-1 set for a count of at least k),
+  // which add in two gate levels where binary counts need a carry chain.
+  localparam int RANKS = LANES + 1;
+
+  function automatic logic [RANKS-1:0] count_at_least(input logic [3:0] bits, input int width);
+    int count;
+    count = 0;
+    for (int i = 0; i < width; i++) begin
+      count = count + int'(bits[i]);
+    end
+    for (int k = 1; k <= RANKS; k++) begin
+      count_at_least[k-1] = count >= k;
+    end
+  endfunction
+
+  function automatic logic [RANKS-1:0] rank_add(input logic [RANKS-1:0] a, input logic [RANKS-1:0] b);
+    for (int k = 1; k <= RANKS; k++) begin
+      rank_add[k-1] = a[k-1] | b[k-1];
+      for (int i = 1; i < k; i++) begin
+        rank_add[k-1] = rank_add[k-1] | (a[i-1] & b[k-i-1]);
+      end
+    end
+  endfunction
+
+  // Slot plans for the pending quad (0) and the released quad (1) are formed side by side
+  // and chosen at the end, to keep the source choice off the rank logic.
+  logic [15:0] plan_order [2];
+  logic [6:0]  plan_word  [2];
+  logic        plan_half  [2];
+
+  assign plan_order[0] = pending_order;
+  assign plan_word[0]  = pending_word;
+  assign plan_half[0]  = pending_half;
+  assign plan_order[1] = rel_order;
+  assign plan_word[1]  = rel_word;
+  assign plan_half[1]  = rel_half;
+
+  for (genvar i = 0; i < 2; i++) begin : g_plan
+    logic [RANKS-1:0] sample_count [4];
+    logic [RANKS-1:0] earlier      [4];
+    logic [RANKS-1:0] rank         [16];
+    logic [RANKS-1:0] total;
+    logic [15:0]      taken;
+    logic [LANES-1:0] lane_valid;
+    logic [1:0]       lane_pixel  [LANES];
+    logic [1:0]       lane_sample [LANES];
+    logic [3:0]       group_low;
+    logic [3:0]       group_high;
+    logic             more;
+    logic             collision;
+    logic             victim_hold;
+    logic             fill_hold;
+    logic             hold;
+
+    // rank of each pair among the covered ones
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        sample_count[s] = count_at_least(plan_order[i][4*s +: 4], 4);
+      end
+
+      earlier[0] = '0;
+      earlier[1] = sample_count[0];
+      earlier[2] = rank_add(sample_count[0], sample_count[1]);
+      earlier[3] = rank_add(earlier[2], sample_count[2]);
+      total      = rank_add(earlier[3], sample_count[3]);
+
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < 4; p++) begin
+          rank[4*s+p] = rank_add(earlier[s], count_at_least(plan_order[i][4*s +: 4], p));
+        end
+      end
+    end
+
+    // the first LANES pairs form the slot
+    always_comb begin
+      for (int j = 0; j < 16; j++) begin
+        taken[j] = plan_order[i][j] && !rank[j][LANES-1];
+      end
+
+      for (int l = 0; l < LANES; l++) begin
+        lane_valid[l]  = 1'b0;
+        lane_pixel[l]  = '0;
+        lane_sample[l] = '0;
+        for (int j = 0; j < 16; j++) begin
+          if (plan_order[i][j] && (l == 0 || rank[j][l-1]) && !rank[j][l]) begin
+            lane_valid[l]  = 1'b1;
+            lane_pixel[l]  = lane_pixel[l] | 2'(j % 4);
+            lane_sample[l] = lane_sample[l] | 2'(j / 4);
+          end
+        end
+      end
+    end
+
+    assign group_low  = taken[3:0] | taken[7:4];
+    assign group_high = taken[11:8] | taken[15:12];
+    assign more       = total[LANES];
+
+    assign collision = (collision_word == plan_word[i])
+                     && (collision_half == plan_half[i])
+                     && |(taken & collision_pairs);
+
+    // A bank pair that fill_evict has waited on too long is left free for a cycle.
+    assign victim_hold = victim_read_urgent
+                       && (plan_half[i] == victim_read_beat[2])
+                       && |(taken & (victim_read_beat[1] ? 16'hcccc : 16'h3333));
+
+    assign fill_hold = fill_write_urgent
+                     && (plan_half[i] == fill_write_pair[1])
+                     && |(taken & (fill_write_pair[0] ? 16'hcccc : 16'h3333));
+
+    assign hold = collision | victim_hold | fill_hold;
+  end
+
   // this cycle's source
-  logic         accept;
-  logic         source_valid;
-  logic [15:0]  source_order;
-  logic [127:0] source_color;
-  logic [6:0]   source_word;
-  logic         source_half;
-  logic [2:0]   source_state;
-  logic [5:0]   source_token;
+  logic             accept;
+  logic             source_valid;
+  logic [15:0]      source_order;
+  logic [127:0]     source_color;
+  logic [6:0]       source_word;
+  logic             source_half;
+  logic [2:0]       source_state;
+  logic [5:0]       source_token;
+  logic [15:0]      taken;
+  logic [LANES-1:0] lane_valid;
+  logic [1:0]       lane_pixel  [LANES];
+  logic [1:0]       lane_sample [LANES];
+  logic [3:0]       group_low;
+  logic [3:0]       group_high;
+  logic             more;
+  logic             hold;
+  logic             leave;
 
   // rel_ready is low while a quad is pending, so the two sources never compete
   assign accept       = rel_valid & rel_ready;
@@ -96,101 +236,15 @@ module issue #(
   assign source_half  = pending_valid ? pending_half : rel_half;
   assign source_state = pending_valid ? pending_state : rel_state;
   assign source_token = pending_valid ? pending_token : rel_token;
-
-  // rank of each pair among the covered ones
-  logic [2:0] sample_count [4];
-  logic [4:0] earlier      [4];
-  logic [4:0] rank         [16];
-  logic [4:0] total;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      sample_count[s] = '0;
-      for (int p = 0; p < 4; p++) begin
-        sample_count[s] = sample_count[s] + 3'(source_order[4*s+p]);
-      end
-    end
-
-    earlier[0] = '0;
-    earlier[1] = 5'(sample_count[0]);
-    earlier[2] = 5'(sample_count[0]) + 5'(sample_count[1]);
-    earlier[3] = 5'(sample_count[0]) + 5'(sample_count[1]) + 5'(sample_count[2]);
-    total      = earlier[3] + 5'(sample_count[3]);
-
-    for (int s = 0; s < 4; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        rank[4*s+p] = earlier[s];
-        for (int q = 0; q < p; q++) begin
-          rank[4*s+p] = rank[4*s+p] + 5'(source_order[4*s+q]);
-        end
-      end
-    end
-  end
-
-  // the first LANES pairs form this cycle's slot
-  logic [15:0]      taken;
-  logic [LANES-1:0] lane_valid;
-  logic [1:0]       lane_pixel  [LANES];
-  logic [1:0]       lane_sample [LANES];
-  logic [3:0]       group_low;
-  logic [3:0]       group_high;
-  logic [3:0]       group_pixels;
-  logic             more;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      taken[j] = source_order[j] && (rank[j] < 5'(LANES));
-    end
-
-    for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]  = 1'b0;
-      lane_pixel[l]  = '0;
-      lane_sample[l] = '0;
-      for (int j = 0; j < 16; j++) begin
-        if (source_order[j] && (rank[j] == 5'(l))) begin
-          lane_valid[l]  = 1'b1;
-          lane_pixel[l]  = lane_pixel[l] | 2'(j % 4);
-          lane_sample[l] = lane_sample[l] | 2'(j / 4);
-        end
-      end
-    end
-  end
-
-  assign group_low    = taken[3:0] | taken[7:4];
-  assign group_high   = taken[11:8] | taken[15:12];
-  assign group_pixels = group_low | group_high;
-  assign more         = total > 5'(LANES);
-
-  // holds
-  logic [3:0]  schedule_low  [1:SCHEDULE];
-  logic [3:0]  schedule_high [1:SCHEDULE];
-  logic [6:0]  schedule_word [1:SCHEDULE];
-  logic        schedule_half [1:SCHEDULE];
-  logic        schedule_retire [1:SCHEDULE];
-  logic [5:0]  schedule_token  [1:SCHEDULE];
-
-  logic collision;
-  logic victim_hold;
-  logic fill_hold;
-  logic hold;
-  logic leave;
-
-  assign collision = (schedule_word[COLLISION_STAGE] == source_word)
-                   && (schedule_half[COLLISION_STAGE] == source_half)
-                   && |((group_low & schedule_low[COLLISION_STAGE])
-                        | (group_high & schedule_high[COLLISION_STAGE]));
-
-  // A bank pair that fill_evict has waited on too long is left free for a cycle.
-  assign victim_hold = victim_read_urgent
-                     && (source_half == victim_read_beat[2])
-                     && |group_pixels[2*victim_read_beat[1] +: 2];
-
-  assign fill_hold = fill_write_urgent
-                   && (source_half == fill_write_pair[1])
-                   && |group_pixels[2*fill_write_pair[0] +: 2];
-
-  assign hold  = collision | victim_hold | fill_hold;
-  assign leave = source_valid & ~hold;
+  assign taken        = pending_valid ? g_plan[0].taken : g_plan[1].taken;
+  assign lane_valid   = pending_valid ? g_plan[0].lane_valid : g_plan[1].lane_valid;
+  assign lane_pixel   = pending_valid ? g_plan[0].lane_pixel : g_plan[1].lane_pixel;
+  assign lane_sample  = pending_valid ? g_plan[0].lane_sample : g_plan[1].lane_sample;
+  assign group_low    = pending_valid ? g_plan[0].group_low : g_plan[1].group_low;
+  assign group_high   = pending_valid ? g_plan[0].group_high : g_plan[1].group_high;
+  assign more         = pending_valid ? g_plan[0].more : g_plan[1].more;
+  assign hold         = pending_valid ? g_plan[0].hold : g_plan[1].hold;
+  assign leave        = source_valid & ~hold;
 
   // pending quad update
   logic        pending_next;
@@ -300,7 +354,7 @@ module issue #(
     assign bank_read_word[7*b +: 7]    = victim_bank ? victim_word : slot_word;
   end
 
-  // schedule of claimed edges
+  // schedule shift
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 1; k <= SCHEDULE; k++) begin
@@ -344,19 +398,29 @@ module issue #(
 
   // Release to write: the bank write register seen in stage 8 is written on the ninth edge
   // after the slot left, inside the 11-cycle budget.
+  logic [6:0] written_word;
+  logic       written_half;
+  logic [3:0] written_low;
+  logic [3:0] written_high;
+
+  assign written_word = schedule_word[SCHEDULE];
+  assign written_half = schedule_half[SCHEDULE];
+  assign written_low  = schedule_low[SCHEDULE];
+  assign written_high = schedule_high[SCHEDULE];
+
   for (genvar b = 0; b < 8; b++) begin : g_latency_check
     logic expect_low;
     logic expect_high;
 
-    assign expect_low  = (schedule_half[SCHEDULE] == 1'(b / 4)) && schedule_low[SCHEDULE][b % 4];
-    assign expect_high = (schedule_half[SCHEDULE] == 1'(b / 4)) && schedule_high[SCHEDULE][b % 4];
+    assign expect_low  = (written_half == 1'(b / 4)) && written_low[b % 4];
+    assign expect_high = (written_half == 1'(b / 4)) && written_high[b % 4];
 
     release_to_write_low : assert property (@(posedge clk) disable iff (rst)
-      !expect_low || (bank_write_low[b] && bank_write_word[7*b +: 7] == schedule_word[SCHEDULE]))
+      !expect_low || (bank_write_low[b] && bank_write_word[7*b +: 7] == written_word))
       else $error("issue: low macro write of bank %0d not 9 edges after its slot left", b);
 
     release_to_write_high : assert property (@(posedge clk) disable iff (rst)
-      !expect_high || (bank_write_high[b] && bank_write_word[7*b +: 7] == schedule_word[SCHEDULE]))
+      !expect_high || (bank_write_high[b] && bank_write_word[7*b +: 7] == written_word))
       else $error("issue: high macro write of bank %0d not 9 edges after its slot left", b);
   end
 

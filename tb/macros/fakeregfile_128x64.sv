@@ -33,7 +33,24 @@ module fakeregfile_128x64 (
     end
   end
 
-  read_write_collision : assert property (@(posedge rclk) !(ren_in && wen_in && (waddr_in == raddr_in)))
+  // Collisions count once both ports have been idle for four cycles, which first happens in
+  // reset: before that the driving flops hold a random start state.
+  logic [2:0] idle_cycles = '0;
+  logic       armed = 1'b0;
+
+  always_ff @(posedge rclk) begin
+    if (ren_in || wen_in) begin
+      idle_cycles <= '0;
+    end
+    else if (idle_cycles != 3'd4) begin
+      idle_cycles <= idle_cycles + 3'd1;
+    end
+    if (idle_cycles == 3'd4) begin
+      armed <= 1'b1;
+    end
+  end
+
+  read_write_collision : assert property (@(posedge rclk) !(armed && ren_in && wen_in && (waddr_in == raddr_in)))
     else $error("fakeregfile_128x64: read and write of word %0d on one edge", raddr_in);
 
 endmodule
