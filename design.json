@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=lead +seed=2",
+      "+test=advance +seed=2",
       "+test=blend +seed=3",
       "+test=order +seed=4",
       "+test=msaa +seed=5",
@@ -79,7 +79,8 @@
       "+test=bist +seed=9",
       "+test=reset +seed=10",
       "+test=handshake +seed=11"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rop_model.py",

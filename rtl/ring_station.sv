@@ -35,6 +35,7 @@ module ring_station (
   logic        core_in_reset_sync;
 
   logic [1:0]  flit_position;
+  logic        framed;
   logic        answer_low;
   logic        answer_high;
 
@@ -68,7 +69,7 @@ module ring_station (
   );
 
   // decode the header
-  assign header         = ring_in_valid && (flit_position == 2'd0);
+  assign header         = ring_in_valid && framed && (flit_position == 2'd0);
   assign header_op      = ring_in_data[15:14];
   assign header_hop     = ring_in_data[13:8];
   assign header_address = ring_in_data[7:0];
@@ -110,8 +111,19 @@ module ring_station (
       ring_out_data  <= 16'd0;
     end
     else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && framed;
       ring_out_data  <= forward_data;
+    end
+  end
+
+  // After a ring reset the station drops flits until an idle cycle, so that the rest of a
+  // packet cut by the reset is not decoded as a header.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      framed <= 1'b0;
+    end
+    else if (!ring_in_valid) begin
+      framed <= 1'b1;
     end
   end
 

@@ -1,6 +1,6 @@
 // Color blend slice
 module rop_slice #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

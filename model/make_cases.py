@@ -1,0 +1,839 @@
+#!/usr/bin/env python3
+# Scene files for the slice testbench
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rop_model as model
+
+# Every scene is a list of 264-bit records, one per line in hex, read with $readmemh.
+# The record kind is in bits [263:256].
+#
+#   kind  name    payload
+#   01    STATE   [2:0] entry, [63:32] control, [95:64] constant, [127:96] control read back,
+#                 [159:128] constant read back
+#   02    TOKEN   [31:0] order_data, [47:32] idle cycles before it is offered,
+#                 [63:48] quad ordinal + 1 that must be accepted first (0: none)
+#   03    QUAD    [183:0] quad_data, [199:184] token index (FFFF: no token),
+#                 [215:200] cycles after its token is accepted (0: the run's advance), [216] exact
+#   04    RUN     [7:0] flags, [31:16] first and [47:32] last accepted quad of the throughput
+#                 window, [55:48] probe kind
+#   05    FLUSH   [0] offer the next batch's tokens while the flush runs
+#   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs
+#   07    INIT    [21:0] line, then eight DATA records (beats 0 to 7)
+#   08    DATA    [255:0] beat
+#   09    FILL    [21:0] line, [47:32] epoch: the next fill request of that epoch
+#   0A    VICTIM  [21:0] line, [47:32] epoch, then eight DATA records
+#   0B    FINAL   [21:0] line, then eight DATA records: L2 content at the end
+#   0C    MARK    [223:0] label in ASCII, printed as progress
+#   0D    CONFIG  [15:0] L2 latency, [23:16] request ready %, [31:24] response valid %,
+#                 [47:32] advance, [63:48] jitter, [71:64] lanes of the slice
+#   0E    RESET   [7:0] kind, armed for the next RUN
+#   0F    READ    [7:0] address, [63:32] expected value, [95:64] compare mask
+#   10    WRITE   [7:0] address, [63:32] value
+#   11    SWEEP   [7:0] address, [63:32] old value, [95:64] new value, [127:96] value after a
+#                 core reset, [135:128] reset kind, [143:136] ring edge offset,
+#                 [144] read (the reset hits a read fetch instead of a write)
+#   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
+#                 predicted, 0: predicted again (after a flush)
+#   FF    END
+#
+# RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
+# after the reset that ends the previous RUN, 8 flush and BIST commands must be refused
+# while the batch's tokens are live.
+
+STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
+    READ, WRITE, SWEEP, LOOSE = range(1, 19)
+END = 0xFF
+
+RUN_PROBE = 1
+RUN_WINDOW = 2
+RUN_FIRST_CYCLE = 4
+RUN_REFUSE = 8
+
+PROBE_SINGLE = 1
+PROBE_MSAA = 2
+PROBE_PARKED = 3
+
+RESET_MID_FILL = 1
+RESET_MID_EVICT = 2
+RESET_RING = 3
+RESET_BOTH = 4
+
+SWEEP_CORE = 1
+SWEEP_RING = 2
+SWEEP_BOTH = 3
+
+NO_TOKEN = 0xFFFF
+LANES = 2
+HOLD_SLOTS = 32
+
+SRC_OVER = model.make_control(6, 7, 0, 1, 7, 0, 1, 0xF)
+OVERWRITE = model.make_control(1, 0, 0, 1, 0, 0, 0, 0xF)
+ADDITIVE = model.make_control(1, 1, 0, 1, 1, 0, 1, 0xF)
+MULTIPLY = model.make_control(4, 0, 0, 8, 0, 0, 1, 0xF)
+PREMULTIPLIED = model.make_control(1, 7, 0, 1, 7, 0, 1, 0xF)
+DARKEN = model.make_control(0, 0, 3, 0, 0, 3, 1, 0xF)
+SUBTRACT = model.make_control(1, 1, 2, 1, 1, 1, 1, 0x7)
+CONSTANT_MIX = model.make_control(10, 11, 0, 12, 13, 0, 1, 0xF)
+
+COMMON_STATES = [SRC_OVER, OVERWRITE, ADDITIVE, MULTIPLY, PREMULTIPLIED, DARKEN, SUBTRACT,
+                 CONSTANT_MIX]
+ORDERED_STATES = [SRC_OVER, OVERWRITE, SUBTRACT, CONSTANT_MIX,
+                  model.make_control(1, 1, 1, 1, 1, 2, 1, 0xF),
+                  model.make_control(5, 2, 0, 9, 6, 0, 1, 0xB),
+                  model.make_control(14, 3, 0, 14, 4, 0, 1, 0xF),
+                  model.make_control(8, 6, 4, 2, 1, 3, 1, 0xE)]
+
+
+def record(kind, payload=0):
+    return (kind << 256) | payload
+
+
+def encode_token(qx, qy, seq):
+    return (qx & 0xFFF) | ((qy & 0xFFF) << 12) | ((seq & 0xFF) << 24)
+
+
+def encode_quad(qx, qy, seq, colors, coverage, state):
+    data = 0
+    for pixel in range(4):
+        data |= (colors[pixel] & 0xFFFF_FFFF) << (32 * pixel)
+    data |= (coverage & 0xFFFF) << 128
+    data |= (qx & 0xFFF) << 144
+    data |= (qy & 0xFFF) << 156
+    data |= (seq & 0x1FFF) << 168
+    data |= (state & 7) << 181
+    return data
+
+
+class Scene:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.rng = random.Random(seed)
+        self.slice = model.Slice()
+        self.records = []
+        self.initial = {}
+        self.tokens = 0
+        self.quads = 0
+        self.epoch = 0
+        self.touched = set()
+        self.armed = None
+        self.sequence = 0
+        self.loose = False
+        self.mark(title)
+
+    # Scene records
+
+    def mark(self, text):
+        label = text.encode("ascii")[:28]
+        self.records.append(record(MARK, int.from_bytes(label, "little")))
+
+    def config(self, latency=20, request_ready=100, response_valid=100, advance=40, jitter=0):
+        payload = latency | (request_ready << 16) | (response_valid << 24) | (advance << 32) \
+            | (jitter << 48) | (LANES << 64)
+        self.records.append(record(CONFIG, payload))
+
+    def state(self, entry, control, constant):
+        self.slice.registers.write(model.BLEND_CTRL + entry, control)
+        self.slice.registers.write(model.BLEND_CONST + entry, constant)
+        control_read = self.slice.registers.read(model.BLEND_CTRL + entry)
+        constant_read = self.slice.registers.read(model.BLEND_CONST + entry)
+        payload = entry | (control << 32) | (constant << 64) | (control_read << 96) \
+            | (constant_read << 128)
+        self.records.append(record(STATE, payload))
+
+    def states(self, controls):
+        for entry, control in enumerate(controls):
+            self.state(entry, control, self.rng.getrandbits(32))
+
+    def read(self, address, expected=None, mask=0xFFFF_FFFF):
+        if expected is None:
+            expected = self.slice.registers.read(address)
+        self.records.append(record(READ, address | (expected << 32) | (mask << 64)))
+
+    def status(self):
+        """Reads STATUS at idle: busy bits clear, done and sticky bits as the model has them."""
+        self.read(model.STATUS, self.slice.status(), 0x31F)
+
+    def write(self, address, value):
+        self.slice.registers.write(address, value)
+        if address == model.ERROR_CLEAR:
+            self.slice.clear_errors(value)
+        self.records.append(record(WRITE, address | (value << 32)))
+
+    def ensure_line(self, line):
+        if line in self.initial:
+            return
+        content = bytes(self.rng.getrandbits(8) for _ in range(model.LINE_BYTES))
+        self.initial[line] = content
+        self.slice.add_line(line, content)
+
+    def next_sequence(self, step=1):
+        self.sequence = (self.sequence + step) & 0x1FFF
+        return self.sequence
+
+    def color(self):
+        values = []
+        for _ in range(4):
+            if self.rng.random() < 0.25:
+                values.append(self.rng.choice([0, 1, 127, 128, 254, 255]))
+            else:
+                values.append(self.rng.getrandbits(8))
+        return model.pack(values)
+
+    def item(self, qx, qy, coverage, state, seq=None, colors=None, gap=0, after_quad=None,
+             delay=0, exact=False):
+        """Adds a token and its quad; returns the quad's ordinal."""
+        if seq is None:
+            seq = self.sequence
+        if colors is None:
+            colors = [self.color() for _ in range(4)]
+        line = model.line_address(qx, qy)
+        self.ensure_line(line)
+        self.touched.add(line)
+        victims_before = len(self.slice.victims)
+        if self.slice.token(qx, qy) == "miss" and not self.loose:
+            self.records.append(record(FILL, line | (self.epoch << 32)))
+        for victim, content in self.slice.victims[victims_before:]:
+            if not self.loose:
+                self.add_line_records(VICTIM, victim, content, self.epoch)
+        self.slice.quad(qx, qy, colors, coverage, state)
+        after = 0 if after_quad is None else after_quad + 1
+        token_payload = encode_token(qx, qy, seq) | (gap << 32) | (after << 48)
+        self.records.append(record(TOKEN, token_payload))
+        quad_payload = encode_quad(qx, qy, seq, colors, coverage, state) \
+            | (self.tokens << 184) | (delay << 200) | (int(exact) << 216)
+        self.records.append(record(QUAD, quad_payload))
+        self.tokens += 1
+        self.quads += 1
+        return self.quads - 1
+
+    def orphan(self, qx, qy, coverage, state):
+        self.slice.no_token = True
+        colors = [self.color() for _ in range(4)]
+        quad_payload = encode_quad(qx, qy, self.sequence, colors, coverage, state) \
+            | (NO_TOKEN << 184)
+        self.records.append(record(QUAD, quad_payload))
+        self.quads += 1
+
+    def add_line_records(self, kind, line, content, epoch=0):
+        self.records.append(record(kind, line | (epoch << 32)))
+        for beat in model.beats_of(content):
+            self.records.append(record(DATA, beat))
+
+    def run(self, flags=0, window=None, probe=0):
+        if flags & RUN_REFUSE:
+            self.slice.refused = True
+        first, last = window if window else (0, 0)
+        payload = flags | (first << 16) | (last << 32) | (probe << 48)
+        self.records.append(record(RUN, payload))
+        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH):
+            self.slice.core_reset(self.touched)
+            self.touched = set()
+            self.epoch += 1
+        self.armed = None
+
+    def arm_reset(self, kind):
+        self.armed = kind
+        self.records.append(record(RESET, kind))
+
+    def set_loose(self, loose):
+        self.loose = loose
+        self.records.append(record(LOOSE, int(loose)))
+
+    def flush(self, overlap=False):
+        written = self.slice.flush()
+        for line, content in written:
+            if not self.loose:
+                self.add_line_records(VICTIM, line, content, self.epoch)
+        self.records.append(record(FLUSH, int(overlap)))
+        self.touched = set()
+
+    def bist(self, overlap=False):
+        self.slice.bist()
+        self.records.append(record(BIST, model.BIST_ALL_PASS | (int(overlap) << 32)))
+
+    def sweep(self, address, old, new, kind, offset, read=False):
+        after_reset = model.Registers().read(address)
+        payload = address | (old << 32) | (new << 64) | (after_reset << 96) \
+            | (kind << 128) | (offset << 136) | (int(read) << 144)
+        self.records.append(record(SWEEP, payload))
+        if kind != SWEEP_RING:
+            self.slice.core_reset(self.touched)
+            self.touched = set()
+            self.epoch += 1
+
+    def save(self, folder):
+        lines = []
+        for line in sorted(self.initial):
+            content = self.initial[line]
+            lines.append(record(INIT, line))
+            lines.extend(record(DATA, beat) for beat in model.beats_of(content))
+        for line in sorted(self.initial):
+            if line in self.slice.unknown:
+                continue
+            assert self.slice.tags[model.line_set(line)] != line, "scene must end flushed"
+            lines.append(record(FINAL, line))
+            lines.extend(record(DATA, beat) for beat in model.beats_of(self.slice.l2[line]))
+        lines.extend(self.records)
+        lines.append(record(END))
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/make_cases.py from the reference model; do not edit\n")
+            handle.write("// %s\n" % self.title)
+            for value in lines:
+                handle.write("%066x\n" % value)
+        print("make_cases: %s, %d records, %d tokens, %d lines" %
+              (path, len(lines), self.tokens, len(self.initial)))
+
+    # Common patterns
+
+    def region_positions(self, qx0, qy0, width=16, height=16):
+        return [(qx0 + x, qy0 + y) for y in range(height) for x in range(width)]
+
+    def warm(self, positions, state=0):
+        """Touches each position once with a fully covered quad, then runs the batch."""
+        for qx, qy in positions:
+            self.item(qx, qy, 0xFFFF, state, seq=self.next_sequence())
+        self.run()
+
+    def probe(self, kind, qx0, qy0):
+        """A batch that fills the token table with hits, then sends one quad (or a blocked pair).
+
+        Every token is at its own resident position, so none needs a hold slot and the table
+        alone closes order_ready. The measured quads are the batch's first quads.
+        """
+        positions = self.region_positions(qx0, qy0)
+        for qx, qy in positions:
+            assert self.slice.resident(qx, qy), "probe needs a resident region"
+        self.rng.shuffle(positions)
+        count = 80
+        measured = []
+        if kind == PROBE_PARKED:
+            qx, qy = positions.pop()
+            first = self.item(qx, qy, 0x1111, 1, seq=self.next_sequence(), exact=True)
+            second = self.item(qx, qy, 0x1111, 0, seq=self.next_sequence(), exact=True)
+            measured = [first, second]
+            count -= 2
+        else:
+            qx, qy = positions.pop()
+            coverage = 0xFFFF if kind == PROBE_MSAA else 0x1111
+            measured = [self.item(qx, qy, coverage, 1, seq=self.next_sequence(), exact=True)]
+            count -= 1
+        for qx, qy in positions[:count]:
+            self.item(qx, qy, 0x1111 << self.rng.randrange(4), self.rng.randrange(8),
+                      seq=self.next_sequence())
+        self.run(RUN_PROBE, probe=kind)
+        return measured
+
+
+# Scenes
+
+def permutation_passes(rng, positions, passes, spacing):
+    """Concatenated permutations in which a position recurs no sooner than spacing quads."""
+    order = []
+    for _ in range(passes):
+        candidate = positions[:]
+        rng.shuffle(candidate)
+        recent = set(order[-spacing:])
+        early = [position for position in candidate if position not in recent]
+        rest = early[spacing:] + [position for position in candidate if position in recent]
+        rng.shuffle(rest)
+        order.extend(early[:spacing] + rest)
+    return order
+
+
+def workload_coverage(rng):
+    """LANES pairs per quad, so that one quad per cycle fills every lane."""
+    if LANES > 4:
+        return 0xFFFF
+    sample = rng.randrange(4)
+    coverage = 0
+    for pixel in rng.sample(range(4), LANES):
+        coverage |= 1 << (4 * pixel + sample)
+    return coverage
+
+
+def workload(folder):
+    scene = Scene("workload", 101, "sustained workload")
+    scene.config(latency=24, request_ready=85, response_valid=85, advance=40, jitter=0)
+    scene.states(COMMON_STATES)
+    qx0, qy0 = 64, 32
+    positions = scene.region_positions(qx0, qy0)
+    order = permutation_passes(scene.rng, positions, 16, 48)
+    count = len(order)
+    primitive_left = 0
+    for qx, qy in order:
+        if primitive_left == 0:
+            scene.next_sequence()
+            primitive_left = scene.rng.randint(1, 8)
+        primitive_left -= 1
+        scene.item(qx, qy, workload_coverage(scene.rng), scene.rng.randrange(8))
+    scene.mark("steady window")
+    scene.run(RUN_WINDOW, window=(3 * 256, count - 64))
+    scene.mark("release-to-write probe")
+    scene.probe(PROBE_SINGLE, qx0, qy0)
+    scene.probe(PROBE_MSAA, qx0, qy0)
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def blend_controls(rng):
+    """Every factor with every equation, as source and as destination, in both channels."""
+    controls = []
+    for index in range(128):
+        color_equation = index >> 4
+        color_src = index & 15
+        color_dst = (index * 5 + 3) & 15
+        alpha_equation = (color_equation + 3) & 7
+        alpha_src = (index * 3 + 7) & 15
+        alpha_dst = (index * 7 + 1) & 15
+        mask = 0xF if rng.random() < 0.75 else rng.randrange(16)
+        upper = rng.randrange(32)
+        controls.append(model.make_control(color_src, color_dst, color_equation, alpha_src,
+                                           alpha_dst, alpha_equation, 1, mask, upper))
+    for index in range(16):
+        control = rng.getrandbits(32)
+        if index < 8:
+            control &= ~(1 << 22)
+        controls.append(control)
+    return controls
+
+
+def blend(folder):
+    scene = Scene("blend", 202, "blend factors and equations")
+    scene.config(latency=16, request_ready=70, response_valid=70, advance=24, jitter=12)
+    controls = blend_controls(scene.rng)
+    qx0, qy0 = 0, 0
+    position = 0
+    for start in range(0, len(controls), 8):
+        scene.mark("blend states %d to %d" % (start, start + 7))
+        for entry in range(8):
+            constant = scene.color()
+            scene.state(entry, controls[start + entry], constant)
+        for entry in range(8):
+            for _ in range(4):
+                qx = qx0 + (position % 32)
+                qy = qy0 + (position // 32)
+                position += 1
+                coverage = 0xFFFF if scene.rng.random() < 0.8 else scene.rng.getrandbits(16)
+                scene.item(qx, qy, coverage, entry, seq=scene.next_sequence())
+        scene.run()
+    scene.mark("release-to-write probe")
+    region = (64, 64)
+    scene.warm(scene.region_positions(*region)[:128], state=1)
+    scene.warm(scene.region_positions(*region)[128:], state=2)
+    scene.probe(PROBE_MSAA, *region)
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def order(folder):
+    scene = Scene("order", 303, "per-sample ordering")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=20, jitter=24)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+
+    # alias tokens 256 primitives apart
+    alias_cases = [(0x010, 0x110, "after"), (0x210, 0x310, "waiting"), (0x1F10, 0x0010, "wrap"),
+                   (0x0A5, 0x1A5, "waiting")]
+    for index, (older, newer, arrival) in enumerate(alias_cases):
+        scene.mark("alias %03x %03x %s" % (older, newer, arrival))
+        qx, qy = 200 + 2 * index, 100
+        first = scene.item(qx, qy, 0xFFFF, 0, seq=older, exact=True,
+                           delay=60 if arrival != "after" else 4)
+        if arrival == "after":
+            scene.item(qx, qy, 0xFFFF, 1, seq=newer, after_quad=first)
+        else:
+            # the younger quad may arrive first if the slice accepts its token
+            scene.item(qx, qy, 0x0F0F, 2, seq=newer)
+        scene.item(qx + 1, qy, 0xFFFF, 0, seq=(newer + 1) & 0x1FFF)
+        scene.sequence = (newer + 1) & 0x1FFF
+        scene.run()
+
+    # overlapping quads out of order
+    scene.mark("overlap out of order")
+    positions = scene.region_positions(32, 32, 4, 4)
+    for _ in range(400):
+        qx, qy = scene.rng.choice(positions)
+        if scene.rng.random() < 0.3:
+            coverage = 0xFFFF
+        else:
+            coverage = scene.rng.getrandbits(16) | (1 << scene.rng.randrange(16))
+        scene.item(qx, qy, coverage, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # two quads on different samples of one pixel, close together
+    scene.mark("one pixel two samples")
+    qx, qy = 40, 40
+    for gap in range(0, 14):
+        for first_sample, second_sample in [(0, 1), (1, 0), (2, 3), (0, 2), (3, 1)]:
+            pixel = scene.rng.randrange(4)
+            delay = 30
+            scene.item(qx, qy, 1 << (4 * pixel + first_sample), 1, seq=scene.next_sequence(),
+                       delay=delay, exact=True)
+            scene.item(qx, qy, 1 << (4 * pixel + second_sample), 2, seq=scene.next_sequence(),
+                       delay=delay + gap, exact=True, gap=0)
+            qx += 1
+            if qx == 56:
+                qx = 40
+                qy += 1
+        scene.run()
+
+    scene.mark("release-to-write probe")
+    region = (96, 96)
+    scene.warm(scene.region_positions(*region), state=1)
+    scene.probe(PROBE_PARKED, *region)
+    scene.probe(PROBE_SINGLE, *region)
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def msaa(folder):
+    scene = Scene("msaa", 404, "MSAA and killed quads")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=16, jitter=8)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    positions = scene.region_positions(16, 16, 8, 4)
+    patterns = [0xFFFF, 0x1111, 0x8888, 0x000F, 0xF000, 0x3333, 0xCCCC, 0x0660, 0x8421]
+
+    def coverage():
+        if scene.rng.random() < 0.5:
+            return scene.rng.choice(patterns)
+        return scene.rng.getrandbits(16)
+
+    scene.mark("MSAA with killed quads")
+    for _ in range(200):
+        qx, qy = scene.rng.choice(positions)
+        killed = scene.rng.random() < 0.2
+        scene.item(qx, qy, 0 if killed else coverage(), scene.rng.randrange(8),
+                   seq=scene.next_sequence())
+    scene.mark("eighty killed quads in a row")
+    for _ in range(80):
+        qx, qy = scene.rng.choice(positions)
+        scene.item(qx, qy, 0, scene.rng.randrange(8), seq=scene.next_sequence())
+    for _ in range(150):
+        qx, qy = scene.rng.choice(positions)
+        killed = scene.rng.random() < 0.3
+        scene.item(qx, qy, 0 if killed else coverage(), scene.rng.randrange(8),
+                   seq=scene.next_sequence())
+    scene.run()
+
+    scene.mark("release-to-write probe")
+    region = (128, 0)
+    scene.warm(scene.region_positions(*region), state=1)
+    scene.probe(PROBE_MSAA, *region)
+    scene.probe(PROBE_PARKED, *region)
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def cache(folder):
+    scene = Scene("cache", 505, "misses, evictions and flush")
+    scene.config(latency=60, request_ready=50, response_valid=50, advance=6, jitter=6)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+
+    # cold start and streaming: four quads per line, then on to the next line
+    scene.mark("cold start streaming")
+    lines = [(2 * x, 2 * y) for y in range(16) for x in range(16)]
+    for line_qx, line_qy in lines[:160]:
+        for quad in range(4):
+            qx = line_qx + (quad & 1)
+            qy = line_qy + (quad >> 1)
+            scene.item(qx, qy, scene.rng.choice([0xFFFF, 0x1111, scene.rng.getrandbits(16)]),
+                       scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # revisit evicted lines, so that fills return written-back data
+    scene.mark("revisit evicted lines")
+    for line_qx, line_qy in lines[:64]:
+        qx = line_qx + scene.rng.randrange(2)
+        qy = line_qy + scene.rng.randrange(2)
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # set pinned by another line: the older quad arrives late. While an allocation waits,
+    # the order of later allocations to that set is not fixed, so only the outcome is checked.
+    scene.mark("set pinned by another line")
+    scene.set_loose(True)
+    for index in range(6):
+        qx, qy = 300 + 2 * index, 300
+        pinned = scene.item(qx, qy, 0xFFFF, 1, seq=scene.next_sequence(), delay=150, exact=True)
+        scene.item(qx + 16, qy, 0xFFFF, 2, seq=scene.next_sequence())
+        scene.item(qx + 32, qy, 0x00FF, 3, seq=scene.next_sequence())
+        scene.item(qx + 1, qy, 0xFFFF, 0, seq=scene.next_sequence())
+    scene.run()
+    scene.flush()
+    scene.set_loose(False)
+
+    # fills slower than the quads
+    scene.mark("fills slower than quads")
+    for line_qx, line_qy in lines[160:256]:
+        for quad in range(4):
+            scene.item(line_qx + (quad & 1), line_qy + (quad >> 1), 0x1111 << (quad & 3),
+                       scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    scene.mark("flush under back-pressure")
+    scene.flush()
+    scene.save(folder)
+
+
+def hold(folder):
+    scene = Scene("hold", 606, "hold slots and waiting quads")
+    scene.config(latency=30, request_ready=90, response_valid=90, advance=30, jitter=30)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    qx, qy = 8, 8
+    scene.warm([(qx, qy)])
+
+    scene.mark("same position back to back")
+    for _ in range(48):
+        sample = scene.rng.randrange(4)
+        coverage = scene.rng.choice([0xFFFF, 0x1111 << sample, 1 << scene.rng.randrange(16)])
+        scene.item(qx, qy, coverage, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    scene.mark("two positions back to back")
+    for index in range(80):
+        position = (qx + (index & 1), qy)
+        scene.item(position[0], position[1], 0x1111 << (index % 4), scene.rng.randrange(8),
+                   seq=scene.next_sequence())
+    scene.run()
+
+    # latency 100 and advance 40: quads wait for their fills
+    scene.config(latency=100, request_ready=90, response_valid=90, advance=40, jitter=8)
+    scene.mark("quads waiting for fills")
+    lines = [(64 + 2 * x, 2 * y) for y in range(16) for x in range(16)]
+    for line_qx, line_qy in lines[:200]:
+        for quad in range(2):
+            scene.item(line_qx + quad, line_qy + scene.rng.randrange(2), 0xFFFF,
+                       scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def control(folder):
+    scene = Scene("control", 707, "ring and registers")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=20, jitter=4)
+
+    scene.mark("reset values")
+    for address in range(16):
+        scene.read(address)
+
+    scene.mark("register map")
+    for address in range(16):
+        scene.write(address, scene.rng.getrandbits(32))
+        scene.read(address)
+    for address in [0x10, 0x13, 0x14, 0x1F, 0x20, 0x7F, 0x80, 0xFF]:
+        if address not in (0x10, 0x13):
+            scene.write(address, scene.rng.getrandbits(32))
+        scene.read(address, 0)
+    for address in range(16):
+        scene.read(address)
+    scene.status()
+
+    scene.mark("quad without a token")
+    scene.orphan(10, 10, 0xFFFF, 0)
+    scene.run()
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x100)
+    scene.status()
+
+    scene.mark("commands refused while busy")
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    for index in range(4):
+        scene.item(4 + index, 4, 0xFFFF, index, seq=scene.next_sequence())
+    scene.run(RUN_REFUSE)
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
+    scene.status()
+
+    scene.mark("tokens during flush")
+    for index in range(64):
+        scene.item(16 + (index % 16), 4 + index // 16, 0x1111 << (index % 4), index % 8,
+                   seq=scene.next_sequence())
+    scene.run()
+    scene.flush(overlap=True)
+    for index in range(64):
+        scene.item(16 + (index % 16), 4 + index // 16, 0xFFFF, index % 8,
+                   seq=scene.next_sequence())
+    scene.run()
+    scene.status()
+
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def bist(folder):
+    scene = Scene("bist", 808, "memory BIST")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=20, jitter=4)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    positions = scene.region_positions(0, 0)
+    scene.mark("traffic before BIST")
+    for qx, qy in positions:
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.mark("BIST refused while busy")
+    for index in range(4):
+        scene.item(index, 0, 0x1111, index, seq=scene.next_sequence())
+    scene.run(RUN_REFUSE)
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
+    scene.flush()
+    scene.mark("BIST with tokens waiting")
+    scene.bist(overlap=True)
+    for qx, qy in positions[:96]:
+        scene.item(qx, qy, 0x1111 << scene.rng.randrange(4), scene.rng.randrange(8),
+                   seq=scene.next_sequence())
+    scene.run()
+    scene.read(model.BIST_RESULT, model.BIST_ALL_PASS)
+    scene.status()
+    scene.flush()
+    scene.mark("second BIST")
+    scene.bist()
+    scene.read(model.BIST_RESULT, model.BIST_ALL_PASS)
+    for entry in range(8):
+        scene.read(model.BLEND_CTRL + entry)
+        scene.read(model.BLEND_CONST + entry)
+    scene.mark("traffic after BIST")
+    for qx, qy in positions[96:]:
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def reset(folder):
+    scene = Scene("reset", 909, "resets in traffic")
+    scene.config(latency=40, request_ready=60, response_valid=60, advance=12, jitter=6)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    lines = [(2 * x, 2 * y) for y in range(32) for x in range(32)]
+    cursor = [0]
+
+    def stream(count, state_range=8):
+        for _ in range(count):
+            line_qx, line_qy = lines[cursor[0]]
+            cursor[0] += 1
+            for quad in range(4):
+                scene.item(line_qx + (quad & 1), line_qy + (quad >> 1), 0xFFFF,
+                           scene.rng.randrange(state_range), seq=scene.next_sequence())
+
+    def after_core_reset(label):
+        # first token in the first cycle after reset; blend state holds its reset values
+        scene.mark("first token after " + label)
+        stream(8, state_range=1)
+        scene.run(RUN_FIRST_CYCLE)
+        for entry in range(8):
+            scene.read(model.BLEND_CTRL + entry)
+            scene.read(model.BLEND_CONST + entry)
+        for entry, control in enumerate(ORDERED_STATES):
+            scene.state(entry, control, scene.color())
+        stream(16)
+        scene.run()
+        scene.flush()
+
+    scene.mark("rst_n during a fill")
+    scene.arm_reset(RESET_MID_FILL)
+    stream(24)
+    scene.run()
+    after_core_reset("fill")
+
+    scene.mark("rst_n during a write-back")
+    scene.arm_reset(RESET_MID_EVICT)
+    cursor[0] = 512
+    stream(96)
+    scene.run()
+    cursor[0] = 200
+    after_core_reset("write-back")
+
+    scene.mark("ring_rst_n alone in traffic")
+    scene.arm_reset(RESET_RING)
+    stream(24)
+    scene.run()
+    for entry in range(8):
+        scene.read(model.BLEND_CTRL + entry)
+    scene.flush()
+
+    scene.mark("both resets in traffic")
+    scene.arm_reset(RESET_BOTH)
+    stream(24)
+    scene.run()
+    after_core_reset("both")
+
+    scene.mark("flush")
+    scene.flush()
+    scene.save(folder)
+
+
+def handshake(folder):
+    scene = Scene("handshake", 1010, "resets in handshake cycles")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=10, jitter=2)
+    for read in (False, True):
+        for kind in (SWEEP_CORE, SWEEP_RING, SWEEP_BOTH):
+            for offset in range(0, 12):
+                address = scene.rng.randrange(16)
+                old = scene.rng.getrandbits(32)
+                new = scene.rng.getrandbits(32)
+                if address < 8:
+                    old &= model.CONTROL_READ_MASK
+                    new &= model.CONTROL_READ_MASK
+                scene.sweep(address, old, new, kind, offset, read)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    scene.mark("traffic after the sweep")
+    for qx, qy in scene.region_positions(0, 0, 8, 8):
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+SCENES = {
+    "workload": workload,
+    "blend": blend,
+    "order": order,
+    "msaa": msaa,
+    "cache": cache,
+    "hold": hold,
+    "control": control,
+    "bist": bist,
+    "reset": reset,
+    "handshake": handshake,
+}
+
+
+def main():
+    global LANES
+    parser = argparse.ArgumentParser(description="write the testbench scene files")
+    parser.add_argument("--out", default=os.path.normpath(
+        os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help="LANES of the slice top (its default parameter)")
+    parser.add_argument("scenes", nargs="*", default=sorted(SCENES))
+    arguments = parser.parse_args()
+    LANES = arguments.lanes
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.scenes:
+        SCENES[name](arguments.out)
+
+
+if __name__ == "__main__":
+    main()

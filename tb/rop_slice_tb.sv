@@ -1,0 +1,1307 @@
+// Top-level testbench of the color blend slice
+`timescale 1ns/1ps
+
+module rop_slice_tb;
+
+  // Figures of the specification that the checks use. The advance of a token is the number
+  // of cycles from its acceptance to the acceptance of its quad.
+  localparam int LANES = 2;
+  localparam int TOKENS = 64;
+  localparam int TOKEN_OVERHEAD = 12;
+  localparam int ACCEPT_TO_RELEASE = 3;
+  localparam int PARKED_RELEASE = 4;
+  localparam int RETIRE_TO_READY = 2;
+  localparam int RELEASE_TO_WRITE_LIMIT = 11;
+
+  // Slots leave LANES (pixel, sample) pairs a cycle, in sample order.
+  function automatic int slot_cycles(input logic [183:0] word);
+    int pairs;
+    pairs = $countones(word[143:128]);
+    return (pairs + LANES - 1) / LANES;
+  endfunction
+  localparam int TAG_CLEAR = 64;
+  localparam int BIST_OPERATIONS = 2240;
+  localparam int BIST_LIMIT = 40000;
+  localparam logic [31:0] CONTROL_RESET = 32'h0780_0801;
+  localparam logic [31:0] CONTROL_READ_MASK = 32'h07ff_ffff;
+
+  localparam int COMMAND = 8'h10;
+  localparam int STATUS = 8'h11;
+  localparam int BIST_RESULT = 8'h12;
+  localparam int ERROR_CLEAR = 8'h13;
+
+  localparam int STATUS_BIST_BUSY = 0;
+  localparam int STATUS_BIST_DONE = 1;
+  localparam int STATUS_FLUSH_BUSY = 2;
+  localparam int STATUS_FLUSH_DONE = 3;
+  localparam int STATUS_IDLE = 4;
+  localparam int STATUS_NO_TOKEN = 8;
+  localparam int STATUS_REFUSED = 9;
+
+  // Scene records
+  localparam int MAX_RECORDS = 32768;
+  localparam logic [7:0] KIND_STATE = 8'h01;
+  localparam logic [7:0] KIND_TOKEN = 8'h02;
+  localparam logic [7:0] KIND_QUAD = 8'h03;
+  localparam logic [7:0] KIND_RUN = 8'h04;
+  localparam logic [7:0] KIND_FLUSH = 8'h05;
+  localparam logic [7:0] KIND_BIST = 8'h06;
+  localparam logic [7:0] KIND_INIT = 8'h07;
+  localparam logic [7:0] KIND_FILL = 8'h09;
+  localparam logic [7:0] KIND_VICTIM = 8'h0a;
+  localparam logic [7:0] KIND_FINAL = 8'h0b;
+  localparam logic [7:0] KIND_MARK = 8'h0c;
+  localparam logic [7:0] KIND_CONFIG = 8'h0d;
+  localparam logic [7:0] KIND_RESET = 8'h0e;
+  localparam logic [7:0] KIND_READ = 8'h0f;
+  localparam logic [7:0] KIND_WRITE = 8'h10;
+  localparam logic [7:0] KIND_SWEEP = 8'h11;
+  localparam logic [7:0] KIND_LOOSE = 8'h12;
+  localparam logic [7:0] KIND_END = 8'hff;
+
+  localparam int RUN_PROBE = 1;
+  localparam int RUN_WINDOW = 2;
+  localparam int RUN_FIRST_CYCLE = 4;
+  localparam int RUN_REFUSE = 8;
+
+  localparam int PROBE_SINGLE = 1;
+  localparam int PROBE_MSAA = 2;
+  localparam int PROBE_PARKED = 3;
+
+  localparam int RESET_MID_FILL = 1;
+  localparam int RESET_MID_EVICT = 2;
+  localparam int RESET_RING = 3;
+  localparam int RESET_BOTH = 4;
+
+  localparam int SWEEP_CORE = 1;
+  localparam int SWEEP_RING = 2;
+  localparam int SWEEP_BOTH = 3;
+
+  // Clocks and resets
+  realtime clk_period = 1.0;
+  realtime ring_period = 5.013;
+  realtime ring_phase;
+  realtime core_reset_length;
+  realtime ring_reset_length;
+  logic    clk = 1'b0;
+  logic    ring_clk = 1'b0;
+  logic    rst_n = 1'b0;
+  logic    ring_rst_n = 1'b0;
+
+  // Ports
+  logic         quad_valid;
+  logic         quad_ready;
+  logic [183:0] quad_data;
+  logic         order_valid;
+  logic         order_ready;
+  logic [31:0]  order_data;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic         l2_req_write;
+  logic [21:0]  l2_req_addr;
+  logic [255:0] l2_req_data;
+  logic         l2_rsp_valid;
+  logic         l2_rsp_ready;
+  logic [255:0] l2_rsp_data;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  rop_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .quad_valid    (quad_valid),
+    .quad_ready    (quad_ready),
+    .quad_data     (quad_data),
+    .order_valid   (order_valid),
+    .order_ready   (order_ready),
+    .order_data    (order_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_write  (l2_req_write),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_ready  (l2_rsp_ready),
+    .l2_rsp_data   (l2_rsp_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  l2_memory u_l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_write(l2_req_write),
+    .l2_req_addr (l2_req_addr),
+    .l2_req_data (l2_req_data),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_data (l2_rsp_data)
+  );
+
+  ring_master u_ring (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  link_driver u_link (
+    .clk        (clk),
+    .order_valid(order_valid),
+    .order_ready(order_ready),
+    .order_data (order_data),
+    .quad_valid (quad_valid),
+    .quad_ready (quad_ready),
+    .quad_data  (quad_data)
+  );
+
+  // Run settings
+  string       test;
+  int unsigned seed = 1;
+  int          advance_override;
+  int          advance_factor = 1;
+  int          scene_advance = 40;
+  int          errors;
+  string       first_error;
+  realtime     first_error_time;
+
+  // Scene
+  logic [263:0] records [MAX_RECORDS];
+  int           record_count;
+  int           armed_reset;
+  bit           batch_started_early;
+  int           overlap_kind;
+  int           overlap_victims;
+
+  // Results
+  int      release_to_write_max = -1;
+  int      release_to_write_count;
+  real     window_throughput = -1.0;
+  realtime window_start_time;
+  realtime window_end_time;
+  real     window_advance = 0.0;
+  real     window_pairs = 0.0;
+  int      bist_cycles_max = -1;
+  int      same_sample_loop = -1;
+  int      resets_applied;
+  longint  ready_after_reset = -1;
+
+  function automatic void error(input string message);
+    $display("ERROR bench at %0.1f ns: %s", $realtime, message);
+    if (errors == 0) begin
+      first_error = message;
+      first_error_time = $realtime;
+    end
+    errors++;
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_l2.errors + u_ring.errors + u_link.errors;
+  endfunction
+
+  task automatic finish_run();
+    int count;
+    string message;
+    realtime when;
+    count = total_errors();
+    if (count == 0) begin
+      $display("[%0.1f ns] %s: all checks passed", $realtime, test);
+      $display("BENCH PASS");
+    end
+    else begin
+      when = 1.0e12;
+      message = "";
+      if (errors > 0 && first_error_time < when) begin
+        when = first_error_time;
+        message = first_error;
+      end
+      if (u_l2.errors > 0 && u_l2.first_error_time < when) begin
+        when = u_l2.first_error_time;
+        message = u_l2.first_error;
+      end
+      if (u_ring.errors > 0 && u_ring.first_error_time < when) begin
+        when = u_ring.first_error_time;
+        message = u_ring.first_error;
+      end
+      if (u_link.errors > 0 && u_link.first_error_time < when) begin
+        when = u_link.first_error_time;
+        message = u_link.first_error;
+      end
+      $display("BENCH FAIL: %0d checks failed, the first at %0.1f ns: %s", count, when, message);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string reason);
+    error(reason);
+    finish_run();
+  endtask
+
+  // Too many errors end the run early
+  always @(posedge clk) begin
+    if (total_errors() > 200) begin
+      fail("more than 200 checks failed");
+    end
+  end
+
+  // Port rules around the core reset
+  int     core_low_edges;
+  int     core_high_edges = 1000000;
+  bit     core_started;
+  longint core_edge;
+
+  always @(posedge clk) begin
+    core_edge++;
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      if (core_low_edges > 0) begin
+        core_started = 1'b1;
+      end
+      core_low_edges = 0;
+      if (core_high_edges < 1000000) begin
+        core_high_edges++;
+      end
+    end
+    if (core_low_edges >= 4 && (quad_ready || order_ready || l2_rsp_ready || l2_req_valid)) begin
+      error($sformatf("core in reset for %0d edges but quad_ready %b, order_ready %b, l2_rsp_ready %b, l2_req_valid %b",
+                      core_low_edges, quad_ready, order_ready, l2_rsp_ready, l2_req_valid));
+    end
+    if (core_started && rst_n && core_high_edges <= TAG_CLEAR + 1 && (quad_ready || order_ready)) begin
+      error($sformatf("quad_ready %b, order_ready %b on edge %0d after rst_n rose, inside the %0d-cycle tag clear",
+                      quad_ready, order_ready, core_high_edges, TAG_CLEAR));
+    end
+    if (core_started && rst_n && order_ready && ready_after_reset < 0) begin
+      ready_after_reset = core_high_edges;
+    end
+  end
+
+  // Clock edges of the core, for waits in the bench
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      RESET_MID_FILL: return "rst_n during a fill";
+      RESET_MID_EVICT: return "rst_n during a write-back";
+      RESET_RING: return "ring_rst_n alone";
+      RESET_BOTH: return "rst_n and ring_rst_n together";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  // Register access
+
+  task automatic write_register(input int address, input logic [31:0] value);
+    u_ring.write_register(address, value);
+  endtask
+
+  task automatic read_register(input int address, output logic [31:0] value);
+    u_ring.read_register(address, value);
+  endtask
+
+  task automatic check_register(input int address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      error($sformatf("%s: register %02h read %h, expected %h under mask %h", what, address,
+                      value, expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_register(STATUS, value);
+  endtask
+
+  task automatic wait_idle(input bit allow_no_token);
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      read_status(status);
+      if (status[STATUS_IDLE]) begin
+        if (!allow_no_token && status[STATUS_NO_TOKEN]) begin
+          error("STATUS reports a quad without a token, but every quad had one");
+          write_register(ERROR_CLEAR, 32'h100);
+        end
+        return;
+      end
+      cycles(20);
+    end
+    error("the slice did not become idle");
+  endtask
+
+  // Resets
+
+  task automatic release_core_at(input realtime release_time, input int first_batch_token,
+                                 input int last_batch_token, input int first_batch_quad,
+                                 input int last_batch_quad, input bit with_token);
+    // The first token is presented on the last clock edge before rst_n rises, so that the
+    // first edge after the reset already samples it.
+    if (with_token) begin
+      @(negedge clk);
+      while (release_time > $realtime + 1.5 * clk_period) begin
+        @(negedge clk);
+      end
+      u_link.start_batch(first_batch_token, last_batch_token, first_batch_quad, last_batch_quad,
+                         0, 0);
+      batch_started_early = 1'b1;
+    end
+    if (release_time > $realtime) begin
+      #(release_time - $realtime);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_access_at_release(input realtime release_time, output int packet);
+    @(negedge ring_clk);
+    while (release_time > $realtime + 1.5 * ring_period) begin
+      @(negedge ring_clk);
+    end
+    packet = u_ring.queue_packet(2'd0, 0, STATUS, 32'h0, 0);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(core_reset_length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_reset_length);
+        ring_rst_n = 1'b1;
+      end
+    join
+    $display("[%0.1f ns] %s: both resets released after %0.3f ns and %0.3f ns", $realtime, test,
+             core_reset_length, ring_reset_length);
+  endtask
+
+  task automatic wait_ready_after_power_up();
+    longint opened;
+    wait_order_ready(1'b1, 1000, opened);
+    $display("[%0.1f ns] %s: order_ready high, tag clear done", $realtime, test);
+  endtask
+
+  // Triggers a reset in traffic and, for a core reset, ends the batch.
+  task automatic reset_in_traffic(input int kind, input int next_run);
+    longint limit;
+    realtime fall;
+    bit first_cycle;
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int packet;
+    logic [31:0] status;
+    limit = core_edge + 100000;
+    case (kind)
+      RESET_MID_FILL, RESET_BOTH: begin
+        while (!(u_l2.fill_line.size() > 0 && u_l2.response_beat >= 3)) begin
+          @(posedge clk);
+          if (core_edge > limit) begin
+            fail("no fill was in progress for the reset to hit");
+          end
+        end
+      end
+      RESET_MID_EVICT: begin
+        while (!(u_l2.writing && u_l2.write_beat >= 3)) begin
+          @(posedge clk);
+          if (core_edge > limit) begin
+            fail("no write-back was in progress for the reset to hit");
+          end
+        end
+      end
+      default: begin
+        while (u_link.batch_quads_accepted < (u_link.quad_last - u_link.quad_first) / 3) begin
+          @(posedge clk);
+        end
+      end
+    endcase
+    #(clk_period * (0.1 + 0.8 * real'(u_link.next_random() % 1000) / 1000.0));
+    fall = $realtime;
+    resets_applied++;
+    $display("[%0.1f ns] %s: %s, fill beat %0d, write-back beat %0d, %0d of %0d quads accepted",
+             $realtime, test, kind_name(kind), u_l2.response_beat, u_l2.write_beat,
+             u_link.batch_quads_accepted, u_link.quad_last - u_link.quad_first);
+    if (kind == RESET_RING) begin
+      ring_rst_n = 1'b0;
+      ring_access_at_release(fall + ring_reset_length, packet);
+      #(fall + ring_reset_length - $realtime);
+      ring_rst_n = 1'b1;
+      u_ring.wait_packet(packet);
+      read_status(status);
+      $display("[%0.1f ns] %s: ring back after reset, first packet %s, STATUS %h", $realtime,
+               test, u_ring.packet_state[packet] == 1 ? "answered" : "lost", status);
+      return;
+    end
+
+    rst_n = 1'b0;
+    if (kind == RESET_BOTH) begin
+      ring_rst_n = 1'b0;
+    end
+    u_link.abort = 1'b1;
+    u_link.clear_positions();
+    u_l2.next_epoch();
+
+    // the next batch starts in the first cycle after the reset when the scene asks for it
+    first_cycle = 1'b0;
+    if (next_run >= 0) begin
+      first_cycle = (records[next_run][7:0] & RUN_FIRST_CYCLE) != 0;
+    end
+    batch_range_before(next_run, first_token, last_token, first_quad, last_quad);
+    fork
+      release_core_at(fall + core_reset_length, first_token, last_token, first_quad, last_quad,
+                      first_cycle);
+      if (kind == RESET_BOTH) begin
+        ring_access_at_release(fall + ring_reset_length, packet);
+        #(fall + ring_reset_length - $realtime);
+        ring_rst_n = 1'b1;
+      end
+    join
+    $display("[%0.1f ns] %s: rst_n released after %0.3f ns%s", $realtime, test,
+             $realtime - fall, first_cycle ? ", first token waiting" : "");
+    if (kind == RESET_BOTH) begin
+      u_ring.wait_packet(packet);
+    end
+  endtask
+
+  // Token and quad indices of the batch that a RUN record closes
+  int scene_token_base [MAX_RECORDS];
+  int scene_quad_base [MAX_RECORDS];
+
+  task automatic batch_range_before(input int run_record, output int first_token,
+                                    output int last_token, output int first_quad,
+                                    output int last_quad);
+    int index;
+    if (run_record < 0) begin
+      first_token = 0;
+      last_token = 0;
+      first_quad = 0;
+      last_quad = 0;
+      return;
+    end
+    last_token = scene_token_base[run_record];
+    last_quad = scene_quad_base[run_record];
+    index = run_record - 1;
+    while (index > 0 && records[index][263:256] != KIND_RUN) begin
+      index--;
+    end
+    first_token = records[index][263:256] == KIND_RUN ? scene_token_base[index] : 0;
+    first_quad = records[index][263:256] == KIND_RUN ? scene_quad_base[index] : 0;
+  endtask
+
+  // Release-to-write from the port, by the order_ready credit
+
+  // A quad's pairs leave LANES per cycle on consecutive edges.
+  function automatic int issue_cycles(input logic [183:0] word);
+    return ($countones(word[143:128]) + LANES - 1) / LANES;
+  endfunction
+
+  function automatic void note_release_to_write(input int value, input string what);
+    $display("[%0.1f ns] %s: release-to-write of %s: %0d cycles", $realtime, test, what, value);
+    release_to_write_count++;
+    if (value > release_to_write_max) begin
+      release_to_write_max = value;
+    end
+    if (value > RELEASE_TO_WRITE_LIMIT) begin
+      error($sformatf("release-to-write of %s is %0d cycles, over the limit of %0d", what,
+                      value, RELEASE_TO_WRITE_LIMIT));
+    end
+    if (value < 1) begin
+      error($sformatf("order_ready rose %0d cycles after the release of %s, before its write could be made",
+                      value, what));
+    end
+  endfunction
+
+  task automatic wait_accepted(input int quad, output longint edge_number);
+    longint limit;
+    limit = u_link.cycle + 2000;
+    while (u_link.quad_accept[quad] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("probe quad %0d was not accepted", quad));
+      end
+    end
+    edge_number = u_link.quad_accept[quad];
+  endtask
+
+  task automatic wait_rise_after(input longint after, output longint edge_number);
+    longint limit;
+    limit = u_link.cycle + 200;
+    while (!(u_link.order_ready_rise_edge > after)) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail("probe: order_ready did not rise after the probe quad");
+      end
+    end
+    edge_number = u_link.order_ready_rise_edge;
+  endtask
+
+  task automatic run_probe(input int kind, input int first_token, input int last_token,
+                           input int first_quad, input int last_quad);
+    longint limit;
+    longint accepted;
+    longint parked_accepted;
+    longint rise;
+    longint write_edge;
+    longint blocker_write;
+    int slots;
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      u_link.quad_release[quad] = 1'b0;
+    end
+    // slots here counts issue cycles of the quad
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+
+    // fill the token table
+    limit = u_link.cycle + 5000;
+    while (u_link.order_ready_low_run < 40) begin
+      @(posedge clk);
+      if (u_link.token_next == u_link.token_last) begin
+        fail("probe: every token was accepted, so the token table never filled");
+      end
+      if (u_link.cycle > limit) begin
+        fail("probe: order_ready did not stay low");
+      end
+    end
+    $display("[%0.1f ns] %s: token table full after %0d tokens", $realtime, test,
+             u_link.token_next - first_token);
+
+    if (kind == PROBE_PARKED) begin
+      // the younger quad parks behind the older one, which arrives 30 cycles later
+      u_link.quad_release[first_quad + 1] = 1'b1;
+      wait_accepted(first_quad + 1, parked_accepted);
+      cycles(30);
+      if (u_link.order_ready_rise_edge > parked_accepted) begin
+        error("probe: order_ready rose while the parked quad's blocker had not arrived");
+      end
+      u_link.quad_release[first_quad] = 1'b1;
+      wait_accepted(first_quad, accepted);
+      wait_rise_after(accepted, rise);
+      blocker_write = rise - RETIRE_TO_READY - 1;
+      slots = slot_cycles(u_link.quad_word[first_quad]);
+      note_release_to_write(int'(blocker_write - (accepted + ACCEPT_TO_RELEASE + slots - 1)),
+                            "the blocking quad");
+      wait_rise_after(rise, rise);
+      write_edge = rise - RETIRE_TO_READY - 1;
+      slots = slot_cycles(u_link.quad_word[first_quad + 1]);
+      note_release_to_write(int'(write_edge - (blocker_write + PARKED_RELEASE + slots - 1)),
+                            "the parked quad");
+      same_sample_loop = int'(write_edge - blocker_write);
+      $display("[%0.1f ns] %s: same-sample loop %0d cycles from write to write", $realtime,
+               test, same_sample_loop);
+    end
+    else begin
+      u_link.quad_release[first_quad] = 1'b1;
+      wait_accepted(first_quad, accepted);
+      wait_rise_after(accepted, rise);
+      write_edge = rise - RETIRE_TO_READY - 1;
+      slots = slot_cycles(u_link.quad_word[first_quad]);
+      note_release_to_write(int'(write_edge - (accepted + ACCEPT_TO_RELEASE + slots - 1)),
+                            $sformatf("the last of %0d issue cycles", slots));
+      $display("[%0.1f ns] %s: quad accepted on edge %0d retired on edge %0d", $realtime, test,
+               accepted, write_edge);
+    end
+
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      u_link.quad_release[quad] = 1'b1;
+    end
+  endtask
+
+  // Batches
+
+  task automatic wait_batch();
+    while (u_link.active && !u_link.abort) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic refuse_commands();
+    logic [31:0] status;
+    while (u_link.token_next != u_link.token_last) begin
+      @(posedge clk);
+    end
+    write_register(COMMAND, 32'h2);
+    write_register(COMMAND, 32'h1);
+    read_status(status);
+    if (!status[STATUS_REFUSED] || status[STATUS_BIST_BUSY] || status[STATUS_FLUSH_BUSY]) begin
+      error($sformatf("flush and BIST with live tokens: STATUS %h, expected refused and neither busy",
+                      status));
+    end
+    $display("[%0.1f ns] %s: flush and BIST refused with tokens live, STATUS %h", $realtime,
+             test, status);
+  endtask
+
+  task automatic overlap_check();
+    int accepted_before;
+    accepted_before = u_link.tokens_accepted;
+    while (u_link.tokens_accepted == accepted_before && u_link.active) begin
+      @(posedge clk);
+    end
+    if (overlap_kind == KIND_FLUSH && u_l2.victims_missing(overlap_victims) != 0) begin
+      error($sformatf("a token was accepted with %0d predicted flush write-backs not yet made",
+                      u_l2.victims_missing(overlap_victims)));
+    end
+    overlap_kind = 0;
+  endtask
+
+  task automatic run_batch(input int run_record, input int next_run);
+    int flags;
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int probe;
+    longint start;
+    bit orphans;
+    flags = records[run_record][7:0];
+    probe = records[run_record][55:48];
+    batch_range_before(run_record, first_token, last_token, first_quad, last_quad);
+    orphans = 1'b0;
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      if (u_link.quad_token[quad] == 16'hffff) begin
+        orphans = 1'b1;
+      end
+    end
+    start = u_link.cycle;
+
+    // a batch may already run, started with a reset release or during BIST
+    if ((flags & RUN_FIRST_CYCLE) != 0 && !batch_started_early) begin
+      error("a batch for the first cycle after reset was not started with the reset");
+    end
+    if (!batch_started_early) begin
+      if ((flags & RUN_PROBE) != 0) begin
+        run_probe(probe, first_token, last_token, first_quad, last_quad);
+      end
+      else begin
+        if ((flags & RUN_REFUSE) != 0) begin
+          for (int quad = first_quad; quad < last_quad; quad++) begin
+            u_link.quad_release[quad] = 1'b0;
+          end
+        end
+        u_link.start_batch(first_token, last_token, first_quad, last_quad,
+                           records[run_record][31:16], records[run_record][47:32]);
+      end
+    end
+    batch_started_early = 1'b0;
+
+    fork
+      if (armed_reset != 0) begin
+        reset_in_traffic(armed_reset, next_run);
+      end
+      if (overlap_kind != 0) begin
+        overlap_check();
+      end
+      if ((flags & RUN_REFUSE) != 0) begin
+        refuse_commands();
+        for (int quad = first_quad; quad < last_quad; quad++) begin
+          u_link.quad_release[quad] = 1'b1;
+        end
+      end
+      wait_batch();
+    join
+    if (u_link.abort && armed_reset == 0) begin
+      fail("the batch stopped without progress");
+    end
+    if (armed_reset != 0 && armed_reset != RESET_RING) begin
+      armed_reset = 0;
+      $display("[%0.1f ns] %s: batch ended by the reset after %0d cycles", $realtime, test,
+               u_link.cycle - start);
+      return;
+    end
+    armed_reset = 0;
+    $display("[%0.1f ns] %s: batch of %0d tokens and %0d quads done in %0d cycles", $realtime,
+             test, last_token - first_token, last_quad - first_quad, u_link.cycle - start);
+
+    if ((flags & RUN_WINDOW) != 0) begin
+      window_throughput = real'(u_link.window_samples)
+                        / (real'(LANES) * real'(u_link.window_end - u_link.window_start));
+      window_advance = real'(u_link.window_advance_sum) / real'(u_link.window_quads);
+      window_pairs = real'(u_link.window_samples) / real'(u_link.window_quads);
+      window_start_time = u_link.window_start_time;
+      window_end_time = u_link.window_end_time;
+      $display("[%0.1f ns] %s: window of %0d quads over %0d cycles, %0d samples, mean advance %0.1f, longest %0d",
+               $realtime, test, u_link.window_quads, u_link.window_end - u_link.window_start,
+               u_link.window_samples, window_advance, u_link.window_advance_max);
+    end
+    wait_idle(orphans);
+  endtask
+
+  // Flush and BIST
+
+  task automatic wait_order_ready(input bit level, input int limit, output longint edge_number);
+    longint stop;
+    stop = u_link.cycle + limit;
+    @(posedge clk);
+    while (order_ready !== level) begin
+      @(posedge clk);
+      if (u_link.cycle > stop) begin
+        fail($sformatf("order_ready did not go to %b within %0d cycles", level, limit));
+      end
+    end
+    edge_number = u_link.cycle;
+  endtask
+
+  task automatic flush(input bit overlap, input int expected_victims);
+    logic [31:0] status;
+    longint closed;
+    $display("[%0.1f ns] %s: flush, %0d write-backs expected so far", $realtime, test,
+             expected_victims);
+    write_register(COMMAND, 32'h2);
+    if (overlap) begin
+      wait_order_ready(1'b0, 100, closed);
+      overlap_kind = KIND_FLUSH;
+      overlap_victims = expected_victims;
+      return;
+    end
+    for (int poll = 0; poll < 400; poll++) begin
+      read_status(status);
+      if (!status[STATUS_FLUSH_BUSY] && status[STATUS_IDLE] && !u_l2.writing
+          && u_l2.victims_missing(expected_victims) == 0) begin
+        break;
+      end
+      if (poll == 399) begin
+        error($sformatf("flush never finished, STATUS %h, %0d predicted write-backs missing",
+                        status, u_l2.victims_missing(expected_victims)));
+      end
+      cycles(10);
+    end
+    if (!status[STATUS_FLUSH_DONE]) begin
+      error($sformatf("flush over (busy low, idle, every write-back made) but STATUS %h has flush done low",
+                      status));
+    end
+    if (status[STATUS_REFUSED]) begin
+      error($sformatf("flush at idle set the refused bit, STATUS %h", status));
+    end
+    $display("[%0.1f ns] %s: flush done, STATUS %h", $realtime, test, status);
+  endtask
+
+  task automatic bist(input logic [31:0] expected, input bit overlap, input int next_run);
+    logic [31:0] status;
+    logic [31:0] result;
+    longint closed;
+    longint opened;
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int span;
+    $display("[%0.1f ns] %s: BIST start", $realtime, test);
+    write_register(COMMAND, 32'h1);
+    wait_order_ready(1'b0, 200, closed);
+    if (overlap) begin
+      // tokens wait at the order port while the march runs
+      batch_range_before(next_run, first_token, last_token, first_quad, last_quad);
+      u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+      batch_started_early = 1'b1;
+    end
+    wait_order_ready(1'b1, BIST_LIMIT + 1000, opened);
+    span = int'(opened - closed);
+    $display("[%0.1f ns] %s: order port closed for %0d cycles by BIST", $realtime, test, span);
+    if (span > bist_cycles_max) begin
+      bist_cycles_max = span;
+    end
+    if (span < BIST_OPERATIONS) begin
+      error($sformatf("BIST closed the order port for %0d cycles, fewer than its %0d operations",
+                      span, BIST_OPERATIONS));
+    end
+    if (span > BIST_LIMIT) begin
+      error($sformatf("BIST took %0d cycles, over %0d", span, BIST_LIMIT));
+    end
+    if (overlap) begin
+      return;
+    end
+    for (int poll = 0; poll < 200; poll++) begin
+      read_status(status);
+      if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) begin
+        break;
+      end
+      if (poll == 199) begin
+        error($sformatf("BIST done never read, STATUS %h", status));
+      end
+    end
+    read_register(BIST_RESULT, result);
+    if (result !== expected) begin
+      error($sformatf("BIST_RESULT %h, expected %h (failing macros %h)", result, expected,
+                      ~result & expected));
+    end
+    $display("[%0.1f ns] %s: BIST done, STATUS %h, BIST_RESULT %h", $realtime, test, status,
+             result);
+  endtask
+
+  // Resets in each cycle of a ring handshake
+
+  task automatic sweep(input logic [263:0] entry);
+    int address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    int kind;
+    int offset;
+    bit read;
+    int packet;
+    int first_packet;
+    longint target;
+    realtime fall;
+    address = entry[7:0];
+    read = entry[144];
+    old_value = entry[63:32];
+    new_value = entry[95:64];
+    reset_value = entry[127:96];
+    kind = entry[135:128];
+    offset = entry[143:136];
+
+    write_register(address, old_value);
+    check_register(address, old_value, 32'hffff_ffff, "sweep set-up");
+    repeat (12) @(posedge ring_clk);
+
+    // the header is driven on the next ring edge and taken by the station on the one after
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(read ? 2'd0 : 2'd1, 0, address, read ? 32'h0 : new_value, 0);
+    target = u_ring.edge_count + offset;
+    while (u_ring.edge_count < target) begin
+      @(posedge ring_clk);
+    end
+    #(ring_period * (0.05 + 0.9 * real'(u_link.next_random() % 1000) / 1000.0));
+    fall = $realtime;
+    resets_applied++;
+    if (kind != SWEEP_RING) begin
+      rst_n = 1'b0;
+      u_link.clear_positions();
+      u_l2.next_epoch();
+    end
+    if (kind != SWEEP_CORE) begin
+      ring_rst_n = 1'b0;
+    end
+    fork
+      begin
+        if (kind != SWEEP_RING) begin
+          #(core_reset_length);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        ring_access_at_release(fall + (kind == SWEEP_CORE ? core_reset_length
+                                                          : ring_reset_length), first_packet);
+        if (kind != SWEEP_CORE) begin
+          #(fall + ring_reset_length - $realtime);
+          ring_rst_n = 1'b1;
+        end
+      end
+    join
+    u_ring.wait_packet(packet);
+    u_ring.wait_packet(first_packet);
+    read_register(address, value);
+    if (kind == SWEEP_RING && read) begin
+      if (value !== old_value) begin
+        error($sformatf("ring reset %0d ring edges into a read of %02h: read %h, expected %h",
+                        offset, address, value, old_value));
+      end
+    end
+    else if (kind == SWEEP_RING) begin
+      if (value !== old_value && value !== new_value) begin
+        error($sformatf("ring reset %0d ring edges into a write of %02h: read %h, neither the old %h nor the new %h",
+                        offset, address, value, old_value, new_value));
+      end
+    end
+    else if (value !== reset_value) begin
+      error($sformatf("core reset %0d ring edges into a %s of %02h: read %h, expected the reset value %h",
+                      offset, read ? "read" : "write", address, value, reset_value));
+    end
+    $display("[%0.1f ns] %s: %s reset at ring edge %0d of a %s of %02h: first packet %s, register %h",
+             $realtime, test, kind == SWEEP_CORE ? "core" : kind == SWEEP_RING ? "ring" : "both",
+             offset, read ? "read" : "write", address,
+             u_ring.packet_state[first_packet] == 1 ? "answered" : "lost", value);
+    write_register(address, new_value ^ 32'h0055_aa00);
+    check_register(address, new_value ^ 32'h0055_aa00, address < 8 ? CONTROL_READ_MASK : '1,
+                   "after the sweep reset");
+  endtask
+
+  // Ring checks that need no scene
+
+  task automatic ring_checks();
+    int packets [8];
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] value;
+    int packet;
+    realtime fall;
+
+    $display("[%0.1f ns] %s: packets for other stations", $realtime, test);
+    for (int index = 0; index < 48; index++) begin
+      packet = u_ring.queue_packet(2'(u_link.next_random() % 4), 1 + u_link.next_random() % 63,
+                                   u_link.next_random() % 256, u_link.next_random(),
+                                   u_link.next_random() % 3);
+    end
+    for (int index = 0; index < 8; index++) begin
+      packet = u_ring.queue_packet(2'(2 + index % 2), 0, u_link.next_random() % 256,
+                                   u_link.next_random(), 0);
+    end
+    u_ring.wait_packet(packet);
+    for (int entry = 0; entry < 8; entry++) begin
+      check_register(entry, CONTROL_RESET, '1, "after packets for other stations");
+      check_register(8 + entry, 32'h0, '1, "after packets for other stations");
+    end
+
+    $display("[%0.1f ns] %s: back-to-back writes", $realtime, test);
+    first_value = u_link.next_random() & CONTROL_READ_MASK;
+    second_value = u_link.next_random() & CONTROL_READ_MASK;
+    repeat (16) @(posedge ring_clk);
+    packets[0] = u_ring.queue_packet(2'd1, 0, 5, first_value, 0);
+    packets[1] = u_ring.queue_packet(2'd1, 0, 5, second_value, 0);
+    packets[2] = u_ring.queue_packet(2'd0, 0, 5, 32'h0, 0);
+    packets[3] = u_ring.queue_packet(2'd1, 0, 9, second_value, 0);
+    for (int index = 0; index < 4; index++) begin
+      u_ring.wait_packet(packets[index]);
+    end
+    if (u_ring.packet_answer[packets[0]] != 2'd2) begin
+      error("the first of back-to-back writes was not answered ok");
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (u_ring.packet_answer[packets[index]] != 2'd3) begin
+        error($sformatf("packet %0d of a back-to-back burst, three ring cycles behind the last, was answered %0d, not not-ready",
+                        index, u_ring.packet_answer[packets[index]]));
+      end
+    end
+    check_register(5, u_ring.packet_answer[packets[1]] == 2'd2 ? second_value : first_value, '1,
+                   "after back-to-back writes");
+    check_register(9, u_ring.packet_answer[packets[3]] == 2'd2 ? second_value : 32'h0, '1,
+                   "after back-to-back writes");
+    write_register(5, second_value);
+    check_register(5, second_value, '1, "after the retried write");
+
+    $display("[%0.1f ns] %s: ring commands while the core is in reset", $realtime, test);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fall = $realtime;
+    resets_applied++;
+    repeat (10) @(posedge ring_clk);
+    packets[0] = u_ring.queue_packet(2'd1, 0, 2, 32'h0123_4567, 0);
+    packets[1] = u_ring.queue_packet(2'd0, 0, 2, 32'h0, 2);
+    packets[2] = u_ring.queue_packet(2'd1, 0, COMMAND, 32'h2, 2);
+    u_ring.wait_packet(packets[2]);
+    u_ring.wait_packet(packets[0]);
+    u_ring.wait_packet(packets[1]);
+    for (int index = 0; index < 3; index++) begin
+      if (u_ring.packet_answer[packets[index]] != 2'd3) begin
+        error($sformatf("ring packet %0d during core reset was answered %0d, not not-ready", index,
+                        u_ring.packet_answer[packets[index]]));
+      end
+    end
+    repeat (10) @(posedge ring_clk);
+    rst_n = 1'b1;
+    check_register(2, CONTROL_RESET, '1, "a write refused during core reset");
+    check_register(5, CONTROL_RESET, '1, "blend state after core reset");
+    check_register(STATUS, 32'h10, 32'h31f, "status after core reset");
+  endtask
+
+  // Scene player
+
+  task automatic load_scene(input string name);
+    string path;
+    int tokens;
+    int quads;
+    int line;
+    int entry;
+    logic [7:0] kind;
+    path = {"tests/cases/", name, ".hex"};
+    for (int index = 0; index < MAX_RECORDS; index++) begin
+      records[index] = '0;
+    end
+    $readmemh(path, records);
+    tokens = 0;
+    quads = 0;
+    record_count = 0;
+    for (int index = 0; index < MAX_RECORDS; index++) begin
+      kind = records[index][263:256];
+      scene_token_base[index] = tokens;
+      scene_quad_base[index] = quads;
+      case (kind)
+        KIND_INIT: begin
+          line = records[index][21:0];
+          for (int beat = 0; beat < 8; beat++) begin
+            u_l2.load_line(line, beat, records[index + 1 + beat][255:0]);
+          end
+        end
+        KIND_FILL: begin
+          u_l2.expect_fill(records[index][21:0], records[index][47:32]);
+        end
+        KIND_VICTIM: begin
+          entry = u_l2.expect_victim(records[index][21:0], records[index][47:32]);
+          for (int beat = 0; beat < 8; beat++) begin
+            u_l2.expect_victim_beat(entry, beat, records[index + 1 + beat][255:0]);
+          end
+        end
+        KIND_TOKEN: begin
+          u_link.token_data[tokens] = records[index][31:0];
+          u_link.token_gap[tokens] = records[index][47:32];
+          u_link.token_after[tokens] = records[index][63:48];
+          u_link.token_accept[tokens] = -1;
+          tokens++;
+        end
+        KIND_QUAD: begin
+          u_link.quad_word[quads] = records[index][183:0];
+          u_link.quad_token[quads] = records[index][199:184];
+          if (records[index][199:184] != 16'hffff) begin
+            u_link.token_quad[records[index][199:184]] = quads;
+          end
+          u_link.quad_delay[quads] = records[index][215:200];
+          u_link.quad_exact[quads] = records[index][216];
+          u_link.quad_release[quads] = 1'b1;
+          u_link.quad_accept[quads] = -1;
+          quads++;
+        end
+        default: begin
+        end
+      endcase
+      if (kind == KIND_END) begin
+        record_count = index + 1;
+        break;
+      end
+    end
+    if (record_count == 0) begin
+      fail({"scene file ", path, " is missing or has no end record"});
+    end
+    $display("[%0.1f ns] %s: scene %s, %0d records, %0d tokens, %0d quads", $realtime, test,
+             name, record_count, tokens, quads);
+  endtask
+
+  function automatic int next_run_after(input int index);
+    for (int next = index + 1; next < record_count; next++) begin
+      if (records[next][263:256] == KIND_RUN) begin
+        return next;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic play(input string name);
+    logic [7:0] kind;
+    logic [263:0] entry;
+    logic [31:0] value;
+    string label;
+    int victims_so_far;
+    int mismatched_lines;
+    load_scene(name);
+    victims_so_far = 0;
+    for (int index = 0; index < record_count; index++) begin
+      entry = records[index];
+      kind = entry[263:256];
+      case (kind)
+        KIND_MARK: begin
+          label = "";
+          for (int character = 0; character < 28; character++) begin
+            if (entry[8 * character +: 8] != 0) begin
+              label = $sformatf("%s%c", label, entry[8 * character +: 8]);
+            end
+          end
+          $display("[%0.1f ns] %s: %s", $realtime, test, label);
+        end
+        KIND_CONFIG: begin
+          if (entry[71:64] != LANES) begin
+            fail($sformatf("scene %s was written for %0d lanes, the bench has %0d", name,
+                           entry[71:64], LANES));
+          end
+          u_l2.latency = entry[15:0];
+          u_l2.request_ready_percent = entry[23:16];
+          u_l2.response_valid_percent = entry[31:24];
+          scene_advance = entry[47:32];
+          u_link.advance = advance_override != 0 ? advance_override : scene_advance * advance_factor;
+          u_link.jitter = entry[63:48];
+          $display("[%0.1f ns] %s: L2 latency %0d, request ready %0d%%, response valid %0d%%, advance %0d, jitter %0d",
+                   $realtime, test, u_l2.latency, u_l2.request_ready_percent,
+                   u_l2.response_valid_percent, u_link.advance, u_link.jitter);
+        end
+        KIND_STATE: begin
+          write_register(entry[2:0], entry[63:32]);
+          write_register(8 + entry[2:0], entry[95:64]);
+          check_register(entry[2:0], entry[127:96], '1, "blend control");
+          check_register(8 + entry[2:0], entry[159:128], '1, "blend constant");
+        end
+        KIND_VICTIM: begin
+          victims_so_far++;
+          index += 8;
+        end
+        KIND_INIT, KIND_FINAL: begin
+          index += 8;
+        end
+        KIND_RUN: begin
+          run_batch(index, next_run_after(index));
+        end
+        KIND_FLUSH: begin
+          flush(entry[0], victims_so_far);
+        end
+        KIND_BIST: begin
+          bist(entry[31:0], entry[32], next_run_after(index));
+        end
+        KIND_RESET: begin
+          armed_reset = entry[7:0];
+        end
+        KIND_READ: begin
+          check_register(entry[7:0], entry[63:32], entry[95:64], "scene read");
+        end
+        KIND_WRITE: begin
+          write_register(entry[7:0], entry[63:32]);
+        end
+        KIND_SWEEP: begin
+          sweep(entry);
+        end
+        KIND_LOOSE: begin
+          u_l2.loose = entry[0];
+          $display("[%0.1f ns] %s: L2 request order and write-back data %s", $realtime, test,
+                   entry[0] ? "left free" : "checked again");
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // final L2 image
+    mismatched_lines = 0;
+    for (int index = 0; index < record_count; index++) begin
+      if (records[index][263:256] == KIND_FINAL) begin
+        for (int beat = 0; beat < 8; beat++) begin
+          mismatched_lines += u_l2.compare_line(records[index][21:0], beat,
+                                                records[index + 1 + beat][255:0]);
+        end
+      end
+    end
+    u_l2.check_complete();
+    $display("[%0.1f ns] %s: final L2 image compared, %0d beats differ", $realtime, test,
+             mismatched_lines);
+  endtask
+
+  // Figures
+
+  task automatic report_figures();
+    real predicted;
+    if (release_to_write_count > 0) begin
+      $display("FIGURE max_release_to_write_cycles %0d", release_to_write_max);
+    end
+    if (test == "workload") begin
+      $display("FIGURE samples_per_lane_cycle %0.4f", window_throughput);
+      $display("FIGURE token_advance_cycles %0.1f", window_advance);
+      $display("FIGURE window_start_ns %0.1f", window_start_time);
+      $display("FIGURE window_end_ns %0.1f", window_end_time);
+      if (window_throughput < 1.0) begin
+        error($sformatf("sustained workload gave %0.4f samples per lane per cycle, below 1",
+                        window_throughput));
+      end
+    end
+    if (test == "advance") begin
+      predicted = real'(TOKENS) / real'(u_link.advance + TOKEN_OVERHEAD);
+      if (predicted > 1.0) begin
+        predicted = 1.0;
+      end
+      predicted = predicted * real'(window_pairs) / real'(LANES);
+      $display("FIGURE samples_per_lane_cycle_double_advance %0.4f", window_throughput);
+      $display("FIGURE token_advance_cycles_double_advance %0.1f", window_advance);
+      $display("[%0.1f ns] %s: advance %0d, expected about %0.4f from %0d tokens over the advance plus %0d cycles",
+               $realtime, test, u_link.advance, predicted, TOKENS, TOKEN_OVERHEAD);
+      if (window_throughput > predicted * 1.1 || window_throughput < predicted * 0.9) begin
+        error($sformatf("at an advance of %0d the workload gave %0.4f, not within 10%% of %0.4f",
+                        u_link.advance, window_throughput, predicted));
+      end
+    end
+    if (bist_cycles_max >= 0) begin
+      $display("FIGURE bist_cycles %0d", bist_cycles_max);
+    end
+    if (same_sample_loop >= 0) begin
+      $display("FIGURE same_sample_loop_cycles %0d", same_sample_loop);
+    end
+  endtask
+
+  // Main
+
+  realtime watchdog_ns = 2.0e6;
+
+  initial begin
+    real period_value;
+    int advance_value;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_value)) begin
+      clk_period = period_value;
+    end
+    if ($value$plusargs("advance=%d", advance_value)) begin
+      advance_override = advance_value;
+    end
+    if (test == "advance") begin
+      advance_factor = 2;
+    end
+    u_l2.seed(seed);
+    u_ring.seed(seed * 3 + 1);
+    u_link.seed(seed * 7 + 5);
+    ring_phase = ring_period * real'(u_link.next_random() % 1000) / 1000.0;
+    ring_reset_length = 4.0 * ring_period;
+    core_reset_length = ring_reset_length > 8.0 * clk_period ? ring_reset_length
+                                                             : 8.0 * clk_period;
+    $display("[%0.1f ns] %s: seed %0d, clk %0.3f ns, ring_clk %0.3f ns, %0d lanes", $realtime,
+             test, seed, clk_period, ring_period, LANES);
+
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          #(ring_period / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+      end
+    join_none
+
+    power_up();
+    wait_ready_after_power_up();
+    case (test)
+      "workload", "advance": play("workload");
+      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake": play(test);
+      "control": begin
+        ring_checks();
+        play("control");
+      end
+      default: fail({"unknown test ", test});
+    endcase
+    if (ready_after_reset >= 0) begin
+      $display("[%0.1f ns] %s: %0d resets applied; order_ready first rose %0d edges after rst_n",
+               $realtime, test, resets_applied + 1, ready_after_reset);
+    end
+    $display("[%0.1f ns] %s: ring %0d packets, %0d not-ready answers", $realtime, test,
+             u_ring.packet_count, u_ring.not_ready_answers);
+    $display("[%0.1f ns] %s: at most %0d accepted tokens waited behind an older token at their position",
+             $realtime, test, u_link.excess_max);
+    report_figures();
+    finish_run();
+  end
+
+endmodule
