@@ -37,6 +37,7 @@ module hold_buffer (
   logic [5:0] free_count;
   logic       pop;
   logic       push;
+  logic [4:0] push_slot;
 
   // macro port registers
   logic       write_enable;
@@ -44,8 +45,19 @@ module hold_buffer (
   logic       read_enable;
   logic [4:0] read_address;
 
-  assign pop  = park_valid;
-  assign push = free_valid;
+  assign pop = park_valid;
+
+  // A returned slot joins the free list one edge late, to keep the release decision off the
+  // list. The scoreboard drops the slot's reservation from its count on that same edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push <= 1'b0;
+    end
+    else begin
+      push <= free_valid;
+    end
+    push_slot <= free_slot;
+  end
 
   assign park_slot           = free_entry[free_head];
   assign park_slot_available = (free_count != 6'd0);
@@ -62,7 +74,7 @@ module hold_buffer (
     end
     else begin
       if (push) begin
-        free_entry[free_tail] <= free_slot;
+        free_entry[free_tail] <= push_slot;
         free_tail             <= free_tail + 5'd1;
       end
       if (pop) begin
@@ -82,12 +94,9 @@ module hold_buffer (
       write_enable <= park_valid;
       read_enable  <= read_valid;
     end
-    if (park_valid) begin
-      write_address <= park_slot;
-    end
-    if (read_valid) begin
-      read_address <= read_slot;
-    end
+    // The addresses load every cycle, because the macros act only on the enables.
+    write_address <= park_slot;
+    read_address  <= read_slot;
   end
 
   // four macros side by side, 46 bits each

@@ -19,50 +19,54 @@ module quad_in (
   input  logic         head_pop
 );
 
-  logic         skid_valid;
-  logic [183:0] skid_data;
+  localparam int DEPTH = 3;
+
+  logic [183:0] entry [DEPTH];
+  logic [1:0]   read_pointer;
+  logic [1:0]   write_pointer;
+  logic [1:0]   count;
   logic         push;
-  logic         head_load;
-  logic         skid_valid_next;
+  logic         pop;
 
-  assign push      = quad_valid && quad_ready;
-  assign head_load = !head_valid || head_pop;
+  assign push = quad_valid && quad_ready;
+  assign pop  = head_pop && head_valid;
 
-  // A push goes to the skid register only while the head is held.
-  assign skid_valid_next = head_load ? (skid_valid && push) : (skid_valid || push);
-
-  // head and skid registers
+  // Entries load from the link only, so the pop, which comes late from the match, steers
+  // pointers alone and not the 184-bit data registers.
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (write_pointer == 2'(i))) begin
+        entry[i] <= quad_data;
       end
-      else if (push) begin
-        head_data <= quad_data;
-      end
-    end
-
-    if (push && (skid_valid || !head_load)) begin
-      skid_data <= quad_data;
     end
   end
 
+  // pointers and count
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      quad_ready <= 1'b0;
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      count         <= 2'd0;
+      quad_ready    <= 1'b0;
     end
     else begin
-      if (head_load) begin
-        head_valid <= skid_valid || push;
+      if (push) begin
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
-      skid_valid <= skid_valid_next;
-      quad_ready <= port_open && !skid_valid_next;
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      count <= count + 2'(push) - 2'(pop);
+
+      // Ready ignores the pop, so that it does not wait for the match. The third entry
+      // keeps one quad per cycle while the head is taken every cycle.
+      quad_ready <= port_open && ((3'(count) + 3'(push)) < 3'(DEPTH));
     end
   end
 
   // field decode
+  assign head_valid    = (count != 2'd0);
+  assign head_data     = entry[read_pointer];
   assign head_coverage = head_data[143:128];
   assign head_qx       = head_data[155:144];
   assign head_qy       = head_data[167:156];

@@ -120,6 +120,7 @@ module scoreboard
   logic [6:0]  in_flight;
   logic [5:0]  reserved_count;
   logic        reservation_dropped;
+  logic        older_reserve_counted;
   logic        entered;
   logic        entered_reserve;
   logic [7:0]  tokens_ahead;
@@ -204,12 +205,26 @@ module scoreboard
   assign pick_allowed = !pick_valid && !(s1_valid && s1_redecide) && !(rel_valid && rel_from_hold)
                         && !s1_resolving;
   assign pick_load    = pick_allowed && (candidates != 64'd0);
-  assign pick_choice  = pick_from(candidates, pick_rotate);
+
+  // The lowest request above the rotation and the lowest of all are found side by side and
+  // chosen after, so that the zero test does not sit in front of the prefix tree.
+  logic [63:0] pick_upper;
+  logic [63:0] replay_request;
+  logic [63:0] replay_upper;
+
+  assign pick_upper  = candidates & pick_rotate;
+  assign pick_choice = (pick_upper != 64'd0) ? lowest_one(pick_upper) : lowest_one(candidates);
 
   // a quad being resolved may move a parked quad's record, which takes the read port
   assign replay_pick   = !replay_busy && ((replay_pending & waiting) != 64'd0) && !pick_load && !s1_resolving;
-  assign replay_choice = pick_from(replay_pending & waiting, replay_rotate);
-  assign read_choice   = s1_resolving ? s1_match : (pick_load ? pick_choice : replay_choice);
+  assign replay_request = replay_pending & waiting;
+  assign replay_upper   = replay_request & replay_rotate;
+  assign replay_choice  = (replay_upper != 64'd0) ? lowest_one(replay_upper) : lowest_one(replay_request);
+
+  // the three sources are exclusive
+  assign read_choice = (s1_resolving ? s1_match : 64'd0)
+                       | ((!s1_resolving && pick_load) ? pick_choice : 64'd0)
+                       | ((!s1_resolving && !pick_load) ? replay_choice : 64'd0);
 
   // One OR reduction per read bit keeps the 64-way select a balanced tree.
   logic [44:0] read_column [64];
@@ -344,6 +359,10 @@ module scoreboard
   logic         pair_plain_single;
   logic         pair_plain_older;
   logic [4:0]   pair_high;
+  logic [15:0]  pair_coverage;
+  logic [4:0]   pair_slot;
+  logic [15:0]  move_coverage;
+  logic [4:0]   move_slot;
   logic [4:0]   pair_distance;
   logic         pair_quad_older;
   logic         s1_analysed;
@@ -410,7 +429,7 @@ module scoreboard
 
   // analysis: oldest token, count of tokens, and a quad parked as ambiguous
   assign resolve_upper  = s1_match & head_mask;
-  assign resolve_choice = lowest_one((resolve_upper != 64'd0) ? resolve_upper : s1_match);
+  assign resolve_choice = (resolve_upper != 64'd0) ? lowest_one(resolve_upper) : lowest_one(s1_match);
   assign resolve_rest   = s1_match & ~resolve_choice;
   assign resolve_three  = count_over(s1_match)[1];
 
@@ -431,6 +450,29 @@ module scoreboard
       end
       pair_high[b] = |(pair_hits & column);
     end
+    for (int b = 0; b < 16; b++) begin
+      logic [63:0] column;
+      for (int i = 0; i < ENTRIES; i++) begin
+        column[i] = entry_coverage[i][b];
+      end
+      pair_coverage[b] = |(pair_hits & column);
+    end
+    for (int b = 0; b < 5; b++) begin
+      logic [63:0] column;
+      for (int i = 0; i < ENTRIES; i++) begin
+        column[i] = entry_slot[i][b];
+      end
+      pair_slot[b] = |(pair_hits & column);
+    end
+  end
+
+  // Capture the ambiguous quad's record in the analysis, so that a pair move does not use
+  // the shared read port, which is steered by the pick.
+  always_ff @(posedge clk) begin
+    if (resolve_analyse) begin
+      move_coverage <= pair_coverage;
+      move_slot     <= pair_slot;
+    end
   end
 
   assign pair_distance   = pair_high - s1_data[180:176];
@@ -439,11 +481,11 @@ module scoreboard
   // Update. Either token of a new ambiguous pair may end up holding the parked quad, so the
   // older token gets a reservation too if it has none. That reservation needs one slot
   // beyond the tokens in flight, which the credit keeps free; without it the oldest token
-  // takes the quad. The room is checked in the analysis cycle with one slot of margin for
-  // a token accepted in between.
+  // takes the quad. The room is checked in the analysis cycle with two slots of margin,
+  // for a token accepted before the update and one accepted before the count includes it.
   assign partner_vector  = decode_index(s1_partner);
   assign older_reserved  = ((decode_index(s1_index) & reserved) != 64'd0);
-  assign ambiguity_room  = (8'(reserved_count) + tokens_ahead + 8'd2) <= 8'(SLOTS);
+  assign ambiguity_room  = (8'(reserved_count) + tokens_ahead + 8'd3) <= 8'(SLOTS);
   assign create          = resolve_apply && (s1_resolution == RESOLVE_CREATE) && (older_reserved || s1_room);
   assign create_fallback = resolve_apply && (s1_resolution == RESOLVE_CREATE) && !create;
   assign reserve_older   = create && !older_reserved;
@@ -604,35 +646,43 @@ module scoreboard
 
   // Blocker that a parked quad waits on
 
-  // The blocker is chosen a cycle after the decision, to keep the search off the decision
-  // path. A blocker that has retired by then wakes the quad at once.
+  // The blocker is chosen a cycle after the decision and written a cycle after that, to keep
+  // the search and the encoder off the decision path and apart. A blocker that has retired
+  // by the write wakes the quad at once.
   logic        wait_request;
   logic [5:0]  wait_entry;
   logic [63:0] wait_blockers;
   logic [63:0] wait_choice;
+  logic        wait_write;
+  logic [5:0]  wait_write_entry;
+  logic [63:0] wait_write_choice;
   logic [5:0]  wait_index;
   logic        wait_gone;
   logic [63:0] retire_vector;
 
   assign retire_vector = retire_valid ? decode_index(retire_token) : 64'd0;
   assign wait_choice   = lowest_one(wait_blockers);
-  assign wait_index    = encode_one_hot(wait_choice);
-  assign wait_gone     = wait_request && ((wait_choice & live & ~retire_vector) == 64'd0);
+  assign wait_index    = encode_one_hot(wait_write_choice);
+  assign wait_gone     = wait_write && ((wait_write_choice & live & ~retire_vector) == 64'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_request <= 1'b0;
+      wait_write   <= 1'b0;
     end
     else begin
       wait_request <= still_blocked;
+      wait_write   <= wait_request;
     end
-    wait_entry    <= s1_index;
-    wait_blockers <= blockers;
+    wait_entry        <= s1_index;
+    wait_blockers     <= blockers;
+    wait_write_entry  <= wait_entry;
+    wait_write_choice <= wait_choice;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (wait_request && (wait_entry == 6'(i))) begin
+      if (wait_write && (wait_write_entry == 6'(i))) begin
         entry_wait[i] <= wait_index;
       end
     end
@@ -748,7 +798,7 @@ module scoreboard
   assign abort_vector  = (redecide_abort ? s1_match : 64'd0) | (pick_abort ? decode_index(pick_index) : 64'd0);
   assign wake_arrival  = new_decided ? (s1_same & s1_younger) : 64'd0;
   assign wake_replay   = (lookup_state == LINE_RESIDENT) ? replay_vector : 64'd0;
-  assign wake_gone     = wait_gone ? decode_index(wait_entry) : 64'd0;
+  assign wake_gone     = wait_gone ? decode_index(wait_write_entry) : 64'd0;
   assign wake_pair     = (pair_keep || pair_move) ? ((s1_same & parked) | pair_vector) : 64'd0;
   assign ambiguous_vector = ambiguous_park ? decode_index(s1_partner) : 64'd0;
   assign move_vector   = pair_move ? partner_vector : 64'd0;
@@ -818,8 +868,8 @@ module scoreboard
 
     // a pair move copies the parked quad's record from the younger token's entry
     always_ff @(posedge decide_clk) begin
-      coverage <= pair_move ? read_coverage : s1_coverage;
-      slot     <= pair_move ? read_slot : park_slot;
+      coverage <= pair_move ? move_coverage : s1_coverage;
+      slot     <= pair_move ? move_slot : park_slot;
       high     <= s1_data[180:176];
     end
 
@@ -864,6 +914,7 @@ module scoreboard
       in_flight      <= 7'd0;
       reserved_count <= 6'd0;
       reservation_dropped <= 1'b0;
+      older_reserve_counted <= 1'b0;
       entered        <= 1'b0;
       entered_reserve <= 1'b0;
     end
@@ -876,8 +927,9 @@ module scoreboard
       entered             <= enter;
       entered_reserve     <= enter && enter_reserve;
       reservation_dropped <= reservation_drop;
+      older_reserve_counted <= reserve_older;
       in_flight           <= in_flight + 7'(order_accepted) - 7'(entered);
-      reserved_count      <= reserved_count + 6'(entered_reserve) + 6'(reserve_older)
+      reserved_count      <= reserved_count + 6'(entered_reserve) + 6'(older_reserve_counted)
                              - 6'(reservation_dropped);
     end
   end
