@@ -1,0 +1,91 @@
+# Views and settings shared by the stages
+
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+set stage_start [clock seconds]
+
+# Silence the kit's known Liberty warning about a timing group on an output port
+suppress_message STA 1212
+
+# Slow corner Liberty, standard cells first so that times are in ps and loads in fF
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# Read a stage's checkpoint, and bar the cells that repair may not use
+proc read_stage {name} {
+  read_db $::build/$name.odb
+  puts "stage: read $name.odb"
+  foreach pattern $::env(REPAIR_DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# Write a stage's checkpoint
+proc write_stage {name} {
+  write_db $::build/$name.odb
+  puts "stage: wrote $name.odb after [expr {[clock seconds] - $::stage_start}] s"
+}
+
+# Wire parasitics and routing layers for estimates before routing
+proc set_parasitics {} {
+  source $::env(RC_TCL)
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Read constraints, and stop on any name in them that matches nothing
+proc read_constraints {file} {
+  set ::unmatched {}
+  rename ::sta::sta_warn ::sta::sta_warn_unchecked
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+      lappend ::unmatched $message
+    }
+    ::sta::sta_warn_unchecked $id $message
+  }
+  set code [catch {read_sdc $file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_unchecked ::sta::sta_warn
+  if {$code} {
+    error "constraints: $file: $result"
+  }
+  if {[llength $::unmatched]} {
+    error "constraints: [llength $::unmatched] names in $file match nothing"
+  }
+  puts "constraints: read $file"
+}
+
+# Stop on an endpoint, port or register that the constraints leave out. Scan inputs that no chain
+# reaches yet are counted apart, since the chains are stitched after placement.
+proc check_constrained {} {
+  set failures 0
+  set waiting 0
+  foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects [lrange $error 1 end]
+    if {[string match "*unconstrained endpoints*" [lindex $error 0]]} {
+      set left {}
+      foreach name $objects {
+        set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst ne "NULL" && [string match */SI $name] && [[$inst findITerm SI] getNet] eq "NULL"} {
+          incr waiting
+        } else {
+          lappend left $name
+        }
+      }
+      set objects $left
+      if {![llength $objects]} {
+        continue
+      }
+    }
+    puts "constraints: [lindex $error 0]"
+    foreach name [lrange $objects 0 19] {
+      puts "  $name"
+    }
+    incr failures
+  }
+  puts "constraints: $waiting unstitched scan inputs left unconstrained"
+  if {$failures} {
+    error "constraints: check_setup found $failures kinds of fault"
+  }
+}

@@ -1,0 +1,64 @@
+# Placement repair and legalization
+source flow/load.tcl
+read_stage 3_1_global
+set_parasitics
+read_constraints $::env(SDC_FLOW)
+
+# Give each constant pin its own tie cell, beside it
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# The test inputs are constant in the flow's constraints, and buffering and repair pass constant
+# nets by. Release them, untimed, until their nets have their buffers.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+set_false_path -from $test_inputs
+
+# Buffer the ports, and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 $test_inputs
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Repair setup paths, then legalize again
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of the cells that repair added
+global_connect
+
+# Area and utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+puts [format "place: %d cells, %.1f um2 of cells, %.1f um2 of macros, utilization %.1f%%" \
+  $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage 3_place
