@@ -78,7 +78,8 @@
       "+test=control +seed=8",
       "+test=bist +seed=9",
       "+test=reset +seed=10",
-      "+test=handshake +seed=11"
+      "+test=handshake +seed=11",
+      "+test=faults +seed=12 +fault_128x64=1:77:41:g_bank[5].u_bank.u_high +fault_32x46=2:0:3:g_macro[2].u_hold_ram +fault_64x28=0:9:17:u_tag_ram"
     ],
     "timescale": "1ns/1ps"
   },

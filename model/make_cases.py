@@ -21,7 +21,8 @@ import rop_model as model
 #   03    QUAD    [183:0] quad_data, [199:184] token index (FFFF: no token),
 #                 [215:200] cycles after its token is accepted (0: the run's advance), [216] exact
 #   04    RUN     [7:0] flags, [31:16] first and [47:32] last accepted quad of the throughput
-#                 window, [55:48] probe kind
+#                 window, [55:48] probe kind, [71:56] least throughput of the window in
+#                 thousandths of a sample per lane per cycle
 #   05    FLUSH   [0] offer the next batch's tokens while the flush runs
 #   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs
 #   07    INIT    [21:0] line, then eight DATA records (beats 0 to 7)
@@ -44,7 +45,7 @@ import rop_model as model
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
 # after the reset that ends the previous RUN, 8 flush and BIST commands must be refused
-# while the batch's tokens are live.
+# while the batch's tokens are live, 16 the window must reach the least throughput.
 
 STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
     READ, WRITE, SWEEP, LOOSE = range(1, 19)
@@ -54,6 +55,7 @@ RUN_PROBE = 1
 RUN_WINDOW = 2
 RUN_FIRST_CYCLE = 4
 RUN_REFUSE = 8
+RUN_FLOOR = 16
 
 PROBE_SINGLE = 1
 PROBE_MSAA = 2
@@ -226,11 +228,11 @@ class Scene:
         for beat in model.beats_of(content):
             self.records.append(record(DATA, beat))
 
-    def run(self, flags=0, window=None, probe=0):
+    def run(self, flags=0, window=None, probe=0, floor=0):
         if flags & RUN_REFUSE:
             self.slice.refused = True
         first, last = window if window else (0, 0)
-        payload = flags | (first << 16) | (last << 32) | (probe << 48)
+        payload = flags | (first << 16) | (last << 32) | (probe << 48) | (floor << 56)
         self.records.append(record(RUN, payload))
         if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH):
             self.slice.core_reset(self.touched)
@@ -254,9 +256,9 @@ class Scene:
         self.records.append(record(FLUSH, int(overlap)))
         self.touched = set()
 
-    def bist(self, overlap=False):
+    def bist(self, overlap=False, result=model.BIST_ALL_PASS):
         self.slice.bist()
-        self.records.append(record(BIST, model.BIST_ALL_PASS | (int(overlap) << 32)))
+        self.records.append(record(BIST, result | (int(overlap) << 32)))
 
     def sweep(self, address, old, new, kind, offset, read=False):
         after_reset = model.Registers().read(address)
@@ -458,6 +460,49 @@ def order(folder):
         scene.sequence = (newer + 1) & 0x1FFF
         scene.run()
 
+    # The older quad of an alias pair arrives first and parks under the younger token's entry.
+    # The younger quad then moves that record to the older token, and it covers one sample of
+    # the older quad, so it must wait for it. One pair for each sample bit.
+    scene.mark("alias older quad first")
+    for bit in range(16):
+        qx, qy = 208 + bit % 8, 100 + bit // 8
+        older = scene.next_sequence()
+        scene.item(qx, qy, 0xFFFF, 1, seq=older, delay=8, exact=True)
+        scene.item(qx, qy, 1 << bit, 0, seq=(older + 256) & 0x1FFF, delay=40, exact=True)
+        scene.run()
+    scene.sequence = (scene.sequence + 256) & 0x1FFF
+
+    # Three live tokens with one position and sequence bits, their quads in token order. The
+    # tokens are back to back, so all three are accepted before order_ready falls. The table
+    # is filled in acceptance order. With one more token after each triple, sixteen triples
+    # start at every fourth entry, and two extra tokens shift the next sixteen by two entries,
+    # so that each pair of entries 2i and 2i + 1 once holds two tokens of a triple.
+    scene.mark("three tokens one sequence")
+
+    # the triples and the other tokens lie in lines of their own sets
+    def filler(index):
+        scene.item(224 + index % 8, 100 + index // 8, 0x1111 << (index % 4), 4,
+                   seq=scene.next_sequence())
+
+    fillers = 0
+    if scene.tokens % 2 != 0:
+        filler(fillers)
+        fillers += 1
+    for index in range(32):
+        if index == 16:
+            filler(fillers)
+            filler(fillers + 1)
+            fillers += 2
+        qx, qy = 216 + index % 8, 100 + index // 8
+        first = scene.next_sequence()
+        for step in range(3):
+            scene.item(qx, qy, 0xFFFF, step, seq=(first + 256 * step) & 0x1FFF, delay=24,
+                       exact=True)
+        filler(fillers)
+        fillers += 1
+    scene.sequence = (scene.sequence + 512) & 0x1FFF
+    scene.run()
+
     # overlapping quads out of order
     scene.mark("overlap out of order")
     positions = scene.region_positions(32, 32, 4, 4)
@@ -586,7 +631,55 @@ def cache(folder):
 
     scene.mark("flush under back-pressure")
     scene.flush()
+
+    write_backs_under_traffic(scene)
+    scene.flush()
     scene.save(folder)
+
+
+def write_backs_under_traffic(scene):
+    """Slots at full rate while killed quads of missing tokens evict a dirty line every 16 quads.
+
+    Every hit lies in the bank half 0 and covers one sample of pixels 0 and 1 and another of
+    pixels 2 and 3, so its two slots use the two bank pairs of that half in turn. Each bank
+    pair is then free at least every other cycle, a victim read or fill beat never waits two
+    cycles, and no slot is held for one. The slots keep the lanes busy, so the window must
+    reach one sample per lane per cycle, less one percent for its edges.
+    """
+    scene.config(latency=20, request_ready=100, response_valid=100, advance=40, jitter=0)
+    scene.mark("write-backs under full traffic")
+
+    # hit region in the sets of rows 0 to 3, victims in the sets of rows 4 to 7
+    region = scene.region_positions(64, 64, 16, 8)
+    hits = [position for position in region if (position[0] ^ position[1]) & 1 == 0]
+    victims = [(64 + 2 * (index % 8), 72 + 2 * (index // 8)) for index in range(32)]
+    for qx, qy in region + victims:
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    quads = 1024
+    every = 16
+    scene.rng.shuffle(hits)
+    pairs = []
+    misses = 0
+    for index in range(quads):
+        if index % every == every - 1:
+            qx, qy = victims[misses % 32]
+            qx += 16 * (1 + misses // 32)
+            scene.item(qx, qy, 0, 0, seq=scene.next_sequence())
+            pairs.append(0)
+            misses += 1
+            continue
+        qx, qy = hits[(index - misses) % len(hits)]
+        low, high = sorted(scene.rng.sample(range(4), 2))
+        coverage = sum(1 << (4 * pixel + (low if pixel < 2 else high)) for pixel in range(4))
+        scene.item(qx, qy, coverage, scene.rng.randrange(8), seq=scene.next_sequence())
+        pairs.append(4)
+    first, last = 64, quads - 32
+    samples = sum(pairs[first:last])
+    slot_cycles = sum((count + LANES - 1) // LANES for count in pairs[first:last])
+    least = 0.99 * samples / (LANES * slot_cycles)
+    scene.run(RUN_WINDOW | RUN_FLOOR, window=(first, last), floor=int(least * 1000))
 
 
 def hold(folder):
@@ -720,6 +813,25 @@ def bist(folder):
     scene.save(folder)
 
 
+# Faults that the faults run plants in the macro models through its plusargs (see the run list
+# of design.json): a stuck bit in data macro 11 (bank 5 high), an address fault in hold macro 2
+# and a stuck bit in the tag macro.
+FAULTY_MACROS = [11, 18, 20]
+
+
+def faults(folder):
+    scene = Scene("faults", 1111, "BIST with planted faults")
+    scene.config(latency=20, request_ready=80, response_valid=80, advance=20, jitter=4)
+    expected = model.BIST_ALL_PASS
+    for macro in FAULTY_MACROS:
+        expected &= ~(1 << macro)
+    scene.mark("BIST with planted faults")
+    scene.bist(result=expected)
+    scene.read(model.BIST_RESULT, expected)
+    scene.status()
+    scene.save(folder)
+
+
 def reset(folder):
     scene = Scene("reset", 909, "resets in traffic")
     scene.config(latency=40, request_ready=60, response_valid=60, advance=12, jitter=6)
@@ -817,6 +929,7 @@ SCENES = {
     "bist": bist,
     "reset": reset,
     "handshake": handshake,
+    "faults": faults,
 }
 
 

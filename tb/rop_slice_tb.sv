@@ -21,6 +21,7 @@ module rop_slice_tb;
   endfunction
   localparam int TAG_CLEAR = 64;
   localparam int BIST_OPERATIONS = 2240;
+  localparam int BIST_TOTAL = 2253;
   localparam int BIST_LIMIT = 40000;
   localparam logic [31:0] CONTROL_RESET = 32'h0780_0801;
   localparam logic [31:0] CONTROL_READ_MASK = 32'h07ff_ffff;
@@ -63,6 +64,7 @@ module rop_slice_tb;
   localparam int RUN_WINDOW = 2;
   localparam int RUN_FIRST_CYCLE = 4;
   localparam int RUN_REFUSE = 8;
+  localparam int RUN_FLOOR = 16;
 
   localparam int PROBE_SINGLE = 1;
   localparam int PROBE_MSAA = 2;
@@ -675,6 +677,7 @@ module rop_slice_tb;
     int probe;
     longint start;
     bit orphans;
+    real floor;
     flags = records[run_record][7:0];
     probe = records[run_record][55:48];
     batch_range_before(run_record, first_token, last_token, first_quad, last_quad);
@@ -744,6 +747,15 @@ module rop_slice_tb;
       $display("[%0.1f ns] %s: window of %0d quads over %0d cycles, %0d samples, mean advance %0.1f, longest %0d",
                $realtime, test, u_link.window_quads, u_link.window_end - u_link.window_start,
                u_link.window_samples, window_advance, u_link.window_advance_max);
+      if ((flags & RUN_FLOOR) != 0) begin
+        floor = real'(records[run_record][71:56]) / 1000.0;
+        $display("[%0.1f ns] %s: %0.4f samples per lane per cycle, at least %0.3f expected",
+                 $realtime, test, window_throughput, floor);
+        if (window_throughput < floor) begin
+          error($sformatf("the window gave %0.4f samples per lane per cycle, below the least of %0.3f for its slots",
+                          window_throughput, floor));
+        end
+      end
     end
     wait_idle(orphans);
   endtask
@@ -828,6 +840,14 @@ module rop_slice_tb;
     end
     if (span > BIST_LIMIT) begin
       error($sformatf("BIST took %0d cycles, over %0d", span, BIST_LIMIT));
+    end
+
+    // The order port closes an edge after the start edge and opens an edge after busy falls,
+    // so it stays closed for the 2,253 cycles of a run at one operation per cycle. The bench
+    // may see the opening an edge late.
+    if (span > BIST_TOTAL + 1) begin
+      error($sformatf("BIST closed the order port for %0d cycles, more than the %0d of one operation per cycle",
+                      span, BIST_TOTAL));
     end
     if (overlap) begin
       return;
@@ -941,6 +961,23 @@ module rop_slice_tb;
 
   // Ring checks that need no scene
 
+  // Send one read, check its answer and data, and wait until a next header can be answered
+  task automatic fetch_pass(input int address, input logic [1:0] answer,
+                            input logic [31:0] value, input string what);
+    int packet;
+    packet = u_ring.queue_packet(2'd0, 0, address, 32'h0, 0);
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_answer[packet] != answer) begin
+      error($sformatf("%s of %02h was answered %0d, not %0d", what, address,
+                      u_ring.packet_answer[packet], answer));
+    end
+    else if (answer == 2'd2 && u_ring.packet_answer_data[packet] !== value) begin
+      error($sformatf("%s of %02h returned %h, not %h", what, address,
+                      u_ring.packet_answer_data[packet], value));
+    end
+    repeat (8) @(posedge ring_clk);
+  endtask
+
   task automatic ring_checks();
     int packets [8];
     logic [31:0] first_value;
@@ -991,6 +1028,34 @@ module rop_slice_tb;
                    "after back-to-back writes");
     write_register(5, second_value);
     check_register(5, second_value, '1, "after the retried write");
+
+    $display("[%0.1f ns] %s: read fetches and retries around another address", $realtime, test);
+    first_value = u_link.next_random();
+    second_value = u_link.next_random();
+    write_register(12, first_value);
+    write_register(13, second_value);
+    repeat (12) @(posedge ring_clk);
+
+    // A fetch of another address drops the fetched data, so the retry fetches again.
+    fetch_pass(12, 2'd3, 'x, "the first pass of a read");
+    fetch_pass(13, 2'd3, 'x, "a read of another address after a fetch");
+    fetch_pass(12, 2'd3, 'x, "a retry after another address was fetched");
+    fetch_pass(12, 2'd2, first_value, "the retry of a read fetched again");
+    fetch_pass(13, 2'd3, 'x, "a read whose fetched data was dropped by another fetch");
+    fetch_pass(13, 2'd2, second_value, "the retry of the other address");
+
+    // A read of another address while the fetch is busy has no effect.
+    packets[0] = u_ring.queue_packet(2'd0, 0, 12, 32'h0, 0);
+    packets[1] = u_ring.queue_packet(2'd0, 0, 13, 32'h0, 0);
+    u_ring.wait_packet(packets[0]);
+    u_ring.wait_packet(packets[1]);
+    if (u_ring.packet_answer[packets[0]] != 2'd3 || u_ring.packet_answer[packets[1]] != 2'd3) begin
+      error($sformatf("a read and a read of another address three ring cycles behind it were answered %0d and %0d, not both not-ready",
+                      u_ring.packet_answer[packets[0]], u_ring.packet_answer[packets[1]]));
+    end
+    repeat (8) @(posedge ring_clk);
+    fetch_pass(12, 2'd2, first_value, "a retry after a read of another address met a busy fetch");
+    fetch_pass(12, 2'd3, 'x, "a second retry after the fetched data was used");
 
     $display("[%0.1f ns] %s: ring commands while the core is in reset", $realtime, test);
     @(negedge clk);
@@ -1285,7 +1350,7 @@ module rop_slice_tb;
     wait_ready_after_power_up();
     case (test)
       "workload", "advance": play("workload");
-      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake": play(test);
+      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults": play(test);
       "control": begin
         ring_checks();
         play("control");
