@@ -97,7 +97,7 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - medium
      - The interface specification states the bound (about 47 cycles) and the drop beyond it,
        about 64 / (*L* + 17) quads per cycle.
-     - ``+test=workload`` at an advance of 40 cycles, ``+test=lead`` at 80 cycles against the
+     - ``+test=workload`` at an advance of 40 cycles, ``+test=advance`` at 80 cycles against the
        predicted rate
    * - R10
      - From the southwest pin the farthest sink is about 326 um away, and with RVT clock buffers
@@ -119,7 +119,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
    * - R12
      - 9,000 plus 4,991 um2 in 200 x 126 um is 55.5%, not 54%.
      - low
-     - The outline is 203.904 x 127.44 um (3,776 sites by 472 rows) at 1.6:1, 53.8%.
+     - The outline is sized from the first synthesis at 54% and 1.6:1. With the measured cell
+       area it is 224.640 x 140.400 um, larger than the planned 203.904 x 127.44 um.
      - floorplan stage report, ``make check-floorplan`` (outline and utilization)
    * - S1
      - A token whose set was pinned by another line waited before the table. Its quad, already
@@ -165,3 +166,26 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        fails an assertion on a read and write of one word on one edge.
      - ``+test=order`` (one pixel, two samples, at every spacing), macro model assertion in
        every run
+   * - M1
+     - The Murphi message model found that a token accepted between a flush and a BIST start
+       can dirty a line again, and BIST then overwrites it, losing its pixels.
+     - medium
+     - None in the RTL yet. The interface states that the slice must be flushed, with no
+       traffic in between, before BIST is started. A clean flag that refuses BIST after any
+       allocation would close it.
+     - message model (counterexample kept); open
+   * - M2
+     - A token waiting for an allocation can be passed by a younger token of another set, and
+       the younger line is filled first. The plan's deadlock argument assumes that older tokens
+       never wait on younger ones.
+     - low
+     - None yet. The final image stays correct in every bench run, and the pipeline model found
+       no deadlock with the pinned-set rule.
+     - ``+test=cache`` (outcome only); open
+   * - B1
+     - A BIST engine that skips the tag macro, or runs extra operations, still reports every
+       macro as passing.
+     - medium
+     - The bench plants faults in the SRAM models and checks each macro's pass bit and the
+       BIST length.
+     - ``+test=faults``, ``+test=bist``

@@ -502,8 +502,10 @@ A token or quad offered in the first cycle in which ready is high is taken norma
 A ring reset (``ring_rst_n``) alone clears this slice's station. While it lasts, every flit that
 reaches the station is dropped and ``ring_out_valid`` is low. A write whose last data flit was
 taken before the reset takes effect, an earlier one does not, and fetched read data is dropped.
-The core, its links and the blend state are not affected. After the reset the station decodes
-the first flit with ``ring_in_valid`` high as a header.
+The core, its links and the blend state are not affected. After the reset the station keeps
+dropping flits until it sees a cycle with ``ring_in_valid`` low, so the rest of a packet cut by
+the reset is dropped whole. The first flit after that idle cycle is decoded as a header. The ring
+master must therefore start with at least one idle cycle after the ring reset.
 
 ==============  ======================================================  ===========
 Reset           Minimum low time                                        At nominal

@@ -19,7 +19,7 @@ in the interface specification of the slice. This document describes how the sli
 =================  ========  ==================================================================
 Parameter          Value     Meaning
 =================  ========  ==================================================================
-``LANES``          2 to 6    blend lanes, default 4, set after the first synthesis
+``LANES``          2         blend lanes (2 to 6 allowed), set from the first synthesis
 ``TOKENS``         64        order tokens held at once
 ``HOLD_SLOTS``     32        quads that can be parked
 ``SETS``           64        cache lines, one per set (direct mapped)

@@ -51,37 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the collar cells and the flops around the SRAMs in RVT, since faster ones lose SRAM input hold
-set macro_insts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_insts $inst
-  }
-}
-set collars 0
-foreach macro $macro_insts {
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm isClocked]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[regsub {_ASAP7_75t_(L|SL)$} $master_name {_ASAP7_75t_R} rvt_name]} {
-        $inst swapMaster [$db findMaster $rvt_name]
-        incr collars
-      }
-    }
-  }
-}
-puts "floorplan: $collars collar cells set to RVT"
+# Keep the collar cells and the flops that drive them in RVT
+collars_to_rvt
 
 # Size the core from the cell and macro area
 set cell_area 0.0

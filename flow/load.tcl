@@ -27,6 +27,44 @@ proc write_stage {name} {
   puts "stage: wrote $name.odb after [expr {[clock seconds] - $::stage_start}] s"
 }
 
+# Set the collar cells, and the flops that drive them, back to RVT where repair or synthesis chose a
+# faster flavour, since faster ones lose SRAM input hold
+proc collars_to_rvt {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set collar [$driver getInst]
+      set cells [list $collar]
+      foreach input [$collar getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+          set source [[[$input getNet] getFirstOutput] getInst]
+          if {[string match SDFH* [[$source getMaster] getName]]} {
+            lappend cells $source
+          }
+        }
+      }
+      foreach cell $cells {
+        if {[regsub {_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName] {_ASAP7_75t_R} rvt_name]} {
+          $cell swapMaster [$db findMaster $rvt_name]
+          incr swapped
+        }
+      }
+    }
+  }
+  puts "collars: $swapped collar cells and flops set to RVT"
+}
+
 # Wire parasitics and routing layers for estimates before routing
 proc set_parasitics {} {
   source $::env(RC_TCL)

@@ -16,7 +16,7 @@ set_false_path -from $test_inputs
 
 # Buffer the ports, and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_inputs
 
 # Legalize
@@ -24,9 +24,11 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Repair setup paths, then legalize again
+# Repair setup paths and the slew that this leaves, then legalize again
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -repair_tns 100
+  collars_to_rvt
+  repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
 }
 optimize_mirroring

@@ -50,7 +50,7 @@ opt_clean
 # Map flops that capture SRAM outputs
 select -set capture t:fakeregfile_128x64 t:fakeregfile_32x46 %u t:fakeram7_64x28 %u %co2:+\[rdata_out,rd_out,D\] {t:$_DFF_P_} %i
 set capture_flops [tee -q -s result.string select -list @capture]
-puts "synth: [llength $capture_flops] flops capture SRAM outputs"
+log "synth: [llength $capture_flops] flops capture SRAM outputs"
 if {[llength $capture_flops]} {
   dfflibmap -liberty $::env(FLOP_LIB) -dont_use *DFFHQx4* -dont_use *DFFL* -dont_use *ASRH* @capture
 }
@@ -100,7 +100,7 @@ set flops [count t:DFF*_ASAP7_75t_*]
 set clock_gates [count t:ICG*_ASAP7_75t_*]
 set slvt [count t:*_ASAP7_75t_SL]
 set macros [count t:fakeregfile_128x64 t:fakeregfile_32x46 t:fakeram7_64x28]
-puts "synth: $cells standard cells, [expr {$cells - $buffers_ties}] without buffers and ties, $flops flops, $clock_gates clock gates, $macros macros"
-puts [format "synth: SLVT share %.1f%%" [expr {100.0 * $slvt / $cells}]]
+log "synth: $cells standard cells, [expr {$cells - $buffers_ties}] without buffers and ties, $flops flops, $clock_gates clock gates, $macros macros"
+log [format "synth: SLVT share %.1f%%" [expr {100.0 * $slvt / $cells}]]
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
