@@ -44,7 +44,7 @@ UTILIZATION_MAX ?= 0.70
 # Placement and repair settings
 PLACE_DENSITY   ?= 0.62
 PLACE_REPAIR_TIMING ?= 1
-PLACE_ROUTABILITY ?= 1
+PLACE_ROUTABILITY ?= 0
 REPAIR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRH* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL
 
 SDC_FUNC  := constraints/func.sdc
@@ -69,10 +69,14 @@ grid: $(BUILD)/2_2_grid.odb
 global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb
 
-# Synthesis, redone whenever one of its settings changes
-SYNTH_SETTINGS := $(BUILD)/synth.settings
-$(shell mkdir -p $(BUILD); echo "LANES=$(LANES) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" | cmp -s - $(SYNTH_SETTINGS) || echo "LANES=$(LANES) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" > $(SYNTH_SETTINGS))
+# A stage is redone whenever one of its settings changes: each stage's settings file is rewritten
+# only when its contents differ
+settings = $(shell mkdir -p $(BUILD); echo "$(2)" | cmp -s - $(BUILD)/$(1).settings || echo "$(2)" > $(BUILD)/$(1).settings)$(BUILD)/$(1).settings
+SYNTH_SETTINGS := $(call settings,synth,LANES=$(LANES) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
+FLOORPLAN_SETTINGS := $(call settings,floorplan,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL) MACRO_HALO=$(MACRO_HALO))
+PLACE_SETTINGS := $(call settings,place,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) REPAIR_DONT_USE=$(REPAIR_DONT_USE))
 
+# Synthesis
 $(BUILD)/1_synth.v: $(SYNTH_FILES) $(SYNTH_SETTINGS) flow/synth.tcl flow/wrapper_map.v flow/dff_map.v flow/lib.mk
 	@mkdir -p $(LOGS)
 	@echo "synth: top $(SYNTH_TOP), LANES=$(LANES), $(words $(SYNTH_FILES)) files"
@@ -80,7 +84,7 @@ $(BUILD)/1_synth.v: $(SYNTH_FILES) $(SYNTH_SETTINGS) flow/synth.tcl flow/wrapper
 	@grep -E "^synth:" $(LOGS)/1_synth.log || true
 
 # Floorplan: scan flops, outline, macros, pins, taps
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.tcl flow/load.tcl
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
@@ -89,7 +93,7 @@ $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/grid.tcl flow/load.tcl
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/2_2_grid.log
 
 # Global placement
-$(BUILD)/3_1_global.odb: $(BUILD)/2_2_grid.odb flow/global.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_2_grid.odb $(PLACE_SETTINGS) flow/global.tcl flow/load.tcl $(SDC_FLOW)
 	$(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
 # Repair and detailed placement
@@ -144,3 +148,10 @@ ci: ci-verify ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Picture of the placed layout, cells coloured by unit
+PICTURE ?= runs/img/placed.png
+picture: $(BUILD)/3_place.odb flow/picture.tcl scripts/draw_layout.py
+	STAGE=3_place $(OPENROAD) flow/picture.tcl 2>&1 | tail -1
+	@mkdir -p $(dir $(PICTURE))
+	python3 scripts/draw_layout.py $(BUILD)/3_place.cells $(PICTURE)

@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run is at the SS corner with ideal clocks, OCV derates and the locked uncertainties unless
+a row says otherwise. Slack is in ps and TNS in ns. Runs that decided something have a record
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 10 10 10 12 18
+
+   * - Run (commit)
+     - Stage reached
+     - Setup WNS (func, mbist)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis, 4 lanes (7d2ef95)
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 75,358 cells, 10,635 um2
+   * - first synthesis, 2 lanes (7d2ef95)
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 63,518 cells, 9,206 um2
+   * - trial, area-driven ABC, 2 lanes (184ac0f with the scoreboard's scan_en joined)
+     - placement
+     - -1617
+     - -2628
+     - +36.8
+     - not routed
+     - not routed
+     - 60,335 cells at synthesis
+   * - long paths cut in the RTL, area-driven ABC (489fb31, trial)
+     - placement
+     - -352
+     - -151.7
+     - not read
+     - not routed
+     - not routed
+     - 63,518 cells at synthesis
+   * - CI check, delay-driven ABC (a0cd4ca)
+     - global placement
+     - -256.3
+     - -77.8
+     - +17.5
+     - not routed
+     - not routed
+     - 56.9% with taps, estimated parasitics
+   * - placement of record, delay-driven ABC (98d6b5a)
+     - placement
+     - -4.7
+     - -0.007
+     - +41.1
+     - not routed
+     - not routed
+     - 83,127 cells at synthesis, core 224.640 x 140.400 um, 54.7% at the floorplan
+
+Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
+synthesis change), ``bench.rst`` (testbench, coverage and mutants).
