@@ -133,6 +133,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - Bank channels of 8 to 10 um get no well taps.
      - high
      - Channels are at least 14 um wide, or receive explicit taps, and neighbouring banks abut.
+       In this flow the end caps are tap cells, so 10 um channels were tapped as well (run
+       record on channel taps); the 14 um width stands as planned.
      - ``make check-floorplan`` (channel widths and a tap in every channel row), early
        sign-off on the placed design
    * - S3

@@ -66,5 +66,31 @@ of their own.
      - not routed
      - 83,127 cells at synthesis, core 224.640 x 140.400 um, 54.7% at the floorplan
 
-Records: ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
+   * - routability-driven global placement (489fb31, 5 threads)
+     - placement, global route
+     - -0.9
+     - -0.0015
+     - +41.1
+     - 0 (global route)
+     - not routed
+     - 13,212 um2 of cells placed, 57.7% with taps
+   * - timing-driven global placement only (489fb31, 5 threads)
+     - placement, global route
+     - -0.2
+     - -0.0002
+     - +41.3
+     - 0 (global route)
+     - not routed
+     - 13,241 um2 of cells placed, 57.8% with taps
+   * - CI path with timing-driven global placement only (34fe4a8 flow, 8 threads)
+     - placement
+     - -0.2
+     - -0.0002
+     - +41.3
+     - not routed
+     - not routed
+     - 96,457 cells placed, 57.8% with taps
+
+Records: ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
+channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
 synthesis change), ``bench.rst`` (testbench, coverage and mutants).

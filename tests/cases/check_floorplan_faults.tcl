@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
 set data_macros [lsort -dictionary $data_macros]
 set west [$block findInst [lindex $data_macros 0]]
 set east [$block findInst [lindex $data_macros 1]]
+if {[[$west getBBox] xMin] > [[$east getBBox] xMin]} {
+  lassign [list $east $west] west east
+}
 
 # Turn the west macro of the first bank to face away from its channel
 set before [$west getBBox]
