@@ -80,3 +80,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Scan inputs and outputs
+# The kit's scan flops check SI whatever SE holds, so the scan ports stay timed outside shift. Each
+# chain's ends are read on the ring clock with the port's 2.0 ns budget outside the block. Like the
+# other crossings, each path keeps one core period inside the block, so the bound is that period
+# plus the outside budget.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk]
+set_max_delay 3000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports scan_out*]

@@ -1,6 +1,6 @@
 # Placement repair and legalization
 source flow/load.tcl
-read_stage 3_1_global
+read_stage 3_2_scan
 set_parasitics
 read_constraints $::env(SDC_FLOW)
 
