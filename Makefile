@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 include flow/lib.mk
 include verify.mk
+include scan.mk
+include checks.mk
 
 # Build settings
 LANES   ?= 2
@@ -61,12 +63,13 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS     := $(BUILD)/logs
 
-.PHONY: synth floorplan grid global place place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
+.PHONY: synth floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 grid: $(BUILD)/2_2_grid.odb
 global: $(BUILD)/3_1_global.odb
+scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_place.odb
 
 # A stage is redone whenever one of its settings changes: each stage's settings file is rewritten
@@ -96,13 +99,20 @@ $(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/grid.tcl flow/load.tcl
 $(BUILD)/3_1_global.odb: $(BUILD)/2_2_grid.odb $(PLACE_SETTINGS) flow/global.tcl flow/load.tcl $(SDC_FLOW)
 	$(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
+# Scan chains, stitched in placement order
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/3_2_scan.log
+
 # Repair and detailed placement
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/place.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/load.tcl $(SDC_FLOW)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # Timing of each mode at a placed stage
 $(BUILD)/reports/3_1_global_%.rpt: $(BUILD)/3_1_global.odb flow/report.tcl $(SDC_ALL)
 	STAGE=3_1_global MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_1_global_$*.log
+
+$(BUILD)/reports/3_2_scan_%.rpt: $(BUILD)/3_2_scan.odb flow/report.tcl $(SDC_ALL)
+	STAGE=3_2_scan MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_2_scan_$*.log
 
 $(BUILD)/reports/3_place_%.rpt: $(BUILD)/3_place.odb flow/report.tcl $(SDC_ALL)
 	STAGE=3_place MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_$*.log
@@ -110,9 +120,68 @@ $(BUILD)/reports/3_place_%.rpt: $(BUILD)/3_place.odb flow/report.tcl $(SDC_ALL)
 place-reports: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
 	@grep -h "^timing:" $(LOGS)/3_place_*.log | grep WNS
 
-# Later stages
-cts route finish eco:
-	@echo "$@: this stage of the flow is not written yet; the flow ends at placement ($(BUILD)/3_place.odb)" >&2
+# Clock tree, with setup and hold repaired at the slow and fast corners
+HOLD_CORNERS := ss ff
+$(BUILD)/4_0_tree.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FLOW)
+	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_0_tree.log
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_0_tree.odb flow/cts_repair.tcl flow/load.tcl $(SDC_FLOW)
+	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# Hold repair of the shift mode
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/load.tcl $(SDC_SHIFT)
+	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/4_2_cts_shift.log
+
+# Global routing and repair on its parasitics
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FLOW)
+	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+# Fill and detailed routing
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# Final database, DEF and netlist
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so
+# their cells stay empty.
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_GDS := $(foreach vt,$(VT_ALL),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(SYNTH_TOP) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	@grep -q "ERROR" $(LOGS)/6_gds.log && { echo "gds: errors in the merge" >&2; rm -f $@; exit 1; } || true
+
+# Insertion delay and skew over every sink of the core clock, one corner a session
+CLOCK_DB ?= $(BUILD)/6_final.odb
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export RCX_RULES
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(BUILD)/reports
+	@status=0; for corner in ss tt ff; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/reports/clocks_$$corner.rpt 2>&1 || status=1; \
+	  grep "^clocks:" $(BUILD)/reports/clocks_$$corner.rpt | grep -v "/.*clk .*advance" ; \
+	done; exit $$status
+
+# The clock report must fail on a placement without a tree
+clock-report-faults: $(BUILD)/3_place.odb
+	! CLOCK_DB=$(BUILD)/3_place.odb CLOCK_CORNER=ss $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/reports/clocks_faults.rpt 2>&1
+	grep -q "clocks: FAIL insertion delay" $(BUILD)/reports/clocks_faults.rpt
+	@echo "clock-report-faults: a placement without a tree fails the insertion limit"
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+eco:
+	@echo "$@: no ECO stage yet; the flow ends at $(BUILD)/6_final.odb" >&2
 	@exit 1
 
 # Floorplan rules on a placed design
@@ -137,21 +206,35 @@ EARLY_DB ?= $(BUILD)/3_place.odb
 early: $(EARLY_DB)
 	signoff run signoff/rop_slice.toml --early $(EARLY_DB) --out $(BUILD)/early
 
-# Continuous integration: the flow through global placement, each mode's constraints on it,
-# the floorplan rules and the sign-off command's early checks
-ci-flow: $(BUILD)/3_1_global.odb $(foreach mode,$(MODES),$(BUILD)/reports/3_1_global_$(mode).rpt)
-	@grep -h "^timing:" $(LOGS)/3_1_global_*.log | grep WNS
+# Continuous integration: the flow through global placement and scan stitching, each mode's
+# constraints on it, the floorplan and chain rules and the sign-off command's early checks
+ci-flow: $(BUILD)/3_2_scan.odb $(foreach mode,$(MODES),$(BUILD)/reports/3_2_scan_$(mode).rpt)
+	@grep -h "^timing:" $(LOGS)/3_2_scan_*.log | grep WNS
 
 ci: ci-verify ci-flow
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/3_1_global.odb CHECK_LEGALIZE=1
-	$(MAKE) early EARLY_DB=$(BUILD)/3_1_global.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_LEGALIZE=1
+	$(MAKE) check-chains NETLIST=$(BUILD)/3_2_scan.v
+	$(MAKE) early EARLY_DB=$(BUILD)/3_2_scan.odb
+
+# Sign-off: the flow to GDS, the sign-off command with its figures recorded, and the project's
+# own checks. Every check runs even after a failure, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/rop_slice
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: clock-report check-chains scan-sim checks
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
 
 clean-flow:
 	rm -rf $(BUILD)
 
-# Picture of the placed layout, cells coloured by unit
-PICTURE ?= runs/img/placed.png
-picture: $(BUILD)/3_place.odb flow/picture.tcl scripts/draw_layout.py
-	STAGE=3_place $(OPENROAD) flow/picture.tcl 2>&1 | tail -1
+# Picture of the placed or routed layout, cells coloured by unit
+PICTURE_STAGE ?= 6_final
+PICTURE ?= runs/img/routed.png
+picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl scripts/draw_layout.py
+	STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl 2>&1 | tail -1
 	@mkdir -p $(dir $(PICTURE))
-	python3 scripts/draw_layout.py $(BUILD)/3_place.cells $(PICTURE)
+	python3 scripts/draw_layout.py $(BUILD)/$(PICTURE_STAGE).cells $(PICTURE)

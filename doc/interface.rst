@@ -214,8 +214,9 @@ from a valid input to a ready output in the same cycle.
 No link of the slice takes a transfer while the logic behind it is in reset. ``quad_ready``,
 ``order_ready`` and ``l2_rsp_ready`` are low, and ``l2_req_valid`` is low, from the third or
 fourth ``clk`` edge after ``rst_n`` falls until the core reset has ended. ``order_ready`` and
-``quad_ready`` then stay low for the 64-cycle tag clear and load 1 on the 64th edge after the
-first edge that finds the synchronized reset released.
+``quad_ready`` then stay low for the 64-cycle tag clear. ``order_ready`` loads 1 on the 64th
+edge after the first edge that finds the synchronized reset released, and ``quad_ready`` one edge
+later, since the quad port opens from the order port's registered state.
 
 Quad link
 ---------

@@ -451,7 +451,8 @@ Core reset (``rst_n``)
    skids, the hold-buffer free list, every pipeline valid bit, the allocation and fill queues,
    the blend state entries, STATUS and the BIST result. The data macros are not cleared. From
    the first edge *r* on which the synchronized reset is low again, the tag array is written
-   invalid, one set per edge, and ``order_ready`` and ``quad_ready`` load 1 on edge *r* + 64.
+   invalid, one set per edge. ``order_ready`` loads 1 on edge *r* + 64 and ``quad_ready`` on
+   edge *r* + 65, since the quad port opens from a registered copy of the order port's state.
    The cache contents, dirty lines included, are lost. The L2 end of the link shares ``rst_n``,
    so every L2 transfer ends at both ends. The ring keeps running. The core port holds its
    in-reset flag from the reset until it has seen the ring's request low, and the station

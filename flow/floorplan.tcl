@@ -87,20 +87,24 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area
 puts [format "floorplan: core %.3f x %.3f um (%d sites by %d rows), utilization %.1f%%" \
   $core_width $core_height $sites $rows [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
-# Leave a margin outside the core for the pins, so that the core's straps end short of them
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Leave a margin outside the core for the pins, so that the core's straps end short of them. The
+# east and west margins are wider, so that the die keeps the core's aspect; both stay on the 48 nm
+# grid and the east and west ones on the sites too.
+set margin_y 2.16
+set margin_x [expr {0.432 * ceil(($::env(ASPECT) * ($core_height + 2 * $margin_y) - $core_width) / 2 / 0.432 - 1e-6)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site asap7sc7p5t
 source $::env(TRACKS_TCL)
+puts [format "floorplan: die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
 
 # Find the macros by master, ordered by the index in their names
 proc macros_of {master_name} {

@@ -7,9 +7,19 @@ set stage_start [clock seconds]
 # Silence the kit's known Liberty warning about a timing group on an output port
 suppress_message STA 1212
 
-# Slow corner Liberty, standard cells first so that times are in ps and loads in fF
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Slow corner Liberty, standard cells first so that times are in ps and loads in fF. Stages that
+# repair hold name their corners in CORNERS, and the register files' typical view serves each.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # Read a stage's checkpoint, and bar the cells that repair may not use

@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
   } elseif {[$master isCore]} {
     set kind cell
   } else {
