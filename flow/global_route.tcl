@@ -36,22 +36,22 @@ foreach layer {M4 M5 M6 M7} {
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Repair slew, setup and hold on the routed estimates, and route the changes again
+# Repair slew and capacitance on the routed estimates, and route the changes again. Setup and
+# hold were repaired at the tree stage: repair_timing with incremental routing did not finish
+# one pass over 1,169 endpoints in half an hour here.
 estimate_parasitics -global_routing
 puts "global route: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
-collars_to_rvt
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 puts "global route: timing after repair"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_1_grt_setup.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
