@@ -77,6 +77,8 @@ place: $(BUILD)/3_place.odb
 settings = $(shell mkdir -p $(BUILD); echo "$(2)" | cmp -s - $(BUILD)/$(1).settings || echo "$(2)" > $(BUILD)/$(1).settings)$(BUILD)/$(1).settings
 SYNTH_SETTINGS := $(call settings,synth,LANES=$(LANES) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
 FLOORPLAN_SETTINGS := $(call settings,floorplan,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL) MACRO_HALO=$(MACRO_HALO))
+ROUTE_END_ITER ?= 64
+ROUTE_SETTINGS := $(call settings,route,ROUTE_END_ITER=$(ROUTE_END_ITER))
 PLACE_SETTINGS := $(call settings,place,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) REPAIR_DONT_USE=$(REPAIR_DONT_USE))
 
 # Synthesis
@@ -137,8 +139,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(S
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # Fill and detailed routing
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Final database, DEF and netlist
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl

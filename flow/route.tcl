@@ -19,7 +19,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
   -verbose 1
 
 set violations [detailed_route_num_drvs]
