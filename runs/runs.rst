@@ -91,6 +91,40 @@ of their own.
      - not routed
      - 96,457 cells placed, 57.8% with taps
 
-Records: ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
+   * - first full pass, placement (9c81ddb flow, 8 threads)
+     - placement with scan
+     - +0.6
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 96,820 cells, 13,284 um2 of cells, 57.9%
+   * - first full pass, tree and repair at SS and FF (9c81ddb, 8 threads)
+     - clock tree
+     - -19.6
+     - -0.474
+     - +4.6 (SS and FF)
+     - not routed
+     - not routed
+     - 10,104 hold buffers (+3.9% area), 576 more for shift
+   * - first full pass, global route (9c81ddb, 14 threads)
+     - global route
+     - -159.3
+     - -55.5
+     - -32.0
+     - 0
+     - not routed
+     - 1,057,938 um of wire
+   * - first full pass, routed, sign-off run (07efbbd, 14 threads for routing)
+     - GDS, sign-off
+     - -223
+     - -89.7
+     - -42.9 (FF)
+     - 0 (global route)
+     - 6,417 router violations, 241 DRC markers
+     - 104,868 cells, 14,558 um2, 62.5%
+
+Records: ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
+``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
 channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
 synthesis change), ``bench.rst`` (testbench, coverage and mutants).

@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
     set cell_area [expr {$cell_area + $area}]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]

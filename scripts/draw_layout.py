@@ -43,7 +43,7 @@ def main(cells_path, png_path):
         for unit, kind, x0, y0, x1, y1 in shapes:
             if kind != kind_wanted:
                 continue
-            color = MACRO if kind == "macro" else COLORS.get(unit.split("[")[0], OTHER)
+            color = MACRO if kind == "macro" else COLORS.get(unit.replace("\\", "").split("[")[0], OTHER)
             left = int(float(x0) * PIXELS_PER_UM)
             right = max(left + 1, int(float(x1) * PIXELS_PER_UM))
             bottom = int(float(y0) * PIXELS_PER_UM)

@@ -8,55 +8,65 @@ blend state entries and starts memory BIST. The block is built flat in ASAP7 at 
 21 SRAM macros, memory BIST on every macro and full scan, by the project's own Yosys and
 OpenROAD Tcl flow under make.
 
-![Placed rop_slice](runs/img/placed.png)
+![Routed rop_slice](runs/img/routed.png)
 
-Placed slice (commit 98d6b5a, `make picture`): data macros in the north and south rows, the hold
+Routed slice (07efbbd, `make picture`): data macros in the north and south rows, the hold
 and tag macros in the east strip, the scoreboard in red, banks in blue, lanes in light green,
-crossbar in green, slot unit in cyan, other cells in grey.
+crossbar in green, slot unit in cyan, fill and evict datapath in white. Cells that the flow added
+(clock, repair and hold buffers) are grey.
 
-The design is **not signed off**. The flow ends at placement; placed timing at the slow corner is
-within 5 ps of the 1.0 GHz clock, and every check after placement is open (`signoff/pending`).
+The design is **not signed off**. The first full pass took it from RTL to GDS and through the
+whole sign-off run, which ends in SIGNOFF FAIL. Fifteen of its failing checks failed only on
+pending rows written before the layout existed, which now pass; the rows are gone. Every miss is listed in `signoff/pending` with its
+figure and cause, and `runs/first_full_pass.rst` records the pass.
+
+RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
+a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures name the run that gave them (records in `runs/`). Timing is at SS from placement
-estimates, with the typical-only SRAM views derated by 10%, so it is an estimate.
+Figures name the run that gave them (records in `runs/`). The register files have a typical
+view only, derated by 10%, so every timing figure that involves them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | `+test=workload`, `signoff --only bench` (7d2ef95 and later) |
+| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | `+test=workload`, `signoff --only bench` |
 | release-to-write per sample slot | at most 11 cycles | 9 | every bench run that measures it |
 | BIST of all 21 macros | at most 40,000 cycles | 2,249 | `+test=bist` |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (63,518 cells; 75,358 at 4 lanes) | `runs/first_synthesis.rst` |
-| cells | about 50,000, ceiling 100,000 | 83,127 after the delay-driven map | placement of record, 98d6b5a |
-| setup at SS, func and mbist, placed | WNS no worse than -50 ps at placement | -4.7 ps (TNS -7.1 ps) | placement of record, 98d6b5a |
-| hold, placed | not negative | +41.1 ps (SS) | placement of record; FF not yet timed |
-| outline | 1.6:1 at 54% | 224.640 x 140.400 um, 54.7% | floorplan stage, 98d6b5a |
-| bank channel taps | every cell within 30 um of a tap | all 1,036 channel rows tapped, farthest 12.5 um | `make check-floorplan` |
-| SLVT share | at most 32% | 0% | synthesis, 98d6b5a |
-| coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
-| clock insertion and skew | 350 ps, 80 ps | not built yet | |
-| static IR drop | 2% | not analysed yet | |
-| scan chains | 16, within 2% | flops are scan flops; chains not stitched yet | |
-| sign-off in all three modes | SIGNOFF PASS | not run; `signoff/pending` lists every open check | |
+| cells | about 50,000, ceiling 100,000 | 83,127 after synthesis (the `size` check passes); 104,868 in the routed design, of which about 10,700 are hold buffers | sign-off run of 07efbbd |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 54.7% at the floorplan | `check-utilization`, first full pass |
+| setup at SS, func and mbist | WNS 0 | -223 ps at SS, 1,147 endpoints | sign-off run of 07efbbd |
+| hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
+| clock insertion | at most 350 ps | 305.2 ps at SS, 223.2 at TT, 177.6 at FF (own script); 395 ps by the sign-off run's `clock_latency` | `make clock-report` |
+| clock skew, flops and SRAM pins | at most 80 ps | 76.7 ps at SS, 57.6 at TT, 46.4 at FF (own script); 96.5 ps by the sign-off run's `clock_skew` | `make clock-report` |
+| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS | sign-off run of 07efbbd |
+| SLVT share | at most 32% | 0% | `check-slvt` |
+| collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
+| scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
+| scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim` |
+| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
+| routing | no violation | 6,417 router violations after two detailed-routing iterations | sign-off run of 07efbbd |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | CI run of 9c81ddb |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 9c81ddb |
+| sign-off in all three modes | SIGNOFF PASS | in SIGNOFF FAIL | sign-off run of 07efbbd |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`); the Murphi models of the
 ordering rules; every unit of the plan in RTL with its 21 macros behind collared wrappers; the
-self-checking testbench with its reference model, passing all twelve runs, with coverage and
-mutants over their bars; per-mode constraints; the flow through placement with the macros,
-pins, channels, taps and power grid laid out by script; placed timing at SS within the 50 ps
-allowed at this stage; the early sign-off checks and the floorplan check on the placed design,
-both run by CI.
+self-checking testbench with its reference model, with coverage and mutants over their bars; per
+mode constraints; the flow from synthesis to GDS, with scan stitching, clock tree, repair at SS
+and FF, routing, fill and GDS; the project's own checks (floorplan, chains, scan shift, collar
+depth, reset simulation, utilization, SLVT share, clock insertion and skew), each with a target
+that plants a fault and expects it caught.
 
-Open: scan stitching, the clock tree, routing, GDS, the FF corner, IR drop and the full sign-off
-run, all of which are the next stages of the flow. Three mutants survive that change nothing at
-the ports (`runs/bench.rst`). Two findings of the Murphi models are open in the review table
-(M1: BIST after a flush must see no traffic in between; M2: allocation order across sets). Gate
-level simulation has not been run.
+Open: everything in `signoff/pending`. The largest items are clock insertion over 350 ps, setup
+after routing, the detailed routing (stopped after two iterations in this pass to keep the run
+within the session), and hold buffers on the SRAM inputs that the planned SRAM clock advance
+should make unnecessary. Three mutants survive that change nothing at the ports
+(`runs/bench.rst`). Two findings of the Murphi models are open in the review table (M1 and M2).
 
 ## Layout of the repository
 
@@ -68,7 +78,7 @@ level simulation has not been run.
 | `models/` | Murphi models of the ordering rules (`make model`) |
 | `constraints/` | one SDC per mode: `func`, `mbist`, `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan rules) |
+| `scripts/` | the project's own checks: floorplan, chains, scan shift, collars, reset simulation, utilization, SLVT, clocks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification (`plan.rst`), interface, design review |
 | `runs/` | table of runs, run records, layout pictures |
@@ -76,14 +86,16 @@ level simulation has not been run.
 ## Tools
 
 The project needs the `signoff` command of this machine (sign-off is its verdict alone), Yosys
-with `read_slang`, OpenROAD, OpenSTA, Verilator 5, KLayout, Python 3 and, for `make model`
-only, rumur. The ASAP7 platform is read from `/opt/orfs/flow/platforms/asap7`.
+with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and, for
+`make model` only, rumur. The ASAP7 platform is read from `/opt/orfs/flow/platforms/asap7`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, then the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, then the flow through global placement and scan stitching, the floorplan and chain checks and `signoff run --early` |
+| `make signoff` | the flow to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (hours) |
+| `make own-checks` | the project's own checks on the final netlist and database |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
