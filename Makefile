@@ -124,6 +124,8 @@ place-reports: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
 
 # Clock tree, with setup and hold repaired at the slow and fast corners
 HOLD_CORNERS := ss ff
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export RCX_RULES
 $(BUILD)/4_0_tree.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FLOW)
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_0_tree.log
 
@@ -142,8 +144,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(S
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# Repair of slew, setup and hold on the extracted routing, and routing of the changes
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW)
+	CORNERS="$(HOLD_CORNERS)" ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # Final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so
@@ -162,11 +168,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 
 # Insertion delay and skew over every sink of the core clock, one corner a session
 CLOCK_DB ?= $(BUILD)/6_final.odb
-RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-export RCX_RULES
+CLOCK_CORNERS ?= ss tt ff
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(BUILD)/reports
-	@status=0; for corner in ss tt ff; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/reports/clocks_$$corner.rpt 2>&1 || status=1; \
 	  grep "^clocks:" $(BUILD)/reports/clocks_$$corner.rpt | grep -v "/.*clk .*advance" ; \
 	done; exit $$status
@@ -182,9 +187,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-eco:
-	@echo "$@: no ECO stage yet; the flow ends at $(BUILD)/6_final.odb" >&2
-	@exit 1
+eco: $(BUILD)/5_3_eco.odb
 
 # Floorplan rules on a placed design
 CHECK_DB ?= $(BUILD)/3_place.odb

@@ -586,8 +586,11 @@ Clock tree
 ``clk`` enters on the west edge just above the south row of banks. A trunk with double width and
 spacing on M6 and M7 runs from the pin to the middle of the die (about 130 um). An H-tree of large
 buffers drives about 16 taps, and the taps near the macro rows sit in the bank channels. The tree
-builder works below the taps. Clock buffers and clock gates are LVT, because with RVT the farthest
-sinks, about 300 um of wire from the pin, come to about 390 ps.
+builder works below the taps. Clock buffers and clock gates are SLVT. The first plan had LVT,
+because with RVT the farthest sinks, about 300 um of wire from the pin, come to about 390 ps.
+The routed LVT tree of the first full pass came to 488 ps at SS, and on placement estimates the
+same tree in SLVT took 78 ps off the latest sink and halved the skew. The tree has about 1,100
+cells, about 1% of the design, against the 32% allowed for SLVT.
 
 ==============================  =====================  =================
 Insertion delay at SS           Budget                 Source

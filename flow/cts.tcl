@@ -11,16 +11,18 @@ set dbu [$block getDbUnitsPerMicron]
 # Estimate clock wires on M5, whose resistance is a third of the platform's clock estimate
 set_wire_rc -clock -layer M5
 
-# Make the clock gates LVT, like the clock buffers
+# Make the clock gates SLVT, like the clock buffers. With LVT the tree came to 454 ps at SS on
+# placement estimates and 488 ps routed, against 350 ps; SLVT took 78 ps off the estimate and halved
+# the skew.
 set gates 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regsub {^(ICG.*)_ASAP7_75t_R$} $master_name {\1_ASAP7_75t_L} lvt_name]} {
-    $inst swapMaster [$db findMaster $lvt_name]
+  if {[regsub {^(ICG.*)_ASAP7_75t_R$} $master_name {\1_ASAP7_75t_SL} fast_name]} {
+    $inst swapMaster [$db findMaster $fast_name]
     incr gates
   }
 }
-puts "cts: $gates clock gates set to LVT"
+puts "cts: $gates clock gates set to SLVT"
 
 # Take the SRAM clock pins off the clock nets. The tree builder would put them on a tree of their
 # own, clocked well before the flops; they hang on the register tree after it is built.
@@ -49,14 +51,17 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength [concat {*}[dict values $sram_groups]]] SRAM clock pins in [dict size $sram_groups] groups taken off clk"
 
-# Build the tree in LVT buffers, with sink clusters and levels balanced across the clock gates
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Build the tree in SLVT buffers, with sink clusters and levels balanced across the clock gates
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_args {-sink_clustering_enable -balance_levels}
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_args $::env(CTS_ARGS)
+}
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list $clock_buffers \
-  -sink_clustering_enable \
-  -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_args
 estimate_parasitics -placement
 
 # Buffer the clock port beside its pin, so that the port's driver sees one small input rather than
@@ -64,13 +69,53 @@ estimate_parasitics -placement
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_buffer_x [expr {double([$clock_pin xMax]) / $dbu + 4.0}]
 set port_buffer_y [expr {double([$clock_pin yMin]) / $dbu}]
-insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -location [list $port_buffer_x $port_buffer_y] \
+insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $port_buffer_x $port_buffer_y] \
   -buffer_name clock_port_buffer -net_name clock_port
 set port_loads [[$block findNet clk] getITerms]
 if {[llength $port_loads] != 1} {
   error "cts: the clock port drives [llength $port_loads] pins after its buffer"
 }
-puts "cts: clock port buffered by [[[lindex $port_loads 0] getInst] getName]"
+set port_buffer [[lindex $port_loads 0] getInst]
+puts "cts: clock port buffered by [$port_buffer getName]"
+
+# Repeat the trunk from the port buffer to the tree's roots about every 70 um, along the die's
+# width first and then up. A repeater every 40 um made the tree 20 ps slower.
+set trunk_net [[$port_buffer findITerm Y] getNet]
+set roots [$trunk_net getITerms]
+set root_x 0
+set root_y 0
+set root_count 0
+foreach iterm $roots {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    set root_x [expr {$root_x + $x}]
+    set root_y [expr {$root_y + $y}]
+    incr root_count
+  }
+}
+set root_x [expr {double($root_x) / $root_count / $dbu}]
+set root_y [expr {double($root_y) / $root_count / $dbu}]
+lassign [$port_buffer getLocation] start_x start_y
+set start_x [expr {double($start_x) / $dbu}]
+set start_y [expr {double($start_y) / $dbu}]
+set run_x [expr {abs($root_x - $start_x)}]
+set run_y [expr {abs($root_y - $start_y)}]
+set trunk_length [expr {$run_x + $run_y}]
+set repeaters [expr {int($trunk_length / 70.0)}]
+for {set index $repeaters} {$index >= 1} {incr index -1} {
+  set along [expr {$trunk_length * $index / ($repeaters + 1)}]
+  if {$along <= $run_x} {
+    set x [expr {$start_x + ($root_x > $start_x ? $along : -$along)}]
+    set y $start_y
+  } else {
+    set x $root_x
+    set y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $run_x)}]
+  }
+  insert_buffer -net [$trunk_net getName] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+}
+puts [format "cts: trunk of %.1f um from the port buffer to %d roots at (%.1f, %.1f), %d repeaters" \
+  $trunk_length $root_count $root_x $root_y $repeaters]
 detailed_placement
 
 # Hang each group's SRAM clock pins on a buffer of its own, beside the leaf buffer of the group's
@@ -112,8 +157,8 @@ dict for {group iterms} $sram_groups {
   if {$capture_flop eq ""} {
     error "cts: no capture flop found for group $group"
   }
-  # take the clock two buffers above the capture flops, so that the SRAMs' own buffer leaves them
-  # one stage ahead
+  # take the clock two buffers above the capture flops. Three reached the tree's upper levels,
+  # whose added load made every flop 36 ps later.
   set parent_net [[$capture_flop findITerm CLK] getNet]
   for {set level 0} {$level < 2} {incr level} {
     set leaf_buffer [$parent_net getFirstOutput]
@@ -123,7 +168,7 @@ dict for {group iterms} $sram_groups {
     }
     set parent_net [$leaf_input getNet]
   }
-  make_instance clock_sram_$group BUFx24_ASAP7_75t_L
+  make_instance clock_sram_$group BUFx24_ASAP7_75t_SL
   odb::dbNet_create $block clock_sram_${group}_net
   connect_pin [$parent_net getName] clock_sram_$group/A
   connect_pin clock_sram_${group}_net clock_sram_$group/Y

@@ -17,7 +17,7 @@ foreach net [[ord::get_db_block] getNets] {
   set root 0
   if {$driver eq "NULL"} {
     set root 1
-  } elseif {[regexp {^(clock_port_buffer|clkbuf_[0-2]_|clkbuf_regs_|delaybuf_)} [[$driver getInst] getName]]} {
+  } elseif {[regexp {^(clock_port_buffer|clock_trunk_|clkbuf_[0-2]_|clkbuf_regs_|delaybuf_)} [[$driver getInst] getName]]} {
     set root 1
   }
   if {$root && [llength [$net getITerms]] > 0} {

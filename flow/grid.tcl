@@ -27,12 +27,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids: M5 straps across each macro's M4 supply pins, joined to the M6 straps
+# Macro grids: M5 straps across each macro's M4 supply pins, joined to the M6 straps, and M7 straps
+# over each macro from the M6 straps to the M8 mesh. Without the M7 straps a macro's current ran
+# along the M6 straps to the nearest core M7 strap, up to 11 um away, and dropped 49 mV.
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
   -cells $::env(MACROS)
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 

@@ -75,6 +75,18 @@ proc collars_to_rvt {} {
   puts "collars: $swapped collar cells and flops set to RVT"
 }
 
+# Fill and decap cells. Each threshold flavour has its own implant layer, so each gets fill of its
+# own flavour.
+proc flow_fillers {} {
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  return $fillers
+}
+
 # Wire parasitics and routing layers for estimates before routing
 proc set_parasitics {} {
   source $::env(RC_TCL)

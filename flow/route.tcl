@@ -3,14 +3,7 @@ source flow/load.tcl
 read_stage 5_1_grt
 
 # Fill the rows before routing, so that the router sees the decap cells' shapes
-# Each threshold flavour has its own implant layer, so each gets fill of its own flavour
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
+filler_placement [flow_fillers]
 global_connect
 check_placement -verbose
 

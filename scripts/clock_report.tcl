@@ -23,6 +23,11 @@ source $::env(RC_TCL)
 set_wire_rc -clock -layer M5
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # Pass the extracted parasitics to the timer through SPEF, which extraction alone does not do
+  set spef_file [file join [file dirname $db_file] "clocks_[string tolower $corner].spef"]
+  write_spef $spef_file
+  read_spef $spef_file
   puts "clocks: parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement
