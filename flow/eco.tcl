@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Repair slew, setup and hold, with the fill taken out to make room
+# Repair slew and hold on the extracted parasitics, with the fill taken out to make room. Setup is
+# left to the earlier stages: on extracted parasitics each repair move took several seconds, and
+# the remaining misses are logic paths of about 20 stages that sizing alone does not close.
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 collars_to_rvt
 
@@ -56,6 +56,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Route every net globally once, so that the new nets have guides, and follow the changes from here
+global_route -start_incremental
 
 # Take the wiring off every net of a new, resized or moved cell, so that the router connects them
 # again
