@@ -47,15 +47,7 @@ techmap -map flow/wrapper_map.v
 dfflegalize -cell {$_DFF_P_} 01
 opt_clean
 
-# Map flops that capture SRAM outputs
-select -set capture t:fakeregfile_128x64 t:fakeregfile_32x46 %u t:fakeram7_64x28 %u %co2:+\[rdata_out,rd_out,D\] {t:$_DFF_P_} %i
-set capture_flops [tee -q -s result.string select -list @capture]
-log "synth: [llength $capture_flops] flops capture SRAM outputs"
-if {[llength $capture_flops]} {
-  dfflibmap -liberty $::env(FLOP_LIB) -dont_use *DFFHQx4* -dont_use *DFFL* -dont_use *ASRH* @capture
-}
-
-# Map every other flop, and let unused ones go
+# Map flops, and let unused ones go
 techmap -map flow/dff_map.v
 simplemap
 setattr -unset keep t:DFFHQN*

@@ -17,7 +17,8 @@ module icg (
 
 endmodule
 
-// SRAM input collar: one AND-OR cell, which synthesis must not merge with the logic around it
+// SRAM input collar: one OR-AND-invert cell, which synthesis must not merge with the logic around
+// it
 module collar (
   input  functional,
   input  functional_select,
@@ -26,11 +27,13 @@ module collar (
   output to_sram
 );
 
-  AO22x1_ASAP7_75t_R _TECHMAP_REPLACE_ (
-    .A1 (functional),
-    .A2 (functional_select),
-    .B1 (bist),
-    .B2 (bist_select),
+  // Every input is complemented, so that the cell takes the QN output of each flop without an
+  // inverter between them and the flop stays one cell from the SRAM pin.
+  OAI22x1_ASAP7_75t_R _TECHMAP_REPLACE_ (
+    .A1 (~functional),
+    .A2 (~functional_select),
+    .B1 (~bist),
+    .B2 (~bist_select),
     .Y  (to_sram)
   );
 
