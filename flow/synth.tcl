@@ -29,7 +29,7 @@ flatten
 # Keep every register. Flat synthesis would otherwise merge equal registers, such as the BIST stage
 # beside each bank, into one flop that serves the whole die.
 setattr -set keep 1 {t:$*dff*}
-synth -top $top -nofsm -run coarse:fine
+synth -top $top -run coarse:fine
 opt -full
 memory_map
 opt -full
