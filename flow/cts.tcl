@@ -13,36 +13,36 @@ set_wire_rc -clock -layer M5
 
 # Make the clock gates SLVT, like the clock buffers. With LVT the tree came to 454 ps at SS on
 # placement estimates and 488 ps routed, against 350 ps; SLVT took 78 ps off the estimate and halved
-# the skew.
+# the skew. Each gate drives the root buffer of its own branch, which ICGx1 did in 30 to 38 ps and
+# ICGx4 does in about 20 ps.
 set gates 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regsub {^(ICG.*)_ASAP7_75t_R$} $master_name {\1_ASAP7_75t_SL} fast_name]} {
-    $inst swapMaster [$db findMaster $fast_name]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
     incr gates
   }
 }
-puts "cts: $gates clock gates set to SLVT"
+puts "cts: $gates clock gates set to ICGx4 SLVT"
 
 # Take the SRAM clock pins off the clock nets. The tree builder would put them on a tree of their
-# own, clocked well before the flops; they hang on the register tree after it is built.
+# own, clocked well before the flops; each macro's pins hang on the register tree after it is built.
 set sram_groups [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [$inst getName]
-  if {[regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank]} {
-    set group "bank_$bank"
+  if {[regexp {g_bank\\?\[([0-9]+)\\?\].*u_(low|high)\.} $name -> bank half]} {
+    set group "bank_${bank}_$half"
   } elseif {[regexp {g_macro\\?\[([0-9]+)\\?\]} $name -> index]} {
-    set group "hold_[expr {$index / 2}]"
+    set group "hold_$index"
   } else {
     set group "tag"
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
       if {[$iterm getNet] ne [$block findNet clk]} {
-        error "cts: [$name]/[[$iterm getMTerm] getName] is not on clk"
+        error "cts: $name/[[$iterm getMTerm] getName] is not on clk"
       }
       dict lappend sram_groups $group $iterm
       disconnect_pin clk [get_pins "$name/[[$iterm getMTerm] getName]"]
@@ -51,9 +51,107 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength [concat {*}[dict values $sram_groups]]] SRAM clock pins in [dict size $sram_groups] groups taken off clk"
 
-# Build the tree in SLVT buffers, with sink clusters and levels balanced across the clock gates
+# Halve a list of sinks {iterm x y} along the longer side of their box until no part has more than
+# size sinks
+proc split_sinks {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set parts [expr {($count + $size - 1) / $size}]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {round(double($count) * ($parts / 2) / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_sinks [lrange $sorted $first end] $size]]
+}
+
+# Split every clock gate with more than 48 sinks into copies that each drive one placement cluster
+# of at most 32 sinks from its middle. The tree builder gave the large gates three levels of
+# buffers and balanced every other branch against them; with the copies every gated branch has two.
+# The copies share the clock, enable and test enable nets of the original, which keeps the cluster
+# nearest to it.
+set clone_limit 48
+set clone_size 32
+set split_gates 0
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= $clone_limit} {
+    continue
+  }
+
+  # find each cluster's middle and the one nearest the gate
+  set clusters [split_sinks $sinks $clone_size]
+  set middles {}
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach sink $cluster {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    lappend middles [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set kept 0
+  set nearest inf
+  for {set index 0} {$index < [llength $middles]} {incr index} {
+    lassign [lindex $middles $index] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set kept $index
+    }
+  }
+
+  # copy the gate for every other cluster and move the cluster's sinks to the copy
+  set gate_name [$gate getName]
+  set copy 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set target $gate
+    if {$index != $kept} {
+      incr copy
+      set target [odb::dbInst_create $block [$gate getMaster] ${gate_name}_clone_$copy]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_clone_$copy]
+      $copy_net setSigType CLOCK
+      [$target findITerm GCLK] connect $copy_net
+      foreach sink [lindex $clusters $index] {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      incr clones
+    }
+    lassign [lindex $middles $index] x y
+    $target setLocation [expr {int($x)}] [expr {int($y)}]
+    $target setPlacementStatus PLACED
+  }
+  incr split_gates
+  puts "cts: $gate_name, [llength $sinks] sinks split over [llength $clusters] gates"
+}
+puts "cts: $split_gates clock gates split, $clones copies added"
+detailed_placement
+
+# Build the tree in SLVT buffers, with sink clusters and levels balanced across the clock gates.
+# The gates are clustered eight to a leaf buffer, which takes one level off their tree.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set cts_args {-sink_clustering_enable -balance_levels}
+set cts_args {-sink_clustering_enable -balance_levels -macro_clustering_size 8}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
@@ -118,12 +216,185 @@ puts [format "cts: trunk of %.1f um from the port buffer to %d roots at (%.1f, %
   $trunk_length $root_count $root_x $root_y $repeaters]
 detailed_placement
 
-# Hang each group's SRAM clock pins on a buffer of its own, beside the leaf buffer of the group's
-# capture flops and driven from the same net, so that the SRAMs are clocked a little ahead of the
-# collar flops
-set sram_buffers {}
+# Rising clock arrival at a pin, in ps
+proc clock_arrival {inst_name pin_name} {
+  set pin [get_pins "$inst_name/$pin_name"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "cts: $inst_name/$pin_name has no clock arrival"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Remove delay buffers from the branches that they push past the latest sink without one. The tree
+# builder balances the mean arrival of each gate's branch on its own timing, which left the latest
+# padded sink 20 ps past that sink. On the latest sink's path the buffer nearest the sink goes first,
+# and only where every sink below it stays within 60 ps of the latest.
+set skew_target 60.0
+set trimmed 0
+while {1} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set free_latest 0
+  set latest 0
+  set below [dict create]
+  set stack [list [list [$block findNet clk] {}]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net delays
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set path_delays $delays
+          if {[string match delaybuf* [$inst getName]]} {
+            lappend path_delays [$inst getName]
+          }
+          lappend stack [list [$output getNet] $path_delays]
+        }
+        continue
+      }
+      if {![regexp {^(SDFH|DLL|DHL|DFF)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set time [clock_arrival [$inst getName] [[$iterm getMTerm] getName]]
+      if {![llength $delays]} {
+        set free_latest [expr {max($free_latest, $time)}]
+      }
+      if {$time > $latest} {
+        set latest $time
+        set latest_delays $delays
+      }
+      foreach name $delays {
+        if {![dict exists $below $name] || $time < [dict get $below $name]} {
+          dict set below $name $time
+        }
+      }
+    }
+  }
+  if {$latest <= $free_latest} {
+    break
+  }
+  set removed ""
+  foreach name [lreverse $latest_delays] {
+    set delay [expr {[clock_arrival $name Y] - [clock_arrival $name A]}]
+    if {[dict get $below $name] - $delay >= $latest - $skew_target} {
+      set removed $name
+      break
+    }
+  }
+  if {$removed eq ""} {
+    break
+  }
+
+  # join the buffer's loads to its input net
+  set inst [$block findInst $removed]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr trimmed
+  puts [format "cts: latest sink at %.1f ps, latest without a delay buffer at %.1f ps, %s removed" \
+    $latest $free_latest $removed]
+}
+puts [format "cts: %d delay buffers removed, latest sink at %.1f ps" $trimmed $latest]
+
+# Find the leaf buffers of the free-running register tree, which is reached from the clock port
+# through buffers alone
+set leaf_buffers {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set next_nets {}
+  foreach net $nets {
+    set drives_flop 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      set output [[$iterm getInst] findITerm Y]
+      if {[string match BUF* $master_name] && [$output getNet] ne "NULL"} {
+        lappend next_nets [$output getNet]
+      } elseif {[string match SDFH* $master_name]} {
+        set drives_flop 1
+      }
+    }
+    if {$drives_flop && [$net getFirstOutput] ne "NULL"} {
+      lappend leaf_buffers [[$net getFirstOutput] getInst]
+    }
+  }
+  set nets $next_nets
+}
+set leaf_parents {}
+foreach buffer $leaf_buffers {
+  set net [[$buffer findITerm A] getNet]
+  if {$net ni $leaf_parents} {
+    lappend leaf_parents $net
+  }
+}
+puts "cts: [llength $leaf_buffers] leaf buffers on [llength $leaf_parents] nets in the register tree"
+
+# Hang each macro's clock pins on a buffer of its own at the pins' middle, driven from the nearest
+# net that drives leaf buffers, so that a macro arrives about with its flops. One buffer for a
+# bank's four pins (100 fF) took 46 ps; one per macro takes about 38 ps.
 dict for {group iterms} $sram_groups {
-  set capture_flop ""
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set nearest inf
+  foreach net $leaf_parents {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set parent_net $net
+      }
+    }
+  }
+  make_instance clock_sram_$group BUFx24_ASAP7_75t_SL
+  odb::dbNet_create $block clock_sram_${group}_net
+  connect_pin [$parent_net getName] clock_sram_$group/A
+  connect_pin clock_sram_${group}_net clock_sram_$group/Y
+  [$block findNet clock_sram_${group}_net] setSigType CLOCK
+  foreach iterm $iterms {
+    connect_pin clock_sram_${group}_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set buffer [$block findInst clock_sram_$group]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: group %s, %d SRAM clock pins on %s, driven from %s at %.1f um" $group [llength $iterms] \
+    [$buffer getName] [$parent_net getName] [expr {double($nearest) / $dbu}]]
+}
+detailed_placement
+
+# Move each SRAM buffer up one level where its macro is clocked after the flops that capture the
+# macro's read data, which would cost the read paths setup time
+estimate_parasitics -placement
+report_worst_slack -max
+set moved 0
+dict for {group iterms} $sram_groups {
+  set sram_time 0
+  foreach iterm $iterms {
+    set sram_time [expr {max($sram_time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
+  }
+  set captures {}
   set nets {}
   foreach iterm [[[lindex $iterms 0] getInst] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -132,64 +403,40 @@ dict for {group iterms} $sram_groups {
   }
 
   # look through one inverter or buffer, where synthesis put the flop's inversion
-  for {set depth 0} {$depth < 2 && $capture_flop eq ""} {incr depth} {
+  for {set depth 0} {$depth < 2 && ![llength $captures]} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach load [$net getITerms] {
         set master_name [[[$load getInst] getMaster] getName]
         if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "D"} {
-          set capture_flop [$load getInst]
-          break
-        }
-        if {[regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
+          lappend captures [clock_arrival [[$load getInst] getName] CLK]
+        } elseif {[regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
           set output [[$load getInst] findITerm Y]
           if {[$output getNet] ne "NULL"} {
             lappend next_nets [$output getNet]
           }
         }
       }
-      if {$capture_flop ne ""} {
-        break
-      }
     }
     set nets $next_nets
   }
-  if {$capture_flop eq ""} {
+  if {![llength $captures]} {
     error "cts: no capture flop found for group $group"
   }
-  # take the clock two buffers above the capture flops. Three reached the tree's upper levels,
-  # whose added load made every flop 36 ps later.
-  set parent_net [[$capture_flop findITerm CLK] getNet]
-  for {set level 0} {$level < 2} {incr level} {
-    set leaf_buffer [$parent_net getFirstOutput]
-    set leaf_input [[$leaf_buffer getInst] findITerm A]
-    if {$leaf_input eq "NULL"} {
-      set leaf_input [[$leaf_buffer getInst] findITerm CLK]
-    }
-    set parent_net [$leaf_input getNet]
+  set capture_time [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+  set line [format "cts: group %s clocked at %.1f ps, its %d capture flops at %.1f ps" $group $sram_time \
+    [llength $captures] $capture_time]
+  set input [[$block findInst clock_sram_$group] findITerm A]
+  if {$sram_time > $capture_time} {
+    set upper_net [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$upper_net getNet]
+    append line ", moved up to [[$upper_net getNet] getName]"
+    incr moved
   }
-  make_instance clock_sram_$group BUFx24_ASAP7_75t_SL
-  odb::dbNet_create $block clock_sram_${group}_net
-  connect_pin [$parent_net getName] clock_sram_$group/A
-  connect_pin clock_sram_${group}_net clock_sram_$group/Y
-  set buffer [$block findInst clock_sram_$group]
-  [$block findNet clock_sram_${group}_net] setSigType CLOCK
-
-  # place the buffer at the middle of its SRAM clock pins
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    connect_pin clock_sram_${group}_net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers $buffer
-  puts "cts: group $group, [llength $iterms] SRAM clock pins on [$buffer getName], driven from [$parent_net getName]"
+  puts $line
 }
-detailed_placement
+puts "cts: $moved SRAM buffers moved up a level"
 global_connect
 
 write_stage 4_0_tree
