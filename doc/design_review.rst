@@ -104,8 +104,10 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        and gates the insertion delay comes to about 390 ps, over the 350 ps limit.
      - high
      - Clock buffers and clock gates are LVT. The budget is trunk 100 ps, H-tree 100 ps and
-       leaves 110 ps, and taps near the macro rows sit in the bank channels.
-     - clock tree stage, insertion and skew script at SS (not yet run)
+       leaves 110 ps, and taps near the macro rows sit in the bank channels. The routed LVT tree
+       of the first full pass came to 488 ps at SS, so the tree is now SLVT (second pass).
+     - ``make clock-report`` on the tree stage and the routed design at SS, TT and FF (second
+       pass record); open, since the SLVT tree still reads about 376 ps on placement estimates
    * - R11
      - At FF an SDFHx1 and an AO22x1 collar reach the SRAM pin about 7 to 10 ps short of its
        58 ps hold need, and faster cells are shorter still. The SRAM clock advance that fixes
@@ -113,9 +115,11 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - high
      - The skew budget is split into 20 ps SRAM advance, 50 ps across flops and 10 ps margin.
        Collar flops and cells stay RVT, and each bank's SRAM clock pins hang on one leaf buffer
-       a stage ahead.
+       a stage ahead. The collar is now an OAI22x1, about 9 ps faster than the AO22x1 of the
+       first plan, so the planned advance leaves about 3 ps of hold short.
      - sign-off hold at every SRAM input at FF, skew script over flops and SRAM clock pins,
-       collar-depth script
+       collar-depth script; open, since the routed SRAM advance was -17 to +30 ps at SS in the
+       first pass and hold repair put buffers on the SRAM inputs
    * - R12
      - 9,000 plus 4,991 um2 in 200 x 126 um is 55.5%, not 54%.
      - low

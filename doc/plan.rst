@@ -610,24 +610,34 @@ margin                          10 ps                  planned
 total                           80 ps of 80 ps         planned
 ==============================  =====================  =================
 
-Each bank's four SRAM clock pins (25 fF each) hang on one leaf buffer a stage ahead of the
-channel flops, so the macros are clocked about 15 ps (at FF) before their collar flops. The
-advance is needed for SRAM input hold.
+Each macro's clock pins (25 fF each) hang on a BUFx24 of their own, driven from the nearest
+net above the register tree's leaf buffers, so the macros are clocked about 15 ps (at FF) before
+their collar flops. The advance is needed for SRAM input hold. The first plan put a bank's four
+pins on one buffer, which took 46 ps at SS against about 38 ps for one macro's two pins. Clock
+gates with more than 48 sinks are split into copies that each drive one placement cluster of at
+most 32 sinks, since the largest gates (256 sinks over up to 107 um) needed three levels below
+the gate and the tree builder padded every other branch to match them.
 
 ===========================================================  ==========
 SRAM input hold at FF                                        Value
 ===========================================================  ==========
-SDFHx1 clock to Q (RVT, 10 ps clock slew, 1.44 fF)           37 ps
-AO22x1 collar (RVT, 1.44 fF)                                 17 ps
-data arrival                                                 54 ps
-arrival with 5% early derate                                 51.3 ps
+SDFHx1 clock to QN (RVT, 10 ps clock slew, 1.44 fF)          37 ps
+OAI22x1 collar (RVT, 10 ps slew, 1.44 fF), 7.8 to 12.1 ps    8 ps
+data arrival                                                 45 ps
+arrival with 5% early derate                                 42.8 ps
 macro hold (Liberty) + hold uncertainty, 50 + 8              58 ps
-slack with equal clock arrival                               -6.7 ps
+slack with equal clock arrival                               -15.2 ps
 late derate of the uncommon leaf clock path, about           -3 ps
-slack before the advance                                     about -10 ps
+slack before the advance                                     about -18 ps
 SRAM clock advance                                           +15 ps
-planned slack                                                about +5 ps
+planned slack                                                about -3 ps
 ===========================================================  ==========
+
+The collar is an OAI22x1 with every input complemented, since each flop drives only the
+complement of the bit it stores and the collar must take it without a second cell. It is about
+9 ps faster than the AO22x1 of the first plan (17.1 to 21.8 ps at the same point), so the
+planned advance leaves SRAM input hold about 3 ps short, and hold repair adds one buffer at
+each SRAM input unless the advance grows to about 20 ps.
 
 The collar's real load is the 5 fF macro pin plus wire, which makes the collar slower than the
 figure above, so the table is the worst case. Collar flops and collar cells stay RVT, because

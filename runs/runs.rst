@@ -124,7 +124,41 @@ of their own.
      - 6,417 router violations, 241 DRC markers
      - 104,868 cells, 14,558 um2, 62.5%
 
-Records: ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
+   * - second pass, placement (1a3de99, 8 threads)
+     - placement with scan
+     - -4.1
+     - -0.006
+     - not read
+     - not routed
+     - not routed
+     - 97,468 cells, 13,346 um2 of cells, 56.4%
+   * - second pass, SLVT tree and repair at SS and FF (1a3de99, 8 threads)
+     - clock tree
+     - -25.7
+     - -0.042
+     - +6.8 (SS and FF)
+     - not routed
+     - not routed
+     - 13,075 hold buffers (+5.0% area), 577 more for shift
+   * - second pass, global route (1a3de99, 8 threads)
+     - global route
+     - -192.3
+     - -52.4
+     - -16.5
+     - 0
+     - not routed
+     - 1,129,371 um of wire
+   * - second pass, detailed routing (1a3de99, 10 threads)
+     - detailed route, stopped
+     - not read
+     - 
+     - 
+     - 0 (global route)
+     - 41,523, 8,160 and about 6,900 router violations after iterations 0, 1 and 2
+     - 938,380 um of wire after iteration 1
+
+Records: ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
+comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
 channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
 synthesis change), ``bench.rst`` (testbench, coverage and mutants).

@@ -16,9 +16,11 @@ crossbar in green, slot unit in cyan, fill and evict datapath in white. Cells th
 (clock, repair and hold buffers) are grey.
 
 The design is **not signed off**. The first full pass took it from RTL to GDS and through the
-whole sign-off run, which ends in SIGNOFF FAIL. Fifteen of its failing checks failed only on
-pending rows written before the layout existed, which now pass; the rows are gone. Every miss is listed in `signoff/pending` with its
-figure and cause, and `runs/first_full_pass.rst` records the pass.
+whole sign-off run, which ends in SIGNOFF FAIL, and every miss is listed in `signoff/pending`
+with its figure and cause (`runs/first_full_pass.rst`). The second pass found the causes of three
+of them (the RTL comparison, the IR drop at the hold macros and the project's own clock
+figures), changed the flow for each, and reworked the clock tree; its run stopped in detailed
+routing, so the recorded sign-off run is still the first pass's (`runs/second_pass.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test.
@@ -35,13 +37,13 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | BIST of all 21 macros | at most 40,000 cycles | 2,249 | `+test=bist` |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (63,518 cells; 75,358 at 4 lanes) | `runs/first_synthesis.rst` |
-| cells | about 50,000, ceiling 100,000 | 83,127 after synthesis (the `size` check passes); 104,868 in the routed design, of which about 10,700 are hold buffers | sign-off run of 07efbbd |
+| cells | about 50,000, ceiling 100,000 | 83,127 after synthesis (the `size` check passes); 104,868 in the routed design, of which about 10,700 are hold buffers; second pass 84,153 after synthesis and 13,652 hold buffers after the tree | sign-off run of 07efbbd; second pass logs |
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 54.7% at the floorplan | `check-utilization`, first full pass |
 | setup at SS, func and mbist | WNS 0 | -223 ps at SS, 1,147 endpoints | sign-off run of 07efbbd |
 | hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
-| clock insertion | at most 350 ps | 305.2 ps at SS, 223.2 at TT, 177.6 at FF (own script); 395 ps by the sign-off run's `clock_latency` | `make clock-report` |
-| clock skew, flops and SRAM pins | at most 80 ps | 76.7 ps at SS, 57.6 at TT, 46.4 at FF (own script); 96.5 ps by the sign-off run's `clock_skew` | `make clock-report` |
-| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS | sign-off run of 07efbbd |
+| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; tree of 8f8135e on placement estimates: 321.4 ps at SS, 226.3 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
+| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; tree of 8f8135e on placement estimates: 55.1 ps at SS, 42.1 at FF | `make clock-report` |
+| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; M7 straps over every macro added since, not yet judged | sign-off run of 07efbbd |
 | SLVT share | at most 32% | 0% | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
@@ -50,6 +52,7 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | routing | no violation | 6,417 router violations after two detailed-routing iterations | sign-off run of 07efbbd |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | CI run of 9c81ddb |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 9c81ddb |
+| netlist against the RTL | proved equal | all 300 outputs differ (flops stored the complement of their registers); with the synthesis of e37c7a7 proved equal on the scan-stitched database | sign-off run of 07efbbd; `signoff run --only rtl` on the second pass's synthesis |
 | sign-off in all three modes | SIGNOFF PASS | in SIGNOFF FAIL | sign-off run of 07efbbd |
 
 ## Closed and open
@@ -58,15 +61,17 @@ Closed: the specification, interface and review table (`doc/`); the Murphi model
 ordering rules; every unit of the plan in RTL with its 21 macros behind collared wrappers; the
 self-checking testbench with its reference model, with coverage and mutants over their bars; per
 mode constraints; the flow from synthesis to GDS, with scan stitching, clock tree, repair at SS
-and FF, routing, fill and GDS; the project's own checks (floorplan, chains, scan shift, collar
+and FF, routing, a repair stage on the extracted routing, fill and GDS; the project's own checks (floorplan, chains, scan shift, collar
 depth, reset simulation, utilization, SLVT share, clock insertion and skew), each with a target
 that plants a fault and expects it caught.
 
-Open: everything in `signoff/pending`. The largest items are clock insertion over 350 ps, setup
-after routing, the detailed routing (stopped after two iterations in this pass to keep the run
-within the session), and hold buffers on the SRAM inputs that the planned SRAM clock advance
-should make unnecessary. Three mutants survive that change nothing at the ports
-(`runs/bench.rst`). Two findings of the Murphi models are open in the review table (M1 and M2).
+Open: everything in `signoff/pending`. The largest items are setup after routing, the detailed
+routing, the clock insertion delay and skew (the split-gate tree meets both on placement
+estimates but has not been routed), and hold buffers on the SRAM inputs. Setup at global
+route read -192 ps in the second pass, on scoreboard pick paths of about 20 stages with 52 ps of
+adverse clock skew, so closing it needs RTL work on those paths as well as repair on routed
+parasitics. Three mutants survive that change nothing at the ports (`runs/bench.rst`). Two
+findings of the Murphi models are open in the review table (M1 and M2).
 
 ## Layout of the repository
 
@@ -96,6 +101,8 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, then the flow through global placement and scan stitching, the floorplan and chain checks and `signoff run --early` |
 | `make signoff` | the flow to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (hours) |
 | `make own-checks` | the project's own checks on the final netlist and database |
+| `make eco` | the flow to the routed database, then slew and hold repair on its extracted parasitics and routing of the changes |
+| `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
