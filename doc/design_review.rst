@@ -105,9 +105,11 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - high
      - Clock buffers and clock gates are LVT. The budget is trunk 100 ps, H-tree 100 ps and
        leaves 110 ps, and taps near the macro rows sit in the bank channels. The routed LVT tree
-       of the first full pass came to 488 ps at SS, so the tree is now SLVT (second pass).
+       of the first full pass came to 488 ps at SS, so the tree is now SLVT, and clock gates
+       with more than 48 sinks are split into placement clusters (second pass).
      - ``make clock-report`` on the tree stage and the routed design at SS, TT and FF (second
-       pass record); open, since the SLVT tree still reads about 376 ps on placement estimates
+       pass record); open, since the split-gate tree meets both limits on placement estimates
+       (321.4 ps and 55.1 ps at SS) but has not been routed
    * - R11
      - At FF an SDFHx1 and an AO22x1 collar reach the SRAM pin about 7 to 10 ps short of its
        58 ps hold need, and faster cells are shorter still. The SRAM clock advance that fixes

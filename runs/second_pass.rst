@@ -103,10 +103,22 @@ Placement, tree and repair
 
 Synthesis gave 84,153 cells (14,054 flops). Placement with scan ended at -4.1 ps on placement
 parasitics, with 97,468 cells at 56.4%. The SLVT tree of this pass (1a3de99) put one repeater
-on a 96.6 um trunk and read -148.0 ps setup and -67.5 ps hold before repair. Setup repair at SS
+on a 96.6 um trunk. On this placement it read worse than on the first pass's, and the
+split-gate tree of 8f8135e, built on the same placement as a trial, met both limits on the
+estimates (``clock_report.tcl`` on each tree stage, placement parasitics):
+
+==========================  =====  ===========  ===========  =====  ===============
+Tree on this placement      Corner Flops        SRAM pins    Skew   SRAM advance
+==========================  =====  ===========  ===========  =====  ===============
+SLVT (1a3de99)              SS     316.6-400.6  363.9-414.4  97.7   -27.1 to +29.9
+split gates (8f8135e)       SS     275.0-321.4  266.2-302.8  55.1
+split gates (8f8135e)       FF     188.5-226.3  184.2-217.5  42.1
+==========================  =====  ===========  ===========  =====  ===============
+
+The SLVT tree read -148.0 ps setup and -67.5 ps hold before repair. Setup repair at SS
 took it to -25.7 ps (TNS -42 ps) in about 45 minutes, and hold repair at SS and FF inserted
 13,075 buffers (+5.0% area), against 10,104 in the first pass, with the worst hold before repair
-at the SRAM write data pins: the SRAM clocks of this tree arrive up to 20 ps after their capture
+at the SRAM write data pins: the SRAM clocks of this tree arrive up to 27 ps after their capture
 flops. The shift mode's hold repair added 577 more.
 
 Global routing
