@@ -149,13 +149,13 @@ of their own.
      - not routed
      - 1,129,371 um of wire
    * - second pass, detailed routing (1a3de99, 10 threads)
-     - detailed route, stopped
+     - detailed route
      - not read
      - 
      - 
      - 0 (global route)
-     - 41,523, 8,160 and about 6,900 router violations after iterations 0, 1 and 2
-     - 938,380 um of wire after iteration 1
+     - 0 router violations after 8 iterations (41,523 after the first)
+     - 938,722 um of wire
 
 Records: ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),

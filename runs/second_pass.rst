@@ -115,6 +115,23 @@ split gates (8f8135e)       SS     275.0-321.4  266.2-302.8  55.1
 split gates (8f8135e)       FF     188.5-226.3  184.2-217.5  42.1
 ==========================  =====  ===========  ===========  =====  ===============
 
+The repair stage was also run on the split-gate trial (same placement, ``cts_repair.tcl``):
+
+===========================================  ================  ====================
+After the tree and repair at SS and FF       SLVT (1a3de99)    split gates (8f8135e)
+===========================================  ================  ====================
+setup before repair                          -148.0 ps         -204.9 ps
+hold before repair                           -67.5 ps          -31.0 ps
+setup after repair                           -25.7 ps          -7.9 ps
+TNS after repair                             -42.3 ps          -55.0 ps
+hold buffers                                 13,075            5,189
+===========================================  ================  ====================
+
+The split gates' enables, the worst paths before repair, closed, and the trial's 73 remaining
+misses end on scoreboard flops and crossbar gate enables (-44.4 ps at
+``u_xbar.g_route[1].u_stage_gate_clone_3/ENA``). The routed run of this pass used the SLVT
+tree.
+
 The SLVT tree read -148.0 ps setup and -67.5 ps hold before repair. Setup repair at SS
 took it to -25.7 ps (TNS -42 ps) in about 45 minutes, and hold repair at SS and FF inserted
 13,075 buffers (+5.0% area), against 10,104 in the first pass, with the worst hold before repair
@@ -139,6 +156,46 @@ its parasitics setup read -192.3 ps (TNS -52.4 ns) and hold -16.5 ps. The worst 
 Placement estimates read -25.7 ps on the same design, so repair on them leaves about 170 ps
 that only the routed parasitics show. The first pass's routed design missed by 223 ps on the
 match path of the same unit.
+
+Detailed routing
+----------------
+
+With fill of all three flavours in place, detailed routing at 10 threads converged to no
+violation after eight iterations in 3 hours 17 minutes, with a peak of 38.4 GB:
+
+=========  ===========  ==========
+Iteration  Violations   Time
+=========  ===========  ==========
+0          41,523       39 min
+1          8,160        63 min
+2          6,662        42 min
+3          255          24 min
+4          19           7 min
+5 to 7     6, 6, 0      18 min
+=========  ===========  ==========
+
+::
+
+    route: 0 violations after detailed routing
+    stage: wrote 5_2_route.odb after 11845 s
+
+``clock_report.tcl`` on the routed database, with the extracted parasitics:
+
+=====  ===========  ===========  =====
+Corner Flops        SRAM pins    Skew
+=====  ===========  ===========  =====
+SS     322.4-441.0  374.8-421.2  118.5
+FF     220.1-317.0  254.5-294.6  97.0
+=====  ===========  ===========  =====
+
+The routed SLVT tree is 47 ps faster than the first pass's routed LVT tree (488.2 ps) and 27 ps
+slower than its own placement estimate (414.4 ps). Both limits remain missed. If the split-gate
+tree gains as much in routing, it comes to about 348 ps at SS, at the limit.
+
+Most violations of the early iterations were end-of-line keep-out and spacing on M2 to M4 and
+cut spacing on V3 beside the power straps. Of the 938,722 um of wire, M7 carries 25,347 um. The
+first pass's routing, stopped after two iterations, had 7,049 violations left. The ECO stage,
+finishing and a sign-off run on this routing did not fit in the session.
 
 The ECO stage
 -------------

@@ -19,8 +19,9 @@ The design is **not signed off**. The first full pass took it from RTL to GDS an
 whole sign-off run, which ends in SIGNOFF FAIL, and every miss is listed in `signoff/pending`
 with its figure and cause (`runs/first_full_pass.rst`). The second pass found the causes of three
 of them (the RTL comparison, the IR drop at the hold macros and the project's own clock
-figures), changed the flow for each, and reworked the clock tree; its run stopped in detailed
-routing, so the recorded sign-off run is still the first pass's (`runs/second_pass.rst`).
+figures), changed the flow for each, and reworked the clock tree. Its detailed routing converged
+to no violation, but the ECO stage and a sign-off run on it did not fit in the session, so the
+recorded sign-off run is still the first pass's (`runs/second_pass.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test.
@@ -41,15 +42,15 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 54.7% at the floorplan | `check-utilization`, first full pass |
 | setup at SS, func and mbist | WNS 0 | -223 ps at SS, 1,147 endpoints | sign-off run of 07efbbd |
 | hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
-| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; tree of 8f8135e on placement estimates: 321.4 ps at SS, 226.3 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
-| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; tree of 8f8135e on placement estimates: 55.1 ps at SS, 42.1 at FF | `make clock-report` |
+| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; second pass routed (SLVT tree): 441.0 ps at SS, 317.0 at FF; tree of 8f8135e on placement estimates: 321.4 ps at SS, 226.3 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
+| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; second pass routed: 118.5 ps at SS, 97.0 at FF; tree of 8f8135e on placement estimates: 55.1 ps at SS, 42.1 at FF | `make clock-report` |
 | static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; M7 straps over every macro added since, not yet judged | sign-off run of 07efbbd |
 | SLVT share | at most 32% | 0% | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
 | scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim` |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
-| routing | no violation | 6,417 router violations after two detailed-routing iterations | sign-off run of 07efbbd |
+| routing | no violation | 6,417 router violations after two detailed-routing iterations; second pass: 0 router violations after eight iterations (not yet judged by sign-off) | sign-off run of 07efbbd; second pass routing log |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | CI run of 9c81ddb |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 9c81ddb |
 | netlist against the RTL | proved equal | all 300 outputs differ (flops stored the complement of their registers); with the synthesis of e37c7a7 proved equal on the scan-stitched database | sign-off run of 07efbbd; `signoff run --only rtl` on the second pass's synthesis |
@@ -65,8 +66,8 @@ and FF, routing, a repair stage on the extracted routing, fill and GDS; the proj
 depth, reset simulation, utilization, SLVT share, clock insertion and skew), each with a target
 that plants a fault and expects it caught.
 
-Open: everything in `signoff/pending`. The largest items are setup after routing, the detailed
-routing, the clock insertion delay and skew (the split-gate tree meets both on placement
+Open: everything in `signoff/pending`. The largest items are setup after routing, the clock
+insertion delay and skew (the split-gate tree meets both on placement
 estimates but has not been routed), and hold buffers on the SRAM inputs. Setup at global
 route read -192 ps in the second pass, on scoreboard pick paths of about 20 stages with 52 ps of
 adverse clock skew, so closing it needs RTL work on those paths as well as repair on routed
