@@ -21,8 +21,8 @@ TT     297.9 to 392.8 ps   94.9 ps     301.1 to 345.3 ps
 FF     245.9 to 340.3 ps   94.5 ps     248.9 to 290.3 ps
 =====  ==================  ==========  ======================
 
-With these figures the sign-off run's port-register latency (395 ps mean at SS) agrees with
-the project's own measure, and the open row on the difference between the two is gone. The
+The sign-off run's port registers (mean 395 ps at SS) lie inside this range, so the two
+measures no longer disagree. The
 same SPEF route, in the ECO stage, gave exactly the sign-off run's slack on the first pass's
 database (-223.23 ps setup, -42.90 ps hold).
 
