@@ -63,6 +63,22 @@ the macro's current crossed about 33 ohm of M6. The macro grid now has M5 straps
 M7 straps (0.288 um at 2.7 um) over every macro, joined down to M6 and up to the M8 mesh, and
 the hold macro of the worst drop has two M7 and five M5 straps over it.
 
+``signoff run --only ir`` on this pass's routed database (before the ECO stage and fill) shows
+the change only partly worked:
+
+==============================  ===============  ===============
+Worst static drop               First pass       Second pass
+==============================  ===============  ===============
+data macros (banks)             3.9%             1.5% VDD, 2.0% VSS
+hold macros                     6.9% VDD         5.1% VDD, 4.9% VSS
+tag macro                       below the above  6.4% VDD, 7.8% VSS
+standard cells                  3.9%             3.4% VDD, 3.3% VSS
+==============================  ===============  ===============
+
+The small macros (the hold macros are 6 um wide) still get too few straps, and the tag macro is
+now the worst point. The cells' own drop, away from the macros, is also over 2%, so the core mesh
+needs more M7 as well.
+
 The SLVT tree of this pass was then reworked on the same placement, again on placement
 estimates at SS, into the tree stage of the next pass (8f8135e):
 

@@ -44,7 +44,7 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
 | clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; second pass routed (SLVT tree): 441.0 ps at SS, 317.0 at FF; tree of 8f8135e on placement estimates: 321.4 ps at SS, 226.3 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
 | clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; second pass routed: 118.5 ps at SS, 97.0 at FF; tree of 8f8135e on placement estimates: 55.1 ps at SS, 42.1 at FF | `make clock-report` |
-| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; M7 straps over every macro added since, not yet judged | sign-off run of 07efbbd |
+| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; second pass with M7 straps over the macros: 6.39% on VDD, 7.80% on VSS at the tag macro | sign-off run of 07efbbd; `signoff run --only ir` on the second pass routing |
 | SLVT share | at most 32% | 0% | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
