@@ -52,11 +52,12 @@ SDC_FUNC  := constraints/func.sdc
 SDC_MBIST := constraints/mbist.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FLOW  := constraints/slice.sdc
+SDC_SHIFT_PORTS := constraints/shift_ports.sdc
 SDC_ALL   := $(SDC_FUNC) $(SDC_MBIST) $(SDC_SHIFT) $(SDC_FLOW)
 MODES     := func mbist shift
 
 export BUILD LANES THREADS SYNTH_TOP SYNTH_FILES SYNTH_INCLUDES CLOCK_PERIOD_PS SYNTH_LIBS DONT_USE
-export MACROS UTILIZATION UTILIZATION_MAX ASPECT CORE_WIDTH CORE_HEIGHT BANK_CHANNEL MACRO_HALO REPAIR_DONT_USE PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_ROUTABILITY SDC_FUNC SDC_MBIST SDC_SHIFT SDC_FLOW
+export MACROS UTILIZATION UTILIZATION_MAX ASPECT CORE_WIDTH CORE_HEIGHT BANK_CHANNEL MACRO_HALO REPAIR_DONT_USE PLACE_DENSITY PLACE_REPAIR_TIMING PLACE_ROUTABILITY SDC_FUNC SDC_MBIST SDC_SHIFT SDC_FLOW SDC_SHIFT_PORTS
 
 YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -123,6 +124,8 @@ place-reports: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
 
 # Clock tree, with setup and hold repaired at the slow and fast corners
 HOLD_CORNERS := ss ff
+# The repair on extracted routing holds every corner that sign-off times
+ECO_CORNERS := ss tt ff
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
 $(BUILD)/4_0_tree.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FLOW)
@@ -136,16 +139,18 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/load.tcl $(SDC_
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/4_2_cts_shift.log
 
 # Global routing and repair on its parasitics
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FLOW)
-	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+GRT_SETUP_MOVES ?= 150
+GRT_SETTINGS := $(call settings,grt,GRT_SETUP_MOVES=$(GRT_SETUP_MOVES))
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/load.tcl $(SDC_FLOW)
+	CORNERS="$(HOLD_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # Fill and detailed routing
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Repair of slew, setup and hold on the extracted routing, and routing of the changes
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW)
-	CORNERS="$(HOLD_CORNERS)" ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+	CORNERS="$(ECO_CORNERS)" ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # Final database, DEF and netlist
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl

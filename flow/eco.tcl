@@ -4,6 +4,7 @@ read_stage 5_2_route
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
+read_constraints $::env(SDC_SHIFT_PORTS)
 set block [ord::get_db_block]
 
 # Time on the extracted routing. Extraction alone leaves the timer on estimates, so the parasitics
@@ -89,11 +90,41 @@ foreach net [dict values $touched] {
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the changes and fill the rows again
-detailed_route \
-  -output_drc $build/reports/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITER) \
-  -verbose 1
+# Route the changes and fill the rows again. The router can stop with DRT-1231 on a pin without an
+# access point, on a net that the repair did not touch: the wiring of that cell's nets is then taken
+# off too, and the routing run again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/5_3_eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITER) \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed routing failed on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin that the router names"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets to route again"
+}
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 filler_placement [flow_fillers]
 global_connect

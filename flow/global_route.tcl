@@ -28,26 +28,33 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global route: $trunk_nets upper clock nets on the double-width rule"
 
 # Keep a share of each layer's tracks free for the detailed router; the lower layers carry the
-# cells' pins and the rails
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
+# cells' pins and the rails. The second pass's detailed routing spent three hours on spacing
+# misses on M2 to M4, while M7 carried 6% of its tracks: M2 and M3 keep half and 40% free, which
+# on that pass's tree stage moved 16% of the M2 and M3 wire up at no overflow, for 2.6% more wire.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
 foreach layer {M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.15
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Repair slew and capacitance on the routed estimates, and route the changes again. Setup and
-# hold were repaired at the tree stage: repair_timing with incremental routing did not finish
-# one pass over 1,169 endpoints in half an hour here.
+# Repair slew, capacitance and setup on the routed estimates, legalize, and route again. The
+# setup repair is bounded in moves: with incremental routing, repair_timing did not finish one
+# pass over 1,169 endpoints in half an hour, and on the routed estimates of the second pass it
+# gained about 1 ps a move on the worst paths (-192 to -104 ps in 80 moves).
 estimate_parasitics -global_routing
 puts "global route: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
+report_tns
 repair_design -slew_margin 10 -cap_margin 10
+set moves [expr {[info exists ::env(GRT_SETUP_MOVES)] ? $::env(GRT_SETUP_MOVES) : 150}]
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations $moves
+collars_to_rvt
 detailed_placement
+check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 puts "global route: timing after repair"
