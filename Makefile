@@ -124,7 +124,7 @@ place-reports: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
 
 # Clock tree, with setup and hold repaired at the slow and fast corners
 HOLD_CORNERS := ss ff
-# The repair on extracted routing holds every corner that sign-off times
+# Repair on global-route and extracted parasitics holds every corner that sign-off times
 ECO_CORNERS := ss tt ff
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
@@ -141,8 +141,8 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/load.tcl $(SDC_
 # Global routing and repair on its parasitics
 GRT_SETUP_MOVES ?= 150
 GRT_SETTINGS := $(call settings,grt,GRT_SETUP_MOVES=$(GRT_SETUP_MOVES))
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/load.tcl $(SDC_FLOW)
-	CORNERS="$(HOLD_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+	CORNERS="$(ECO_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # Fill and detailed routing
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl

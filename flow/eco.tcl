@@ -58,13 +58,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route every net globally once, so that the new nets have guides, and follow the changes from here
-global_route -start_incremental
-
-# Take the wiring off every net of a new, resized or moved cell, so that the router connects them
-# again
-set touched [dict create]
-set changed_cells 0
+# Cells that the repair added, resized or moved
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -73,59 +68,70 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  lappend changed $inst
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the changes and fill the rows again. The router can stop with DRT-1231 on a pin without an
-# access point, on a net that the repair did not touch: the wiring of that cell's nets is then taken
-# off too, and the routing run again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build/reports/5_3_eco_drc.rpt \
-      -droute_end_iter $::env(ROUTE_END_ITER) \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
-    error "eco: detailed routing failed on attempt $attempt: $message"
-  }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for the pin $pin that the router names"
-    }
+# Route the changes: every net globally once, so that the new nets have guides; the wiring taken
+# off every net of a changed cell, so that the router connects it again; then detailed routing.
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the repair did
+# not touch: the wiring of that cell's nets is then taken off too, and the routing run again, at
+# most three times. With no cell changed the routing stands as it is.
+if {[llength $changed]} {
+  global_route -start_incremental
+  set touched [dict create]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets to route again"
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $build/reports/5_3_eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_END_ITER) \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for the pin $pin that the router names"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets to route again"
+  }
+  puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+} else {
+  puts "eco: no cell new, resized or moved; the routing stands"
 }
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 filler_placement [flow_fillers]
 global_connect
 check_placement -verbose

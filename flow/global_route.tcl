@@ -4,6 +4,7 @@ read_stage 4_cts
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
+read_constraints $::env(SDC_SHIFT_PORTS)
 
 # Double the width and spacing of the tree's upper levels, whose long wires set most of the
 # insertion delay and are the most exposed to coupling
@@ -50,6 +51,12 @@ report_tns
 repair_design -slew_margin 10 -cap_margin 10
 set moves [expr {[info exists ::env(GRT_SETUP_MOVES)] ? $::env(GRT_SETUP_MOVES) : 150}]
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations $moves
+
+# Hold at every corner that sign-off times, the scan ports included, so that the routed design
+# needs few or no ECO changes: on the second pass's routing, 503 endpoints still missed hold by up
+# to 19.3 ps after the tree stage's repair at SS and FF on placement estimates, and an ECO's
+# detailed routing of their 539 buffers needed over 40 GB.
+repair_timing -hold -hold_margin 10
 collars_to_rvt
 detailed_placement
 check_placement -verbose
