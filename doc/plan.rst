@@ -575,10 +575,24 @@ west, southwest        ``clk``, ``rst_n``, just above the south row       2     
 =====================  =================================================  ======  ======
 
 The macros block M1 to M4 only, so the L2 wires route over the north row on M5 to M7. Signals use
-M1 to M7 and the clock M4 to M7. The power grid has the standard-cell rails, M5 and M6 straps, M5
-straps over each macro's M4 supply pins and an M8 and M9 mesh whose M9 straps are the block's
-supply pins. The macros draw 16 x 3 + 5 x 1 = 53 mW for the IR analysis, and static IR drop must
-stay within 2% on VDD and on VSS.
+M1 to M7 and the clock M4 to M7. The power grid has the standard-cell rails, M5 and M6 straps at
+5.4 um, M7 straps at 21.6 um, M5 straps at 1.2 um and M7 straps at 2.7 um over each macro, and an
+M8 and M9 mesh whose M9 straps (21.6 um) are the block's supply pins. M8 carries no signal, so its
+straps stand at 5.4 um: at 21.6 um a small macro's M7 straps could miss every M8 strap, and the
+core's M7 straps met M8 only every 21.6 um. The macros draw 16 x 3 + 5 x 1 = 53 mW for the IR
+analysis, and static IR drop must stay within 2% (14 mV) on VDD and on VSS.
+
+The grid was chosen on the second pass's routed design, with the sign-off IR analysis's own
+sources and cell powers and only the grid rebuilt (third pass record):
+
+=========================  =========================  ==========================
+M7 core / M8 pitch         worst cell drop            worst macro drop
+=========================  =========================  ==========================
+21.6 / 21.6 um (before)    24.0 mV VDD, 23.1 mV VSS   54.6 mV VSS, tag macro
+10.8 / 10.8 um             10.8 mV, 10.8 mV           15.9 mV VSS, hold macro
+5.4 / 5.4 um               8.1 mV, 7.9 mV             10.3 mV VSS, hold macro
+21.6 / 5.4 um (chosen)     9.0 mV, 8.7 mV             10.7 mV VSS, hold macro
+=========================  =========================  ==========================
 
 Clock tree
 ----------

@@ -156,8 +156,33 @@ of their own.
      - 0 (global route)
      - 0 router violations after 8 iterations (41,523 after the first)
      - 938,722 um of wire
+   * - third pass, placement (d4db981, 10 threads)
+     - placement with scan
+     - -3.85
+     - -0.006
+     - not read
+     - not routed
+     - not routed
+     - 96,161 cells, 57.1%
+   * - third pass, split-gate tree and repair at SS and FF (d4db981, 10 threads)
+     - clock tree
+     - -13.06
+     - -0.040
+     - +8.0 (SS and FF)
+     - not routed
+     - not routed
+     - 7,261 hold buffers, 624 more for shift
+   * - second pass's routing, ECO stage (d4db981 flow, 4 threads)
+     - ECO, stopped
+     - -262.2 (extracted, before repair)
+     - -84.5
+     - -19.3 (SS, TT, FF and scan ports)
+     - 
+     - stopped by the out-of-memory killer at 41.9 GB, 20% into the first iteration
+     - 539 hold buffers, 46 slew buffers
 
-Records: ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
+Records: ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+global-route parasitics, the ECO's memory), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
 channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the

@@ -1,0 +1,134 @@
+Third pass: power grid, repair on global-route parasitics and the ECO's memory
+==============================================================================
+
+This pass reran the flow from synthesis with the RTL of 489fb31, the flop mapping of e37c7a7 and
+the split-gate tree of 8f8135e, with a new power grid, and changed the global route and ECO
+stages from what four experiments on the second pass's databases showed. It reached global
+routing within the session; detailed routing (3 h 13 min on the second pass), the ECO stage, the
+GDS and a sign-off run did not fit, so the recorded sign-off run is still the first pass's
+(07efbbd). The stages from the floorplan to global routing ran with ``THREADS=10``; each
+experiment names its thread count.
+
+Power grid
+----------
+
+The second pass's ``signoff run --only ir`` read 6.39% on VDD and 7.80% on VSS at the tag macro
+and 3.4% at the cells. The analysis script that the sign-off run wrote (its sources, cell powers
+and layer resistances) was run again on the same routed database with only the grid rebuilt
+(``pdngen -ripup``, then the variant), one thread, one net at a time. With the unchanged grid it
+gave the sign-off run's figures exactly (44.8 mV on VDD and 54.6 mV on VSS at the tag macro).
+
+======================  ==========================  ===============================
+M7 core / M8 pitch      worst cell drop (VDD, VSS)  worst macro drop
+======================  ==========================  ===============================
+21.6 / 21.6 um, before  24.0 mV, 23.1 mV            54.6 mV VSS, tag macro (7.80%)
+10.8 / 10.8 um          10.8 mV, 10.8 mV            15.9 mV VSS, hold macro (2.27%)
+5.4 / 5.4 um            8.1 mV, 7.9 mV              10.3 mV VSS, hold macro (1.47%)
+21.6 / 5.4 um           9.0 mV, 8.7 mV              10.7 mV VSS, hold macro (1.53%)
+======================  ==========================  ===============================
+
+The drop map of the old grid had its peak (24 mV) in the cells between the hold and tag macros,
+and 10 to 15 mV along the north and south edges; the bank macros stayed under 14 mV. The tag
+macro's M7 straps crossed no M8 strap, and the core's M7 straps met the M8 straps only every
+21.6 um. M8 carries no signal, so its straps now stand at 5.4 um (``flow/grid.tcl``), which takes
+no routing track; the M7 pitch stays at 21.6 um. The limit is 2% (14 mV). These are figures of
+the analysis on the second pass's routing with a rebuilt grid, not of a sign-off run on a design
+built with the new grid.
+
+Global route: layer adjustments
+-------------------------------
+
+The second pass's detailed routing spent its time on end-of-line and cut-spacing misses on M2 to
+M4, while M7 carried 6% of its tracks. Global routing of the second pass's tree stage
+(``4_cts.odb``), two threads:
+
+====================  ========  ============  ==========  ==========  =========  ========
+M2 / M3 adjustment    overflow  wire          M2 usage    M3 usage    setup SS   hold
+====================  ========  ============  ==========  ==========  =========  ========
+0.30 / 0.25 (before)  0         1,129,371 um  334,675 um  466,064 um  -192.4 ps  -16.5 ps
+0.50 / 0.40           0         1,158,714 um  264,555 um  380,802 um  -211.7 ps  -41.2 ps
+====================  ========  ============  ==========  ==========  =========  ========
+
+The new setting (``flow/global_route.tcl``) moves 16% of the M2 and M3 wire to M4 to M7 for 2.6%
+more wire and 19 ps worse setup on the routed estimates. Whether it shortens detailed routing is
+not yet measured.
+
+Setup repair on global-route parasitics
+---------------------------------------
+
+On the second pass's global-route database, ``repair_timing -setup -repair_tns 0`` on the routed
+estimates (two threads, no incremental routing) took the worst slack from -192.3 ps to -133.2 ps
+in 50 moves, -96.4 ps in 150 and -71.6 ps in 323 (about 40 minutes), always on the scoreboard's
+``pick_qx`` and ``replay_qx`` registers. A second test showed that a second full ``global_route``
+in the same session, after repair and legalization, runs (three threads, new adjustments: -241.1
+ps after the first route, -157.9 ps after slew repair, 20 setup moves and the second route). The
+global route stage now repairs slew, then setup for at most ``GRT_SETUP_MOVES`` (150) moves, then
+hold at SS, TT and FF with a 10 ps margin, legalizes and routes again.
+
+ECO on the second pass's routing
+--------------------------------
+
+``flow/eco.tcl`` ran on the second pass's routed database with SS, TT and FF loaded and the scan
+ports' hold on the core clock (``constraints/shift_ports.sdc``), four threads. Extracted timing
+before repair: setup -262.2 ps, hold -19.3 ps, TNS -84.5 ns. Repair: 46 buffers and 3 resizes for
+58 slew and 3 capacitance misses, 539 hold buffers for 503 endpoints; 588 cells changed and 1,170
+nets to route again. Its detailed routing reached 20% of the first iteration after 15 minutes at
+36.4 GB, and the kernel's out-of-memory killer stopped it at 41.9 GB (47 GB machine, other runs
+holding about 6 GB). From this:
+
+- hold at all three corners, and on the scan ports, is now repaired at the global route stage on
+  its parasitics, so that the ECO has little left to change;
+- the ECO routes only when its repair changed a cell, and needs the machine to itself;
+- the ECO's detailed routing is retried after DRT-1231 with the named cells' nets unrouted.
+
+The scan ports' hold: the flow constraints put ``scan_in`` and ``scan_out`` on the ring clock,
+and the ring-to-core hold false path then left their paths into and out of core flops without a
+hold check. The first pass's sign-off run missed shift hold there (-12.7 ps at ``scan_in[11]``).
+``constraints/shift_ports.sdc`` adds a minimum delay on the core clock, as the shift mode's
+constraints have it, for the global route and ECO stages.
+
+Third pass, stage by stage
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 20
+
+   * - Stage
+     - Result
+     - Log
+   * - synthesis
+     - 82,905 cells, 14,060 flops, 164 clock gates, 21 macros
+     - ``1_synth.log``
+   * - placement
+     - 96,161 cells, 57.1%, setup -3.85 ps, TNS -5.7 ps at SS
+     - ``3_place.log``
+   * - tree
+     - 164 gates ICGx4 SLVT, 25 gates split, 21 SRAM buffers moved up a level; setup -218.6 ps before repair at a split gate's enable (``u_issue.u_slot_gate_clone_1/ENA``)
+     - ``4_0_tree.log``
+   * - tree repair
+     - setup -13.06 ps, TNS -40 ps at SS; hold +8.0 ps after 7,261 hold buffers at SS and FF; 68 minutes
+     - ``4_1_cts.log``
+   * - shift repair
+     - shift hold -99.1 ps to +10.0 ps, 624 hold buffers
+     - ``4_2_cts_shift.log``
+
+Clock on the repaired tree stage (``make clock-report CLOCK_DB=build/flow/4_1_cts.odb``, on
+placement estimates; the second pass's routed tree read about 27 ps more at SS than its
+estimate):
+
+======  =================  =================  ============================
+Corner  Flops              SRAM clock pins    Insertion / skew (all sinks)
+======  =================  =================  ============================
+SS      276.9 to 324.4 ps  261.2 to 301.9 ps  324.4 ps / 63.3 ps
+TT      219.0 to 259.1 ps  207.5 to 245.2 ps  259.1 ps / 51.6 ps
+FF      189.1 to 227.5 ps  180.3 to 216.8 ps  227.5 ps / 47.2 ps
+======  =================  =================  ============================
+
+Not run in this pass
+--------------------
+
+Detailed routing, the ECO, finishing, GDS, the sign-off run and the own checks on a final
+netlist. The tree repair took 68 minutes, and the pipeline, stopped before global routing to take
+the changed global route stage, stood idle for more than two hours before it was restarted. The
+next pass can start from this pass's global-route database while its inputs are unchanged.

@@ -20,8 +20,10 @@ whole sign-off run, which ends in SIGNOFF FAIL, and every miss is listed in `sig
 with its figure and cause (`runs/first_full_pass.rst`). The second pass found the causes of three
 of them (the RTL comparison, the IR drop at the hold macros and the project's own clock
 figures), changed the flow for each, and reworked the clock tree. Its detailed routing converged
-to no violation, but the ECO stage and a sign-off run on it did not fit in the session, so the
-recorded sign-off run is still the first pass's (`runs/second_pass.rst`).
+to no violation, but the ECO stage and a sign-off run on it did not fit in the session
+(`runs/second_pass.rst`). The third pass strengthened the power grid, moved setup and hold repair
+onto global-route parasitics and reached global routing, but not detailed routing
+(`runs/third_pass.rst`). The recorded sign-off run is still the first pass's.
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test.
@@ -42,9 +44,9 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 54.7% at the floorplan | `check-utilization`, first full pass |
 | setup at SS, func and mbist | WNS 0 | -223 ps at SS, 1,147 endpoints | sign-off run of 07efbbd |
 | hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
-| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; second pass routed (SLVT tree): 441.0 ps at SS, 317.0 at FF; tree of 8f8135e on placement estimates: 321.4 ps at SS, 226.3 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
-| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; second pass routed: 118.5 ps at SS, 97.0 at FF; tree of 8f8135e on placement estimates: 55.1 ps at SS, 42.1 at FF | `make clock-report` |
-| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; second pass with M7 straps over the macros: 6.39% on VDD, 7.80% on VSS at the tag macro | sign-off run of 07efbbd; `signoff run --only ir` on the second pass routing |
+| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; second pass routed (SLVT tree): 441.0 ps at SS, 317.0 at FF; third pass, split-gate tree after repair, placement estimates: 324.4 ps at SS, 259.1 at TT, 227.5 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
+| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; second pass routed: 118.5 ps at SS, 97.0 at FF; third pass, placement estimates: 63.3 ps at SS, 51.6 at TT, 47.2 at FF | `make clock-report` |
+| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; second pass with M7 straps over the macros: 6.39% on VDD, 7.80% on VSS at the tag macro; that routing with the grid of the third pass (M8 at 5.4 um), rebuilt for analysis only: 1.53% (10.7 mV, VSS, hold macro) | sign-off run of 07efbbd; `signoff run --only ir` on the second pass routing; its analysis script rerun on a rebuilt grid (`runs/third_pass.rst`) |
 | SLVT share | at most 32% | 0% | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
@@ -67,11 +69,13 @@ depth, reset simulation, utilization, SLVT share, clock insertion and skew), eac
 that plants a fault and expects it caught.
 
 Open: everything in `signoff/pending`. The largest items are setup after routing, the clock
-insertion delay and skew (the split-gate tree meets both on placement
-estimates but has not been routed), and hold buffers on the SRAM inputs. Setup at global
-route read -192 ps in the second pass, on scoreboard pick paths of about 20 stages with 52 ps of
-adverse clock skew, so closing it needs RTL work on those paths as well as repair on routed
-parasitics. Three mutants survive that change nothing at the ports (`runs/bench.rst`). Two
+insertion delay and skew (the split-gate tree meets both on placement estimates but has not been
+routed), and hold buffers on the SRAM inputs. Setup at global route read -192 ps in the second
+pass and -243 ps in the third before its repair, on scoreboard pick paths of about 20 stages with
+52 ps of adverse clock skew, so closing it needs RTL work on those paths as well as repair on
+routed parasitics. An ECO's detailed routing on the full routed design needed over 40 GB of the
+machine's 47 (`runs/third_pass.rst`), so hold is now repaired at all corners before detailed
+routing. Three mutants survive that change nothing at the ports (`runs/bench.rst`). Two
 findings of the Murphi models are open in the review table (M1 and M2).
 
 ## Layout of the repository
