@@ -63,7 +63,7 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS     := $(BUILD)/logs
 
-.PHONY: synth floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
+.PHONY: stamp restamp synth floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -236,6 +236,13 @@ signoff: $(BUILD)/6_final.gds
 
 own-checks: clock-report check-chains scan-sim checks
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
+
+# Stages judged by their inputs' content: 'make stamp' after a build notes every committed file's
+# hash and time; 'make restamp' on a new checkout gives unchanged files their old times back
+stamp:
+	python3 scripts/restamp.py stamp $(BUILD)
+restamp:
+	python3 scripts/restamp.py restore $(BUILD)
 
 clean-flow:
 	rm -rf $(BUILD)
