@@ -141,8 +141,12 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/load.tcl $(SDC_
 # Global routing and repair on its parasitics
 GRT_SETUP_MOVES ?= 150
 GRT_SETTINGS := $(call settings,grt,GRT_SETUP_MOVES=$(GRT_SETUP_MOVES))
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
-	CORNERS="$(ECO_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+$(BUILD)/5_0_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/grt_layers.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+	CORNERS="$(ECO_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_0_grt.log
+
+# Global routing of the repaired design, in a session of its own
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_0_grt.odb flow/global_route_final.tcl flow/grt_layers.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/global_route_final.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # Fill and detailed routing
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl

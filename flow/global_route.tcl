@@ -1,4 +1,4 @@
-# Global routing
+# Global routing and repair on its parasitics
 source flow/load.tcl
 read_stage 4_cts
 set_parasitics
@@ -28,18 +28,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: $trunk_nets upper clock nets on the double-width rule"
 
-# Keep a share of each layer's tracks free for the detailed router; the lower layers carry the
-# cells' pins and the rails. The second pass's detailed routing spent three hours on spacing
-# misses on M2 to M4, while M7 carried 6% of its tracks: M2 and M3 keep half and 40% free, which
-# on that pass's tree stage moved 16% of the M2 and M3 wire up at no overflow, for 2.6% more wire.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-foreach layer {M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer 0.15
-}
+source flow/grt_layers.tcl
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Repair slew, capacitance and setup on the routed estimates, legalize, and route again. The
+# Repair slew, capacitance and setup on the routed estimates, and legalize; the next stage routes
+# again in a session of its own, since a second global_route in one session routes nothing and
+# leaves the moved and new cells' nets without routes. The
 # setup repair is bounded in moves: with incremental routing, repair_timing did not finish one
 # pass over 1,169 endpoints in half an hour, and on the routed estimates of the second pass it
 # gained about 1 ps a move on the worst paths (-192 to -104 ps in 80 moves).
@@ -61,14 +55,4 @@ collars_to_rvt
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_repair.rpt
-
-estimate_parasitics -global_routing
-puts "global route: timing after repair"
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_1_grt_setup.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_stage 5_1_grt
+write_stage 5_0_grt

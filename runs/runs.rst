@@ -172,6 +172,14 @@ of their own.
      - not routed
      - not routed
      - 7,261 hold buffers, 624 more for shift
+   * - third pass, global route, repair and second route (665fbe5 flow, the second route in a session of its own, 10 threads)
+     - global route
+     - -187.1 (SS, TT and FF loaded)
+     - -73.8
+     - -20.3
+     - 0
+     - not routed
+     - 1,136,372 um of wire, 258 slew misses
    * - second pass's routing, ECO stage (d4db981 flow, 4 threads)
      - ECO, stopped
      - -262.2 (extracted, before repair)

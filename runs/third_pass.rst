@@ -59,11 +59,13 @@ Setup repair on global-route parasitics
 On the second pass's global-route database, ``repair_timing -setup -repair_tns 0`` on the routed
 estimates (two threads, no incremental routing) took the worst slack from -192.3 ps to -133.2 ps
 in 50 moves, -96.4 ps in 150 and -71.6 ps in 323 (about 40 minutes), always on the scoreboard's
-``pick_qx`` and ``replay_qx`` registers. A second test showed that a second full ``global_route``
-in the same session, after repair and legalization, runs (three threads, new adjustments: -241.1
-ps after the first route, -157.9 ps after slew repair, 20 setup moves and the second route). The
-global route stage now repairs slew, then setup for at most ``GRT_SETUP_MOVES`` (150) moves, then
-hold at SS, TT and FF with a 10 ps margin, legalizes and routes again.
+``pick_qx`` and ``replay_qx`` registers. The global route stage now repairs slew, then setup for
+at most ``GRT_SETUP_MOVES`` (150) moves, then hold at SS, TT and FF with a 10 ps margin, and
+legalizes (``5_0_grt``); a stage of its own routes the result again (``5_1_grt``). A second
+``global_route`` in the same session did not serve: in this pass's first try, and in a test on
+the second pass's database, the timing after it warned of missing routes to the pins of the
+moved and new cells' nets (EST-0026) and read -204.7 ps, so the stage was split. The same
+database routed in a session of its own gave no such warning (third pass table below).
 
 ECO on the second pass's routing
 --------------------------------
@@ -112,6 +114,12 @@ Third pass, stage by stage
    * - shift repair
      - shift hold -99.1 ps to +10.0 ps, 624 hold buffers
      - ``4_2_cts_shift.log``
+   * - global route and repair (``5_0_grt``)
+     - 0 overflow, 1,113,595 um; before repair setup -243.4 ps, hold -29.1 ps at SS, TT and FF; slew repair: -196.7 ps; 150 setup moves: -114.9 ps, final phase (2,370 resizes): -113.0 ps on the first route's estimates; 1,193 hold buffers for 1,506 endpoints, +10.0 ps on estimates; 34 minutes
+     - ``5_1_grt.log`` (before the split)
+   * - global route again (``5_1_grt``, trial in a scratch folder on that database)
+     - 0 overflow, 1,136,372 um on 104,023 nets; setup -187.1 ps, TNS -73.8 ns, hold -20.3 ps; slew up to 749 ps against 320; 6 minutes
+     - scratch log of ``global_route_final.tcl``
 
 Clock on the repaired tree stage (``make clock-report CLOCK_DB=build/flow/4_1_cts.odb``, on
 placement estimates; the second pass's routed tree read about 27 ps more at SS than its
@@ -125,10 +133,19 @@ TT      219.0 to 259.1 ps  207.5 to 245.2 ps  259.1 ps / 51.6 ps
 FF      189.1 to 227.5 ps  180.3 to 216.8 ps  227.5 ps / 47.2 ps
 ======  =================  =================  ============================
 
+Setup on the routed estimates went from -113.0 ps after repair to -187.1 ps once the repaired
+and legalized design was routed again, and hold from +10.0 ps to -20.3 ps: the repair saw the
+first route's wires, and the 1,193 hold buffers and 2,370 resized cells had none of their own.
+The second route also left 258 slew misses up to 749 ps and one capacitance miss, on the scan enables of the
+split clock gates among others, which no repair after it has seen. The repair on routed
+estimates therefore needs a further round after the second route (slew first) before detailed
+routing; this is open.
+
 Not run in this pass
 --------------------
 
 Detailed routing, the ECO, finishing, GDS, the sign-off run and the own checks on a final
 netlist. The tree repair took 68 minutes, and the pipeline, stopped before global routing to take
 the changed global route stage, stood idle for more than two hours before it was restarted. The
-next pass can start from this pass's global-route database while its inputs are unchanged.
+build keeps this pass's tree stage (``4_cts.odb``); the split global route stages run again from
+it.
