@@ -49,7 +49,7 @@ M2 / M3 adjustment    overflow  wire          M2 usage    M3 usage    setup SS  
 0.50 / 0.40           0         1,158,714 um  264,555 um  380,802 um  -211.7 ps  -41.2 ps
 ====================  ========  ============  ==========  ==========  =========  ========
 
-The new setting (``flow/global_route.tcl``) moves 16% of the M2 and M3 wire to M4 to M7 for 2.6%
+The new setting (``flow/grt_layers.tcl``) moves 16% of the M2 and M3 wire to M4 to M7 for 2.6%
 more wire and 19 ps worse setup on the routed estimates. Whether it shortens detailed routing is
 not yet measured.
 
