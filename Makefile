@@ -152,12 +152,16 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_0_grt.odb flow/global_route_final.tcl flow/grt_
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Repair of slew, setup and hold on the extracted routing, and routing of the changes
+# Repair of slew and hold on the extracted routing, and global routing of the changes
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
-	CORNERS="$(ECO_CORNERS)" ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# Detailed routing of the ECO's changes, in a session without the timer
+$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_route.tcl flow/load.tcl
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 
 # Final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl flow/load.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so
@@ -195,7 +199,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco_route.odb
 
 # Floorplan rules on a placed design
 CHECK_DB ?= $(BUILD)/3_place.odb

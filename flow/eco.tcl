@@ -31,11 +31,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Repair slew and hold on the extracted parasitics, with the fill taken out to make room. Setup is
+# Repair slew and hold on the extracted parasitics, with the fill taken out to make room, and with
+# the test pins freed for the slew repair as in the global route stage. Setup is
 # left to the earlier stages: on extracted parasitics each repair move took several seconds, and
 # the remaining misses are logic paths of about 20 stages that sizing alone does not close.
 remove_fillers
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5
 collars_to_rvt
 
@@ -71,12 +74,12 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# Route the changes: every net globally once, so that the new nets have guides; the wiring taken
-# off every net of a changed cell, so that the router connects it again; then detailed routing.
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the repair did
-# not touch: the wiring of that cell's nets is then taken off too, and the routing run again, at
-# most three times. With no cell changed the routing stands as it is.
+# Route the changes globally: the wiring comes off every net of a changed cell, so that the next
+# stage's detailed routing connects it again. That routing runs in a session of its own, without
+# the timer and the three corners' parasitics: in one session with them, the second pass's ECO
+# routing grew past 41 GB in its first iteration and was stopped by the out-of-memory killer.
 if {[llength $changed]} {
+  source flow/grt_layers.tcl
   global_route -start_incremental
   set touched [dict create]
   foreach inst $changed {
@@ -95,54 +98,8 @@ if {[llength $changed]} {
   }
   puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $build/reports/5_3_eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_END_ITER) \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
-      error "eco: detailed routing failed on attempt $attempt: $message"
-    }
-    set cleared 0
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for the pin $pin that the router names"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets to route again"
-  }
-  puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 } else {
   puts "eco: no cell new, resized or moved; the routing stands"
 }
-filler_placement [flow_fillers]
-global_connect
-check_placement -verbose
-
-extract_routing 5_3_eco
-puts "eco: timing after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_eco_after_drv.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_3_eco_after_setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_3_eco_after_hold.rpt
 
 write_stage 5_3_eco
