@@ -235,11 +235,14 @@ ci: ci-verify ci-flow
 
 # Sign-off: the flow to GDS, the sign-off command with its figures recorded, and the project's
 # own checks. Every check runs even after a failure, and the target fails if any did.
+# The sub-make is named through another variable: make -n runs every recipe line that names $(MAKE)
+# itself, and a dry run of this target once ran and recorded the sign-off command on a stale build.
 SIGNOFF_OUT ?= build/signoff/rop_slice
+submake = $(MAKE)
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(submake) -k own-checks || status=1; \
 	exit $$status
 
 own-checks: clock-report check-chains scan-sim checks

@@ -115,11 +115,11 @@ Third pass, stage by stage
      - shift hold -99.1 ps to +10.0 ps, 624 hold buffers
      - ``4_2_cts_shift.log``
    * - global route and repair (``5_0_grt``)
-     - 0 overflow, 1,113,595 um; before repair setup -243.4 ps, hold -29.1 ps at SS, TT and FF; slew repair: -196.7 ps; 150 setup moves: -114.9 ps, final phase (2,370 resizes): -113.0 ps on the first route's estimates; 1,193 hold buffers for 1,506 endpoints, +10.0 ps on estimates; 34 minutes
-     - ``5_1_grt.log`` (before the split)
-   * - global route again (``5_1_grt``, trial in a scratch folder on that database)
-     - 0 overflow, 1,136,372 um on 104,023 nets; setup -187.1 ps, TNS -73.8 ns, hold -20.3 ps; slew up to 749 ps against 320; 6 minutes
-     - scratch log of ``global_route_final.tcl``
+     - 0 overflow, 1,113,595 um on 102,521 nets; before repair setup -243.4 ps, hold -29.1 ps at SS, TT and FF; slew repair (125 slew and 3 capacitance misses, 218 buffers); 150 setup moves and the final phase (2,370 resizes, 2,305 of them to a faster flavour): -113.0 ps on the first route's estimates; 1,193 hold buffers for 1,506 endpoints, +10.0 ps on estimates; 32 minutes
+     - ``5_0_grt.log``
+   * - global route again and repair (``5_1_grt``)
+     - routed anew: 0 overflow, 1,136,372 um on 104,023 nets, setup -187.1 ps, TNS -73.8 ns, hold -20.3 ps; slew repair with the test pins freed (100 slew and 3 capacitance misses, 176 buffers, 22 resizes), 460 hold buffers for 374 endpoints, incremental route: setup -187.1 ps, TNS -66.1 ns, hold +8.8 ps, 32 pins over the slew limit (worst 551.6 ps at ``_142549_/A``); 21 minutes
+     - ``5_1_grt.log``
 
 Clock on the repaired tree stage (``make clock-report CLOCK_DB=build/flow/4_1_cts.odb``, on
 placement estimates; the second pass's routed tree read about 27 ps more at SS than its
@@ -136,10 +136,16 @@ FF      189.1 to 227.5 ps  180.3 to 216.8 ps  227.5 ps / 47.2 ps
 Setup on the routed estimates went from -113.0 ps after repair to -187.1 ps once the repaired
 and legalized design was routed again, and hold from +10.0 ps to -20.3 ps: the repair saw the
 first route's wires, and the 1,193 hold buffers and 2,370 resized cells had none of their own.
-The second route also left 258 slew misses up to 749 ps and one capacitance miss, on the scan enables of the
-split clock gates among others, which no repair after it has seen. The repair on routed
-estimates therefore needs a further round after the second route (slew first) before detailed
-routing; this is open.
+The new route also showed 258 lines of slew misses up to 749 ps. Their worst nets were the
+inverted ``test_mode`` net (an INVx1 driving ten loads over about 150 um) and the scan enable's
+branches to the split clock gates (up to 597 ps). The flow constraints hold ``scan_en`` and
+``test_mode`` at 0 by case analysis, and ``repair_design`` passes over nets that it takes for
+constants, so no stage had ever buffered them, while the timer still reports their slew. The
+``5_1_grt`` stage now repairs slew with the two ports freed from case analysis, then hold, and
+routes the changes incrementally in the same session (``global_route -start_incremental`` and
+``-end_incremental``). The ECO stage frees them in the same way. After the round, 32 pins remain
+over the limit, the worst on the two-pin net ``u_fill_evict.l2_req_data[251]`` (551.6 ps), which
+``repair_design`` did not take up; the ECO stage repairs again on extracted parasitics.
 
 Not run in this pass
 --------------------
