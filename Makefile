@@ -152,13 +152,22 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_0_grt.odb flow/global_route_final.tcl flow/grt_
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Repair of slew and hold on the extracted routing, and global routing of the changes
+# Repair of slew and hold on the extracted routing, and global routing of the changes. ECO=0 takes
+# the routed database to finishing as it stands, for a sign-off run on it when there is no time for
+# the repair and its routing (about an hour).
+ECO ?= 1
+ifeq ($(ECO),0)
+$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_2_route.odb
+	cp $< $@
+	@echo "eco: skipped (ECO=0); 5_4_eco_route.odb is the routed database" | tee $(LOGS)/5_4_eco_route.log
+else
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
 	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # Detailed routing of the ECO's changes, in a session without the timer
 $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
+endif
 
 # Final database, DEF and netlist
 $(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl flow/load.tcl
