@@ -8,16 +8,16 @@ rop_slice,bench_token_advance_cycles,42
 rop_slice,bench_token_advance_cycles_double_advance,80
 rop_slice,bench_window_end_ns,6815.5
 rop_slice,bench_window_start_ns,3551.5
-rop_slice,cell_area_um2,14557.8
+rop_slice,cell_area_um2,14370
 rop_slice,core_area_um2,31539.5
 rop_slice,die_area_um2,33510.2
 rop_slice,excepted_endpoints,524
 rop_slice,exceptions,15
-rop_slice,hold_slack_ns,-0.042895
+rop_slice,hold_slack_ns,-0.004183
 rop_slice,max_delays_ns,4
 rop_slice,period_ns,1
-rop_slice,power_mw,193.808
-rop_slice,setup_slack_ns,-0.22323
-rop_slice,synth_cells,83127
-rop_slice,timed_endpoints,92644
-rop_slice,wire_length_um,877680
+rop_slice,power_mw,196.31
+rop_slice,setup_slack_ns,-0.235909
+rop_slice,synth_cells,82905
+rop_slice,timed_endpoints,93037
+rop_slice,wire_length_um,949504

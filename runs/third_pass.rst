@@ -147,6 +147,57 @@ routes the changes incrementally in the same session (``global_route -start_incr
 over the limit, the worst on the two-pin net ``u_fill_evict.l2_req_data[251]`` (551.6 ps), which
 ``repair_design`` did not take up; the ECO stage repairs again on extracted parasitics.
 
+Detailed routing
+----------------
+
+``5_2_route`` ran with ``THREADS=13`` and ``ROUTE_END_ITER=30`` on the ``5_1_grt`` database and
+converged to no violation in eight iterations, in 3 h 27 min at a peak of 39.4 GB. The first two
+iterations overlapped a CI run on the same machine.
+
+=========  ==================  ==================  =======
+Iteration  Violations, pass 3  Violations, pass 2  Minutes
+=========  ==================  ==================  =======
+0          34,037              41,523              38.6
+1          6,132               8,160               62.4
+2          4,680               6,662               50.9
+3          138                 255                 30.8
+4          7                   19                  5.9
+5          2                   6                   5.5
+6          2                   6                   3.9
+7          0                   0                   8.8
+=========  ==================  ==================  =======
+
+The M2 and M3 adjustments of this pass (0.50 and 0.40) cut the violations of every iteration by
+a quarter or more, but not the time: the second pass took 3 h 13 min at ten threads. The routed
+wire is 949,504 um (M2 127,506, M3 228,236, M4 215,367, M5 199,289, M6 110,371, M7 68,733) with
+1,200,580 vias.
+
+The ECO stage was not run in this pass (``make signoff ECO=0``): with the route at 3 h 27 min, its
+repair and routing (about an hour) would not have left the sign-off run time within the session.
+The routed database went to finishing as it stood.
+
+Setup in the scoreboard
+-----------------------
+
+Every path worse than -150 ps at global route ends in the scoreboard. The pick path starts at the
+``live``, ``parked`` and ``recheck`` flops, forms the 64-entry candidate vector, runs a rotating
+64-way priority pick (two prefix trees and a zero test), gates the read port with that zero test
+and then selects the picked entry's 45-bit word through a one-hot AND-OR select whose select lines
+need a 45-load buffer tree: about 1,105 ps of data path at SS. The alias path
+(``ambiguous`` to ``s1_match``) chooses each result from conditions that each need a 64-wide
+reduction of ``s1_match``. A restructured read port (branch ``scoreboard-timing``, commit
+df3752a, not merged) takes the request vectors straight from their flops, picks in groups of
+eight and gates only the replay side with the zero test. On the scoreboard synthesized alone
+with ``flow/synth.tcl`` and timed at SS with a stand-in for repair buffers, the pick path went
+from 1,023.5 ps to 931.1 ps, with the same 14 logic cells; the alias path (985.7 to 967.6 ps,
+within the synthesis noise) and the stage-1 match and decision paths (about 1,000 to 1,060 ps)
+did not change. The bench passed 16 of 16 runs with identical figures, and coverage and mutants
+stayed at 98.96% of lines, 98.57% of branches, 27 of 30 and 19 of 20. Since it does not close
+the scoreboard's paths and the frozen RTL needs a change with a clear gain, it stays out of this
+pass. A same-cycle 64-entry pick seems to need about 930 ps at SS; arbitration over the 32 hold
+slots or an early pick from the issue unit's retire signal are the candidates for the next RTL
+change.
+
 Not run in this pass
 --------------------
 

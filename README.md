@@ -106,7 +106,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, then the flow through global placement and scan stitching, the floorplan and chain checks and `signoff run --early` |
 | `make signoff` | the flow to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (hours) |
 | `make own-checks` | the project's own checks on the final netlist and database |
-| `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics, and routing of the changes (only if a cell changed; the routing needs the machine's memory to itself) |
+| `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; about 35 GB) |
 | `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
 | `make stamp`, `make restamp` | note every committed file's hash and time after a build; on a new checkout with a kept `build/`, give unchanged files their old times back, so that make redoes only the stages whose inputs changed in content |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
@@ -115,3 +115,5 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Set `THREADS` to pin the thread count of the OpenROAD steps; runs repeat exactly at a fixed count.
+`ECO=0` takes the routed database to finishing without the ECO stage, and a run made so says it.
+A dry run (`make -n`) of `signoff` prints its commands and runs none.
