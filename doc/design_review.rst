@@ -108,8 +108,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        of the first full pass came to 488 ps at SS, so the tree is now SLVT, and clock gates
        with more than 48 sinks are split into placement clusters (second pass).
      - ``make clock-report`` on the tree stage and the routed design at SS, TT and FF (second
-       pass record); open, since the split-gate tree meets both limits on placement estimates
-       (321.4 ps and 55.1 ps at SS) but has not been routed
+       and third pass records); open, since the routed split-gate tree of the third pass reads
+       362.8 ps and 89.4 ps at SS on extracted parasitics, and passes at TT and FF
    * - R11
      - At FF an SDFHx1 and an AO22x1 collar reach the SRAM pin about 7 to 10 ps short of its
        58 ps hold need, and faster cells are shorter still. The SRAM clock advance that fixes

@@ -180,6 +180,30 @@ of their own.
      - 0
      - not routed
      - 1,136,372 um of wire, 258 slew misses
+   * - third pass, global route again, slew repair with the test pins freed, hold repair (d6daf6b, 10 threads)
+     - global route
+     - -187.1 (SS, TT and FF loaded)
+     - -66.1
+     - +8.8
+     - 0
+     - not routed
+     - 176 slew buffers, 460 hold buffers; 32 pins over the slew limit
+   * - third pass, detailed routing (d6daf6b, 13 threads)
+     - detailed route
+     - not read
+     - 
+     - 
+     - 0 (global route)
+     - 0 router violations after 8 iterations (34,037 after the first), 3 h 27 min, 39.4 GB
+     - 949,504 um of wire
+   * - third pass, sign-off run on the routed design without the ECO stage (ECO=0; pending list of c738a9d)
+     - sign-off
+     - -235.9 (SS)
+     - -99.9
+     - -4.2 (shift, FF); -2.9 (func, FF)
+     - 
+     - routing, DRC, LVS and the RTL comparison pass
+     - 112 slew pins at SS, IR 2.21% on VSS, clock slew 103.7 ps at TT; SIGNOFF OPEN (24 checks pass)
    * - second pass's routing, ECO stage (d4db981 flow, 4 threads)
      - ECO, stopped
      - -262.2 (extracted, before repair)
@@ -190,7 +214,7 @@ of their own.
      - 539 hold buffers, 46 slew buffers
 
 Records: ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
-global-route parasitics, the ECO's memory), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
+global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
 channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the

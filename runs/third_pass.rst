@@ -3,11 +3,11 @@ Third pass: power grid, repair on global-route parasitics and the ECO's memory
 
 This pass reran the flow from synthesis with the RTL of 489fb31, the flop mapping of e37c7a7 and
 the split-gate tree of 8f8135e, with a new power grid, and changed the global route and ECO
-stages from what four experiments on the second pass's databases showed. It reached global
-routing within the session; detailed routing (3 h 13 min on the second pass), the ECO stage, the
-GDS and a sign-off run did not fit, so the recorded sign-off run is still the first pass's
-(07efbbd). The stages from the floorplan to global routing ran with ``THREADS=10``; each
-experiment names its thread count.
+stages from what four experiments on the second pass's databases showed. Over two sessions it
+went through global routing, a repair round on the new routes, detailed routing to no violation,
+finishing, GDS and the whole sign-off run with the project's own checks. The ECO stage was left
+out (``ECO=0``) for time. The stages from the floorplan to global routing ran with
+``THREADS=10`` and detailed routing with 13; each experiment names its thread count.
 
 Power grid
 ----------
@@ -198,11 +198,51 @@ pass. A same-cycle 64-entry pick seems to need about 930 ps at SS; arbitration o
 slots or an early pick from the issue unit's retire signal are the candidates for the next RTL
 change.
 
+Sign-off run
+------------
+
+``signoff run signoff/rop_slice.toml`` in full on the routed design (``make signoff ECO=0``, its two
+halves side by side), recorded in ``runs/signoff.csv``. With the pending list of the first pass
+it ended in SIGNOFF FAIL with routing, DRC, LVS and the RTL comparison failed only because their
+pending rows named no miss. Those rows were removed (c738a9d) and the run repeated with the same
+build and the same figures. It ended in SIGNOFF OPEN (not signed off): 24 checks pass, and
+slack, electrical, clocks and ir stay open under their pending rows. The figures:
+
+===========  ==========================================================================
+Check        Result
+===========  ==========================================================================
+routing      0 router violations, 949,504 um of wire (the first pass: 6,417 violations)
+drc          no judged marker in the 72 of the die's 360 windows that the deck ran on
+lvs          no short or open in the traced metal (the first pass: 430 shorts)
+rtl, equiv   every comparison passes, with ``scan_en`` at 0 (the first pass: all 300
+             outputs differed)
+slack        setup at SS -235.9 ps (1,195 endpoints, TNS -99.9 ns) on the scoreboard's pick
+             path; output setup -84.7 ps at ``l2_req_data[251]``; hold at FF -2.9 ps on 13
+             endpoints, and -4.2 ps in shift on 16
+electrical   112 pins over the 320 ps slew limit at SS, worst ``_142549_/A`` at 608 ps; one
+             pin 0.9 fF over its capacitance limit
+clocks       clock-pin slew at TT 103.7 ps on 40 of 14,062 pins against 60 ps
+ir           VSS 2.21% (15.5 mV) and VDD 1.83% at the SRAM clock buffer of bank 6, at the
+             core's north edge (the first pass: 6.93% and 5.34% at a hold macro)
+===========  ==========================================================================
+
+The project's own checks on the final netlist and database: chains (16 of 878 to 879 flops,
+0.11%), scan shift (2,068 bits with no mismatch and no X), collar depth (at most one cell at every
+SRAM pin), utilization (53.92% at the floorplan, 61.39% routed without fill), SLVT share (2.22%
+of the cells, 4.80% of the area), the reset simulation and the floorplan rules pass. The clock
+report fails at SS: insertion 362.8 ps and skew 89.4 ps over flops and SRAM clock pins, against
+350 and 80 (TT 294.5 and 76.7, FF 260.9 and 71.0 pass). The routed tree reads 38 ps more at SS
+than its placement estimate.
+
+The slew misses, the capacitance miss and the few hold misses are what the ECO stage repairs on
+extracted parasitics; it was not run. The worst slew net, ``u_fill_evict.l2_req_data[251]``, is
+a flop's inverted output driving a synthesis buffer 41 um away with an INVx1, and it also gives the
+output setup miss. Setup needs the RTL change discussed above.
+
 Not run in this pass
 --------------------
 
-Detailed routing, the ECO, finishing, GDS, the sign-off run and the own checks on a final
-netlist. The tree repair took 68 minutes, and the pipeline, stopped before global routing to take
-the changed global route stage, stood idle for more than two hours before it was restarted. The
-build keeps this pass's tree stage (``4_cts.odb``); the split global route stages run again from
-it.
+The ECO stage (``5_3_eco`` and ``5_4_eco_route``): detailed routing took 3 h 27 min, and the
+repair and its routing (about an hour) would not have left the sign-off run within the session.
+Its split into two sessions is therefore untried past the unrouted-net count, which was seen to
+read 0 on a routed database and 3 after three nets' wiring was taken off.

@@ -10,20 +10,18 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice (07efbbd, `make picture`): data macros in the north and south rows, the hold
+Routed slice (third pass, `make picture`): data macros in the north and south rows, the hold
 and tag macros in the east strip, the scoreboard in red, banks in blue, lanes in light green,
 crossbar in green, slot unit in cyan, fill and evict datapath in white. Cells that the flow added
 (clock, repair and hold buffers) are grey.
 
-The design is **not signed off**. The first full pass took it from RTL to GDS and through the
-whole sign-off run, which ends in SIGNOFF FAIL, and every miss is listed in `signoff/pending`
-with its figure and cause (`runs/first_full_pass.rst`). The second pass found the causes of three
-of them (the RTL comparison, the IR drop at the hold macros and the project's own clock
-figures), changed the flow for each, and reworked the clock tree. Its detailed routing converged
-to no violation, but the ECO stage and a sign-off run on it did not fit in the session
-(`runs/second_pass.rst`). The third pass strengthened the power grid, moved setup and hold repair
-onto global-route parasitics and reached global routing, but not detailed routing
-(`runs/third_pass.rst`). The recorded sign-off run is still the first pass's.
+The design is **not signed off**. The third pass took it from RTL through detailed routing to
+no violation, GDS and the whole sign-off run (`runs/third_pass.rst`), which ends in SIGNOFF OPEN (not
+signed off): 24 checks pass, and setup, slew, clock-pin slew and IR drop miss, each listed in `signoff/pending` with its figure and
+cause. Routing, DRC, LVS and the netlist comparison with the RTL pass. The ECO stage was left out
+of that run for time (`make signoff ECO=0`). The first and second passes
+(`runs/first_full_pass.rst`, `runs/second_pass.rst`) found the causes behind the RTL comparison,
+the IR drop at the hold macros and the clock figures.
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test.
@@ -40,23 +38,23 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | BIST of all 21 macros | at most 40,000 cycles | 2,249 | `+test=bist` |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (63,518 cells; 75,358 at 4 lanes) | `runs/first_synthesis.rst` |
-| cells | about 50,000, ceiling 100,000 | 83,127 after synthesis (the `size` check passes); 104,868 in the routed design, of which about 10,700 are hold buffers; second pass 84,153 after synthesis and 13,652 hold buffers after the tree | sign-off run of 07efbbd; second pass logs |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 54.7% at the floorplan | `check-utilization`, first full pass |
-| setup at SS, func and mbist | WNS 0 | -223 ps at SS, 1,147 endpoints | sign-off run of 07efbbd |
-| hold at SS and FF | WNS 0 | -42.9 ps at FF, -16.1 ps at TT, -12.7 ps in shift at SS | sign-off run of 07efbbd |
-| clock insertion | at most 350 ps | first pass routed: 488.2 ps at SS, 392.8 at TT, 340.3 at FF; second pass routed (SLVT tree): 441.0 ps at SS, 317.0 at FF; third pass, split-gate tree after repair, placement estimates: 324.4 ps at SS, 259.1 at TT, 227.5 at FF | `make clock-report` (the first pass's own figures of 305.2 ps had no wire parasitics) |
-| clock skew, flops and SRAM pins | at most 80 ps | first pass routed: 105.4 ps at SS, 94.9 at TT, 94.5 at FF; second pass routed: 118.5 ps at SS, 97.0 at FF; third pass, placement estimates: 63.3 ps at SS, 51.6 at TT, 47.2 at FF | `make clock-report` |
-| static IR drop | 2% | 6.93% on VDD, 5.34% on VSS at a hold macro; second pass with M7 straps over the macros: 6.39% on VDD, 7.80% on VSS at the tag macro; that routing with the grid of the third pass (M8 at 5.4 um), rebuilt for analysis only: 1.53% (10.7 mV, VSS, hold macro) | sign-off run of 07efbbd; `signoff run --only ir` on the second pass routing; its analysis script rerun on a rebuilt grid (`runs/third_pass.rst`) |
-| SLVT share | at most 32% | 0% | `check-slvt` |
-| collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars` |
-| scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, first full pass |
-| scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim` |
-| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
-| routing | no violation | 6,417 router violations after two detailed-routing iterations; second pass: 0 router violations after eight iterations (not yet judged by sign-off) | sign-off run of 07efbbd; second pass routing log |
+| cells | about 50,000, ceiling 100,000 | 82,905 after synthesis (the `size` check passes); 103,824 in the routed design, of which about 9,500 are hold buffers | third pass sign-off run and logs |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 53.92% at the floorplan, 61.39% routed without fill | `check-utilization`, third pass |
+| setup at SS, func and mbist | WNS 0 | -235.9 ps at SS, 1,195 endpoints, on the scoreboard's pick path | third pass sign-off run (ECO=0) |
+| hold at SS and FF | WNS 0 | -2.9 ps at FF on 13 endpoints, -4.2 ps in shift at FF on 16 | third pass sign-off run (ECO=0) |
+| clock insertion | at most 350 ps | third pass routed (split-gate tree): 362.8 ps at SS, 294.5 at TT, 260.9 at FF; first pass routed: 488.2 ps at SS; second pass routed (SLVT tree): 441.0 ps at SS | `make clock-report` on the routed database, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | third pass routed: 89.4 ps at SS, 76.7 at TT, 71.0 at FF; first pass routed: 105.4 ps at SS; second pass routed: 118.5 ps at SS | `make clock-report` |
+| static IR drop | 2% | 2.21% on VSS (15.5 mV) and 1.83% on VDD at the SRAM clock buffer of bank 6; first pass 6.93% on VDD, 5.34% on VSS at a hold macro | third pass sign-off run |
+| SLVT share | at most 32% | 2.22% of the cells (4.80% of the area) | `check-slvt`, third pass |
+| collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars`, third pass |
+| scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, third pass |
+| scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim`, third pass |
+| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim`, third pass |
+| routing | no violation | 0 router violations; DRC and LVS pass | third pass sign-off run |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | CI run of 9c81ddb |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 9c81ddb |
-| netlist against the RTL | proved equal | all 300 outputs differ (flops stored the complement of their registers); with the synthesis of e37c7a7 proved equal on the scan-stitched database | sign-off run of 07efbbd; `signoff run --only rtl` on the second pass's synthesis |
-| sign-off in all three modes | SIGNOFF PASS | in SIGNOFF FAIL | sign-off run of 07efbbd |
+| netlist against the RTL | proved equal | proved equal, with `scan_en` at 0 | third pass sign-off run |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, electrical, clocks and ir open | third pass sign-off run (ECO=0) |
 
 ## Closed and open
 
@@ -68,15 +66,15 @@ and FF, routing, a repair stage on the extracted routing, fill and GDS; the proj
 depth, reset simulation, utilization, SLVT share, clock insertion and skew), each with a target
 that plants a fault and expects it caught.
 
-Open: everything in `signoff/pending`. The largest items are setup after routing, the clock
-insertion delay and skew (the split-gate tree meets both on placement estimates but has not been
-routed), and hold buffers on the SRAM inputs. Setup at global route read -192 ps in the second
-pass and -243 ps in the third before its repair, on scoreboard pick paths of about 20 stages with
-52 ps of adverse clock skew, so closing it needs RTL work on those paths as well as repair on
-routed parasitics. An ECO's detailed routing on the full routed design needed over 40 GB of the
-machine's 47 (`runs/third_pass.rst`), so hold is now repaired at all corners before detailed
-routing. Three mutants survive that change nothing at the ports (`runs/bench.rst`). Two
-findings of the Murphi models are open in the review table (M1 and M2).
+Open: everything in `signoff/pending`. The largest item is setup: -235.9 ps at SS after
+routing, on the scoreboard's 64-entry pick and read select (about 1,105 ps of logic), which
+repair does not close and an RTL change must shorten (`runs/third_pass.rst` discusses the
+candidates). The clock tree misses its targets at SS only (362.8 ps and 89.4 ps routed). The
+slew misses and the small hold misses are for the ECO stage, which now routes its changes in a
+session of its own and has not yet run to the end. The IR drop peaks at one SRAM clock buffer on
+the core's north edge. Hold buffers on the SRAM inputs, three mutants that change nothing at the
+ports (`runs/bench.rst`) and two findings of the Murphi models (M1 and M2 in the review table)
+are open too.
 
 ## Layout of the repository
 
