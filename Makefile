@@ -36,8 +36,8 @@ DONT_USE        ?= *x1p*_ASAP7* *xp*_ASAP7* *DFF* *SDF* *ICG* *DHL* *DLL* TIE*
 # Floorplan settings
 UTILIZATION  ?= 0.54
 ASPECT       ?= 1.6
-CORE_WIDTH   ?=
-CORE_HEIGHT  ?=
+CORE_WIDTH   ?= 224.640
+CORE_HEIGHT  ?= 140.400
 BANK_CHANNEL ?= 14.0
 MACRO_HALO   ?= 1.0
 UTILIZATION_MAX ?= 0.70

@@ -94,3 +94,8 @@ max = 11
 [[goal]]
 figure = "bench_bist_cycles"
 max = 40000
+
+# outline fixed at RTL freeze: die 231.552 x 144.720 um (1.6:1), 53.9% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33511
