@@ -2,7 +2,6 @@
 source flow/load.tcl
 read_stage 4_0_tree
 set_parasitics
-set_wire_rc -clock -layer M5
 
 # Time with the built tree from here on
 set ::clock_tree_built 1
@@ -15,7 +14,7 @@ report_clock_min_period
 
 # Repair setup at the slow corner, then hold at both corners
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 collars_to_rvt
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,6 @@
 source flow/load.tcl
 read_stage 4_1_cts
 set_parasitics
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $::env(SDC_SHIFT)
 
@@ -15,7 +14,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair hold on the chains and the scan ports at both corners
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

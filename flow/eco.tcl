@@ -39,7 +39,7 @@ remove_fillers
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 collars_to_rvt
 
 # Legalize only the new and resized cells: every other cell is locked where it stands

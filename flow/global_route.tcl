@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations $moves
 # needs few or no ECO changes: on the second pass's routing, 503 endpoints still missed hold by up
 # to 19.3 ps after the tree stage's repair at SS and FF on placement estimates, and an ECO's
 # detailed routing of their 539 buffers needed over 40 GB.
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 collars_to_rvt
 detailed_placement
 check_placement -verbose

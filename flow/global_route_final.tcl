@@ -30,7 +30,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 collars_to_rvt
 detailed_placement
 check_placement -verbose

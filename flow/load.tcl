@@ -31,6 +31,16 @@ proc read_stage {name} {
   }
 }
 
+# Repair hold with the kit's delay cells, which the flow bars elsewhere with the other weak cells.
+# HB4xp67 gives several times a BUFx2's delay for its area, so a path needs fewer cells: the third
+# pass, on BUFx2 alone, held 9,621 hold buffers.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Write a stage's checkpoint
 proc write_stage {name} {
   write_db $::build/$name.odb
@@ -90,6 +100,7 @@ proc flow_fillers {} {
 # Wire parasitics and routing layers for estimates before routing
 proc set_parasitics {} {
   source $::env(RC_TCL)
+  source flow/wire_rc.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 

@@ -20,7 +20,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
 source $::env(RC_TCL)
-set_wire_rc -clock -layer M5
+source flow/wire_rc.tcl
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 
