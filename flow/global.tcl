@@ -14,8 +14,98 @@ if {$::env(PLACE_ROUTABILITY)} {
 global_placement {*}$place_args
 global_connect
 
-# Join every scan flop's enable to scan_en
+# Move every port register to its pin. Timing-driven placement left some of them 41 um inside,
+# where the port's wire took the whole port budget; beside the pin, the wire is a register path
+# with a full cycle. A register whose pin lies over a macro goes to the nearer channel beside it.
+source flow/port_registers.tcl
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(1.5 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+# merge the boxes of abutting macros, so that a register leaves the whole block
+set merged 1
+while {$merged} {
+  set merged 0
+  for {set i 0} {$i < [llength $macro_boxes] && !$merged} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes] && !$merged} {incr j} {
+      lassign [lindex $macro_boxes $i] left bottom right top
+      lassign [lindex $macro_boxes $j] other_left other_bottom other_right other_top
+      if {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top} {
+        set union [list [expr {min($left, $other_left)}] [expr {min($bottom, $other_bottom)}] \
+          [expr {max($right, $other_right)}] [expr {max($top, $other_top)}]]
+        set macro_boxes [lreplace [lreplace $macro_boxes $j $j] $i $i $union]
+        set merged 1
+      }
+    }
+  }
+}
+set moved 0
+foreach pair [port_registers] {
+  lassign $pair bterm flop
+  lassign [pin_middle $bterm] x y
+  set width [[$flop getMaster] getWidth]
+  set height [[$flop getMaster] getHeight]
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin - $width, $x - $width / 2))}]
+  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin - $height, $y - $height / 2))}]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x + $width > $left && $x < $right && $y + $height > $bottom && $y < $top} {
+      set to_left [expr {$left - $width}]
+      if {$to_left < [$core xMin] || ($right + $width <= [$core xMax] && $right - $x < $x + $width - $left)} {
+        set x $right
+      } else {
+        set x $to_left
+      }
+    }
+  }
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  incr moved
+}
+puts "global: $moved port registers moved to their pins"
+
+# Place every collar cell, and the flops on its pin's functional path, beside the SRAM pin in the
+# channel, so that their nets need no repair buffer: a buffer there would be a second cell between
+# the pin and its flop. A cell on several pins' paths goes to their middle.
+source flow/collars.tcl
+set targets [dict create]
+foreach path [collar_paths] {
+  lassign $path iterm cells nets
+  set macro_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set east [expr {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x}]
+  set x [expr {$east ? [$macro_box xMax] + $margin : [$macro_box xMin] - $margin}]
+  foreach cell $cells {
+    dict lappend targets $cell [list $x $pin_y $east]
+  }
+}
+set collar_cells 0
+dict for {cell points} $targets {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set width [[$cell getMaster] getWidth]
+  if {![lindex $points 0 2]} {
+    set x [expr {$x - $width}]
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+  $cell setLocation $x [expr {$y - [[$cell getMaster] getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  incr collar_cells
+}
+puts "global: $collar_cells collar cells and flops moved to their SRAM pins"
+
+# Join every scan flop's enable to scan_en
 set scan_enable [$block findNet scan_en]
 set joined 0
 foreach inst [$block getInsts] {

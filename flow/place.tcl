@@ -4,6 +4,20 @@ read_stage 3_2_scan
 set_parasitics
 read_constraints $::env(SDC_FLOW)
 
+# Keep repair off the nets between every SRAM pin and its flop, where a buffer would be a second
+# cell on the pin's path; global placement put their cells beside the pins
+source flow/collars.tcl
+set marked 0
+foreach path [collar_paths] {
+  foreach net [lindex $path 2] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr marked
+    }
+  }
+}
+puts "place: $marked collar nets kept from repair"
+
 # Give each constant pin its own tie cell, beside it
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H

@@ -239,6 +239,35 @@ if {!$pin_faults} {
   pass "$pins signal pins on their edges, on M4 to M7"
 }
 
+# Port registers: each within 20 um of its pin
+source flow/port_registers.tcl
+set port_limit 20.0
+set far 0
+set worst 0.0
+set registers [port_registers]
+foreach pair $registers {
+  lassign $pair bterm flop
+  lassign [pin_middle $bterm] pin_x pin_y
+  set box [$flop getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $port_limit} {
+    if {$far < 20} {
+      fail [format "port register %s lies %.1f um from pin %s" [$flop getName] $distance [$bterm getName]]
+    } else {
+      incr ::failures
+    }
+    incr far
+  }
+}
+if {![llength $registers]} {
+  fail "no port register found"
+} elseif {$far} {
+  puts "check: $far of [llength $registers] port registers lie over $port_limit um from their pins"
+} else {
+  pass [format "%d port registers within %.0f um of their pins, farthest %.1f um" [llength $registers] $port_limit $worst]
+}
+
 # Routing layers: signals up to the limit's top layer, supply pins on M9 alone
 set limits [read [open signoff/rop_slice.limits.toml]]
 if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer]} {
