@@ -8,8 +8,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on M5, whose resistance is a third of the platform's clock estimate
-set_wire_rc -clock -layer M5
 
 # Make the clock gates SLVT, like the clock buffers. With LVT the tree came to 454 ps at SS on
 # placement estimates and 488 ps routed, against 350 ps; SLVT took 78 ps off the estimate and halved
@@ -51,31 +49,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength [concat {*}[dict values $sram_groups]]] SRAM clock pins in [dict size $sram_groups] groups taken off clk"
 
-# Halve a list of sinks {iterm x y} along the longer side of their box until no part has more than
-# size sinks
-proc split_sinks {sinks size} {
-  set count [llength $sinks]
-  if {$count <= $size} {
-    return [list $sinks]
-  }
-  set parts [expr {($count + $size - 1) / $size}]
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set first [expr {round(double($count) * ($parts / 2) / $parts)}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [split_sinks [lrange $sorted $first end] $size]]
-}
+source flow/clusters.tcl
 
-# Split every clock gate with more than 48 sinks into copies that each drive one placement cluster
-# of at most 32 sinks from its middle. The tree builder gave the large gates three levels of
+# Split every clock gate with more than 24 sinks into copies that each drive one placement cluster
+# of at most 16 sinks from its middle. The tree builder gave the large gates three levels of
 # buffers and balanced every other branch against them; with the copies every gated branch has two.
+# Clusters of 32 left 40 routed gated leaves at 103.7 ps of clock-pin slew at TT, against 60 ps.
 # The copies share the clock, enable and test enable nets of the original, which keeps the cluster
 # nearest to it.
-set clone_limit 48
-set clone_size 32
+set clone_limit 24
+set clone_size 16
 set split_gates 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -384,59 +367,102 @@ dict for {group iterms} $sram_groups {
 }
 detailed_placement
 
-# Move each SRAM buffer up one level where its macro is clocked after the flops that capture the
-# macro's read data, which would cost the read paths setup time
+# Clock each macro ahead of the flops that launch its inputs and capture its read data. The macros
+# want 50 ps of hold at their inputs, which a flop and one collar cell give only with the macro's
+# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs. The
+# read and write paths have hundreds of ps to spare, so each macro buffer is moved up the tree,
+# at most three levels, until the macro is clocked 40 ps before those flops at SS.
+set sram_advance 40.0
 estimate_parasitics -placement
 report_worst_slack -max
-set moved 0
-dict for {group iterms} $sram_groups {
-  set sram_time 0
-  foreach iterm $iterms {
-    set sram_time [expr {max($sram_time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
-  }
-  set captures {}
-  set nets {}
-  foreach iterm [[[lindex $iterms 0] getInst] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
 
-  # look through one inverter or buffer, where synthesis put the flop's inversion
-  for {set depth 0} {$depth < 2 && ![llength $captures]} {incr depth} {
-    set next_nets {}
-    foreach net $nets {
-      foreach load [$net getITerms] {
-        set master_name [[[$load getInst] getMaster] getName]
-        if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "D"} {
-          lappend captures [clock_arrival [[$load getInst] getName] CLK]
-        } elseif {[regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
-          set output [[$load getInst] findITerm Y]
-          if {[$output getNet] ne "NULL"} {
-            lappend next_nets [$output getNet]
+# Mean clock arrival of the flops that capture a macro's read data or drive its inputs, each
+# through at most one buffer, inverter or collar cell
+proc macro_flop_times {iterms} {
+  set times {}
+  set macro [[lindex $iterms 0] getInst]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set nets [list [$iterm getNet]]
+      for {set depth 0} {$depth < 2} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            set master_name [[[$load getInst] getMaster] getName]
+            if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "D"} {
+              lappend times [clock_arrival [[$load getInst] getName] CLK]
+            } elseif {$depth == 0 && [regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
+              set output [[$load getInst] findITerm Y]
+              if {[$output getNet] ne "NULL"} {
+                lappend next_nets [$output getNet]
+              }
+            }
+          }
+        }
+        set nets $next_nets
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {[string match SDFH* [[$cell getMaster] getName]]} {
+        lappend times [clock_arrival [$cell getName] CLK]
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+          set source [[[$input getNet] getFirstOutput] getInst]
+          if {[string match SDFH* [[$source getMaster] getName]]} {
+            lappend times [clock_arrival [$source getName] CLK]
           }
         }
       }
     }
-    set nets $next_nets
   }
-  if {![llength $captures]} {
-    error "cts: no capture flop found for group $group"
+  if {![llength $times]} {
+    error "cts: no flop found at [$macro getName]"
   }
-  set capture_time [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
-  set line [format "cts: group %s clocked at %.1f ps, its %d capture flops at %.1f ps" $group $sram_time \
-    [llength $captures] $capture_time]
-  set input [[$block findInst clock_sram_$group] findITerm A]
-  if {$sram_time > $capture_time} {
-    set upper_net [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    $input disconnect
-    $input connect [$upper_net getNet]
-    append line ", moved up to [[$upper_net getNet] getName]"
-    incr moved
-  }
-  puts $line
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-puts "cts: $moved SRAM buffers moved up a level"
+
+set moved 0
+dict for {group iterms} $sram_groups {
+  set flop_time [macro_flop_times $iterms]
+  set input [[$block findInst clock_sram_$group] findITerm A]
+  for {set level 0} {$level <= 3} {incr level} {
+    set sram_time 0
+    foreach iterm $iterms {
+      set sram_time [expr {max($sram_time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
+    }
+    if {$sram_time <= $flop_time - $sram_advance || $level == 3} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    incr moved
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+  puts [format "cts: group %s clocked at %.1f ps from %s, its flops at %.1f ps" $group $sram_time \
+    [[$input getNet] getName] $flop_time]
+}
+puts "cts: SRAM buffers moved up $moved levels in all"
 global_connect
+
+# Stitch the chains again now that the leaves are known, so that neighbours on a chain share a
+# clock leaf and their links need no hold buffers. Stitched in placement order before the tree,
+# the third pass's chains took 3,451 hold buffers on links from flop to scan input.
+source flow/hilbert.tcl
+source flow/restitch.tcl
 
 write_stage 4_0_tree

@@ -35,25 +35,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Index of a point along a Hilbert curve over a 2^order grid, so that flops that are near in the
-# order are near on the die
-proc hilbert_index {order x y} {
-  set side [expr {1 << $order}]
-  set index 0
-  for {set s [expr {$side >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
-    set rx [expr {($x & $s) > 0}]
-    set ry [expr {($y & $s) > 0}]
-    set index [expr {$index + $s * $s * ((3 * $rx) ^ $ry)}]
-    if {$ry == 0} {
-      if {$rx == 1} {
-        set x [expr {$side - 1 - $x}]
-        set y [expr {$side - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $index
-}
+source flow/hilbert.tcl
 
 # Collect the scan flops with their clock domain and place on the curve
 set core [$block getCoreArea]
@@ -245,6 +227,26 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "scan: %d chains of %d to %d flops (spread %.2f%%), %d lockup latches" \
   $chain_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] $latch_count]
+
+# Buffer the scan enable and the test mode as trees of their own. Left to repair, whose constant
+# nets under case analysis it passes by, the third pass's scan enable reached the split clock gates
+# at 597 ps of slew and an inverted test mode net at 749 ps.
+source flow/clusters.tcl
+lassign [buffer_tree [$block findNet scan_en] 24 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R scan_enable_tree] buffers levels
+puts "scan: scan_en buffered by $buffers cells in $levels levels"
+set test_mode [$block findNet test_mode]
+set test_nets [list $test_mode]
+foreach iterm [$test_mode getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    lappend test_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $test_nets {
+  set pins [llength [$net getITerms]]
+  lassign [buffer_tree $net 6 BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R test_mode_tree_[lsearch $test_nets $net]] buffers levels
+  puts "scan: [$net getName] ($pins pins) buffered by $buffers cells in $levels levels"
+}
 
 # The lockup latches are legalized with the rest in the placement stage
 global_connect

@@ -1,0 +1,189 @@
+# Scan chains stitched again by clock leaf
+
+# Follow a net through buffers and inverters to the scan inputs, lockup latch inputs and scan
+# outputs that it reaches
+proc scan_sinks {net} {
+  set result {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend result $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master_name] && $pin eq "SI"} {
+        lappend result $iterm
+      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        lappend result $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Scan output net of a chain element
+proc scan_output {inst} {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    return [[$inst findITerm Q] getNet]
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+# Trace every chain from its scan_in port: the net that feeds its head, its elements in order, and
+# the buffer that drives its scan_out port
+set block [ord::get_db_block]
+set chains {}
+for {set index 0} {$index < 16} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set head_net ""
+  set elements {}
+  set tail_buffer ""
+  while {1} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      error "restitch: chain $index reaches [llength $sinks] scan inputs after [llength $elements] elements: [lmap s $sinks {expr {[string match *dbBTerm* $s] ? [$s getName] : "[[$s getInst] getName]/[[$s getMTerm] getName]"}}] from [$net getName]"
+    }
+    set sink [lindex $sinks 0]
+    if {[string match *dbBTerm* $sink]} {
+      set tail_buffer [[[$sink getNet] getFirstOutput] getInst]
+      break
+    }
+    if {$head_net eq ""} {
+      set head_net [$sink getNet]
+    }
+    lappend elements [$sink getInst]
+    set net [scan_output [$sink getInst]]
+  }
+  lappend chains [list $head_net $elements $tail_buffer]
+}
+
+# Order a run of flops on one clock by leaf, the leaves by the curve index of their middle, and the
+# flops of a leaf by their own index; a synchronizer's second stage stays behind its first
+proc order_run {flops} {
+  set core [$::block getCoreArea]
+  set scale [expr {double(max([$core dx], [$core dy])) / 1024}]
+  set seconds {}
+  foreach flop $flops {
+    if {[regexp {^(.*)\.first_stage} [$flop getName] -> prefix]} {
+      set position [lsearch -exact $flops $flop]
+      dict set seconds $flop [lindex $flops [expr {$position + 1}]]
+    }
+  }
+  set followers [dict values $seconds]
+  set leaves {}
+  foreach flop $flops {
+    if {$flop in $followers} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set index [hilbert_index 10 [expr {min(1023, int(($x - [$core xMin]) / $scale))}] \
+      [expr {min(1023, int(($y - [$core yMin]) / $scale))}]]
+    dict lappend leaves [[$flop findITerm CLK] getNet] [list $index $flop]
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set middle [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    lappend keyed [list $middle [lsort -integer -index 0 $members]]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 $keyed] {
+    foreach member [lindex $group 1] {
+      set flop [lindex $member 1]
+      lappend ordered $flop
+      if {[dict exists $seconds $flop]} {
+        lappend ordered [dict get $seconds $flop]
+      }
+    }
+  }
+  return $ordered
+}
+
+# Count the links whose two flops lie on different clock leaves
+proc leaf_changes {elements} {
+  set changes 0
+  for {set index 1} {$index < [llength $elements]} {incr index} {
+    set before [[[lindex $elements [expr {$index - 1}]] findITerm CLK] getNet]
+    if {$before ne [[[lindex $elements $index] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Stitch each chain again, run by run between its lockup latches
+set changes_before 0
+set changes_after 0
+set removed 0
+foreach chain $chains {
+  lassign $chain head_net elements tail_buffer
+  incr changes_before [leaf_changes $elements]
+  set ordered {}
+  set run {}
+  foreach element $elements {
+    if {[string match scan_lockup_* [$element getName]]} {
+      lappend ordered {*}[order_run $run] $element
+      set run {}
+    } else {
+      lappend run $element
+    }
+  }
+  lappend ordered {*}[order_run $run]
+  incr changes_after [leaf_changes $ordered]
+
+  # take every old scan link off, then join the new ones straight to the outputs
+  set old_nets {}
+  foreach element $ordered {
+    set input [$element findITerm [expr {[string match scan_lockup_* [$element getName]] ? "D" : "SI"}]]
+    lappend old_nets [$input getNet]
+    $input disconnect
+  }
+  set tail_input [$tail_buffer findITerm A]
+  lappend old_nets [$tail_input getNet]
+  $tail_input disconnect
+  set net $head_net
+  foreach element $ordered {
+    [$element findITerm [expr {[string match scan_lockup_* [$element getName]] ? "D" : "SI"}]] connect $net
+    set net [scan_output $element]
+  }
+  $tail_input connect $net
+
+  # remove the buffers and inverters that now drive nothing
+  set nets $old_nets
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend nets $input_net
+    }
+  }
+}
+puts "restitch: links across clock leaves $changes_before before, $changes_after after; $removed scan buffers removed"
