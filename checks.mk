@@ -27,22 +27,25 @@ RESET_SIM     := $(CHECK_BUILD)/reset_sim
 checks: check-collars check-utilization check-slvt reset-sim
 checks-faults: check-collars-faults check-utilization-faults check-slvt-faults reset-sim-faults
 
-# Logic cells between every SRAM pin and its flops
+# Cells between every SRAM pin and its functional flops
 check-collars:
 	@mkdir -p $(CHECK_BUILD)
 	python3 scripts/check_collars.py $(NETLIST) --report $(CHECK_BUILD)/collars.rpt > $(CHECK_BUILD)/collars.log 2>&1; \
 	  status=$$?; cat $(CHECK_BUILD)/collars.log; exit $$status
 
-# An extra gate before an address pin and after a read data pin, an enable from a port, and a line
-# the parser cannot read
+# An extra gate before an address pin and after a read data pin, an enable from a port, a buffer
+# between a read enable flop and its collar, and a line the parser cannot read. The counts expected
+# hold only where NETLIST is clean at the planted pins.
 check-collars-faults:
 	@mkdir -p $(CHECK_BUILD)
 	python3 tests/cases/collar_plant.py $(NETLIST) $(CHECK_BUILD)/collar_faults.v
 	python3 scripts/check_collars.py $(CHECK_BUILD)/collar_faults.v > $(CHECK_BUILD)/collar_faults.log 2>&1; \
-	  status=$$?; grep -v " PASS$$" $(CHECK_BUILD)/collar_faults.log; test $$status -ne 0
-	grep -q "FAIL g_bank\[3\].u_bank.u_low.u_macro raddr_in\[2\]: 2 logic cells, at most 1 allowed" $(CHECK_BUILD)/collar_faults.log
-	grep -q "FAIL u_tag.u_tag_ram.u_macro rd_out\[4\]: 1 logic cell, at most 0 allowed" $(CHECK_BUILD)/collar_faults.log
-	grep -q "FAIL u_hold_buffer.g_macro\[1\].u_hold_ram.u_macro wen_in: no flop found (input port test_mode)" $(CHECK_BUILD)/collar_faults.log
+	  status=$$?; grep -v -e " PASS$$" -e "^check-collars: FAIL [^ ]*u_macro " $(CHECK_BUILD)/collar_faults.log; \
+	  test $$status -ne 0
+	grep "FAIL g_bank\[3\].u_bank.u_low.u_macro raddr_in\[2\]: 2 cells, at most 1 allowed" $(CHECK_BUILD)/collar_faults.log
+	grep "FAIL u_tag.u_tag_ram.u_macro rd_out\[4\]: 1 cell, at most 0 allowed$$" $(CHECK_BUILD)/collar_faults.log
+	grep "FAIL u_hold_buffer.g_macro\[1\].u_hold_ram.u_macro wen_in: no flop found (input port test_mode)" $(CHECK_BUILD)/collar_faults.log
+	grep "FAIL g_bank\[2\].u_bank.u_high.u_macro ren_in: 2 cells, at most 1 allowed$$" $(CHECK_BUILD)/collar_faults.log
 	sed '$$i\ specify_block_here ;' $(NETLIST) > $(CHECK_BUILD)/collar_unparsed.v
 	python3 scripts/check_collars.py $(CHECK_BUILD)/collar_unparsed.v > $(CHECK_BUILD)/collar_unparsed.log 2>&1; \
 	  status=$$?; tail -1 $(CHECK_BUILD)/collar_unparsed.log; test $$status -ne 0

@@ -21,6 +21,8 @@ FLAVOURS = ("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
 REPAIR_PREFIXES = ("rebuffer", "split", "hold", "wire", "max_cap", "max_length", "input", "output")
 SCAN_PINS = {"SI", "SE"}
+# BIST registers are found by name, as the RTL calls them bist_* or puts them in u_bist
+BIST_FLOP = re.compile(r"(^|\.)(u_bist\.|bist_)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -456,25 +458,46 @@ class Graph:
         return None
 
 
-# Cone traces: logic depth to the driving flops and from the pin to the capture flops
+# Cone traces: cells to the functional flops, logic to the BIST flops and other sources
 class Cone:
-    def __init__(self, depth=0, flops=(), buffers=(), logic=(), others=()):
+    def __init__(self, depth=None, side_depth=None, flops=(), bist_flops=(), others=()):
         self.depth = depth
+        self.side_depth = side_depth
         self.flops = set(flops)
-        self.buffers = set(buffers)
-        self.logic = set(logic)
+        self.bist_flops = set(bist_flops)
+        self.cells = set()
+        self.side_cells = set()
         self.others = set(others)
 
+    # Every cell counts on a path to a functional flop. The BIST select and pattern nets fan out to
+    # every collar of a bank and are buffered, so only logic cells count on the BIST side.
     def merge(self, other, through=None, buffer=False):
-        depth = other.depth + (0 if through is None or buffer else 1)
-        if other.flops or other.others:
-            self.depth = max(self.depth, depth)
+        if other.depth is not None:
+            depth = other.depth + (0 if through is None else 1)
+            self.depth = depth if self.depth is None else max(self.depth, depth)
+        if other.side_depth is not None:
+            depth = other.side_depth + (0 if through is None or buffer else 1)
+            self.side_depth = depth if self.side_depth is None else max(self.side_depth, depth)
         self.flops |= other.flops
-        self.buffers |= other.buffers
-        self.logic |= other.logic
+        self.bist_flops |= other.bist_flops
+        self.cells |= other.cells
+        self.side_cells |= other.side_cells
         self.others |= other.others
         if through is not None:
-            (self.buffers if buffer else self.logic).add(through)
+            if other.depth is not None:
+                self.cells.add(through)
+            if other.side_depth is not None:
+                self.side_cells.add(through)
+
+
+def flop_cone(name):
+    if BIST_FLOP.search(display(name)):
+        return Cone(side_depth=0, bist_flops=[name])
+    return Cone(depth=0, flops=[name])
+
+
+def source_cone(source):
+    return Cone(side_depth=0, others=[source])
 
 
 def fan_in(graph, net, memo):
@@ -485,24 +508,24 @@ def fan_in(graph, net, memo):
             continue
         driver = graph.driver.get(current)
         if current.startswith("1'b"):
-            memo[current] = Cone(others=[f"constant {current}"])
+            memo[current] = source_cone(f"constant {current}")
             continue
         if driver is None:
-            memo[current] = Cone(others=[f"undriven net {display(current)}"])
+            memo[current] = source_cone(f"undriven net {display(current)}")
             continue
         kind, name, pin = driver
         if kind == "port":
-            memo[current] = Cone(others=[f"input port {name}"])
+            memo[current] = source_cone(f"input port {name}")
             continue
         cell = graph.masters[name]
         if cell.kind == "flop":
-            memo[current] = Cone(flops=[name])
+            memo[current] = flop_cone(name)
             continue
         if cell.kind != "logic":
-            memo[current] = Cone(others=[f"{cell.kind} {display(name)}"])
+            memo[current] = source_cone(f"{cell.kind} {display(name)}")
             continue
         if not cell.inputs():
-            memo[current] = Cone(others=[f"constant from {cell.name} {display(name)}"])
+            memo[current] = source_cone(f"constant from {cell.name} {display(name)}")
             continue
         inputs = [graph.net_of(name, pin_name) for pin_name in cell.inputs()]
         inputs = [each for each in inputs if each is not None]
@@ -515,7 +538,8 @@ def fan_in(graph, net, memo):
         for each in inputs:
             cone.merge(memo[each], through=name, buffer=buffer)
         if not inputs:
-            cone.others.add(f"{cell.name} {display(name)} with open inputs")
+            open_inputs = source_cone(f"{cell.name} {display(name)} with open inputs")
+            cone.merge(open_inputs, through=name, buffer=buffer)
         memo[current] = cone
     return memo[net]
 
@@ -531,15 +555,15 @@ def fan_out(graph, net, memo):
         terminal = Cone()
         for kind, name, pin in loads:
             if kind == "port":
-                terminal.others.add(f"output port {name}")
+                terminal.merge(source_cone(f"output port {name}"))
                 continue
             cell = graph.masters[name]
             if cell.kind == "flop" and pin not in cell.clocks and pin not in SCAN_PINS:
-                terminal.flops.add(name)
+                terminal.merge(flop_cone(name))
             elif cell.kind == "flop":
-                terminal.others.add(f"flop pin {display(name)}/{pin}")
+                terminal.merge(source_cone(f"flop pin {display(name)}/{pin}"))
             elif cell.kind != "logic":
-                terminal.others.add(f"{cell.kind} {display(name)}/{pin}")
+                terminal.merge(source_cone(f"{cell.kind} {display(name)}/{pin}"))
             else:
                 for output in cell.outputs():
                     out_net = graph.net_of(name, output)
@@ -552,7 +576,7 @@ def fan_out(graph, net, memo):
         for name, out_net in nexts:
             terminal.merge(memo[out_net], through=name, buffer=graph.is_buffer(name))
         if not loads:
-            terminal.others.add(f"unloaded net {display(current)}")
+            terminal.merge(source_cone(f"unloaded net {display(current)}"))
         memo[current] = terminal
     return memo[net]
 
@@ -563,12 +587,16 @@ def flop_list(names, shown=4):
     return ", ".join(names[:shown]) + (f" and {len(names) - shown} more" if len(names) > shown else "")
 
 
+def count(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
 def describe(graph, names):
     return ", ".join(f"{graph.masters[name].name} {display(name)}" for name in sorted(names))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Logic depth between SRAM pins and their flops")
+    parser = argparse.ArgumentParser(description="Cells between SRAM pins and their functional flops")
     parser.add_argument("netlist")
     parser.add_argument("--lib-dir", default=str(PLATFORM / "lib" / "NLDM"))
     parser.add_argument("--report", help="per-pin report file")
@@ -629,30 +657,38 @@ def main():
                 pins += 1
                 net = graph.net_of(name, pin_bit)
                 if net is None:
-                    cone = Cone(others=[f"pin {pin_bit} unconnected"])
+                    cone = source_cone(f"pin {pin_bit} unconnected")
                 elif direction == "input":
                     cone = fan_in(graph, net, memo_in)
                 else:
                     cone = fan_out(graph, net, memo_out)
                 limit = args.input_limit if direction == "input" else args.output_limit
                 problems = []
-                if not cone.flops:
+                if not cone.flops and not cone.bist_flops:
                     problems.append("no flop found" + (f" ({'; '.join(sorted(cone.others))})" if cone.others else ""))
-                if cone.depth > limit:
-                    problems.append(f"{cone.depth} logic cells, at most {limit} allowed" if cone.depth > 1 else
-                                    f"1 logic cell, at most {limit} allowed")
+                if cone.depth is not None and cone.depth > limit:
+                    problems.append(f"{count(cone.depth, 'cell')}, at most {limit} allowed")
+                if cone.side_depth is not None and cone.side_depth > limit:
+                    problems.append(f"{count(cone.side_depth, 'logic cell')} on the BIST side, "
+                                    f"at most {limit} allowed")
                 if direction == "input" and any(other.startswith("undriven") for other in cone.others):
                     problems.append("undriven net in the cone")
                 depths[cone.depth] += 1
-                worst = max(worst, cone.depth)
-                if cone.buffers:
+                if cone.depth is not None:
+                    worst = max(worst, cone.depth)
+                buffers = [each for each in cone.cells if graph.is_buffer(each)]
+                if buffers:
                     buffered += 1
-                    total_buffers += len(cone.buffers)
+                    total_buffers += len(buffers)
                 side = "driven by" if direction == "input" else "captured by"
-                entry = (f"{display(name)} {pin_bit} {direction}: {cone.depth} logic "
-                         f"[{describe(graph, cone.logic) if cone.depth else 'none'}]; "
-                         f"{len(cone.buffers)} buffers [{describe(graph, cone.buffers)}]; "
-                         f"{side} {len(cone.flops)} flops [{flop_list(cone.flops)}]")
+                side_cells = cone.side_cells - cone.cells
+                depth = "no cells" if cone.depth is None else count(cone.depth, "cell")
+                entry = (f"{display(name)} {pin_bit} {direction}: {depth} [{describe(graph, cone.cells) or 'none'}]; "
+                         f"{side} {len(cone.flops)} functional flops [{flop_list(cone.flops)}]")
+                if cone.bist_flops or side_cells:
+                    entry += (f"; BIST side {cone.side_depth or 0} logic, {len(side_cells)} cells "
+                              f"[{describe(graph, side_cells) or 'none'}] to {len(cone.bist_flops)} flops "
+                              f"[{flop_list(cone.bist_flops)}]")
                 if cone.others:
                     entry += f"; also {'; '.join(sorted(cone.others))}"
                 if problems:
@@ -663,18 +699,21 @@ def main():
         total_pins += pins
         failures += bad
         worst_overall = max(worst_overall, worst)
-        histogram = ", ".join(f"{count} pins at {depth}" for depth, count in sorted(depths.items()))
+        histogram = ", ".join(f"{depths[depth]} pins at {'no functional flop' if depth is None else depth}"
+                              for depth in sorted(depths, key=lambda depth: -1 if depth is None else depth))
         verdict = "PASS" if bad == 0 else f"FAIL ({bad} pins)"
         print(f"check-collars: {display(name)} ({master}): {pins} data pins, {clocks} clock pins skipped, "
-              f"{histogram}, {buffered} pins with buffers or inverters, worst depth {worst}, {verdict}")
+              f"cells to the functional flops: {histogram}, {buffered} pins with buffers or inverters, "
+              f"worst {worst}, {verdict}")
 
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text("\n".join(lines) + "\n")
         print(f"check-collars: per-pin report in {args.report}")
     elapsed = time.time() - started
-    print(f"check-collars: {len(macros)} macros, {total_pins} data pins, worst depth {worst_overall}, "
-          f"{total_buffers} buffers and inverters counted per pin, {failures} failing pins, {elapsed:.1f} s")
+    print(f"check-collars: {len(macros)} macros, {total_pins} data pins, worst {count(worst_overall, 'cell')}, "
+          f"{total_buffers} buffers and inverters on functional paths counted per pin, "
+          f"{failures} failing pins, {elapsed:.1f} s")
     if failures:
         print("check-collars: FAIL")
         return 1

@@ -9,6 +9,7 @@ FAULTS = [
     (r"\g_bank[3].u_bank.u_low.u_macro", "raddr_in", 2),
     (r"\u_tag.u_tag_ram.u_macro", "rd_out", 4),
     (r"\u_hold_buffer.g_macro[1].u_hold_ram.u_macro", "wen_in", None),
+    (r"\g_bank[2].u_bank.u_high.u_macro", "ren_in", None),
 ]
 
 
@@ -30,6 +31,16 @@ def connection_span(text, start, end, pin):
         depth += {"(": 1, ")": -1}.get(text[position], 0)
         position += 1
     return match.end(), position - 1
+
+
+def driver_span(text, net, pins):
+    pattern = r"\.(?:" + "|".join(pins) + r")\(" + re.escape(net.strip()) + r"\s*\)"
+    match = re.compile(pattern).search(text)
+    if not match:
+        return None
+    start = text.rindex(";", 0, match.start()) + 1
+    name = text[start:match.start()].split()[1]
+    return name, start, text.index(");", match.start()) + 2
 
 
 def replace_bit(text, instance, pin, bit, width, new_net):
@@ -79,6 +90,26 @@ def main():
     instance, pin, bit = FAULTS[2]
     text, old = replace_bit(text, instance, pin, bit, 1, "test_mode")
     print(f"collar_plant: {instance[1:]} {pin} driven by port test_mode instead of {old.strip()}")
+
+    # Add a buffer between a read enable flop and its collar
+    instance, pin, bit = FAULTS[3]
+    start, end = statement_span(text, instance)
+    inner_start, inner_end = connection_span(text, start, end, pin)
+    collar, collar_start, collar_end = driver_span(text, text[inner_start:inner_end], ["Y"])
+    for input_pin in ("A1", "A2", "B1", "B2"):
+        net_start, net_end = connection_span(text, collar_start, collar_end, input_pin)
+        net = text[net_start:net_end].strip()
+        flop = driver_span(text, net, ["Q", "QN"])
+        if flop and "bist" not in flop[0]:
+            break
+    else:
+        sys.exit(f"collar_plant: no functional flop drives {collar.strip()}")
+    old = net if not net.startswith("\\") else net + " "
+    text = text[:net_start] + "collar_fault_buffer" + text[net_end:]
+    wires.append("collar_fault_buffer")
+    cells.append(f" BUFx2_ASAP7_75t_R collar_fault_gate_3 (.A({old}), .Y(collar_fault_buffer));")
+    print(f"collar_plant: BUFx2 between {flop[0].lstrip(chr(92))} and {collar.lstrip(chr(92))} {input_pin}, "
+          f"which drives {instance[1:]} {pin}")
 
     header_end = text.index(";", text.index("module")) + 1
     declarations = "".join(f"\n wire {wire};" for wire in wires)

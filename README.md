@@ -46,7 +46,7 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | clock skew, flops and SRAM pins | at most 80 ps | third pass routed: 89.4 ps at SS, 76.7 at TT, 71.0 at FF; first pass routed: 105.4 ps at SS; second pass routed: 118.5 ps at SS | `make clock-report` |
 | static IR drop | 2% | 2.21% on VSS (15.5 mV) and 1.83% on VDD at the SRAM clock buffer of bank 6; first pass 6.93% on VDD, 5.34% on VSS at a hold macro | third pass sign-off run |
 | SLVT share | at most 32% | 2.22% of the cells (4.80% of the area) | `check-slvt`, third pass |
-| collar depth | at most one cell at every SRAM pin | at most one logic cell at all 3,992 data pins; repair buffers listed per pin | `check-collars`, third pass |
+| collar depth | at most one cell at every SRAM pin | 1,829 of 3,992 data pins fail with 2 to 7 cells, the collar and up to six hold or repair buffers (7 at seven pins in banks 4 and 6) | `check-collars` on the third pass netlist |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, third pass |
 | scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim`, third pass |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim`, third pass |
