@@ -63,7 +63,7 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS     := $(BUILD)/logs
 
-.PHONY: stamp restamp synth floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
+.PHONY: stamp restamp synth synth-units floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -87,6 +87,20 @@ $(BUILD)/1_synth.v: $(SYNTH_FILES) $(SYNTH_SETTINGS) flow/synth.tcl flow/wrapper
 	@echo "synth: top $(SYNTH_TOP), LANES=$(LANES), $(words $(SYNTH_FILES)) files"
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 	@grep -E "^synth:" $(LOGS)/1_synth.log || true
+
+# Synthesis with the unit hierarchy kept, for the cells and area of every unit
+UNITS_BUILD := $(BUILD)/units
+
+synth-units: $(UNITS_BUILD)/reports/synth_units.txt
+
+$(UNITS_BUILD)/1_synth.v: $(SYNTH_FILES) $(SYNTH_SETTINGS) flow/synth.tcl flow/synth_units.tcl flow/wrapper_map.v flow/dff_map.v flow/lib.mk
+	@mkdir -p $(UNITS_BUILD)/logs
+	@echo "synth-units: top $(SYNTH_TOP), LANES=$(LANES), hierarchy kept"
+	BUILD=$(UNITS_BUILD) $(YOSYS) -c flow/synth_units.tcl 2>&1 | tee $(UNITS_BUILD)/logs/1_synth_units.log > /dev/null
+
+# The table sets every unit against the flat netlist of the same settings
+$(UNITS_BUILD)/reports/synth_units.txt: $(UNITS_BUILD)/1_synth.v $(BUILD)/1_synth.v scripts/unit_table.py
+	python3 scripts/unit_table.py $(UNITS_BUILD)/1_synth.v $(BUILD)/1_synth.v $(SYNTH_TOP) | tee $@
 
 # Floorplan: scan flops, outline, macros, pins, taps
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.tcl flow/load.tcl
