@@ -41,4 +41,8 @@ the RTL in a scratch folder, and were fixed before the count above.
   20 minutes. The scan enables now join ``scan_en`` after global placement, and repair buffers
   that net in the placement stage.
 
+The count was repeated on the frozen RTL with the delay-driven synthesis of the flow
+(``synthesis_units.rst``): 82,905 cells at two lanes and 99,220 at four, so two lanes still come
+nearest.
+
 Not checked here: equivalence of the netlist with the RTL, which sign-off runs.

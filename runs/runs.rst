@@ -213,9 +213,35 @@ of their own.
      - stopped by the out-of-memory killer at 41.9 GB, 20% into the first iteration
      - 539 hold buffers, 46 slew buffers
 
+   * - synthesis by unit, 2 lanes (RTL of 489fb31, 9c1268d flow)
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 91,834 cells by unit, 82,573 without port cells; flat 82,905 cells, 10,990 um2
+   * - lane counts 3 to 6, delay-driven ABC (9c1283d)
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 91,546, 99,220, 107,778 and 116,306 cells at 3, 4, 5 and 6 lanes
+   * - area-driven and unbuffered ABC scripts, 2 lanes (9c1283d with the ABC script changed)
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 64,729 and 79,065 cells flat, 73,901 by unit with the area-driven script
+
 Records: ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
-channel width and taps), ``first_synthesis.rst`` (lane count), ``placement.rst`` (placed timing and the
+channel width and taps), ``first_synthesis.rst`` (lane count), ``synthesis_units.rst`` (cells by
+unit, planned size and the lane count again), ``placement.rst`` (placed timing and the
 synthesis change), ``bench.rst`` (testbench, coverage and mutants).
