@@ -126,7 +126,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - 9,000 plus 4,991 um2 in 200 x 126 um is 55.5%, not 54%.
      - low
      - The outline is sized from the first synthesis at 54% and 1.6:1. With the measured cell
-       area it is 224.640 x 140.400 um, larger than the planned 203.904 x 127.44 um.
+       area it is 224.640 x 140.400 um, larger than the first planned 203.904 x 127.44 um, and the
+       plan now derives it from the planned size of 82,905 cells (12,014.8 um2 with scan flops).
      - floorplan stage report, ``make check-floorplan`` (outline and utilization)
    * - S1
      - A token whose set was pinned by another line waited before the table. Its quad, already

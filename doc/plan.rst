@@ -19,7 +19,7 @@ in the interface specification of the slice. This document describes how the sli
 =================  ========  ==================================================================
 Parameter          Value     Meaning
 =================  ========  ==================================================================
-``LANES``          2         blend lanes (2 to 6 allowed), set from the first synthesis
+``LANES``          2         blend lanes (2 to 6 allowed), set from synthesis (Planned size)
 ``TOKENS``         64        order tokens held at once
 ``HOLD_SLOTS``     32        quads that can be parked
 ``SETS``           64        cache lines, one per set (direct mapped)
@@ -523,11 +523,77 @@ seen it low after the reset. The ring reset minimum covers an abandoned handshak
 ``clk`` period is at most about 2.5 ns, which holds in every functional and BIST mode. In scan
 shift ``test_mode`` holds both resets inactive.
 
+Planned size
+------------
+
+The slice was first estimated at about 50,000 standard cells. Synthesis of the frozen RTL (commit
+489fb31) at two lanes gives 82,905 cells and 10,990 um2 of cells at SS, and this is the planned
+size. The table gives each unit from a synthesis that keeps the hierarchy (``make synth-units``).
+A unit mapped alone gains buffers and inverters on its ports that flat synthesis folds into the
+neighbouring logic, so they are left out and the units add up to the flat netlist. A bank includes
+its two SRAM wrappers with their collars, and the hold buffer and the tag unit include theirs.
+
+==================  =========  ========  ========  ===========
+Unit                Instances  Cells     Flops     Area (um2)
+==================  =========  ========  ========  ===========
+``scoreboard``      1          37,117    5,821     4,856.9
+``blend_lane``      2          13,982    750       1,651.3
+``bank``            8          8,512     2,408     1,312.4
+``xbar``            1          5,722     706       692.9
+``fill_evict``      1          5,070     1,736     826.6
+``quad_in``         1          2,608     561       353.9
+``blend_state``     1          2,232     472       297.1
+``issue``           1          1,671     479       246.9
+``hold_buffer``     1          1,495     383       237.6
+``bist``            1          1,350     105       168.2
+``tag``             1          1,327     303       191.1
+``order_in``        1          636       139       85.1
+``ring_station``    1          472       113       65.6
+``ring_core_port``  1          370       83        48.7
+resets and top      3          9         4         1.4
+sum of the units               82,573    14,063    11,035.8
+==================  =========  ========  ========  ===========
+
+The planned size follows from the units as below. The flat netlist keeps three flops fewer and
+sizes its cells for whole paths, so its area is 46 um2 below the sum of the units.
+
+=================================================  ========  ==========
+Item                                               Cells     Area (um2)
+=================================================  ========  ==========
+units, each mapped alone, without port cells       82,573    11,035.8
+buffers and inverters on the slice's own ports     332
+flat netlist at synthesis (planned size)           82,905    10,989.8
+scan flops for plain flops, 14,060 x 0.0729 um2              +1,025.0
+cells at the floorplan                             82,905    12,014.8
+=================================================  ========  ==========
+
+The scoreboard's 64-entry token table is the largest item. Its per-entry compares and flag
+updates take about 14,200 cells, its 64-way read port with the rotating picks about 7,900, and
+its fields 4,224 flops. The rest of the slice comes to 45,456 cells. The delay-driven logic map,
+which the 1.0 GHz clock needs, adds 18,176 cells to the 64,729 of an area-driven map. Unit by
+unit, it adds 10,514 cells to the scoreboard and 4,604 to the two lanes. The record of the unit
+synthesis (``runs/synthesis_units.rst``) gives the causes in full.
+
+The lane count is set by the requirement to come nearest 50,000 cells with 2 to 6 lanes. A lane
+adds 7,700 to 8,600 cells, about 7,000 in the lane itself and the rest in the crossbar and the
+slot unit. Two lanes come nearest, so ``LANES`` stays 2 and the rule is met, although every
+allowed count exceeds the estimate and two lanes exceed it by 66%.
+
+=====  ========  ==================
+Lanes  Cells     Above 50,000 cells
+=====  ========  ==================
+2      82,905    32,905
+3      91,546    41,546
+4      99,220    49,220
+5      107,778   57,778
+6      116,306   66,306
+=====  ========  ==================
+
 Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1 at 54% starting utilization, fixed at RTL freeze. The figures
-below are planned from the cell area estimate of 9,000 um2.
+below are planned from the cell area at the floorplan, 12,014.8 um2 (see Planned size).
 
 =======================================  ==============================================
 Item                                     Value
@@ -535,12 +601,12 @@ Item                                     Value
 data macros, 16 x 8.36 x 33.6 um         4,494.3 um2
 hold macros, 4 x 6.08 x 16.8 um          408.6 um2
 tag macro, 14.63 x 6.0 um                87.8 um2
-standard cells (estimate)                9,000 um2
-core area at 54%                         13,990.7 / 0.54 = 25,909 um2
-height at 1.6:1                          sqrt(25,909 / 1.6) = 127.25 um
-rows of 0.27 um                          472 rows, 127.44 um
-width, sites of 0.054 um                 3,776 sites, 203.904 um
-utilization of the chosen outline        13,990.7 / 25,986 = 53.8%
+standard cells with scan flops           12,014.8 um2
+core area at 54%                         17,005.5 / 0.54 = 31,492 um2
+height at 1.6:1                          sqrt(31,492 / 1.6) = 140.29 um
+rows of 0.27 um, a multiple of eight     520 rows, 140.40 um
+width, sites of 0.054 um                 4,160 sites, 224.640 um
+utilization of the chosen outline        17,005.5 / 31,540 = 53.9%
 =======================================  ==============================================
 
 The 16 data macros stand in two rows of four banks. Banks 0 to 3 form the south row, flush with
@@ -549,19 +615,20 @@ bank of a pixel is {qx[0]^qy[0], y, x}, all four pixels of a quad lie in one row
 macros facing each other across a channel, its low macro on the west side mirrored (MY) and its
 high macro on the east side in R0, because the macro pins are on the macro's west edge on M4. The
 channel holds the bank's collars, address registers, capture flops, write registers and BIST
-stage, an estimated 150 um2 of cells. The tap insertion places no well taps in channels narrower
+stage, 164 um2 of cells before the scan swap. The tap insertion places no well taps in channels narrower
 than 14 um, so every channel is 14 um wide, and neighbouring banks abut back to back because a
 narrower gap would get no taps either. Rows stop 1 um short of each macro. A bank is
 8.36 + 14 + 8.36 = 30.72 um wide, and a row of four banks is 122.88 um wide and 33.6 um high. This
-leaves a band of 127.44 - 2 x 33.6 = 60.24 um between the rows for the lanes, the crossbars and
+leaves a band of 140.40 - 2 x 33.6 = 73.2 um between the rows for the lanes, the crossbars and
 ``fill_evict``.
 
-The east strip, 203.904 - 122.88 = 81.0 um wide, holds the quad and order inputs, the tag unit,
+The east strip, 224.640 - 122.88 = 101.76 um wide, holds the quad and order inputs, the tag unit,
 the scoreboard, the hold macros and the tag macro. The four hold macros form two facing pairs
 across 14 um channels, one pair above the other around the middle of the strip, and the tag macro
 sits 14 um below them. The ring station and the BIST engine sit at the south-east of the band,
-beside their pins. The die is 2.16 um larger than the core on every side, to keep the core's
-straps clear of the pins. The floorplan check script holds the placed design to the channel
+beside their pins. The die is 2.16 um larger than the core at the north and south edges, to keep
+the core's straps clear of the pins, and 3.456 um at the east and west edges, so that the die
+keeps the 1.6:1 aspect. The floorplan check script holds the placed design to the channel
 widths, the orientations, the flush edges and the pin sides.
 
 =====================  =================================================  ======  ======

@@ -37,8 +37,8 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | release-to-write per sample slot | at most 11 cycles | 9 | every bench run that measures it |
 | BIST of all 21 macros | at most 40,000 cycles | 2,249 | `+test=bist` |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` |
-| lanes | 2 to 6, nearest 50,000 cells | 2 (63,518 cells; 75,358 at 4 lanes) | `runs/first_synthesis.rst` |
-| cells | about 50,000, ceiling 100,000 | 82,905 after synthesis (the `size` check passes); 103,824 in the routed design, of which about 9,500 are hold buffers | third pass sign-off run and logs |
+| lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells; 99,220 at 4 lanes, 116,306 at 6) | `runs/synthesis_units.rst` |
+| cells | about 50,000, ceiling 100,000 | 82,905 after synthesis (the `size` check passes), 45% of them in the scoreboard; 103,824 in the routed design, of which about 9,500 are hold buffers | third pass sign-off run and logs, `make synth-units` |
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 53.92% at the floorplan, 61.39% routed without fill | `check-utilization`, third pass |
 | setup at SS, func and mbist | WNS 0 | -235.9 ps at SS, 1,195 endpoints, on the scoreboard's pick path | third pass sign-off run (ECO=0) |
 | hold at SS and FF | WNS 0 | -2.9 ps at FF on 13 endpoints, -4.2 ps in shift at FF on 16 | third pass sign-off run (ECO=0) |
@@ -107,6 +107,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; about 35 GB) |
 | `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
 | `make stamp`, `make restamp` | note every committed file's hash and time after a build; on a new checkout with a kept `build/`, give unchanged files their old times back, so that make redoes only the stages whose inputs changed in content |
+| `make synth-units` | synthesis with the unit hierarchy kept, and a table of cells, flops and area per unit set against the flat netlist |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
