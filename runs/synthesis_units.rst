@@ -118,6 +118,17 @@ alias pair resolution                               2,970        1,949
 credit, pointers and status                         440          323
 ==================================================  ===========  ==========
 
+The groups are the registers that match these patterns, the first match counting. The script
+reads the Liberty files named in ``LIBS_SS`` and ``MACRO_LIBS``, which make exports from
+``flow/lib.mk``::
+
+    python3 scripts/cone_cells.py build/flow/units/1_synth.v '^scoreboard' \
+        'entry=^(alias_mark|recheck|s1_match|s1_same|claimed|reserved|parked|arrived|live|ambiguous|released|entry_state|entry_wait|wait_blockers|wait_write_choice|wait_write_entry|wait_entry|wait_write$|head_mask|port lookup_set_pinned|clock gate g_entry|g_entry)' \
+        'read=^(pick_|replay_|port unpark|port replay)' \
+        'alias=^(move_|s1_partner|s1_resolution|s1_room|s1_multiple|s1_analysed|s1_ambiguous|older_reserve)' \
+        'decision=^(s1_|error_no_token|port quad_head_pop|clock gate u_s1|clock gate u_stage|rel_|port rel|stage_data|port stage|port park|port slot_free|entered|reservation_dropped|wait_request)' \
+        'credit=^(port order_credit|in_flight|reserved_count|head\[|tail|idle|port drained|order_port_open|port order_port_open|port idle|port error)'
+
 The scoreboard also holds 2,052 of the 3,398 buffers that ABC adds inside the units (60%).
 
 **Blend lanes.** A lane has 6,991 net cells. Its eight 8x8 biased products take 4,428 cells (about
