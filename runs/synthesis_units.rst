@@ -61,10 +61,10 @@ Flat and hierarchical totals
 The units come to 91,834 cells, 8,929 more than the flat netlist. The port cells explain all of it:
 9,261 in the units against 332 on the slice's own ports. They are 2,235 buffers on unit ports
 (1,287 of them in ``xbar`` and 512 in ``blend_state``), 2,532 inverters behind flops that drive an
-output port, and 4,494 inverters on input ports, of which 2,978 are in the SRAM wrappers. A collar
-takes the complement of each input from its flop's QN pin, so in the hierarchy a flop's value
-passes an inverter on leaving the bank and another on entering the wrapper, and flat synthesis
-removes both.
+output port, and 4,494 inverters on input ports, of which 3,046 are in the banks, the hold buffer
+and the tag unit, most of them in the SRAM wrappers. A collar takes the complement of each input
+from its flop's QN pin, so in the hierarchy a flop's value passes an inverter on leaving the bank
+and another on entering the wrapper, and flat synthesis removes both.
 
 Without port cells both come to 82,573 cells. The categories still differ a little. The units keep
 460 more logic cells and three more flops, because logic behind an output that the next unit does

@@ -113,19 +113,24 @@ def module_counts(module, areas, outputs_of):
         # A buffer on a port, an inverter behind a flop that drives an output port and an inverter
         # on an input port exist only because the unit is mapped alone. Flat synthesis folds them
         # into the logic on the other side, so the table also gives every unit without them.
-        boundary = False
+        boundary = None
         if cell_type.startswith("BUF"):
-            boundary = at(pins["A"][0], inputs) or at(pins["Y"][0], outputs)
+            if at(pins["A"][0], inputs) or at(pins["Y"][0], outputs):
+                boundary = "port buffers"
+            else:
+                counts["inner buffers"] += 1
         elif cell_type.startswith("INV"):
             source = driver.get(pins["A"][0], "")
             if source.startswith("DFF"):
                 structures["flop output inverters"] += 1
-                boundary = at(pins["Y"][0], outputs)
-            else:
-                boundary = at(pins["A"][0], inputs)
+                if at(pins["Y"][0], outputs):
+                    boundary = "flop inverters on outputs"
+            elif at(pins["A"][0], inputs):
+                boundary = "inverters on inputs"
         elif cell_type.startswith("OAI22") and "u_collar" in name:
             structures["collars"] += 1
         if boundary:
+            counts[boundary] += 1
             counts["boundary"] += 1
             counts["boundary area"] += areas[cell_type]
     return counts, structures, submodules
@@ -180,11 +185,19 @@ def main():
     for name, (count, sums) in sorted(units.items(), key=lambda item: -item[1][1]["cells"]):
         print(row(name, count, sums, grand))
     print(row("hierarchical", 1, grand, grand))
+    ordered = sorted(units.items(), key=lambda item: -item[1][1]["cells"])
 
     # Flat netlist, as a whole
     flat_modules = read_netlist(flat_path)
     flat, flat_structures, _ = module_counts(flat_modules[top], areas, outputs_of)
     print(row("flat", 1, flat, grand))
+
+    # Port cells by kind, and the buffers inside each unit
+    kinds = ("port buffers", "flop inverters on outputs", "inverters on inputs", "inner buffers")
+    print(f"{'unit':<16} {'port buffers':>12} {'flop inverters on outputs':>25} "
+          f"{'inverters on inputs':>19} {'inner buffers':>13}")
+    for name, (count, sums) in ordered + [("hierarchical", (1, grand)), ("flat", (1, flat))]:
+        print(f"{name:<16} " + " ".join(f"{sums[kind]:>{len(kind) if len(kind) > 12 else 12}}" for kind in kinds))
 
     for label, sums, structures in (("hierarchical", grand, grand_structures),
                                     ("flat", flat, flat_structures)):
