@@ -139,10 +139,18 @@ the lane itself and the rest in the crossbar and the slot unit (``make synth-uni
 **Crossbar.** ``xbar`` has 5,722 net cells. The read crossbar, which brings each lane its 32-bit
 destination sample out of the bank words, takes 2,676 cells for the two lanes.
 
+The lane and crossbar figures came from::
+
+    python3 scripts/cone_cells.py build/flow/units/1_synth.v 'blend_lane.*lane\[0\]' \
+        'products=^second_.*product' 'equation=^(result|write_mask|port result|port write_mask)' \
+        'factors=^first_'
+    python3 scripts/cone_cells.py build/flow/units/1_synth.v '^xbar' 'read=^g_read\[\]\.destination'
+
 **Flops.** The 14,060 flops are 17% of the cells and 4,100 um2, 37% of the cell area. The flop
 that the flow maps, DFFHQNx1, drives only QN, so each register bit becomes a flop and an inverter,
 and 7,841 of those inverters remain. The kit has no flop with an enable either, so each of the
-2,694 flops that load under an enable without a clock gate gets a hold multiplexer, which ABC maps
+2,694 flops that load under an enable without a clock gate (their names in the netlist end in
+``$_DFFE_``, ``$_SDFFE_`` or ``$_SDFFCE_`` types) gets a hold multiplexer, which ABC maps
 into the logic (not counted apart).
 
 **Collars and SRAM capture.** Every SRAM input pin has one OAI22 collar cell: 2,756 cells (3.3%).
