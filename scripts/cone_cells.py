@@ -30,7 +30,7 @@ def main():
     inputs, outputs, cells = modules[matches[0]]
     print(f"cone_cells: module {matches[0]}, {len(cells)} instances")
 
-    # Drivers and loads of every net
+    # Loads of every net
     loads = defaultdict(list)
     for index, (cell_type, name, pins) in enumerate(cells):
         for pin, nets in pins.items():
