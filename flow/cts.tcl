@@ -369,10 +369,11 @@ detailed_placement
 
 # Clock each macro ahead of the flops that launch its inputs and capture its read data. The macros
 # want 50 ps of hold at their inputs, which a flop and one collar cell give only with the macro's
-# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs. The
-# read and write paths have hundreds of ps to spare, so each macro buffer is moved up the tree,
-# at most three levels, until the macro is clocked 40 ps before those flops at SS.
-set sram_advance 40.0
+# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs. Each
+# macro buffer is moved up the tree, at most three levels, until the macro is clocked 20 ps before
+# those flops at SS (about 15 ps at FF), the share of the 80 ps skew budget that the plan gives the
+# advance.
+set sram_advance 20.0
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -11,7 +11,7 @@ check_placement -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 1 \
   -droute_end_iter $::env(ROUTE_END_ITER) \
   -verbose 1
 
