@@ -534,7 +534,7 @@ def trace(netlist, directions, progress):
     placed = {}
     for index, port in enumerate(scan_in):
         chain = {"index": index, "flops": [], "latches": 0, "buffers": 0, "inverters": 0,
-                 "domain_changes": 0, "end": None}
+                 "domain_changes": 0, "end": None, "lockups": {}}
         node = port
         while True:
             sinks = successors.get(node, [])
@@ -549,6 +549,8 @@ def trace(netlist, directions, progress):
             sink = sinks[0]
             link = links[sink]
             chain["latches"] += len(link.latches)
+            if link.latches:
+                chain["lockups"][sink] = list(reversed(link.latches))
             chain["buffers"] += link.buffers
             chain["inverters"] += link.inverters
             previous = chain["flops"][-1] if chain["flops"] else None
@@ -702,10 +704,19 @@ def main():
 
     # scan map for the shift simulation
     if arguments.map:
-        scan_map = {"netlist": arguments.netlist, "chains": [
-            {"index": chain["index"], "length": len(chain["flops"]), "inversions": chain["inversions"],
-             "flops": [{"name": display(name), "domain": domains[name]} for name in chain["flops"]]}
-            for chain in chains]}
+        # lockup latches are listed on the flop or scan_out port that they feed, in shift order
+        def entry(name):
+            flop = {"name": display(name), "domain": domains[name]}
+            if name in chain["lockups"]:
+                flop["latches"] = [display(latch) for latch in chain["lockups"][name]]
+            return flop
+
+        scan_map = {"netlist": arguments.netlist, "chains": []}
+        for chain in chains:
+            scan_map["chains"].append({
+                "index": chain["index"], "length": len(chain["flops"]), "inversions": chain["inversions"],
+                "flops": [entry(name) for name in chain["flops"]],
+                "end_latches": [display(latch) for latch in chain["lockups"].get(chain["end"], [])]})
         with open(arguments.map, "w") as output:
             json.dump(scan_map, output, indent=1)
         progress(f"scan map written to {arguments.map}")
