@@ -248,9 +248,10 @@ ci: ci-verify ci-flow
 # itself, and a dry run of this target once ran and recorded the sign-off command on a stale build.
 SIGNOFF_OUT ?= build/signoff/rop_slice
 submake = $(MAKE)
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(submake) handoff || status=1; \
 	$(submake) -k own-checks || status=1; \
 	exit $$status
 
@@ -274,3 +275,5 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl scripts/draw_layout.py
 	STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl 2>&1 | tail -1
 	@mkdir -p $(dir $(PICTURE))
 	python3 scripts/draw_layout.py $(BUILD)/$(PICTURE_STAGE).cells $(PICTURE)
+
+include handoff.mk
