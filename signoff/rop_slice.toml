@@ -69,3 +69,16 @@ reason = "the chains are stitched by the flow after global placement; in the RTL
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the core and ring clock domains"
+
+# hand-off views: the committed copies against those that make handoff built from this database
+[[rebuilt]]
+committed = "handoff/views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/views/*.txt"
+built = "build/handoff/*.txt"
