@@ -88,7 +88,8 @@ are open too.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks: floorplan, chains, scan shift, collars, reset simulation, utilization, SLVT, clocks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `handoff/` | scripts of the hand-off views, and the committed abstract, timing models, pin order and BIST and scan map in `handoff/views` |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -102,7 +103,9 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants by `signoff`, then the flow through global placement and scan stitching, the floorplan and chain checks and `signoff run --early` |
-| `make signoff` | the flow to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (hours) |
+| `make signoff` | the flow to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, the hand-off views and the project's own checks (hours) |
+| `make handoff` | the hand-off views (GDS, netlists, SPEF, SDC, abstract, timing models, pin order, BIST and scan map) from the final database and the last sign-off run, each read back (`doc/integration.rst`) |
+| `make handoff-faults` | the read-back on a truncated abstract, timing model and GDS, which must fail |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; about 35 GB) |
 | `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
