@@ -7,9 +7,9 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-**The slice is not signed off.** Every figure on this page comes from the third pass (the
-routed database ``6_final.odb`` of ``make signoff ECO=0``, record ``runs/third_pass.rst``), whose
-sign-off run ended in SIGNOFF OPEN. The views are built from that database, and they will be
+**The slice is not signed off.** Unless a figure on this page names another run, it comes from
+the third pass (the routed database ``6_final.odb`` of ``make signoff ECO=0``, record
+``runs/third_pass.rst``), whose sign-off run ended in SIGNOFF OPEN. The views are built from that database, and they will be
 built again from the database that passes.
 
 Views
@@ -186,7 +186,8 @@ read-back checks that the SPEF it hands off is the same) and on ``constraints/fu
 without a driving cell on ``clk`` and ``ring_clk``, because ``write_timing_model`` counts a clock
 port's driving cell into every arc. The clocks are propagated, so every setup, hold and clock to
 output arc counts from the clock pin and contains the slice's own insertion delay, which each
-model's header states. The header also lists the port budgets above.
+model's header states. The header also lists the port budgets above. ``write_timing_model``
+lists VDD and VSS as input pins with no arc, so a netlist for timing can leave them open.
 
 The sessions that wrote the models read the sign-off run's worst setup and hold slacks of the
 functional mode at SS (-235.9 and +32.7 ps) and TT (+43.7 and +13.9 ps) exactly, and at FF
