@@ -68,18 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=advance +seed=2",
-      "+test=blend +seed=3",
-      "+test=order +seed=4",
-      "+test=msaa +seed=5",
-      "+test=cache +seed=6",
-      "+test=hold +seed=7",
-      "+test=control +seed=8",
-      "+test=bist +seed=9",
-      "+test=reset +seed=10",
-      "+test=handshake +seed=11",
-      "+test=faults +seed=12 +fault_128x64=1:77:41:g_bank[5].u_bank.u_high +fault_32x46=2:0:3:g_macro[2].u_hold_ram +fault_64x28=0:9:17:u_tag_ram"
+      "+test=workload +seed=1 +random_start +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=advance +seed=2 +random_start +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=blend +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=order +seed=4 +random_start +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=msaa +seed=5 +random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=cache +seed=6 +random_start +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=hold +seed=7 +random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=control +seed=8 +power_up=ring_first +random_start +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=bist +seed=9 +random_start +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset +seed=10 +random_start +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=handshake +seed=11 +power_up=core_first +random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=faults +seed=12 +random_start +verilator+rand+reset+2 +verilator+seed+12 +fault_128x64=1:77:41:g_bank[5].u_bank.u_high +fault_32x46=2:0:3:g_macro[2].u_hold_ram +fault_64x28=0:9:17:u_tag_ram"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,7 @@ import rop_model as model
 #                 [144] read (the reset hits a read fetch instead of a write)
 #   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
 #                 predicted, 0: predicted again (after a flush)
+#   13    RING    ring reset alone; the core and its cache are unchanged
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -48,7 +49,7 @@ import rop_model as model
 # while the batch's tokens are live, 16 the window must reach the least throughput.
 
 STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
-    READ, WRITE, SWEEP, LOOSE = range(1, 19)
+    READ, WRITE, SWEEP, LOOSE, RING = range(1, 20)
 END = 0xFF
 
 RUN_PROBE = 1
@@ -243,6 +244,9 @@ class Scene:
     def arm_reset(self, kind):
         self.armed = kind
         self.records.append(record(RESET, kind))
+
+    def ring_reset(self):
+        self.records.append(record(RING))
 
     def set_loose(self, loose):
         self.loose = loose
@@ -898,6 +902,16 @@ def reset(folder):
 def handshake(folder):
     scene = Scene("handshake", 1010, "resets in handshake cycles")
     scene.config(latency=20, request_ready=80, response_valid=80, advance=10, jitter=2)
+
+    # The run may start with the core reset alone, so the first batch needs no ring and uses
+    # the blend state's reset values; the ring reset alone follows it.
+    scene.mark("traffic before ring reset")
+    for qx, qy in scene.region_positions(32, 0, 4, 4):
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.ring_reset()
+    scene.flush()
+
     for read in (False, True):
         for kind in (SWEEP_CORE, SWEEP_RING, SWEEP_BOTH):
             for offset in range(0, 12):

@@ -64,6 +64,9 @@ module l2_memory (
   string  first_error;
   realtime first_error_time;
 
+  // The L2 end shares rst_n, so it answers nothing before its first reset.
+  bit           reset_seen;
+
   // Request hold check
   bit           request_waiting;
   logic [279:0] request_held;
@@ -224,7 +227,8 @@ module l2_memory (
 
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n) begin
+    if (!rst_n || !reset_seen) begin
+      reset_seen = reset_seen || !rst_n;
       fill_line.delete();
       fill_due.delete();
       fill_beats.delete();

@@ -188,7 +188,7 @@ module ring_master (
     end
 
     // the station's output for the flit it took on the last edge
-    if (started && reset_low_edges >= 4 && ring_out_valid) begin
+    if (reset_low_edges >= 4 && ring_out_valid) begin
       error("ring_out_valid high while the ring is in reset");
     end
     if (started && last_valid) begin

@@ -58,6 +58,7 @@ module rop_slice_tb;
   localparam logic [7:0] KIND_WRITE = 8'h10;
   localparam logic [7:0] KIND_SWEEP = 8'h11;
   localparam logic [7:0] KIND_LOOSE = 8'h12;
+  localparam logic [7:0] KIND_RING_RESET = 8'h13;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam int RUN_PROBE = 1;
@@ -177,6 +178,9 @@ module rop_slice_tb;
 
   // Run settings
   string       test;
+  bit          random_start;
+  string       power_up_order = "together";
+  bit          ring_up;
   int unsigned seed = 1;
   int          advance_override;
   int          advance_factor = 1;
@@ -264,11 +268,17 @@ module rop_slice_tb;
     end
   end
 
-  // Port rules around the core reset
+  // Port rules around the core reset. The bench sees a flop one edge after it loads, and
+  // rst_n is seen high on edge 1, so order_ready, which loads on edge r + 64 with r = 3, is
+  // first seen on edge 68. The synchronizer may take one period more.
+  localparam int ORDER_OPEN_EDGE = TAG_CLEAR + 4;
+
   int     core_low_edges;
   int     core_high_edges = 1000000;
   bit     core_started;
   longint core_edge;
+  int     order_open_edge = -1;
+  int     quad_open_edge = -1;
 
   always @(posedge clk) begin
     core_edge++;
@@ -295,6 +305,28 @@ module rop_slice_tb;
     end
     if (core_started && rst_n && order_ready && ready_after_reset < 0) begin
       ready_after_reset = core_high_edges;
+    end
+
+    // order_ready and quad_ready open on their own edges after every core reset
+    if (!rst_n) begin
+      order_open_edge = -1;
+      quad_open_edge = -1;
+    end
+    else if (core_started) begin
+      if (order_ready && order_open_edge < 0) begin
+        order_open_edge = core_high_edges;
+        if (order_open_edge < ORDER_OPEN_EDGE || order_open_edge > ORDER_OPEN_EDGE + 1) begin
+          error($sformatf("order_ready first high on edge %0d after rst_n rose, expected edge %0d or %0d",
+                          order_open_edge, ORDER_OPEN_EDGE, ORDER_OPEN_EDGE + 1));
+        end
+      end
+      if (quad_ready && quad_open_edge < 0) begin
+        quad_open_edge = core_high_edges;
+        if (order_open_edge < 0 || quad_open_edge != order_open_edge + 1) begin
+          error($sformatf("quad_ready first high on edge %0d after rst_n rose, order_ready on edge %0d; it must follow one edge later",
+                          quad_open_edge, order_open_edge));
+        end
+      end
     end
   end
 
@@ -383,21 +415,150 @@ module rop_slice_tb;
     packet = u_ring.queue_packet(2'd0, 0, STATUS, 32'h0, 0);
   endtask
 
-  task automatic power_up();
+  // Start state
+
+  // Every flop of the slice drives an output here, so with a random start some of these
+  // bits are set before the first clock edge.
+  task automatic check_start_state();
+    logic [299:0] outputs;
+    #(clk_period * 0.2);
+    outputs = {quad_ready, order_ready, l2_req_valid, l2_req_write, l2_req_addr, l2_req_data,
+               l2_rsp_ready, ring_out_valid, ring_out_data};
+    $display("[%0.1f ns] %s: %s start, %0d of %0d output bits high before the first edge",
+             $realtime, test, random_start ? "random" : "zero", $countones(outputs),
+             $bits(outputs));
+    if (random_start && outputs == '0) begin
+      error("a random start was asked for, but every output of the slice starts low");
+    end
+  endtask
+
+  // Packets for other stations, which need nothing of the core
+  task automatic forward_check(input int count);
+    int packet;
+    for (int index = 0; index < count; index++) begin
+      packet = u_ring.queue_packet(2'(u_link.next_random() % 2), 1 + u_link.next_random() % 63,
+                                   u_link.next_random() % 256, u_link.next_random(),
+                                   u_link.next_random() % 3);
+    end
+    for (int index = 0; index < 4; index++) begin
+      packet = u_ring.queue_packet(2'(2 + index % 2), u_link.next_random() % 64,
+                                   u_link.next_random() % 256, u_link.next_random(), 0);
+    end
+    u_ring.wait_packet(packet);
+    $display("[%0.1f ns] %s: %0d packets for other stations forwarded", $realtime, test,
+             count + 4);
+  endtask
+
+  // Core reset alone, with the ring running and a write for this slice arriving in it
+  task automatic core_reset_alone(input string when);
+    realtime fall;
+    int packet;
+    int entry;
+    logic [31:0] value;
+    entry = u_link.next_random() % 8;
+    value = u_link.next_random() & CONTROL_READ_MASK;
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * real'(u_link.next_random() % 1000) / 1000.0));
     rst_n = 1'b0;
+    fall = $realtime;
+    resets_applied++;
+
+    // The core is in reset by the third clk edge. Queue after the first ring edge from
+    // there, so that the station takes the header on the third.
+    #(3.0 * clk_period);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(2'd1, 0, entry, value, 0);
+    #(fall + core_reset_length - $realtime);
+    rst_n = 1'b1;
+    $display("[%0.1f ns] %s: rst_n alone %s, released after %0.3f ns", $realtime, test, when,
+             $realtime - fall);
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_state[packet] != 1 || u_ring.packet_answer[packet] != 2'd3) begin
+      error($sformatf("a write of BLEND_CTRL[%0d] taken on the third ring edge of a core reset was answered %0d, not 3",
+                      entry, u_ring.packet_answer[packet]));
+    end
+  endtask
+
+  // Ring reset alone, at a random phase of the ring clock
+  task automatic ring_reset_alone(input string when);
+    realtime fall;
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * real'(u_link.next_random() % 1000) / 1000.0));
     ring_rst_n = 1'b0;
-    fork
-      begin
-        #(core_reset_length);
+    fall = $realtime;
+    resets_applied++;
+    #(ring_reset_length);
+    ring_rst_n = 1'b1;
+    ring_up = 1'b1;
+    $display("[%0.1f ns] %s: ring_rst_n alone %s, released after %0.3f ns", $realtime, test,
+             when, $realtime - fall);
+    ring_idle_after_reset();
+  endtask
+
+  // The master starts with idle cycles after a ring reset, since the station drops flits
+  // until it sees one.
+  task automatic ring_idle_after_reset();
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Every register at its reset value
+  task automatic check_reset_registers(input string when);
+    $display("[%0.1f ns] %s: register reset values %s", $realtime, test, when);
+    for (int entry = 0; entry < 8; entry++) begin
+      check_register(entry, CONTROL_RESET, '1, {"BLEND_CTRL ", when});
+      check_register(8 + entry, 32'h0, '1, {"BLEND_CONST ", when});
+    end
+    check_register(COMMAND, 32'h0, '1, {"COMMAND ", when});
+    check_register(STATUS, 32'h10, 32'h31f, {"STATUS ", when});
+    check_register(BIST_RESULT, 32'h0, '1, {"BIST_RESULT ", when});
+    check_register(ERROR_CLEAR, 32'h0, '1, {"ERROR_CLEAR ", when});
+  endtask
+
+  // Power-up: both resets together, or one alone with the other domain left in its start
+  // state until its own reset.
+  task automatic power_up();
+    rst_n = power_up_order == "ring_first";
+    ring_rst_n = power_up_order == "core_first";
+    ring_up = power_up_order != "core_first";
+    check_start_state();
+    case (power_up_order)
+      "together": begin
+        fork
+          begin
+            #(core_reset_length - $realtime);
+            rst_n = 1'b1;
+          end
+          begin
+            #(ring_reset_length - $realtime);
+            ring_rst_n = 1'b1;
+          end
+        join
+        $display("[%0.1f ns] %s: both resets released after %0.3f ns and %0.3f ns", $realtime,
+                 test, core_reset_length, ring_reset_length);
+      end
+      "core_first": begin
+        #(core_reset_length - $realtime);
         rst_n = 1'b1;
+        $display("[%0.1f ns] %s: rst_n alone released after %0.3f ns, the ring left in its start state",
+                 $realtime, test, core_reset_length);
       end
-      begin
-        #(ring_reset_length);
+      "ring_first": begin
+        #(ring_reset_length - $realtime);
         ring_rst_n = 1'b1;
+        $display("[%0.1f ns] %s: ring_rst_n alone released after %0.3f ns, the core left in its start state",
+                 $realtime, test, ring_reset_length);
+        ring_idle_after_reset();
+        forward_check(16);
+        core_reset_alone("after the ring reset");
       end
-    join
-    $display("[%0.1f ns] %s: both resets released after %0.3f ns and %0.3f ns", $realtime, test,
-             core_reset_length, ring_reset_length);
+      default: fail({"unknown power-up order ", power_up_order});
+    endcase
+
+    // arm the assertions once the core reset has acted
+    if (random_start) begin
+      $asserton;
+    end
   endtask
 
   task automatic wait_ready_after_power_up();
@@ -757,7 +918,42 @@ module rop_slice_tb;
         end
       end
     end
-    wait_idle(orphans);
+    if (ring_up) begin
+      wait_idle(orphans);
+    end
+    else begin
+      wait_l2_quiet();
+    end
+  endtask
+
+  // Without the ring, the end of a batch is seen at the L2 link alone.
+  task automatic wait_l2_quiet();
+    int quiet;
+    quiet = 0;
+    for (int cycle = 0; cycle < 20000 && quiet < 100; cycle++) begin
+      @(posedge clk);
+      if (u_l2.fill_line.size() == 0 && !u_l2.writing && !l2_req_valid) begin
+        quiet++;
+      end
+      else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 100) begin
+      error("the L2 link did not go quiet after the batch");
+    end
+    $display("[%0.1f ns] %s: batch done, L2 link quiet, ring not yet reset", $realtime, test);
+  endtask
+
+  // Ring reset alone between batches; the core keeps its state and its blend entries.
+  task automatic ring_reset_record();
+    bit was_up;
+    was_up = ring_up;
+    ring_reset_alone(was_up ? "while idle" : "after the core reset and traffic");
+    wait_idle(1'b0);
+    if (!was_up) begin
+      check_reset_registers("after the ring reset");
+    end
   endtask
 
   // Flush and BIST
@@ -1233,6 +1429,9 @@ module rop_slice_tb;
         KIND_SWEEP: begin
           sweep(entry);
         end
+        KIND_RING_RESET: begin
+          ring_reset_record();
+        end
         KIND_LOOSE: begin
           u_l2.loose = entry[0];
           $display("[%0.1f ns] %s: L2 request order and write-back data %s", $realtime, test,
@@ -1318,6 +1517,13 @@ module rop_slice_tb;
     if (test == "advance") begin
       advance_factor = 2;
     end
+    random_start = $test$plusargs("random_start");
+    void'($value$plusargs("power_up=%s", power_up_order));
+
+    // The slice's assertions would judge the start state before the core reset has acted.
+    if (random_start) begin
+      $assertoff;
+    end
     u_l2.seed(seed);
     u_ring.seed(seed * 3 + 1);
     u_link.seed(seed * 7 + 5);
@@ -1325,8 +1531,8 @@ module rop_slice_tb;
     ring_reset_length = 4.0 * ring_period;
     core_reset_length = ring_reset_length > 8.0 * clk_period ? ring_reset_length
                                                              : 8.0 * clk_period;
-    $display("[%0.1f ns] %s: seed %0d, clk %0.3f ns, ring_clk %0.3f ns, %0d lanes", $realtime,
-             test, seed, clk_period, ring_period, LANES);
+    $display("[%0.1f ns] %s: seed %0d, clk %0.3f ns, ring_clk %0.3f ns, %0d lanes, power-up %s",
+             $realtime, test, seed, clk_period, ring_period, LANES, power_up_order);
 
     fork
       forever begin
@@ -1348,6 +1554,9 @@ module rop_slice_tb;
 
     power_up();
     wait_ready_after_power_up();
+    if (ring_up) begin
+      check_reset_registers("after power-up");
+    end
     case (test)
       "workload", "advance": play("workload");
       "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults": play(test);
