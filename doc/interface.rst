@@ -216,7 +216,9 @@ No link of the slice takes a transfer while the logic behind it is in reset. ``q
 fourth ``clk`` edge after ``rst_n`` falls until the core reset has ended. ``order_ready`` and
 ``quad_ready`` then stay low for the 64-cycle tag clear. ``order_ready`` loads 1 on the 64th
 edge after the first edge that finds the synchronized reset released, and ``quad_ready`` one edge
-later, since the quad port opens from the order port's registered state.
+later, since the quad port opens from a registered copy of the clear state. From then on
+``quad_ready`` is low only while the quad input is full. A flush or BIST never closes the quad
+port, because the quads of tokens that were already accepted must still arrive.
 
 Quad link
 ---------
@@ -362,6 +364,8 @@ STATUS        [2]         flush busy
 STATUS        [3]         flush done, cleared at the next flush start
 STATUS        [4]         idle: no live token, no token or quad in the inputs, no fill, no
                           flush, no tag clear, and BIST not busy
+STATUS        [5]         cache empty: no line allocated since the tag clear or the last
+                          flush ended
 STATUS        [8]         sticky: a quad arrived without a token
 STATUS        [9]         sticky: a command was refused
 BIST_RESULT   [15:0]      pass of data macro *m*, where 2b is bank *b* low and 2b+1 is bank
@@ -371,11 +375,57 @@ BIST_RESULT   [20]        pass of the tag macro
 ERROR_CLEAR   [8], [9]    1 clears STATUS bit 8 or 9
 ============  ==========  ==============================================================
 
-A COMMAND write with bit 0 alone starts BIST if the slice is idle. With bit 1 alone it starts a
-flush if the slice is idle and BIST is not busy. A command that finds the slice busy, or that has
-both bits set, starts nothing and sets STATUS bit 9. A write with both bits clear does nothing.
-BIST_RESULT is valid once STATUS bit 1 is set. A sticky event in the same cycle as its clear wins,
-so the bit stays set.
+A COMMAND write with bit 0 alone starts BIST if STATUS bits 4 and 5 are both set, so the slice is
+idle and the cache is empty. With bit 1 alone it starts a flush if the slice is idle and BIST is
+not busy. A command that finds these conditions unmet, or that has both bits set, starts nothing
+and sets STATUS bit 9. A write with both bits clear does nothing. BIST_RESULT is valid once STATUS
+bit 1 is set. A sticky event in the same cycle as its clear wins, so the bit stays set.
+
+Every valid line of the cache is dirty, since a line is marked dirty when it is allocated. BIST
+leaves every macro all zero, so it is refused while STATUS bit 5 is clear, and no pixel is ever
+lost to it. Bit 5 is cleared on the edge on which a token that misses enters the token table with
+its allocation. It is set on the edge on which the tag clear after reset ends and on the edge on
+which STATUS bit 2 falls at the end of a flush. BIST makes no allocation, so the bit stays set
+through it.
+
+Flush and BIST
+--------------
+
+A flush or BIST command is checked on the ``clk`` edge on which the core takes the COMMAND write
+(the register update in the ring table above), against STATUS as it stands on that edge. Take *c* as the first edge on which ``order_ready`` is
+low because of the command. A token offered on edge *c* or earlier can still be taken, and
+``quad_ready`` stays open throughout, so the quads of those tokens are taken and blended as usual.
+
+A flush that is refused changes nothing but STATUS bit 9. An accepted flush sets STATUS bit 2 and
+clears bit 3 one edge after the write is taken, and *c* is that same edge. The flush waits until
+the tokens taken up to *c* have retired, writes back every valid line (eight write requests per
+line), invalidates the cache and waits for the last write-back to be taken by L2. Then bit 2
+falls, bits 3 and 5 are set, and ``order_ready`` can rise on the next edge. The duration depends
+on the quads still due and on L2, so it has no fixed bound.
+
+A BIST start that is refused changes nothing but STATUS bit 9. ``order_ready`` and ``quad_ready``
+do not change, and STATUS bits 0 and 1 and BIST_RESULT keep their values. An accepted start runs
+as follows.
+
+==========================================  ==============  =================================
+Event                                       ``clk`` edge    Seen at the ports and registers
+==========================================  ==============  =================================
+the core takes the COMMAND write            *c* - 2         STATUS bits 4 and 5 checked
+BIST busy                                   *c* - 1         STATUS bit 0 set
+order port closed                           *c*             ``order_ready`` low
+end of the quiet period                     *c* + 7         refusal, or the March starts
+March starts                                *c* + 7         STATUS bit 1 cleared
+BIST ends                                   *c* + 2,252     bit 0 clear, bit 1 set, result
+order port may open                         *c* + 2,253     ``order_ready`` from the credit
+==========================================  ==============  =================================
+
+``order_ready`` is therefore low for 2,253 cycles, well inside the 40,000-cycle limit. If a token
+was taken on edge *c* - 2, *c* - 1 or *c*, BIST is refused at the end of the quiet period,
+because by then that token is live or has allocated a line. STATUS bit 9 is set and bit 0 is cleared on edge *c* + 7,
+``order_ready`` can rise on *c* + 8, bit 1 and BIST_RESULT keep their values, and the token and
+its quad are served normally. A BIST that runs leaves the cache empty and the blend state
+entries unchanged.
+
 
 Blend state
 -----------
@@ -465,17 +515,13 @@ Where requests meet
        has waited two cycles gets its bank pair free for one cycle.
    * - A flush command against traffic
      - A flush starts only if STATUS bit 4 is set, and is otherwise refused with STATUS bit 9.
-       Once it has started, ``order_ready`` is low. A token accepted up to the edge on which the
-       order port closes is served, and its quad is blended and then written back by the flush.
-       The flush writes back every valid line and leaves the cache invalid. ``order_ready``
-       returns after flush done.
-   * - A BIST start against traffic
-     - A start is refused (STATUS bit 9) unless the slice is idle. Once BIST is busy,
-       ``order_ready`` is low, and ``quad_ready`` stays open for quads of tokens accepted
-       before. If a token was accepted on the start edge and the slice is not idle again at the
-       end of the eight-cycle quiet period, BIST is refused there. STATUS bit 9 is set, busy
-       falls, done and BIST_RESULT are unchanged and the token is served normally. BIST leaves
-       the cache invalid and discards dirty lines.
+       A token taken up to the edge on which the order port closes is served, and its quad is
+       blended and then written back by the flush (see Flush and BIST).
+   * - A BIST start against traffic or a dirty cache
+     - A start is refused with STATUS bit 9 unless STATUS bits 4 and 5 are set. A token taken
+       in the three edges up to the closing of the order port makes BIST refuse at the end of
+       the quiet period instead, and the token is served. BIST never runs while a line is in
+       the cache, so no pixel is lost (see Flush and BIST).
    * - A blend state write against quads in flight
      - A slot reads its entry when it reaches the lane input, four edges after it leaves. Slots
        that reach the lanes after the write edge use the new value. Slots of one quad can see
@@ -542,6 +588,9 @@ Integration rules
 * The ring master sends a packet's three flits on consecutive cycles, retries every answer 3 and
   reads each register in two passes. It is reset with the ring, or sends nothing while the ring
   is in reset, and it starts with a header afterwards.
-* You flush the cache before BIST, and before a core reset if its dirty lines must be kept.
+* BIST runs only on an empty cache. You flush first, wait for STATUS bit 3, and then start BIST
+  with no token sent in between, for example with the rasterizer stopped. A token sent in between
+  makes BIST refuse, and you flush and start it again.
+* You flush the cache before a core reset if its dirty lines must be kept.
 * You change a blend state entry only while no quad that uses it is in flight, for example while
   STATUS bit 4 is set.

@@ -304,10 +304,12 @@ Bank ports
    leaves that pair free for one cycle, so fills and write-backs cannot be starved.
 
 Flush
-   A flush command closes the order port on the next edge. The walk starts when the cluster has
-   drained, the allocation register is empty and ``fill_evict`` is idle. It reads every set
-   (four cycles per set), sends an eviction-only allocation for each valid line, writes the set
-   to zero, waits for ``fill_evict`` to become idle and then reports flush done.
+   A flush command closes the order port on the next edge. The quad port stays open, because
+   the quads of tokens taken before the order port closed must arrive before the cluster can
+   drain. The walk starts when the cluster has drained, the allocation register is empty and
+   ``fill_evict`` is idle. It reads every set (four cycles per set), sends an eviction-only
+   allocation for each valid line, writes the set to zero, waits for ``fill_evict`` to become
+   idle and then reports flush done and sets the empty flag.
 
 Blend lanes
 -----------
@@ -370,12 +372,19 @@ The bit fields are in the interface specification, section Registers.
 Memory BIST
 -----------
 
-One COMMAND write starts BIST. The engine checks that the slice is idle, raises busy, which closes
-the order port one edge later, waits eight cycles and checks idle again, because a token may have
-been accepted on the start edge. The quad port stays open so that such a token's quad can still
-arrive, and BIST is refused if the slice is not idle by then. It then selects the BIST side of
-every collar and runs March C- on the 16 data macros in parallel, then the four hold macros in
-parallel, then the tag macro.
+One COMMAND write starts BIST. The engine checks that the slice is idle and the cache is empty,
+raises busy, which closes the order port one edge later, waits eight cycles and checks both again,
+because a token may have been taken on the edges before the port closed. The quad port stays
+open so that such a token's quad can still arrive, and BIST is refused if either check fails by
+then. It then selects the BIST side of every collar and runs March C- on the 16 data macros in
+parallel, then the four hold macros in parallel, then the tag macro.
+
+The March overwrites every line, and every valid line is dirty, so BIST must never start while
+the cache holds a line. A flush before the start is not enough on its own, because tokens can
+arrive between the flush and the start. The tag unit therefore keeps an empty flag. It is set
+when the tag clear after reset ends and when a flush ends, and every allocation clears it. BIST
+makes no allocation, so the flag stays set through it. The flag is STATUS bit 5, so a refused
+start can be told apart from a busy slice.
 
 March C- is the element sequence ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0),
 ten operations per word. The data pattern is all zeros or all ones. The engine performs one
@@ -397,7 +406,8 @@ total from the start edge      2,253                      derived, planned
 The 40,000-cycle limit leaves a wide margin. The testbench measures the count as
 ``FIGURE bist_cycles``. BIST keeps one pass bit per macro and raises done when it ends. The last
 element reads zeros, so every macro is left all zero, and the tag array is invalid and clean.
-Dirty lines are lost, so you must flush the cache before you start BIST.
+The ports and registers of a start, a refusal and a run are given, cycle by cycle, in the
+interface specification, section Flush and BIST.
 
 Scan and test
 -------------
@@ -452,7 +462,7 @@ Core reset (``rst_n``)
    the blend state entries, STATUS and the BIST result. The data macros are not cleared. From
    the first edge *r* on which the synchronized reset is low again, the tag array is written
    invalid, one set per edge. ``order_ready`` loads 1 on edge *r* + 64 and ``quad_ready`` on
-   edge *r* + 65, since the quad port opens from a registered copy of the order port's state.
+   edge *r* + 65, since the quad port opens from a registered copy of the clear state.
    The cache contents, dirty lines included, are lost. The L2 end of the link shares ``rst_n``,
    so every L2 transfer ends at both ends. The ring keeps running. The core port holds its
    in-reset flag from the reset until it has seen the ring's request low, and the station
