@@ -6,6 +6,7 @@ module bist (
 
   input  logic             start,
   input  logic             idle,
+  input  logic             cache_empty,
   output logic             refused,
   output logic             busy,
   output logic             done,
@@ -42,8 +43,9 @@ module bist (
   // beside the macro, the SRAM read edge and the capture edge.
   localparam int READ_LATENCY = 3;
 
-  // Wait after start before the collars are taken, so that a token accepted on the
-  // start edge has made the slice busy before idle is checked again.
+  // Wait after start before the collars are taken, so that a token accepted while the
+  // order port was closing has made the slice busy, or the cache dirty, before the check
+  // is made again.
   localparam logic [3:0] QUIESCE_CYCLES = 4'd8;
   localparam logic [3:0] DRAIN_CYCLES   = 4'(READ_LATENCY + 2);
 
@@ -79,6 +81,7 @@ module bist (
   logic                    march;
   logic                    start_accept;
   logic                    quiesce_end;
+  logic                    ready_to_run;
 
   logic [2:0]              compare_valid   [1:READ_LATENCY];
   logic                    compare_pattern [1:READ_LATENCY];
@@ -99,9 +102,10 @@ module bist (
   );
 
   // check a start
-  assign start_accept = start && !busy && idle;
+  assign ready_to_run = idle && cache_empty;
+  assign start_accept = start && !busy && ready_to_run;
   assign quiesce_end  = (engine_state == ENGINE_QUIESCE) && (wait_count == 4'd0);
-  assign refused      = (start && (busy || !idle)) || (quiesce_end && !idle);
+  assign refused      = (start && (busy || !ready_to_run)) || (quiesce_end && !ready_to_run);
   assign march        = (engine_state == ENGINE_MARCH);
 
   // decode the current March C- operation
@@ -153,7 +157,7 @@ module bist (
           if (!quiesce_end) begin
             wait_count <= wait_count - 4'd1;
           end
-          else if (idle) begin
+          else if (ready_to_run) begin
             engine_state <= ENGINE_MARCH;
             done         <= 1'b0;
             bist_active  <= 1'b1;
@@ -316,7 +320,7 @@ module bist (
     if (rst) begin
       pass <= '0;
     end
-    else if (quiesce_end && idle) begin
+    else if (quiesce_end && ready_to_run) begin
       pass <= '1;
     end
     else begin

@@ -7,7 +7,7 @@ module quad_in (
   output logic         quad_ready,
   input  logic [183:0] quad_data,
 
-  input  logic         port_open,
+  input  logic         clear_done,
 
   output logic         head_valid,
   output logic [183:0] head_data,
@@ -27,6 +27,7 @@ module quad_in (
   logic [1:0]   count;
   logic         push;
   logic         pop;
+  logic         port_open;
 
   assign push = quad_valid && quad_ready;
   assign pop  = head_pop && head_valid;
@@ -47,6 +48,7 @@ module quad_in (
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
       count         <= 2'd0;
+      port_open     <= 1'b0;
       quad_ready    <= 1'b0;
     end
     else begin
@@ -57,6 +59,10 @@ module quad_in (
         read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
       count <= count + 2'(push) - 2'(pop);
+
+      // Only the tag clear closes the port. Flush and BIST leave it open, because the quads
+      // of tokens taken before the order port closed must arrive for the slice to drain.
+      port_open <= clear_done;
 
       // Ready ignores the pop, so that it does not wait for the match. The third entry
       // keeps one quad per cycle while the head is taken every cycle.

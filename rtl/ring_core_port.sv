@@ -26,6 +26,7 @@ module ring_core_port (
   input  logic        flush_busy,
   input  logic        flush_done,
   input  logic        idle,
+  input  logic        cache_empty,
   input  logic        quad_error
 );
 
@@ -144,8 +145,8 @@ module ring_core_port (
   end
 
   // select read data
-  assign status_word = {22'd0, refused_sticky, quad_error_sticky, 3'd0, slice_idle, flush_done, flush_busy,
-                        bist_done, bist_busy};
+  assign status_word = {22'd0, refused_sticky, quad_error_sticky, 2'd0, cache_empty, slice_idle, flush_done,
+                        flush_busy, bist_done, bist_busy};
 
   always_comb begin
     if (state_access) begin

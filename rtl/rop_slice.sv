@@ -63,7 +63,6 @@ module rop_slice #(
   // ordering cluster nets
   logic         order_credit;
   logic         order_accepted;
-  logic         order_port_open;
   logic         token_valid;
   logic [11:0]  token_qx;
   logic [11:0]  token_qy;
@@ -101,6 +100,7 @@ module rop_slice #(
   logic         clear_done;
   logic         drained;
   logic         tag_idle;
+  logic         cache_empty;
   logic         idle;
   logic         quad_error;
   logic [27:0]  tag_read_data;
@@ -210,7 +210,7 @@ module rop_slice #(
     .quad_valid    (quad_valid),
     .quad_ready    (quad_ready),
     .quad_data     (quad_data),
-    .port_open     (order_port_open),
+    .clear_done    (clear_done),
     .head_valid    (quad_head_valid),
     .head_data     (quad_head_data),
     .head_qx       (quad_head_qx),
@@ -273,6 +273,7 @@ module rop_slice #(
     .flush_busy        (flush_busy),
     .flush_done        (flush_done),
     .tag_idle          (tag_idle),
+    .cache_empty       (cache_empty),
     .bist_active       (bist_active),
     .bist_enable       (bist_tag_enable),
     .bist_write_enable (bist_tag_write_enable),
@@ -289,7 +290,7 @@ module rop_slice #(
     .order_ready         (order_ready),
     .order_accepted      (order_accepted),
     .order_credit        (order_credit),
-    .order_port_open     (order_port_open),
+    .order_port_open     (),
     .lookup_valid        (lookup_valid),
     .lookup_replay       (lookup_replay),
     .lookup_qx           (lookup_qx),
@@ -572,6 +573,7 @@ module rop_slice #(
     .flush_busy          (flush_busy),
     .flush_done          (flush_done),
     .idle                (idle),
+    .cache_empty         (cache_empty),
     .quad_error          (quad_error)
   );
 
@@ -582,6 +584,7 @@ module rop_slice #(
     .scan_en                (scan_en),
     .start                  (bist_start),
     .idle                   (idle),
+    .cache_empty            (cache_empty),
     .refused                (bist_refused),
     .busy                   (bist_busy),
     .done                   (bist_done),

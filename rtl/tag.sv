@@ -48,6 +48,7 @@ module tag
   output logic        flush_busy,
   output logic        flush_done,
   output logic        tag_idle,
+  output logic        cache_empty,
 
   // BIST side of the tag macro
   input  logic        bist_active,
@@ -396,6 +397,21 @@ module tag
           flush_state <= FLUSH_IDLE;
         end
       endcase
+    end
+  end
+
+  // Every valid line is dirty, so BIST may run only while no line has been allocated since
+  // the clear or the last flush. BIST itself allocates nothing and leaves the flag set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cache_empty <= 1'b0;
+    end
+    else if (allocate) begin
+      cache_empty <= 1'b0;
+    end
+    else if ((clearing && (clear_index == 6'd63))
+             || ((flush_state == FLUSH_END) && fe_idle && !alloc_valid)) begin
+      cache_empty <= 1'b1;
     end
   end
 
