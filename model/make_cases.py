@@ -24,7 +24,8 @@ import rop_model as model
 #                 window, [55:48] probe kind, [71:56] least throughput of the window in
 #                 thousandths of a sample per lane per cycle
 #   05    FLUSH   [0] offer the next batch's tokens while the flush runs
-#   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs
+#   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs,
+#                 [33] the start must be refused because the cache holds a line
 #   07    INIT    [21:0] line, then eight DATA records (beats 0 to 7)
 #   08    DATA    [255:0] beat
 #   09    FILL    [21:0] line, [47:32] epoch: the next fill request of that epoch
@@ -161,7 +162,7 @@ class Scene:
 
     def status(self):
         """Reads STATUS at idle: busy bits clear, done and sticky bits as the model has them."""
-        self.read(model.STATUS, self.slice.status(), 0x31F)
+        self.read(model.STATUS, self.slice.status(), 0x33F)
 
     def write(self, address, value):
         self.slice.registers.write(address, value)
@@ -261,8 +262,9 @@ class Scene:
         self.touched = set()
 
     def bist(self, overlap=False, result=model.BIST_ALL_PASS):
-        self.slice.bist()
-        self.records.append(record(BIST, result | (int(overlap) << 32)))
+        """A start on a cache that holds a line is expected to be refused."""
+        refused = not self.slice.bist()
+        self.records.append(record(BIST, result | (int(overlap) << 32) | (int(refused) << 33)))
 
     def sweep(self, address, old, new, kind, offset, read=False):
         after_reset = model.Registers().read(address)
@@ -812,6 +814,36 @@ def bist(folder):
     scene.mark("traffic after BIST")
     for qx, qy in positions[96:]:
         scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # BIST on dirty lines is refused, and the flush that follows writes every one of them back
+    scene.mark("BIST refused, dirty lines")
+    scene.status()
+    scene.bist()
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
+    scene.flush()
+    scene.status()
+
+    # a token between the flush and the start allocates a line, so the start is refused again
+    scene.mark("token after flush, then BIST")
+    lines_touched = []
+    for qx, qy in [(40, 8), (41, 8), (40, 9), (56, 24)]:
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        lines_touched.append((qx, qy))
+    scene.run()
+    scene.bist()
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
+    scene.flush()
+    scene.bist()
+    scene.read(model.BIST_RESULT, model.BIST_ALL_PASS)
+    scene.status()
+
+    # the written-back pixels come back from L2 and are blended further
+    scene.mark("same lines after BIST")
+    for qx, qy in lines_touched:
+        scene.item(qx, qy, 0x5A5A, scene.rng.randrange(8), seq=scene.next_sequence())
     scene.run()
     scene.flush()
     scene.save(folder)

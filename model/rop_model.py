@@ -230,7 +230,11 @@ class Slice:
     def status(self):
         """STATUS as read at idle."""
         return (int(self.bist_done) << 1) | (int(self.flush_done) << 3) | (1 << 4) \
-            | (int(self.no_token) << 8) | (int(self.refused) << 9)
+            | (int(self.empty()) << 5) | (int(self.no_token) << 8) | (int(self.refused) << 9)
+
+    def empty(self):
+        """STATUS bit 5: no line allocated since the tag clear or the last flush."""
+        return all(tag is None for tag in self.tags)
 
     def clear_errors(self, value):
         if (value >> 8) & 1:
@@ -289,8 +293,12 @@ class Slice:
         return written
 
     def bist(self):
-        assert all(tag is None for tag in self.tags), "BIST needs a flushed cache"
+        """Returns False for a start that is refused because the cache holds a line."""
+        if not self.empty():
+            self.refused = True
+            return False
         self.bist_done = True
+        return True
 
     def core_reset(self, touched):
         """A core reset loses the cache and its dirty lines; lines in flight become unknown."""

@@ -36,6 +36,7 @@ module rop_slice_tb;
   localparam int STATUS_FLUSH_BUSY = 2;
   localparam int STATUS_FLUSH_DONE = 3;
   localparam int STATUS_IDLE = 4;
+  localparam int STATUS_EMPTY = 5;
   localparam int STATUS_NO_TOKEN = 8;
   localparam int STATUS_REFUSED = 9;
 
@@ -502,15 +503,16 @@ module rop_slice_tb;
     repeat (4) @(posedge ring_clk);
   endtask
 
-  // Every register at its reset value
-  task automatic check_reset_registers(input string when);
+  // Every register at its reset value; STATUS is idle, with the cache empty unless traffic
+  // has run since the core reset
+  task automatic check_reset_registers(input string when, input logic [31:0] status_expected);
     $display("[%0.1f ns] %s: register reset values %s", $realtime, test, when);
     for (int entry = 0; entry < 8; entry++) begin
       check_register(entry, CONTROL_RESET, '1, {"BLEND_CTRL ", when});
       check_register(8 + entry, 32'h0, '1, {"BLEND_CONST ", when});
     end
     check_register(COMMAND, 32'h0, '1, {"COMMAND ", when});
-    check_register(STATUS, 32'h10, 32'h31f, {"STATUS ", when});
+    check_register(STATUS, status_expected, 32'h33f, {"STATUS ", when});
     check_register(BIST_RESULT, 32'h0, '1, {"BIST_RESULT ", when});
     check_register(ERROR_CLEAR, 32'h0, '1, {"ERROR_CLEAR ", when});
   endtask
@@ -952,7 +954,7 @@ module rop_slice_tb;
     ring_reset_alone(was_up ? "while idle" : "after the core reset and traffic");
     wait_idle(1'b0);
     if (!was_up) begin
-      check_reset_registers("after the ring reset");
+      check_reset_registers("after the ring reset", 32'h10);
     end
   endtask
 
@@ -1005,7 +1007,58 @@ module rop_slice_tb;
     $display("[%0.1f ns] %s: flush done, STATUS %h", $realtime, test, status);
   endtask
 
-  task automatic bist(input logic [31:0] expected, input bit overlap, input int next_run);
+  // A start refused at the command changes nothing at the ports, and no register but STATUS
+  // bit 9.
+  task automatic bist_refused();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] result_before;
+    logic [31:0] result_after;
+    bit          writing;
+    int          closed_edges;
+    read_status(status_before);
+    read_register(BIST_RESULT, result_before);
+    $display("[%0.1f ns] %s: BIST start on a cache that holds a line, STATUS %h", $realtime,
+             test, status_before);
+    if (status_before[STATUS_EMPTY]) begin
+      error($sformatf("STATUS %h reports an empty cache after an allocation", status_before));
+    end
+    writing = 1'b1;
+    closed_edges = 0;
+    fork
+      begin
+        write_register(COMMAND, 32'h1);
+        cycles(50);
+        writing = 1'b0;
+      end
+      while (writing) begin
+        @(posedge clk);
+        if (!order_ready || !quad_ready) begin
+          closed_edges++;
+        end
+      end
+    join
+    read_status(status_after);
+    read_register(BIST_RESULT, result_after);
+    if (closed_edges != 0) begin
+      error($sformatf("a refused BIST start closed order_ready or quad_ready for %0d edges",
+                      closed_edges));
+    end
+    if (!status_after[STATUS_REFUSED] || status_after[STATUS_BIST_BUSY]
+        || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE] || status_after[STATUS_EMPTY]) begin
+      error($sformatf("BIST start on a cache that holds a line: STATUS %h before, %h after; expected refused, not busy, done and empty unchanged",
+                      status_before, status_after));
+    end
+    if (result_after !== result_before) begin
+      error($sformatf("a refused BIST start changed BIST_RESULT from %h to %h", result_before,
+                      result_after));
+    end
+    $display("[%0.1f ns] %s: after the start STATUS %h, BIST_RESULT %h", $realtime, test,
+             status_after, result_after);
+  endtask
+
+  task automatic bist(input logic [31:0] expected, input bit overlap, input bit refused,
+                      input int next_run);
     logic [31:0] status;
     logic [31:0] result;
     longint closed;
@@ -1015,6 +1068,10 @@ module rop_slice_tb;
     int first_quad;
     int last_quad;
     int span;
+    if (refused) begin
+      bist_refused();
+      return;
+    end
     $display("[%0.1f ns] %s: BIST start", $realtime, test);
     write_register(COMMAND, 32'h1);
     wait_order_ready(1'b0, 200, closed);
@@ -1415,7 +1472,7 @@ module rop_slice_tb;
           flush(entry[0], victims_so_far);
         end
         KIND_BIST: begin
-          bist(entry[31:0], entry[32], next_run_after(index));
+          bist(entry[31:0], entry[32], entry[33], next_run_after(index));
         end
         KIND_RESET: begin
           armed_reset = entry[7:0];
@@ -1555,7 +1612,7 @@ module rop_slice_tb;
     power_up();
     wait_ready_after_power_up();
     if (ring_up) begin
-      check_reset_registers("after power-up");
+      check_reset_registers("after power-up", 32'h30);
     end
     case (test)
       "workload", "advance": play("workload");
