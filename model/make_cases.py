@@ -640,7 +640,49 @@ def cache(folder):
 
     write_backs_under_traffic(scene)
     scene.flush()
+    waiting_allocations(scene)
+    scene.flush()
     scene.save(folder)
+
+
+def waiting_allocations(scene):
+    """Two tokens wait for one set that a third line pins; the older must allocate first.
+
+    Table entries are taken in acceptance order from 0 after the reset, so the scene places the
+    older waiting token in entry 63 and the younger in entry 4 of the next lap. A replay pick
+    that starts at entry 4 instead of above the last pick would let the younger allocate first,
+    and its fill would reach L2 ahead of the older token's.
+    """
+    scene.config(latency=20, request_ready=100, response_valid=100, advance=10, jitter=0)
+    scene.mark("waiting allocations in order")
+
+    # lines C, A and B share set 63; the hit region never maps to it
+    qx, qy = 526, 270
+    hits = [(576 + x, 256 + y) for y in range(16) for x in range(8)]
+    scene.item(qx, qy, 0xFFFF, 0, seq=scene.next_sequence())
+    for hit_qx, hit_qy in hits:
+        scene.item(hit_qx, hit_qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # pad the table so that the pinning token lands in entry 58
+    padding = (58 - scene.tokens) % 64
+    for index in range(padding):
+        hit_qx, hit_qy = hits[index]
+        scene.item(hit_qx, hit_qy, 0x1111, scene.rng.randrange(8), seq=scene.next_sequence())
+
+    # the pinning token waits for its padding to retire; the later hits arrive last
+    scene.item(qx, qy, 0xFFFF, 1, seq=scene.next_sequence(), gap=60, delay=60, exact=True)
+    for index in range(4):
+        hit_qx, hit_qy = hits[100 + index]
+        scene.item(hit_qx, hit_qy, 0x2222, 2, seq=scene.next_sequence(), delay=250, exact=True)
+    assert scene.tokens % 64 == 63
+    scene.item(qx + 16, qy, 0xFFFF, 3, seq=scene.next_sequence())
+    for index in range(4):
+        hit_qx, hit_qy = hits[110 + index]
+        scene.item(hit_qx, hit_qy, 0x4444, 4, seq=scene.next_sequence(), delay=250, exact=True)
+    assert scene.tokens % 64 == 4
+    scene.item(qx + 32, qy, 0xFFFF, 5, seq=scene.next_sequence())
+    scene.run()
 
 
 def write_backs_under_traffic(scene):
