@@ -1006,7 +1006,37 @@ def handshake(folder):
     scene.save(folder)
 
 
+def alias(folder):
+    """Alias pairs that arrive younger quad first while other tokens hold most hold slots.
+
+    Position P has a token whose quad arrives last and behind it N tokens whose quads park, each
+    with a reservation. Then two tokens at position Q share sequence bits [7:0], and the quad of
+    the younger primitive arrives first. The pair must still be blended in token order, for any
+    N that the credit allows. Each N has its own Q, in a line of its own.
+    """
+    scene = Scene("alias", 1212, "alias pairs, hold slots taken")
+    scene.config(latency=20, request_ready=100, response_valid=100, advance=10, jitter=0)
+    scene.state(0, OVERWRITE, 0)
+    scene.state(1, SRC_OVER, 0)
+    px, py = 100, 100
+    pairs = [(120 + 2 * index, 100) for index in range(5)]
+    scene.warm([(px, py)] + pairs)
+    for (qx, qy), blockers in zip(pairs, range(26, 31)):
+        scene.mark("pair after %d reservations" % (blockers + 1))
+        scene.item(px, py, 0xFFFF, 0, seq=scene.next_sequence(), delay=300, exact=True)
+        for index in range(blockers):
+            scene.item(px, py, 0x000F << (4 * (index % 4)), 1, seq=scene.next_sequence(),
+                       delay=5, exact=True)
+        older = scene.next_sequence()
+        scene.item(qx, qy, 0xFFFF, 0, seq=older, delay=60, exact=True)
+        scene.item(qx, qy, 0xFFFF, 0, seq=(older + 256) & 0x1FFF, delay=10, exact=True)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
 SCENES = {
+    "alias": alias,
     "workload": workload,
     "blend": blend,
     "order": order,

@@ -1616,7 +1616,8 @@ module rop_slice_tb;
     end
     case (test)
       "workload", "advance": play("workload");
-      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults": play(test);
+      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults",
+      "alias": play(test);
       "control": begin
         ring_checks();
         play("control");
