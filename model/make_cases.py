@@ -43,6 +43,9 @@ import rop_model as model
 #   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
 #                 predicted, 0: predicted again (after a flush)
 #   13    RING    ring reset alone; the core and its cache are unchanged
+#   14    RACE    BIST start with the next batch's token offered [15:0] tenths of a ns after
+#                 the header is taken, [16] last of a sweep, [52:32] expected BIST_RESULT;
+#                 the outcome is checked against the edges of the interface, not predicted
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -50,7 +53,7 @@ import rop_model as model
 # while the batch's tokens are live, 16 the window must reach the least throughput.
 
 STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
-    READ, WRITE, SWEEP, LOOSE, RING = range(1, 20)
+    READ, WRITE, SWEEP, LOOSE, RING, RACE = range(1, 21)
 END = 0xFF
 
 RUN_PROBE = 1
@@ -245,6 +248,17 @@ class Scene:
     def arm_reset(self, kind):
         self.armed = kind
         self.records.append(record(RESET, kind))
+
+    def bist_race(self, delay_tenths, last, qx, qy):
+        """BIST start on an empty cache against one token; BIST_RESULT and STATUS bit 1 come
+        out the same whichever way the start goes, since BIST has already run and passed."""
+        assert self.slice.bist_done and self.slice.empty()
+        payload = delay_tenths | (int(last) << 16) | (model.BIST_ALL_PASS << 32)
+        self.records.append(record(RACE, payload))
+        self.item(qx, qy, 0xFFFF, self.rng.randrange(8), seq=self.next_sequence())
+        self.run()
+        self.write(model.ERROR_CLEAR, 0x200)
+        self.flush()
 
     def ring_reset(self):
         self.records.append(record(RING))
@@ -888,6 +902,13 @@ def bist(folder):
         scene.item(qx, qy, 0x5A5A, scene.rng.randrange(8), seq=scene.next_sequence())
     scene.run()
     scene.flush()
+
+    # a token offered at 0.5 ns steps around the edge on which the core takes the start
+    scene.mark("token against BIST start")
+    delays = list(range(95, 165, 5))
+    for step, delay in enumerate(delays):
+        scene.bist_race(delay, step == len(delays) - 1, 48 + 2 * (step % 8), 16)
+    scene.status()
     scene.save(folder)
 
 

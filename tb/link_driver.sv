@@ -55,6 +55,7 @@ module link_driver (
   int     quads_accepted;
   int     order_ready_low_run;
   longint order_ready_rise_edge;
+  longint order_ready_fall_edge;
   bit     order_ready_last;
   int     window_first;
   int     window_last;
@@ -256,7 +257,10 @@ module link_driver (
         order_ready_rise_edge = cycle;
       end
     end
-    else if (order_valid) begin
+    else if (order_ready_last) begin
+      order_ready_fall_edge = cycle;
+    end
+    if (!order_ready && order_valid) begin
       order_ready_low_run++;
     end
     order_ready_last = order_ready;

@@ -60,6 +60,7 @@ module rop_slice_tb;
   localparam logic [7:0] KIND_SWEEP = 8'h11;
   localparam logic [7:0] KIND_LOOSE = 8'h12;
   localparam logic [7:0] KIND_RING_RESET = 8'h13;
+  localparam logic [7:0] KIND_RACE = 8'h14;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam int RUN_PROBE = 1;
@@ -1057,6 +1058,115 @@ module rop_slice_tb;
              status_after, result_after);
   endtask
 
+  // BIST start with a token offered near the command. The core takes the write on edge
+  // c - 2 and the order port closes on c, which the link driver sees low on c + 1. A token
+  // taken on c - 2 to c makes BIST refuse on c + 7, so order_ready is low for eight edges; a
+  // token taken later waits for the March, and one taken earlier makes the start refused at
+  // the command. Any other pairing of the token's edge and the port's closing is a fault.
+  int race_outcomes [3];
+
+  task automatic bist_race(input logic [263:0] entry, input int next_run);
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int packet;
+    int outcome;
+    longint fall_before;
+    longint closed;
+    longint opened;
+    longint token_edge;
+    longint limit;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] result;
+    real delay;
+    string label;
+    delay = real'(entry[15:0]) / 10.0;
+    read_status(status_before);
+    batch_range_before(next_run, first_token, last_token, first_quad, last_quad);
+    fall_before = u_link.order_ready_fall_edge;
+
+    // the header is driven on the next ring edge and taken on the one after
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(2'd1, 0, COMMAND, 32'h1, 0);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(delay);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+    batch_started_early = 1'b1;
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_answer[packet] != 2'd2) begin
+      error($sformatf("the BIST start write was answered %0d at an idle slice",
+                      u_ring.packet_answer[packet]));
+    end
+
+    // closing of the order port, and its opening again
+    limit = u_link.cycle + 60;
+    while (u_link.order_ready_fall_edge == fall_before && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    closed = u_link.order_ready_fall_edge == fall_before ? -1 : u_link.order_ready_fall_edge;
+    opened = -1;
+    if (closed >= 0) begin
+      limit = u_link.cycle + BIST_TOTAL + 200;
+      while (!(u_link.order_ready_rise_edge > closed) && u_link.cycle < limit) begin
+        @(posedge clk);
+      end
+      opened = u_link.order_ready_rise_edge > closed ? u_link.order_ready_rise_edge : -1;
+    end
+    limit = u_link.cycle + 200;
+    while (u_link.token_accept[first_token] < 0 && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    token_edge = u_link.token_accept[first_token];
+    read_status(status_after);
+    read_register(BIST_RESULT, result);
+
+    if (closed < 0) begin
+      outcome = 0;
+      if (token_edge < 0 || !status_after[STATUS_REFUSED] || status_after[STATUS_BIST_BUSY]
+          || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token %0.1f ns after its header: the order port stayed open, token edge %0d, STATUS %h; expected a refusal at the command",
+                        delay, token_edge, status_after));
+      end
+    end
+    else if (token_edge >= 0 && token_edge < closed) begin
+      outcome = 1;
+      if (token_edge < closed - 3 || opened - closed != 8 || !status_after[STATUS_REFUSED]
+          || status_after[STATUS_BIST_BUSY]
+          || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token on edge %0d and the order port seen low from edge %0d to %0d: STATUS %h; expected the token within three edges before and a refusal after eight edges",
+                        token_edge, closed, opened, status_after));
+      end
+    end
+    else begin
+      outcome = 2;
+      if (opened < 0 || opened - closed < BIST_OPERATIONS || token_edge < opened
+          || status_after[STATUS_REFUSED] || !status_after[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token after the order port closed: closed from edge %0d to %0d, token edge %0d, STATUS %h; expected a full run and the token after it",
+                        closed, opened, token_edge, status_after));
+      end
+    end
+    if (result !== entry[52:32]) begin
+      error($sformatf("BIST_RESULT %h after the start, expected %h", result, entry[52:32]));
+    end
+    race_outcomes[outcome]++;
+    case (outcome)
+      0: label = "order port kept open";
+      1: label = "token taken before the port closed";
+      default: label = "token taken after the March";
+    endcase
+    $display("[%0.1f ns] %s: token %0.1f ns after the BIST header: %s (token edge %0d, port low %0d to %0d), STATUS %h",
+             $realtime, test, delay, label, token_edge, closed, opened, status_after);
+
+    // the last delay of a sweep checks that every outcome was met
+    if (entry[16] && (race_outcomes[0] == 0 || race_outcomes[1] == 0 || race_outcomes[2] == 0)) begin
+      error($sformatf("the sweep gave %0d refusals at the command, %0d after the quiet period and %0d runs; every outcome must occur",
+                      race_outcomes[0], race_outcomes[1], race_outcomes[2]));
+    end
+  endtask
+
   task automatic bist(input logic [31:0] expected, input bit overlap, input bit refused,
                       input int next_run);
     logic [31:0] status;
@@ -1485,6 +1595,9 @@ module rop_slice_tb;
         end
         KIND_SWEEP: begin
           sweep(entry);
+        end
+        KIND_RACE: begin
+          bist_race(entry, next_run_after(index));
         end
         KIND_RING_RESET: begin
           ring_reset_record();
