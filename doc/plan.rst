@@ -362,7 +362,7 @@ Address        Name             Access  Content
 0x00 to 0x07   BLEND_CTRL[n]    RW      control word of blend state entry *n*
 0x08 to 0x0F   BLEND_CONST[n]   RW      constant color of entry *n*
 0x10           COMMAND          W       BIST start, flush
-0x11           STATUS           R       BIST and flush progress, idle, sticky errors
+0x11           STATUS           R       BIST and flush progress, idle, cache empty, sticky errors
 0x12           BIST_RESULT      R       pass bit of every macro
 0x13           ERROR_CLEAR      W       clears the sticky error bits
 =============  ===============  ======  ====================================================
