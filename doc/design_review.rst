@@ -29,7 +29,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        or three such tokens the oldest token takes the first quad, and the interface
        specification requires token order there.
      - ``+test=order`` (alias pairs with the older quad first, sequence wrap), message model
-       (alias rules). The younger-first order is not yet in the bench.
+       (alias rules), ``+test=alias`` (younger quad first with 27 to 31 hold slots reserved),
+       which fails from 29 (B2)
    * - R2
      - A quad with all 16 coverage bits zero makes no slot and no write, so its token never
        retires, and 64 such quads stop the order link.
@@ -81,8 +82,10 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        has no effect, and the master retries. The core ignores a request until it has seen it
        low after its reset. The station waits for the acknowledge to fall before a new
        handshake.
-     - ``+test=control`` (back-to-back packets, refusals), ``+test=handshake`` (each reset
-       in each cycle of a write and a read), ``+test=reset``
+     - ``+test=control`` (back-to-back packets, refusals, ``ring_rst_n`` alone from a random
+       start, then ``rst_n`` alone with a write in it), ``+test=handshake`` (``rst_n`` alone
+       from a random start, then each reset in each cycle of a write and a read),
+       ``+test=reset``
    * - R8
      - The links bring one quad per cycle, so single-sample quads give at most four samples per
        cycle, which is 0.67 per lane with six lanes.
@@ -150,8 +153,10 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - ``order_ready`` stays low until the tag clear ends. Flush and BIST close the order port
        first, and flush walks the sets only when the slice has drained. BIST checks idle again
        after a quiet period of eight cycles and is refused if a token arrived meanwhile.
-     - ``+test=reset`` (first token in the first cycle after reset), ``+test=control`` (tokens
-       during a flush), ``+test=bist`` (BIST with tokens waiting), message model
+     - ``+test=reset`` (first token in the first cycle after reset), ``order_ready`` and
+       ``quad_ready`` edges after every core reset of every run from a random start,
+       ``+test=control`` (tokens during a flush), ``+test=bist`` (BIST with tokens waiting, a
+       token at 0.5 ns steps around the start), message model
    * - S4
      - A killed quad retired the last token of a line whose fill was in flight, unpinning the
        set, so a later allocation could replace the line while its beats were arriving.
@@ -181,7 +186,8 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - None in the RTL yet. The interface states that the slice must be flushed, with no
        traffic in between, before BIST is started. A clean flag that refuses BIST after any
        allocation would close it.
-     - message model (counterexample kept); open
+     - message model (counterexample kept), ``+test=bist`` (BIST over dirty lines and after a
+       token between a flush and the start, both refused, every line written back); open
    * - M2
      - A token waiting for an allocation can be passed by a younger token of another set, and
        the younger line is filled first. The plan's deadlock argument assumes that older tokens
@@ -189,7 +195,9 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - low
      - None yet. The final image stays correct in every bench run, and the pipeline model found
        no deadlock with the pinned-set rule.
-     - ``+test=cache`` (outcome only); open
+     - ``+test=cache`` (outcome only, and two allocations waiting for one set, made oldest
+       first); open, since the pinned-set case of that run, with its fill order checked, fills
+       a younger token's line first (testbench record)
    * - B1
      - A BIST engine that skips the tag macro, or runs extra operations, still reports every
        macro as passing.
@@ -197,3 +205,13 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - The bench plants faults in the SRAM models and checks each macro's pass bit and the
        BIST length.
      - ``+test=faults``, ``+test=bist``
+   * - B2
+     - Two tokens at one position share sequence bits [7:0] and the younger primitive's quad
+       arrives first, while 29 or more hold slots are reserved. The scoreboard then gives the
+       quad to the older token instead of parking it, and the pair is blended in the wrong
+       order.
+     - high
+     - None yet. The room that the ambiguous pair's extra reservation needs is checked with
+       three slots of margin, and without it the oldest token takes the quad, which the
+       interface does not allow.
+     - ``+test=alias`` (fails, not in the run list); open

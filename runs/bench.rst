@@ -1,37 +1,257 @@
 Testbench, coverage and mutants
 ===============================
 
-The testbench runs by ``signoff run signoff/rop_slice.toml --only lock,design,bench`` on the RTL
-of commit 7d2ef95 and later. All twelve runs pass in 18 s including the Verilator build::
+The testbench (``rop_slice_tb``) drives the slice through its four links. The link driver plays
+tokens and quads from the scene files in ``tests/cases``, an L2 model answers fills and checks
+every fill order and write-back beat against the reference model, and a ring master sends the
+register packets and checks every forwarded flit. You run it with ``make bench``, which is
+``signoff run signoff/rop_slice.toml --only lock,design,bench``. The scene files are written by
+``make cases`` (``model/make_cases.py``).
 
-    PASS  bench        16 of 16 items passed, 19 s
+Runs
+----
+
+Each run starts from a random state (see Random starts) and resets the slice with both resets
+together, unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained workload, ``FIGURE samples_per_lane_cycle`` and the release-to-write probes.
+   * - ``advance``
+     - The workload at twice the token advance, against the rate of the integration rule.
+   * - ``blend``
+     - Every factor and equation, rounding and write masks against the reference model.
+   * - ``order``
+     - Ordering per sample, alias pairs with the older quad first, read and write on one word.
+   * - ``msaa``
+     - 4x MSAA quads, killed quads, slots over several cycles.
+   * - ``cache``
+     - Misses, evictions, pinned sets, slow fills, write-backs under full traffic, and two
+       allocations waiting for one set, which must be made oldest first.
+   * - ``hold``
+     - Hold buffer and credit, quads waiting for fills.
+   * - ``control``
+     - Register map, ring packets, refusals. Power-up with ``ring_rst_n`` alone while the core
+       keeps its start state, then ``rst_n`` alone with a write for the slice arriving in it.
+   * - ``bist``
+     - March timing and results, BIST refused over dirty lines and after a token between a
+       flush and the start, and a token offered at 0.5 ns steps around the start.
+   * - ``reset``
+     - Core reset during a fill and a write-back, ring reset in traffic, both together, and a
+       token in the first cycle after each.
+   * - ``handshake``
+     - Power-up with ``rst_n`` alone while the ring keeps its start state, a batch blended
+       without the ring, ``ring_rst_n`` alone, then every reset kind at each of 12 ring edges of
+       a write and of a read (72 resets).
+   * - ``faults``
+     - BIST with faults planted in three SRAM models.
+
+A thirteenth case, ``+test=alias``, is in the bench but not in the run list, which holds the
+twelve runs allowed. It fails on the present RTL (see Findings).
+
+The last ``make bench`` on this branch (RTL of ``findings-rtl`` at ``7c88843`` merged)::
+
+    PASS  bench        16 of 16 items passed, 28 s
     figures: bench_max_release_to_write_cycles=9 bench_samples_per_lane_cycle=1
              bench_same_sample_loop_cycles=14 bench_bist_cycles=2249
-             bench_samples_per_lane_cycle_double_advance=0.6637
 
-The first integration found four faults, each fixed in the RTL: the flush done status was a
-pulse that the ring never saw, a ring station decoded the rest of a packet cut by its reset as a
-header, the collision check of the register file models fired on the random state before reset,
-and the top's default lane count did not match the synthesis.
+The runs simulated for 4.4 s in all in that run (``rtl_simulation_s``), against 6.5 s in the
+run before this work on the same shared machine, and the rest is the Verilator build. The lock check fails in the same run, because the locked limits
+gained the die area goal of RTL freeze and ``signoff/rop_slice.limits.toml`` has not been
+updated. That is outside the bench.
 
-Coverage and mutants, ``signoff run --only mutants,coverage -j 8`` (3 minutes)::
+Random starts
+-------------
 
-    PASS  coverage     3 of 3 items passed
-    PASS  mutants      2 of 2 items passed
+Every run passes ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` with its own seed, so
+every flop, SRAM word and uninitialised bench variable of four-state type starts random. The
+bench's ``+random_start`` switches the slice's assertions off until the core reset has acted
+(``$assertoff`` at time zero, ``$asserton`` when ``rst_n`` is released) and checks that the
+outputs are not all low before the first clock edge. The gate-level check appends its own start
+and seed after these, and the last one wins, so its three random starts and its start of all
+ones are unchanged.
 
-The mutant draw of commit 489fb31 left five survivors of 30 (83%, below the 85% bar). New bench
-cases (alias groups of three tokens, write-backs under full lane traffic, a read fetch with
-another address in between, and a run with faults planted in three SRAM models) catch four of
-them: 27 of 30 are caught over all modules and 19 of 20 in control logic, with one proved
-equivalent. Three survivors remain, and none of them changes what the ports show in any run:
+Each reset is applied at its minimum low time from the interface specification, four
+``ring_clk`` periods (20.052 ns with the bench's ring clock, also over eight ``clk`` periods).
 
-- ``ordering_pkg.sv:40``, ``pair_hits_single``: needs two ambiguous tokens in one alias group,
-  which the pairing rule never creates.
-- ``scoreboard.sv``, ``replay_rotate[4]`` stuck at 1: changes only the order of replay lookups,
-  which the specification does not state.
-- ``hold_buffer.sv``, ``write_enable`` stuck at 1: writes the free slot at the head of the free
-  list, which matters only with all 32 slots full.
+===============  =================================================================================
+Power-up         Sequence and checks
+===============  =================================================================================
+together         Both resets from time zero. Used by ten runs.
+``core_first``   ``rst_n`` alone, the ring left as it started and sending nothing. A batch of 16
+                 quads runs with the blend state's reset values and is judged at the L2 link
+                 alone. Then ``ring_rst_n`` alone, every register read back, and a flush writes
+                 the batch's lines back for the L2 model to compare (``handshake``).
+``ring_first``   ``ring_rst_n`` alone while the core runs from its start state. Twenty packets
+                 for other stations must be forwarded. Then ``rst_n`` alone, with a write of a
+                 blend control entry taken on the third ring edge of the reset, which must be
+                 answered 3 and have no effect (``control``).
+===============  =================================================================================
 
-Random start states are not used in the RTL runs, because the RTL's own assertions see the
-random pipeline before reset has acted. The sign-off gate-level runs start from three random
-states and from all ones; they have not been run yet.
+After every power-up, ``order_ready`` must be first seen high on edge 68 or 69 after ``rst_n``
+rises (loaded on *r* + 64, with the synchronizer's one period of spread) and ``quad_ready`` one
+edge later. This is checked after every core reset of every run. Once the ring is up, every
+register must read its reset value and STATUS must read 0x30 (idle, cache empty). The L2 model
+answers nothing before its first reset, and the ring master checks ``ring_out_valid`` low from
+the fourth ring edge of every ring reset, the first one included. A reset in each cycle of a
+ring transfer is the sweep of ``handshake``, which now follows a random start.
+
+Each new check was seen to fail on a bad input, with the RTL changes made in scratch copies
+outside the repository:
+
+==========================================  ==============================================================================
+Bad input                                   First error
+==========================================  ==============================================================================
+``+random_start`` without Verilator's       ``a random start was asked for, but every output of the slice starts low``
+random start
+tag clear starting at set 1                 ``order_ready first high on edge 67 after rst_n rose, expected edge 68 or 69``
+blend constants without a reset             ``BLEND_CONST after power-up: register 08 read d35adb63, expected 00000000``
+BIST engine without the check at the end    ``BIST start with a token on edge 26224 and the order port seen low from edge
+of the quiet period                         26227 to 28480 ... expected ... a refusal after eight edges``
+==========================================  ==============================================================================
+
+Flush and BIST (M1)
+-------------------
+
+The ``bist`` run tests the rules of the interface specification, section Flush and BIST. After
+traffic the cache holds dirty lines, and a BIST start must be refused with STATUS bit 9 alone,
+with ``order_ready`` and ``quad_ready`` high throughout and BIST_RESULT and STATUS bit 1 kept.
+The flush that follows must write back every line with its blended data. A token sent between
+that flush and the next start allocates a line, so that start must be refused too. After a
+second flush BIST runs, and the written-back lines are filled again and blended further, so the
+final L2 image shows that no pixel was lost. Every STATUS read of the scenes now includes bit 5.
+
+On the RTL of main (``9c1283d``), before the M1 change, the run fails because BIST runs over the
+dirty lines::
+
+    ERROR bench at 16463.1 ns: a refused BIST start closed order_ready or quad_ready for 55 edges
+    ERROR bench at 49099.2 ns: flush never finished, STATUS 0000021a, 40 predicted write-backs missing
+
+On the merged RTL of ``findings-rtl`` it passes. The sweep then offers one token at 0.5 ns steps
+after the header of the start command is taken. The link driver sees ``order_ready`` low one
+edge after the core closes the port on edge *c*:
+
+==============  ====================================  ========================================
+Token offset    Token edge against the closing        Outcome
+==============  ====================================  ========================================
+9.5 to 11.5 ns  before the command is taken           refused at the command, port kept open
+12.0 to 14.0 ns *c* - 2, *c* - 1, *c*                 refused, port low for exactly 8 edges
+14.5 to 16.0 ns after *c*                             March runs (2,253 edges), token after it
+==============  ====================================  ========================================
+
+Mutants and coverage
+--------------------
+
+``make mutants THREADS=3`` (``signoff run --only mutants,coverage -j 3``) on the final commit of
+this branch::
+
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  mutants      2 of 2 items passed, 258 s
+      all      93.333 % (at least 85), 28 of 30 caught
+      control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The same command on main before this work caught 27 of 30 and 19 of 20, with four survivors:
+the three below and ``replay_rotate[4]``.
+
+===============================================  ===============  ==============================
+Mutant                                           Draw             Fate
+===============================================  ===============  ==============================
+``scoreboard.sv:707``, ``replay_rotate[4]``      all, 27          caught by ``cache``
+stuck at 1
+``hold_buffer.sv:88``, ``write_enable``          all, 12          equivalent (argument below)
+stuck at 1
+``ordering_pkg.sv:40``, ``two`` tree stuck at    all, 26          equivalent (argument below)
+0 in ``pair_hits_single``
+``ring_station.sv:235``, load condition of       control, 104     survivor, not equivalent, and
+``fetched_address`` inverted                                      no test from the specification
+                                                                  can catch it
+===============================================  ===============  ==============================
+
+``replay_rotate[4]`` stuck at 1 makes every replay pick start at table entry 4. Table entries
+are taken in acceptance order from 0 after a reset, so the cache run places an older token that
+waits for a set in entry 63 and a younger one for the same set in entry 4 of the next lap, with
+a third line pinning the set. The specification lets only older tokens pin a set against a
+younger one, so the older token must allocate first. With the mutant the younger one does, and
+the L2 model reports ``fill order in set 63: expected line 04390f, got 043917``.
+
+``write_enable`` stuck at 1 in the hold buffer writes the macros every cycle at the slot at the
+head of the free list. That slot is free while the list holds one entry or more, and the write
+of a slot that is then taken for a park lands before any read of it, since the park itself
+writes it on the same port one edge after the pop. It matters only when all 32 slots hold
+parked quads. That cannot happen. Every parked quad holds a distinct reservation (the RTL
+assertion ``quad parked without a reservation`` and the ambiguous pair's second reservation),
+and a slot returns to the free list on the same edge that its reservation leaves the count. The
+credit lets ``order_ready`` load 1 only while the counted reservations plus every token in
+flight plus one stay within 31, and the one extra reservation of an ambiguous alias pair is
+made only while the counted reservations plus the tokens in flight stay within 28, with the
+order port closed by the alias until the pair is resolved. Reservations therefore never exceed
+31, at least one slot is always free, and the stuck enable only rewrites a free slot.
+
+The ``two`` tree of ``count_over`` with its lower levels stuck at 0 reports two or more set
+bits only when they fall in different halves at the top level. In ``pair_hits_single`` the
+vector is the set of matching tokens marked ambiguous, and the mutant changes the result only if
+two of them are set. An ambiguous mark is set in exactly one entry, the younger of exactly two
+matching tokens, and only when the analysis found no matching token already marked. A marked
+token stays live, unclaimed and in every later match set of its group (same position and
+sequence bits) until the pair is resolved, which clears the mark, or until it is claimed or
+retires, which takes it out of every match set. Entry fields change only when a new token
+enters, which also clears the mark. So no match set ever holds two marked tokens, and the count
+is the same with and without the mutant.
+
+The inverted load condition of ``fetched_address`` loads it when the handshake is not in its
+request state and the synchronized acknowledge is high, instead of when it is. After a read is
+acknowledged the station leaves the request state, and the acknowledge stays high for at least
+one more ring edge, so the mutant loads the same address one edge later. In that edge no read
+can hit, since the handshake is busy while the acknowledge is high. It differs only when a
+core reset clears the acknowledge in the same core cycle in which it would otherwise be seen,
+so that the acknowledge and the core's in-reset flag change on one ring edge: a read of that
+address on that edge is answered 2 with the data fetched before the reset, and with the mutant
+it is answered 3. The interface allows both answers on the second ring edge after the core
+enters reset, so no test written from it can tell them apart, and the mutant stays a survivor.
+
+Coverage in the same run is 99.68% of lines (1,232 of 1,236) and 99.38% of branches (479 of
+482). The branches not reached are the scoreboard's fallback to the oldest token for lack of
+room (``scoreboard.sv:582``), which only ``+test=alias`` reaches, the cancel of a replay whose
+token is killed while the replay is in flight (``scoreboard.sv:738``), and one arm of the flush
+walk's start condition (``tag.sv:370``). The quiet-period refusal of the BIST engine, which no
+run reached before, is now covered by the token sweep.
+
+Findings
+--------
+
+``+test=alias`` plays alias pairs whose younger quad arrives first, after 27 to 31 hold-slot
+reservations. The interface pairs the two quads by their full sequence numbers in either order.
+From 29 reservations the scoreboard gives the first quad to the older token instead of parking
+it, because it keeps three slots of room for the ambiguous pair's extra reservation, and the
+younger primitive is blended first::
+
+    ERROR l2 at 5436.5 ns: write-back of line 019040 beat 0: expected 0eff8e1f..., got ...
+    BENCH FAIL: 12 checks failed, the first at 5436.5 ns
+
+Lines 01903e, 01903f and 019040 (29, 30 and 31 reservations) differ, and 01903c and 01903d pass.
+The case is listed in ``signoff/pending`` as ``bench_alias`` and is not in the run list, since a
+failing run there would stop the mutant check as well. It belongs in a run once the scoreboard
+is fixed, in place of a case that it covers.
+
+The replay pick of waiting allocations rotates by table entry, not by age, so whether the older
+of two waiting tokens allocates first depends on where the last pick stopped when the set is
+unpinned. The new cache case fixes one arrangement in which it does. The older pinned-set case of
+the same run checks only the outcome. With its fill order checked as well (in a scratch copy of
+the scene), the younger token's line is filled first::
+
+    ERROR l2 at 9537.5 ns: fill order in set 54: expected line 04b09e, got 04b0a6
+
+The final image is the same either way, but the older token then waits on a younger one, which
+the plan's deadlock argument excludes. Review item M2 stays open with this case.
+
+Not run
+-------
+
+The gate-level runs (three random starts and all ones) were not run, because this worktree has
+no synthesized or final netlist. The scoreboard redesign of ``sb-redesign`` was not merged, and
+the tests above have not been run on it.
