@@ -218,8 +218,8 @@ Coverage in the same run is 99.68% of lines (1,232 of 1,236) and 99.38% of branc
 482). The branches not reached are the scoreboard's fallback to the oldest token for lack of
 room (``scoreboard.sv:582``), which only ``+test=alias`` reaches, the cancel of a replay whose
 token is killed while the replay is in flight (``scoreboard.sv:738``), and one arm of the flush
-walk's start condition (``tag.sv:370``). The quiet-period refusal of the BIST engine, which no
-run reached before, is now covered by the token sweep.
+walk's start condition (``tag.sv:370``). The quiet-period refusal of the BIST engine, which the
+previous mutant run of this branch did not reach, is now covered by the token sweep.
 
 Findings
 --------

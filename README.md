@@ -51,8 +51,8 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim`, third pass |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim`, third pass |
 | routing | no violation | 0 router violations; DRC and LVS pass | third pass sign-off run |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | CI run of 9c81ddb |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI run of 9c81ddb |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | `make mutants` on branch bench-tests, `runs/bench.rst` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants` on branch bench-tests, `runs/bench.rst` |
 | netlist against the RTL | proved equal | proved equal, with `scan_en` at 0 | third pass sign-off run |
 | sign-off in all three modes | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, electrical, clocks and ir open | third pass sign-off run (ECO=0) |
 
@@ -72,9 +72,10 @@ repair does not close and an RTL change must shorten (`runs/third_pass.rst` disc
 candidates). The clock tree misses its targets at SS only (362.8 ps and 89.4 ps routed). The
 slew misses and the small hold misses are for the ECO stage, which now routes its changes in a
 session of its own and has not yet run to the end. The IR drop peaks at one SRAM clock buffer on
-the core's north edge. Hold buffers on the SRAM inputs, three mutants that change nothing at the
-ports (`runs/bench.rst`) and two findings of the Murphi models (M1 and M2 in the review table)
-are open too.
+the core's north edge. Hold buffers on the SRAM inputs, three surviving mutants (two equivalent, one that only a
+tolerance of the interface hides, `runs/bench.rst`), the Murphi models' finding M2 and the bench's
+finding B2 (an alias pair blended out of order with most hold slots reserved, `+test=alias`) are
+open too.
 
 ## Layout of the repository
 
