@@ -54,16 +54,18 @@ together, unless the table says otherwise.
 A thirteenth case, ``+test=alias``, is in the bench but not in the run list, which holds the
 twelve runs allowed. It fails on the present RTL (see Findings).
 
-The last ``make bench`` on this branch (RTL of ``findings-rtl`` at ``7c88843`` merged)::
+The last ``make bench`` on this branch (main and the RTL of ``findings-rtl`` at ``7c88843``
+merged)::
 
-    PASS  bench        16 of 16 items passed, 28 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 34 s
     figures: bench_max_release_to_write_cycles=9 bench_samples_per_lane_cycle=1
              bench_same_sample_loop_cycles=14 bench_bist_cycles=2249
 
-The runs simulated for 4.4 s in all in that run (``rtl_simulation_s``), against 6.5 s in the
-run before this work on the same shared machine, and the rest is the Verilator build. The lock check fails in the same run, because the locked limits
-gained the die area goal of RTL freeze and ``signoff/rop_slice.limits.toml`` has not been
-updated. That is outside the bench.
+The runs simulated for 8.2 s in all (``rtl_simulation_s``), against 4.4 s in an earlier run
+of the same bench and 6.5 s before this work. The machine is shared, so the figure follows its
+load. The rest of the 34 s is the Verilator build.
 
 Random starts
 -------------
@@ -89,8 +91,8 @@ together         Both resets from time zero. Used by ten runs.
                  the batch's lines back for the L2 model to compare (``handshake``).
 ``ring_first``   ``ring_rst_n`` alone while the core runs from its start state. Twenty packets
                  for other stations must be forwarded. Then ``rst_n`` alone, with a write of a
-                 blend control entry taken on the third ring edge of the reset, which must be
-                 answered 3 and have no effect (``control``).
+                 blend control entry taken on the third ring edge after the core has entered
+                 reset, which must be answered 3 and have no effect (``control``).
 ===============  =================================================================================
 
 After every power-up, ``order_ready`` must be first seen high on edge 68 or 69 after ``rst_n``
@@ -104,16 +106,21 @@ ring transfer is the sweep of ``handshake``, which now follows a random start.
 Each new check was seen to fail on a bad input, with the RTL changes made in scratch copies
 outside the repository:
 
-==========================================  ==============================================================================
-Bad input                                   First error
-==========================================  ==============================================================================
-``+random_start`` without Verilator's       ``a random start was asked for, but every output of the slice starts low``
-random start
-tag clear starting at set 1                 ``order_ready first high on edge 67 after rst_n rose, expected edge 68 or 69``
-blend constants without a reset             ``BLEND_CONST after power-up: register 08 read d35adb63, expected 00000000``
-BIST engine without the check at the end    ``BIST start with a token on edge 26224 and the order port seen low from edge
-of the quiet period                         26227 to 28480 ... expected ... a refusal after eight edges``
-==========================================  ==============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad input
+     - First error
+   * - ``+random_start`` without Verilator's random start
+     - ``a random start was asked for, but every output of the slice starts low``
+   * - tag clear starting at set 1
+     - ``order_ready first high on edge 67 after rst_n rose, expected edge 68 or 69``
+   * - blend constants without a reset
+     - ``BLEND_CONST after power-up: register 08 read d35adb63, expected 00000000``
+   * - BIST engine without the check at the end of the quiet period
+     - ``BIST start with a token on edge 26224 and the order port seen low from edge 26227 to
+       28480 ... expected ... a refusal after eight edges``
 
 Flush and BIST (M1)
 -------------------
@@ -136,41 +143,47 @@ On the merged RTL of ``findings-rtl`` it passes. The sweep then offers one token
 after the header of the start command is taken. The link driver sees ``order_ready`` low one
 edge after the core closes the port on edge *c*:
 
-==============  ====================================  ========================================
-Token offset    Token edge against the closing        Outcome
-==============  ====================================  ========================================
-9.5 to 11.5 ns  before the command is taken           refused at the command, port kept open
-12.0 to 14.0 ns *c* - 2, *c* - 1, *c*                 refused, port low for exactly 8 edges
-14.5 to 16.0 ns after *c*                             March runs (2,253 edges), token after it
-==============  ====================================  ========================================
+================  ====================================  ========================================
+Token offset      Token edge against the closing        Outcome
+================  ====================================  ========================================
+9.5 to 11.5 ns    before the command is taken           refused at the command, port kept open
+12.0 to 14.0 ns   *c* - 2, *c* - 1, *c*                 refused, port low for exactly 8 edges
+14.5 to 16.0 ns   after *c*                             March runs (2,253 edges), token after it
+================  ====================================  ========================================
 
 Mutants and coverage
 --------------------
 
-``make mutants THREADS=3`` (``signoff run --only mutants,coverage -j 3``) on the final commit of
-this branch::
+``make mutants THREADS=3`` (``signoff run --only mutants,coverage -j 3``, 4 min 22 s) on this
+branch with main merged (``90dc252``), the same tests and RTL as the bench run above::
 
-    PASS  coverage     3 of 3 items passed, 74 s
-    PASS  mutants      2 of 2 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 88 s
+    PASS  mutants      2 of 2 items passed, 257 s
       all      93.333 % (at least 85), 28 of 30 caught
       control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
 The same command on main before this work caught 27 of 30 and 19 of 20, with four survivors:
 the three below and ``replay_rotate[4]``.
 
-===============================================  ===============  ==============================
-Mutant                                           Draw             Fate
-===============================================  ===============  ==============================
-``scoreboard.sv:707``, ``replay_rotate[4]``      all, 27          caught by ``cache``
-stuck at 1
-``hold_buffer.sv:88``, ``write_enable``          all, 12          equivalent (argument below)
-stuck at 1
-``ordering_pkg.sv:40``, ``two`` tree stuck at    all, 26          equivalent (argument below)
-0 in ``pair_hits_single``
-``ring_station.sv:235``, load condition of       control, 104     survivor, not equivalent, and
-``fetched_address`` inverted                                      no test from the specification
-                                                                  can catch it
-===============================================  ===============  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Mutant
+     - Draw
+     - Fate
+   * - ``scoreboard.sv:707``, ``replay_rotate[4]`` stuck at 1
+     - all, 27
+     - caught by ``cache``
+   * - ``hold_buffer.sv:88``, ``write_enable`` stuck at 1
+     - all, 12
+     - equivalent (argument below)
+   * - ``ordering_pkg.sv:40``, ``two`` tree stuck at 0 in ``pair_hits_single``
+     - all, 26
+     - equivalent (argument below)
+   * - ``ring_station.sv:235``, load condition of ``fetched_address`` inverted
+     - control, 104
+     - survivor, not equivalent, and no test from the specification can catch it
 
 ``replay_rotate[4]`` stuck at 1 makes every replay pick start at table entry 4. Table entries
 are taken in acceptance order from 0 after a reset, so the cache run places an older token that
