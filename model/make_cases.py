@@ -42,10 +42,10 @@ import rop_model as model
 #                 [144] read (the reset hits a read fetch instead of a write)
 #   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
 #                 predicted, 0: predicted again (after a flush)
-#   13    RING    ring reset alone; the core and its cache are unchanged
+#   13    RING    ring reset alone, which leaves the core and its cache as they are
 #   14    RACE    BIST start with the next batch's token offered [15:0] tenths of a ns after
-#                 the header is taken, [16] last of a sweep, [52:32] expected BIST_RESULT;
-#                 the outcome is checked against the edges of the interface, not predicted
+#                 the header is taken, [16] last of a sweep, [52:32] expected BIST_RESULT.
+#                 The outcome is checked against the edges of the interface, not predicted.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -250,7 +250,7 @@ class Scene:
         self.records.append(record(RESET, kind))
 
     def bist_race(self, delay_tenths, last, qx, qy):
-        """BIST start on an empty cache against one token; BIST_RESULT and STATUS bit 1 come
+        """BIST start on an empty cache against one token. BIST_RESULT and STATUS bit 1 come
         out the same whichever way the start goes, since BIST has already run and passed."""
         assert self.slice.bist_done and self.slice.empty()
         payload = delay_tenths | (int(last) << 16) | (model.BIST_ALL_PASS << 32)
@@ -660,7 +660,7 @@ def cache(folder):
 
 
 def waiting_allocations(scene):
-    """Two tokens wait for one set that a third line pins; the older must allocate first.
+    """Two tokens wait for one set that a third line pins, and the older must allocate first.
 
     Table entries are taken in acceptance order from 0 after the reset, so the scene places the
     older waiting token in entry 63 and the younger in entry 4 of the next lap. A replay pick
@@ -670,7 +670,7 @@ def waiting_allocations(scene):
     scene.config(latency=20, request_ready=100, response_valid=100, advance=10, jitter=0)
     scene.mark("waiting allocations in order")
 
-    # lines C, A and B share set 63; the hit region never maps to it
+    # lines C, A and B in set 63, hits elsewhere
     qx, qy = 526, 270
     hits = [(576 + x, 256 + y) for y in range(16) for x in range(8)]
     scene.item(qx, qy, 0xFFFF, 0, seq=scene.next_sequence())
@@ -684,7 +684,7 @@ def waiting_allocations(scene):
         hit_qx, hit_qy = hits[index]
         scene.item(hit_qx, hit_qy, 0x1111, scene.rng.randrange(8), seq=scene.next_sequence())
 
-    # the pinning token waits for its padding to retire; the later hits arrive last
+    # hold the pinning token until its padding retires, and the later hits until the end
     scene.item(qx, qy, 0xFFFF, 1, seq=scene.next_sequence(), gap=60, delay=60, exact=True)
     for index in range(4):
         hit_qx, hit_qy = hits[100 + index]
@@ -999,7 +999,7 @@ def handshake(folder):
     scene.config(latency=20, request_ready=80, response_valid=80, advance=10, jitter=2)
 
     # The run may start with the core reset alone, so the first batch needs no ring and uses
-    # the blend state's reset values; the ring reset alone follows it.
+    # the blend state's reset values. The ring reset alone follows it.
     scene.mark("traffic before ring reset")
     for qx, qy in scene.region_positions(32, 0, 4, 4):
         scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())

@@ -504,8 +504,8 @@ module rop_slice_tb;
     repeat (4) @(posedge ring_clk);
   endtask
 
-  // Every register at its reset value; STATUS is idle, with the cache empty unless traffic
-  // has run since the core reset
+  // Every register at its reset value. STATUS is idle, with the cache empty unless traffic
+  // has run since the core reset.
   task automatic check_reset_registers(input string when, input logic [31:0] status_expected);
     $display("[%0.1f ns] %s: register reset values %s", $realtime, test, when);
     for (int entry = 0; entry < 8; entry++) begin
@@ -948,7 +948,7 @@ module rop_slice_tb;
     $display("[%0.1f ns] %s: batch done, L2 link quiet, ring not yet reset", $realtime, test);
   endtask
 
-  // Ring reset alone between batches; the core keeps its state and its blend entries.
+  // Ring reset alone between batches, which the core and its blend entries do not see
   task automatic ring_reset_record();
     bit was_up;
     was_up = ring_up;
@@ -1060,7 +1060,7 @@ module rop_slice_tb;
 
   // BIST start with a token offered near the command. The core takes the write on edge
   // c - 2 and the order port closes on c, which the link driver sees low on c + 1. A token
-  // taken on c - 2 to c makes BIST refuse on c + 7, so order_ready is low for eight edges; a
+  // taken on c - 2 to c makes BIST refuse on c + 7, so order_ready is low for eight edges. A
   // token taken later waits for the March, and one taken earlier makes the start refused at
   // the command. Any other pairing of the token's edge and the port's closing is a fault.
   int race_outcomes [3];
