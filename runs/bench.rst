@@ -54,18 +54,18 @@ together, unless the table says otherwise.
 A thirteenth case, ``+test=alias``, is in the bench but not in the run list, which holds the
 twelve runs allowed. It fails on the present RTL (see Findings).
 
-The last ``make bench`` on this branch (main and the RTL of ``findings-rtl`` at ``7c88843``
-merged)::
+The last ``make bench`` on this branch (``a9e8189``, with main and the RTL of ``findings-rtl``
+at ``7c88843`` merged)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 34 s
+    PASS  bench        16 of 16 items passed, 31 s
     figures: bench_max_release_to_write_cycles=9 bench_samples_per_lane_cycle=1
              bench_same_sample_loop_cycles=14 bench_bist_cycles=2249
 
-The runs simulated for 8.2 s in all (``rtl_simulation_s``), against 4.4 s in an earlier run
-of the same bench and 6.5 s before this work. The machine is shared, so the figure follows its
-load. The rest of the 34 s is the Verilator build.
+The runs simulated for 4.4 s to 8.2 s in all (``rtl_simulation_s``) in the last three runs of
+this bench, against 6.5 s before this work. The machine is shared, so the figure follows its
+load. The rest of the time is the Verilator build.
 
 Random starts
 -------------
@@ -154,11 +154,11 @@ Token offset      Token edge against the closing        Outcome
 Mutants and coverage
 --------------------
 
-``make mutants THREADS=3`` (``signoff run --only mutants,coverage -j 3``, 4 min 22 s) on this
-branch with main merged (``90dc252``), the same tests and RTL as the bench run above::
+``make mutants THREADS=3`` (``signoff run --only mutants,coverage -j 3``, about 4.5 minutes) on
+``a9e8189``, the same commit as the bench run above::
 
-    PASS  coverage     3 of 3 items passed, 88 s
-    PASS  mutants      2 of 2 items passed, 257 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  mutants      2 of 2 items passed, 289 s
       all      93.333 % (at least 85), 28 of 30 caught
       control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
