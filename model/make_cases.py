@@ -24,7 +24,8 @@ import rop_model as model
 #                 window, [55:48] probe kind, [71:56] least throughput of the window in
 #                 thousandths of a sample per lane per cycle
 #   05    FLUSH   [0] offer the next batch's tokens while the flush runs
-#   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs
+#   06    BIST    [20:0] expected BIST_RESULT, [32] offer the next batch's tokens while it runs,
+#                 [33] the start must be refused because the cache holds a line
 #   07    INIT    [21:0] line, then eight DATA records (beats 0 to 7)
 #   08    DATA    [255:0] beat
 #   09    FILL    [21:0] line, [47:32] epoch: the next fill request of that epoch
@@ -41,6 +42,10 @@ import rop_model as model
 #                 [144] read (the reset hits a read fetch instead of a write)
 #   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
 #                 predicted, 0: predicted again (after a flush)
+#   13    RING    ring reset alone, which leaves the core and its cache as they are
+#   14    RACE    BIST start with the next batch's token offered [15:0] tenths of a ns after
+#                 the header is taken, [16] last of a sweep, [52:32] expected BIST_RESULT.
+#                 The outcome is checked against the edges of the interface, not predicted.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -48,7 +53,7 @@ import rop_model as model
 # while the batch's tokens are live, 16 the window must reach the least throughput.
 
 STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
-    READ, WRITE, SWEEP, LOOSE = range(1, 19)
+    READ, WRITE, SWEEP, LOOSE, RING, RACE = range(1, 21)
 END = 0xFF
 
 RUN_PROBE = 1
@@ -160,7 +165,7 @@ class Scene:
 
     def status(self):
         """Reads STATUS at idle: busy bits clear, done and sticky bits as the model has them."""
-        self.read(model.STATUS, self.slice.status(), 0x31F)
+        self.read(model.STATUS, self.slice.status(), 0x33F)
 
     def write(self, address, value):
         self.slice.registers.write(address, value)
@@ -244,6 +249,20 @@ class Scene:
         self.armed = kind
         self.records.append(record(RESET, kind))
 
+    def bist_race(self, delay_tenths, last, qx, qy):
+        """BIST start on an empty cache against one token. BIST_RESULT and STATUS bit 1 come
+        out the same whichever way the start goes, since BIST has already run and passed."""
+        assert self.slice.bist_done and self.slice.empty()
+        payload = delay_tenths | (int(last) << 16) | (model.BIST_ALL_PASS << 32)
+        self.records.append(record(RACE, payload))
+        self.item(qx, qy, 0xFFFF, self.rng.randrange(8), seq=self.next_sequence())
+        self.run()
+        self.write(model.ERROR_CLEAR, 0x200)
+        self.flush()
+
+    def ring_reset(self):
+        self.records.append(record(RING))
+
     def set_loose(self, loose):
         self.loose = loose
         self.records.append(record(LOOSE, int(loose)))
@@ -257,8 +276,9 @@ class Scene:
         self.touched = set()
 
     def bist(self, overlap=False, result=model.BIST_ALL_PASS):
-        self.slice.bist()
-        self.records.append(record(BIST, result | (int(overlap) << 32)))
+        """A start on a cache that holds a line is expected to be refused."""
+        refused = not self.slice.bist()
+        self.records.append(record(BIST, result | (int(overlap) << 32) | (int(refused) << 33)))
 
     def sweep(self, address, old, new, kind, offset, read=False):
         after_reset = model.Registers().read(address)
@@ -634,7 +654,49 @@ def cache(folder):
 
     write_backs_under_traffic(scene)
     scene.flush()
+    waiting_allocations(scene)
+    scene.flush()
     scene.save(folder)
+
+
+def waiting_allocations(scene):
+    """Two tokens wait for one set that a third line pins, and the older must allocate first.
+
+    Table entries are taken in acceptance order from 0 after the reset, so the scene places the
+    older waiting token in entry 63 and the younger in entry 4 of the next lap. A replay pick
+    that starts at entry 4 instead of above the last pick would let the younger allocate first,
+    and its fill would reach L2 ahead of the older token's.
+    """
+    scene.config(latency=20, request_ready=100, response_valid=100, advance=10, jitter=0)
+    scene.mark("waiting allocations in order")
+
+    # lines C, A and B in set 63, hits elsewhere
+    qx, qy = 526, 270
+    hits = [(576 + x, 256 + y) for y in range(16) for x in range(8)]
+    scene.item(qx, qy, 0xFFFF, 0, seq=scene.next_sequence())
+    for hit_qx, hit_qy in hits:
+        scene.item(hit_qx, hit_qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+
+    # pad the table so that the pinning token lands in entry 58
+    padding = (58 - scene.tokens) % 64
+    for index in range(padding):
+        hit_qx, hit_qy = hits[index]
+        scene.item(hit_qx, hit_qy, 0x1111, scene.rng.randrange(8), seq=scene.next_sequence())
+
+    # hold the pinning token until its padding retires, and the later hits until the end
+    scene.item(qx, qy, 0xFFFF, 1, seq=scene.next_sequence(), gap=60, delay=60, exact=True)
+    for index in range(4):
+        hit_qx, hit_qy = hits[100 + index]
+        scene.item(hit_qx, hit_qy, 0x2222, 2, seq=scene.next_sequence(), delay=250, exact=True)
+    assert scene.tokens % 64 == 63
+    scene.item(qx + 16, qy, 0xFFFF, 3, seq=scene.next_sequence())
+    for index in range(4):
+        hit_qx, hit_qy = hits[110 + index]
+        scene.item(hit_qx, hit_qy, 0x4444, 4, seq=scene.next_sequence(), delay=250, exact=True)
+    assert scene.tokens % 64 == 4
+    scene.item(qx + 32, qy, 0xFFFF, 5, seq=scene.next_sequence())
+    scene.run()
 
 
 def write_backs_under_traffic(scene):
@@ -809,7 +871,44 @@ def bist(folder):
     for qx, qy in positions[96:]:
         scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
     scene.run()
+
+    # BIST on dirty lines is refused, and the flush that follows writes every one of them back
+    scene.mark("BIST refused, dirty lines")
+    scene.status()
+    scene.bist()
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
     scene.flush()
+    scene.status()
+
+    # a token between the flush and the start allocates a line, so the start is refused again
+    scene.mark("token after flush, then BIST")
+    lines_touched = []
+    for qx, qy in [(40, 8), (41, 8), (40, 9), (56, 24)]:
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        lines_touched.append((qx, qy))
+    scene.run()
+    scene.bist()
+    scene.status()
+    scene.write(model.ERROR_CLEAR, 0x200)
+    scene.flush()
+    scene.bist()
+    scene.read(model.BIST_RESULT, model.BIST_ALL_PASS)
+    scene.status()
+
+    # the written-back pixels come back from L2 and are blended further
+    scene.mark("same lines after BIST")
+    for qx, qy in lines_touched:
+        scene.item(qx, qy, 0x5A5A, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.flush()
+
+    # a token offered at 0.5 ns steps around the edge on which the core takes the start
+    scene.mark("token against BIST start")
+    delays = list(range(95, 165, 5))
+    for step, delay in enumerate(delays):
+        scene.bist_race(delay, step == len(delays) - 1, 48 + 2 * (step % 8), 16)
+    scene.status()
     scene.save(folder)
 
 
@@ -898,6 +997,16 @@ def reset(folder):
 def handshake(folder):
     scene = Scene("handshake", 1010, "resets in handshake cycles")
     scene.config(latency=20, request_ready=80, response_valid=80, advance=10, jitter=2)
+
+    # The run may start with the core reset alone, so the first batch needs no ring and uses
+    # the blend state's reset values. The ring reset alone follows it.
+    scene.mark("traffic before ring reset")
+    for qx, qy in scene.region_positions(32, 0, 4, 4):
+        scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.ring_reset()
+    scene.flush()
+
     for read in (False, True):
         for kind in (SWEEP_CORE, SWEEP_RING, SWEEP_BOTH):
             for offset in range(0, 12):
@@ -918,7 +1027,37 @@ def handshake(folder):
     scene.save(folder)
 
 
+def alias(folder):
+    """Alias pairs that arrive younger quad first while other tokens hold most hold slots.
+
+    Position P has a token whose quad arrives last and behind it N tokens whose quads park, each
+    with a reservation. Then two tokens at position Q share sequence bits [7:0], and the quad of
+    the younger primitive arrives first. The pair must still be blended in token order, for any
+    N that the credit allows. Each N has its own Q, in a line of its own.
+    """
+    scene = Scene("alias", 1212, "alias pairs, hold slots taken")
+    scene.config(latency=20, request_ready=100, response_valid=100, advance=10, jitter=0)
+    scene.state(0, OVERWRITE, 0)
+    scene.state(1, SRC_OVER, 0)
+    px, py = 100, 100
+    pairs = [(120 + 2 * index, 100) for index in range(5)]
+    scene.warm([(px, py)] + pairs)
+    for (qx, qy), blockers in zip(pairs, range(26, 31)):
+        scene.mark("pair after %d reservations" % (blockers + 1))
+        scene.item(px, py, 0xFFFF, 0, seq=scene.next_sequence(), delay=300, exact=True)
+        for index in range(blockers):
+            scene.item(px, py, 0x000F << (4 * (index % 4)), 1, seq=scene.next_sequence(),
+                       delay=5, exact=True)
+        older = scene.next_sequence()
+        scene.item(qx, qy, 0xFFFF, 0, seq=older, delay=60, exact=True)
+        scene.item(qx, qy, 0xFFFF, 0, seq=(older + 256) & 0x1FFF, delay=10, exact=True)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
 SCENES = {
+    "alias": alias,
     "workload": workload,
     "blend": blend,
     "order": order,

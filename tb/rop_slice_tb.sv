@@ -36,6 +36,7 @@ module rop_slice_tb;
   localparam int STATUS_FLUSH_BUSY = 2;
   localparam int STATUS_FLUSH_DONE = 3;
   localparam int STATUS_IDLE = 4;
+  localparam int STATUS_EMPTY = 5;
   localparam int STATUS_NO_TOKEN = 8;
   localparam int STATUS_REFUSED = 9;
 
@@ -58,6 +59,8 @@ module rop_slice_tb;
   localparam logic [7:0] KIND_WRITE = 8'h10;
   localparam logic [7:0] KIND_SWEEP = 8'h11;
   localparam logic [7:0] KIND_LOOSE = 8'h12;
+  localparam logic [7:0] KIND_RING_RESET = 8'h13;
+  localparam logic [7:0] KIND_RACE = 8'h14;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam int RUN_PROBE = 1;
@@ -177,6 +180,9 @@ module rop_slice_tb;
 
   // Run settings
   string       test;
+  bit          random_start;
+  string       power_up_order = "together";
+  bit          ring_up;
   int unsigned seed = 1;
   int          advance_override;
   int          advance_factor = 1;
@@ -264,11 +270,17 @@ module rop_slice_tb;
     end
   end
 
-  // Port rules around the core reset
+  // Port rules around the core reset. The bench sees a flop one edge after it loads, and
+  // rst_n is seen high on edge 1, so order_ready, which loads on edge r + 64 with r = 3, is
+  // first seen on edge 68. The synchronizer may take one period more.
+  localparam int ORDER_OPEN_EDGE = TAG_CLEAR + 4;
+
   int     core_low_edges;
   int     core_high_edges = 1000000;
   bit     core_started;
   longint core_edge;
+  int     order_open_edge = -1;
+  int     quad_open_edge = -1;
 
   always @(posedge clk) begin
     core_edge++;
@@ -295,6 +307,28 @@ module rop_slice_tb;
     end
     if (core_started && rst_n && order_ready && ready_after_reset < 0) begin
       ready_after_reset = core_high_edges;
+    end
+
+    // order_ready and quad_ready open on their own edges after every core reset
+    if (!rst_n) begin
+      order_open_edge = -1;
+      quad_open_edge = -1;
+    end
+    else if (core_started) begin
+      if (order_ready && order_open_edge < 0) begin
+        order_open_edge = core_high_edges;
+        if (order_open_edge < ORDER_OPEN_EDGE || order_open_edge > ORDER_OPEN_EDGE + 1) begin
+          error($sformatf("order_ready first high on edge %0d after rst_n rose, expected edge %0d or %0d",
+                          order_open_edge, ORDER_OPEN_EDGE, ORDER_OPEN_EDGE + 1));
+        end
+      end
+      if (quad_ready && quad_open_edge < 0) begin
+        quad_open_edge = core_high_edges;
+        if (order_open_edge < 0 || quad_open_edge != order_open_edge + 1) begin
+          error($sformatf("quad_ready first high on edge %0d after rst_n rose, order_ready on edge %0d; it must follow one edge later",
+                          quad_open_edge, order_open_edge));
+        end
+      end
     end
   end
 
@@ -383,21 +417,151 @@ module rop_slice_tb;
     packet = u_ring.queue_packet(2'd0, 0, STATUS, 32'h0, 0);
   endtask
 
-  task automatic power_up();
+  // Start state
+
+  // Every flop of the slice drives an output here, so with a random start some of these
+  // bits are set before the first clock edge.
+  task automatic check_start_state();
+    logic [299:0] outputs;
+    #(clk_period * 0.2);
+    outputs = {quad_ready, order_ready, l2_req_valid, l2_req_write, l2_req_addr, l2_req_data,
+               l2_rsp_ready, ring_out_valid, ring_out_data};
+    $display("[%0.1f ns] %s: %s start, %0d of %0d output bits high before the first edge",
+             $realtime, test, random_start ? "random" : "zero", $countones(outputs),
+             $bits(outputs));
+    if (random_start && outputs == '0) begin
+      error("a random start was asked for, but every output of the slice starts low");
+    end
+  endtask
+
+  // Packets for other stations, which need nothing of the core
+  task automatic forward_check(input int count);
+    int packet;
+    for (int index = 0; index < count; index++) begin
+      packet = u_ring.queue_packet(2'(u_link.next_random() % 2), 1 + u_link.next_random() % 63,
+                                   u_link.next_random() % 256, u_link.next_random(),
+                                   u_link.next_random() % 3);
+    end
+    for (int index = 0; index < 4; index++) begin
+      packet = u_ring.queue_packet(2'(2 + index % 2), u_link.next_random() % 64,
+                                   u_link.next_random() % 256, u_link.next_random(), 0);
+    end
+    u_ring.wait_packet(packet);
+    $display("[%0.1f ns] %s: %0d packets for other stations forwarded", $realtime, test,
+             count + 4);
+  endtask
+
+  // Core reset alone, with the ring running and a write for this slice arriving in it
+  task automatic core_reset_alone(input string when);
+    realtime fall;
+    int packet;
+    int entry;
+    logic [31:0] value;
+    entry = u_link.next_random() % 8;
+    value = u_link.next_random() & CONTROL_READ_MASK;
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * real'(u_link.next_random() % 1000) / 1000.0));
     rst_n = 1'b0;
+    fall = $realtime;
+    resets_applied++;
+
+    // The core is in reset by the third clk edge. Queue after the first ring edge from
+    // there, so that the station takes the header on the third.
+    #(3.0 * clk_period);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(2'd1, 0, entry, value, 0);
+    #(fall + core_reset_length - $realtime);
+    rst_n = 1'b1;
+    $display("[%0.1f ns] %s: rst_n alone %s, released after %0.3f ns", $realtime, test, when,
+             $realtime - fall);
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_state[packet] != 1 || u_ring.packet_answer[packet] != 2'd3) begin
+      error($sformatf("a write of BLEND_CTRL[%0d] taken on the third ring edge of a core reset was answered %0d, not 3",
+                      entry, u_ring.packet_answer[packet]));
+    end
+  endtask
+
+  // Ring reset alone, at a random phase of the ring clock
+  task automatic ring_reset_alone(input string when);
+    realtime fall;
+    @(posedge ring_clk);
+    #(ring_period * (0.1 + 0.8 * real'(u_link.next_random() % 1000) / 1000.0));
     ring_rst_n = 1'b0;
-    fork
-      begin
-        #(core_reset_length);
+    fall = $realtime;
+    resets_applied++;
+    #(ring_reset_length);
+    ring_rst_n = 1'b1;
+    ring_up = 1'b1;
+    $display("[%0.1f ns] %s: ring_rst_n alone %s, released after %0.3f ns", $realtime, test,
+             when, $realtime - fall);
+    ring_idle_after_reset();
+  endtask
+
+  // The master starts with idle cycles after a ring reset, since the station drops flits
+  // until it sees one.
+  task automatic ring_idle_after_reset();
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Every register at its reset value. STATUS is idle, with the cache empty unless traffic
+  // has run since the core reset.
+  task automatic check_reset_registers(input string when, input logic [31:0] status_expected);
+    $display("[%0.1f ns] %s: register reset values %s", $realtime, test, when);
+    for (int entry = 0; entry < 8; entry++) begin
+      check_register(entry, CONTROL_RESET, '1, {"BLEND_CTRL ", when});
+      check_register(8 + entry, 32'h0, '1, {"BLEND_CONST ", when});
+    end
+    check_register(COMMAND, 32'h0, '1, {"COMMAND ", when});
+    check_register(STATUS, status_expected, 32'h33f, {"STATUS ", when});
+    check_register(BIST_RESULT, 32'h0, '1, {"BIST_RESULT ", when});
+    check_register(ERROR_CLEAR, 32'h0, '1, {"ERROR_CLEAR ", when});
+  endtask
+
+  // Power-up: both resets together, or one alone with the other domain left in its start
+  // state until its own reset.
+  task automatic power_up();
+    rst_n = power_up_order == "ring_first";
+    ring_rst_n = power_up_order == "core_first";
+    ring_up = power_up_order != "core_first";
+    check_start_state();
+    case (power_up_order)
+      "together": begin
+        fork
+          begin
+            #(core_reset_length - $realtime);
+            rst_n = 1'b1;
+          end
+          begin
+            #(ring_reset_length - $realtime);
+            ring_rst_n = 1'b1;
+          end
+        join
+        $display("[%0.1f ns] %s: both resets released after %0.3f ns and %0.3f ns", $realtime,
+                 test, core_reset_length, ring_reset_length);
+      end
+      "core_first": begin
+        #(core_reset_length - $realtime);
         rst_n = 1'b1;
+        $display("[%0.1f ns] %s: rst_n alone released after %0.3f ns, the ring left in its start state",
+                 $realtime, test, core_reset_length);
       end
-      begin
-        #(ring_reset_length);
+      "ring_first": begin
+        #(ring_reset_length - $realtime);
         ring_rst_n = 1'b1;
+        $display("[%0.1f ns] %s: ring_rst_n alone released after %0.3f ns, the core left in its start state",
+                 $realtime, test, ring_reset_length);
+        ring_idle_after_reset();
+        forward_check(16);
+        core_reset_alone("after the ring reset");
       end
-    join
-    $display("[%0.1f ns] %s: both resets released after %0.3f ns and %0.3f ns", $realtime, test,
-             core_reset_length, ring_reset_length);
+      default: fail({"unknown power-up order ", power_up_order});
+    endcase
+
+    // arm the assertions once the core reset has acted
+    if (random_start) begin
+      $asserton;
+    end
   endtask
 
   task automatic wait_ready_after_power_up();
@@ -757,7 +921,42 @@ module rop_slice_tb;
         end
       end
     end
-    wait_idle(orphans);
+    if (ring_up) begin
+      wait_idle(orphans);
+    end
+    else begin
+      wait_l2_quiet();
+    end
+  endtask
+
+  // Without the ring, the end of a batch is seen at the L2 link alone.
+  task automatic wait_l2_quiet();
+    int quiet;
+    quiet = 0;
+    for (int cycle = 0; cycle < 20000 && quiet < 100; cycle++) begin
+      @(posedge clk);
+      if (u_l2.fill_line.size() == 0 && !u_l2.writing && !l2_req_valid) begin
+        quiet++;
+      end
+      else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 100) begin
+      error("the L2 link did not go quiet after the batch");
+    end
+    $display("[%0.1f ns] %s: batch done, L2 link quiet, ring not yet reset", $realtime, test);
+  endtask
+
+  // Ring reset alone between batches, which the core and its blend entries do not see
+  task automatic ring_reset_record();
+    bit was_up;
+    was_up = ring_up;
+    ring_reset_alone(was_up ? "while idle" : "after the core reset and traffic");
+    wait_idle(1'b0);
+    if (!was_up) begin
+      check_reset_registers("after the ring reset", 32'h10);
+    end
   endtask
 
   // Flush and BIST
@@ -809,7 +1008,167 @@ module rop_slice_tb;
     $display("[%0.1f ns] %s: flush done, STATUS %h", $realtime, test, status);
   endtask
 
-  task automatic bist(input logic [31:0] expected, input bit overlap, input int next_run);
+  // A start refused at the command changes nothing at the ports, and no register but STATUS
+  // bit 9.
+  task automatic bist_refused();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] result_before;
+    logic [31:0] result_after;
+    bit          writing;
+    int          closed_edges;
+    read_status(status_before);
+    read_register(BIST_RESULT, result_before);
+    $display("[%0.1f ns] %s: BIST start on a cache that holds a line, STATUS %h", $realtime,
+             test, status_before);
+    if (status_before[STATUS_EMPTY]) begin
+      error($sformatf("STATUS %h reports an empty cache after an allocation", status_before));
+    end
+    writing = 1'b1;
+    closed_edges = 0;
+    fork
+      begin
+        write_register(COMMAND, 32'h1);
+        cycles(50);
+        writing = 1'b0;
+      end
+      while (writing) begin
+        @(posedge clk);
+        if (!order_ready || !quad_ready) begin
+          closed_edges++;
+        end
+      end
+    join
+    read_status(status_after);
+    read_register(BIST_RESULT, result_after);
+    if (closed_edges != 0) begin
+      error($sformatf("a refused BIST start closed order_ready or quad_ready for %0d edges",
+                      closed_edges));
+    end
+    if (!status_after[STATUS_REFUSED] || status_after[STATUS_BIST_BUSY]
+        || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE] || status_after[STATUS_EMPTY]) begin
+      error($sformatf("BIST start on a cache that holds a line: STATUS %h before, %h after; expected refused, not busy, done and empty unchanged",
+                      status_before, status_after));
+    end
+    if (result_after !== result_before) begin
+      error($sformatf("a refused BIST start changed BIST_RESULT from %h to %h", result_before,
+                      result_after));
+    end
+    $display("[%0.1f ns] %s: after the start STATUS %h, BIST_RESULT %h", $realtime, test,
+             status_after, result_after);
+  endtask
+
+  // BIST start with a token offered near the command. The core takes the write on edge
+  // c - 2 and the order port closes on c, which the link driver sees low on c + 1. A token
+  // taken on c - 2 to c makes BIST refuse on c + 7, so order_ready is low for eight edges. A
+  // token taken later waits for the March, and one taken earlier makes the start refused at
+  // the command. Any other pairing of the token's edge and the port's closing is a fault.
+  int race_outcomes [3];
+
+  task automatic bist_race(input logic [263:0] entry, input int next_run);
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int packet;
+    int outcome;
+    longint fall_before;
+    longint closed;
+    longint opened;
+    longint token_edge;
+    longint limit;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] result;
+    real delay;
+    string label;
+    delay = real'(entry[15:0]) / 10.0;
+    read_status(status_before);
+    batch_range_before(next_run, first_token, last_token, first_quad, last_quad);
+    fall_before = u_link.order_ready_fall_edge;
+
+    // the header is driven on the next ring edge and taken on the one after
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(2'd1, 0, COMMAND, 32'h1, 0);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(delay);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+    batch_started_early = 1'b1;
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_answer[packet] != 2'd2) begin
+      error($sformatf("the BIST start write was answered %0d at an idle slice",
+                      u_ring.packet_answer[packet]));
+    end
+
+    // closing of the order port, and its opening again
+    limit = u_link.cycle + 60;
+    while (u_link.order_ready_fall_edge == fall_before && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    closed = u_link.order_ready_fall_edge == fall_before ? -1 : u_link.order_ready_fall_edge;
+    opened = -1;
+    if (closed >= 0) begin
+      limit = u_link.cycle + BIST_TOTAL + 200;
+      while (!(u_link.order_ready_rise_edge > closed) && u_link.cycle < limit) begin
+        @(posedge clk);
+      end
+      opened = u_link.order_ready_rise_edge > closed ? u_link.order_ready_rise_edge : -1;
+    end
+    limit = u_link.cycle + 200;
+    while (u_link.token_accept[first_token] < 0 && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    token_edge = u_link.token_accept[first_token];
+    read_status(status_after);
+    read_register(BIST_RESULT, result);
+
+    if (closed < 0) begin
+      outcome = 0;
+      if (token_edge < 0 || !status_after[STATUS_REFUSED] || status_after[STATUS_BIST_BUSY]
+          || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token %0.1f ns after its header: the order port stayed open, token edge %0d, STATUS %h; expected a refusal at the command",
+                        delay, token_edge, status_after));
+      end
+    end
+    else if (token_edge >= 0 && token_edge < closed) begin
+      outcome = 1;
+      if (token_edge < closed - 3 || opened - closed != 8 || !status_after[STATUS_REFUSED]
+          || status_after[STATUS_BIST_BUSY]
+          || status_after[STATUS_BIST_DONE] != status_before[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token on edge %0d and the order port seen low from edge %0d to %0d: STATUS %h; expected the token within three edges before and a refusal after eight edges",
+                        token_edge, closed, opened, status_after));
+      end
+    end
+    else begin
+      outcome = 2;
+      if (opened < 0 || opened - closed < BIST_OPERATIONS || token_edge < opened
+          || status_after[STATUS_REFUSED] || !status_after[STATUS_BIST_DONE]) begin
+        error($sformatf("BIST start with a token after the order port closed: closed from edge %0d to %0d, token edge %0d, STATUS %h; expected a full run and the token after it",
+                        closed, opened, token_edge, status_after));
+      end
+    end
+    if (result !== entry[52:32]) begin
+      error($sformatf("BIST_RESULT %h after the start, expected %h", result, entry[52:32]));
+    end
+    race_outcomes[outcome]++;
+    case (outcome)
+      0: label = "order port kept open";
+      1: label = "token taken before the port closed";
+      default: label = "token taken after the March";
+    endcase
+    $display("[%0.1f ns] %s: token %0.1f ns after the BIST header: %s (token edge %0d, port low %0d to %0d), STATUS %h",
+             $realtime, test, delay, label, token_edge, closed, opened, status_after);
+
+    // the last delay of a sweep checks that every outcome was met
+    if (entry[16] && (race_outcomes[0] == 0 || race_outcomes[1] == 0 || race_outcomes[2] == 0)) begin
+      error($sformatf("the sweep gave %0d refusals at the command, %0d after the quiet period and %0d runs; every outcome must occur",
+                      race_outcomes[0], race_outcomes[1], race_outcomes[2]));
+    end
+  endtask
+
+  task automatic bist(input logic [31:0] expected, input bit overlap, input bit refused,
+                      input int next_run);
     logic [31:0] status;
     logic [31:0] result;
     longint closed;
@@ -819,6 +1178,10 @@ module rop_slice_tb;
     int first_quad;
     int last_quad;
     int span;
+    if (refused) begin
+      bist_refused();
+      return;
+    end
     $display("[%0.1f ns] %s: BIST start", $realtime, test);
     write_register(COMMAND, 32'h1);
     wait_order_ready(1'b0, 200, closed);
@@ -1219,7 +1582,7 @@ module rop_slice_tb;
           flush(entry[0], victims_so_far);
         end
         KIND_BIST: begin
-          bist(entry[31:0], entry[32], next_run_after(index));
+          bist(entry[31:0], entry[32], entry[33], next_run_after(index));
         end
         KIND_RESET: begin
           armed_reset = entry[7:0];
@@ -1232,6 +1595,12 @@ module rop_slice_tb;
         end
         KIND_SWEEP: begin
           sweep(entry);
+        end
+        KIND_RACE: begin
+          bist_race(entry, next_run_after(index));
+        end
+        KIND_RING_RESET: begin
+          ring_reset_record();
         end
         KIND_LOOSE: begin
           u_l2.loose = entry[0];
@@ -1318,6 +1687,13 @@ module rop_slice_tb;
     if (test == "advance") begin
       advance_factor = 2;
     end
+    random_start = $test$plusargs("random_start");
+    void'($value$plusargs("power_up=%s", power_up_order));
+
+    // The slice's assertions would judge the start state before the core reset has acted.
+    if (random_start) begin
+      $assertoff;
+    end
     u_l2.seed(seed);
     u_ring.seed(seed * 3 + 1);
     u_link.seed(seed * 7 + 5);
@@ -1325,8 +1701,8 @@ module rop_slice_tb;
     ring_reset_length = 4.0 * ring_period;
     core_reset_length = ring_reset_length > 8.0 * clk_period ? ring_reset_length
                                                              : 8.0 * clk_period;
-    $display("[%0.1f ns] %s: seed %0d, clk %0.3f ns, ring_clk %0.3f ns, %0d lanes", $realtime,
-             test, seed, clk_period, ring_period, LANES);
+    $display("[%0.1f ns] %s: seed %0d, clk %0.3f ns, ring_clk %0.3f ns, %0d lanes, power-up %s",
+             $realtime, test, seed, clk_period, ring_period, LANES, power_up_order);
 
     fork
       forever begin
@@ -1348,9 +1724,13 @@ module rop_slice_tb;
 
     power_up();
     wait_ready_after_power_up();
+    if (ring_up) begin
+      check_reset_registers("after power-up", 32'h30);
+    end
     case (test)
       "workload", "advance": play("workload");
-      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults": play(test);
+      "blend", "order", "msaa", "cache", "hold", "bist", "reset", "handshake", "faults",
+      "alias": play(test);
       "control": begin
         ring_checks();
         play("control");
