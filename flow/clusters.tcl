@@ -19,7 +19,7 @@ proc split_sinks {sinks size} {
 }
 
 # Buffer a net as a tree: its loads in clusters of at most size, a buffer at the middle of each,
-# and the buffers clustered again until the net drives no more than size loads
+# and the buffers clustered again until one root buffer drives them all
 proc buffer_tree {net size leaf_master upper_master prefix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -32,7 +32,10 @@ proc buffer_tree {net size leaf_master upper_master prefix} {
   }
   set level 0
   set buffers 0
-  while {[llength $sinks] > $size} {
+  if {[llength $sinks] <= $size} {
+    return [list 0 0]
+  }
+  while {[llength $sinks] > 1} {
     set master [$db findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
     set next_sinks {}
     set index 0

@@ -369,11 +369,11 @@ detailed_placement
 
 # Clock each macro ahead of the flops that launch its inputs and capture its read data. The macros
 # want 50 ps of hold at their inputs, which a flop and one collar cell give only with the macro's
-# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs. Each
-# macro buffer is moved up the tree, at most three levels, until the macro is clocked 20 ps before
-# those flops at SS (about 15 ps at FF), the share of the 80 ps skew budget that the plan gives the
-# advance.
-set sram_advance 20.0
+# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs, and
+# hold repair may no longer buffer those nets. Each macro buffer is moved up the tree, at most three
+# levels, until the macro is clocked 28 ps before those flops at SS, about the 21 ps at FF that the
+# plan's SRAM input hold table needs.
+set sram_advance 28.0
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -431,33 +431,94 @@ proc macro_flop_times {iterms} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Arrival at a macro's clock pins, the latest of them
+proc sram_arrival {iterms} {
+  set time 0
+  foreach iterm $iterms {
+    set time [expr {max($time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
+  }
+  return $time
+}
+
+# Move a macro's buffer up while it is late and the upper net's driver lies within 40 um, and take
+# back a move that left the macro farther from its target: a net high in the tree can be so far
+# away that its wire costs more than the level saves, and a level can also overshoot.
 set moved 0
 dict for {group iterms} $sram_groups {
   set flop_time [macro_flop_times $iterms]
-  set input [[$block findInst clock_sram_$group] findITerm A]
-  for {set level 0} {$level <= 3} {incr level} {
-    set sram_time 0
-    foreach iterm $iterms {
-      set sram_time [expr {max($sram_time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
-    }
-    if {$sram_time <= $flop_time - $sram_advance || $level == 3} {
-      break
-    }
-    set driver [[$input getNet] getFirstOutput]
+  set buffer [$block findInst clock_sram_$group]
+  set input [$buffer findITerm A]
+  set sram_time [sram_arrival $iterms]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  for {set level 0} {$level < 3 && $sram_time > $flop_time - $sram_advance} {incr level} {
+    set lower_net [$input getNet]
+    set driver [$lower_net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set upper_net [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper_net getFirstOutput]
+    if {$upper_driver eq "NULL"} {
+      break
+    }
+    lassign [[$upper_driver getInst] getLocation] x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} {
+      puts "cts: group $group stays on [$lower_net getName], the next driver lying [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}] um away"
+      break
+    }
     $input disconnect
     $input connect $upper_net
-    incr moved
     estimate_parasitics -placement
     report_worst_slack -max
+    set new_time [sram_arrival $iterms]
+    set target [expr {$flop_time - $sram_advance}]
+    if {abs($new_time - $target) >= abs($sram_time - $target)} {
+      puts [format "cts: group %s would be clocked at %.1f ps on %s, so stays on %s" $group $new_time \
+        [$upper_net getName] [$lower_net getName]]
+      $input disconnect
+      $input connect $lower_net
+      estimate_parasitics -placement
+      report_worst_slack -max
+      break
+    }
+    set sram_time $new_time
+    incr moved
+  }
+
+  # where no move helps, hang the macro's pins straight on the buffer's net, which saves the
+  # buffer's own delay at the cost of 25 fF a pin on that net
+  set driven_from [[$input getNet] getName]
+  if {$sram_time > $flop_time - $sram_advance} {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set upper_net [$input getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $upper_net
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set new_time [sram_arrival $iterms]
+    set target [expr {$flop_time - $sram_advance}]
+    if {abs($new_time - $target) < abs($sram_time - $target)} {
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      set sram_time $new_time
+      set driven_from "$driven_from without a buffer"
+      incr moved
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      estimate_parasitics -placement
+      report_worst_slack -max
+    }
   }
   puts [format "cts: group %s clocked at %.1f ps from %s, its flops at %.1f ps" $group $sram_time \
-    [[$input getNet] getName] $flop_time]
+    $driven_from $flop_time]
 }
-puts "cts: SRAM buffers moved up $moved levels in all"
+puts "cts: $moved moves of SRAM clock buffers in all"
 global_connect
 
 # Stitch the chains again now that the leaves are known, so that neighbours on a chain share a

@@ -15,10 +15,6 @@ foreach net [$block getNets] {
 }
 puts "eco route: $open_nets nets without wiring"
 
-# Fill the rows again before routing, as in the routing stage
-filler_placement [flow_fillers]
-global_connect
-check_placement -verbose
 
 # Route them. The router can stop with DRT-1231 on a pin without an access point, on a net that the
 # repair did not touch: the wiring of that cell's nets is then taken off too, and the routing run
@@ -60,5 +56,12 @@ for {set attempt 1} {$open_nets > 0} {incr attempt} {
 if {$open_nets == 0} {
   puts "eco route: the routing stands"
 }
+
+# Fill the rows after the routing. Filled before it, on the third pass's ECO database (4 threads),
+# the router reported 1,619,140 violations at 30% of its first iteration and had grown to 41 GB when
+# it was stopped. The new fill is the likeliest cause, since the repair itself changed 159 cells.
+filler_placement [flow_fillers]
+global_connect
+check_placement -verbose
 
 write_stage 5_4_eco_route

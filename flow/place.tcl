@@ -5,18 +5,44 @@ set_parasitics
 read_constraints $::env(SDC_FLOW)
 
 # Keep repair off the nets between every SRAM pin and its flop, where a buffer would be a second
-# cell on the pin's path; global placement put their cells beside the pins
+# cell on the pin's path; global placement put their cells beside the pins. Loads off the pin's
+# path (the BIST comparator on read data, other logic on a flop's output) move behind a buffer of
+# their own first, so that repair can still serve them.
 source flow/collars.tcl
 set marked 0
+set split 0
 foreach path [collar_paths] {
-  foreach net [lindex $path 2] {
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      incr marked
+  lassign $path iterm cells nets
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      continue
     }
+    set others {}
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && $inst ni $cells && $inst ne [$iterm getInst]} {
+        lappend others [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    if {[llength $others]} {
+      insert_buffer -load_pins $others -buffer_cell BUFx2_ASAP7_75t_R -buffer_name collar_split_$split \
+        -net_name collar_split_${split}_net
+
+      # keep the buffer beside the driving pin, so that the kept net stays short
+      set driver [$net getFirstOutput]
+      foreach load [$net getITerms] {
+        if {[string match collar_split_* [[$load getInst] getName]] && $driver ne "NULL"} {
+          set box [$driver getBBox]
+          [$load getInst] setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      incr split
+    }
+    $net setDoNotTouch 1
+    incr marked
   }
 }
-puts "place: $marked collar nets kept from repair"
+puts "place: $marked collar nets kept from repair, $split of them with their other loads behind a buffer"
 
 # Give each constant pin its own tie cell, beside it
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L

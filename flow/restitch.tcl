@@ -124,6 +124,24 @@ proc leaf_changes {elements} {
   return $changes
 }
 
+# Free the kept collar nets that the chains touch while they are stitched, and keep them again
+# afterwards
+set kept_nets {}
+foreach chain $chains {
+  lassign $chain head_net elements tail_buffer
+  set nets [list $head_net [[$tail_buffer findITerm A] getNet]]
+  foreach element $elements {
+    lappend nets [scan_output $element] \
+      [[$element findITerm [expr {[string match scan_lockup_* [$element getName]] ? "D" : "SI"}]] getNet]
+  }
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept_nets [$net getName]
+    }
+  }
+}
+
 # Stitch each chain again, run by run between its lockup latches
 set changes_before 0
 set changes_after 0
@@ -187,3 +205,9 @@ foreach chain $chains {
   }
 }
 puts "restitch: links across clock leaves $changes_before before, $changes_after after; $removed scan buffers removed"
+foreach name [lsort -unique $kept_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
