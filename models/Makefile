@@ -6,9 +6,9 @@ CHECK = ./check.sh $(BUILD)
 MESSAGES = messages.m
 PIPELINE = pipeline.m
 
-.PHONY: all messages messages-two-sets messages-three-slots pipeline pipeline-held-entry counterexamples clean
+.PHONY: all messages messages-two-sets messages-three-slots messages-three-lines pipeline pipeline-held-entry counterexamples clean
 
-all: messages messages-two-sets messages-three-slots pipeline pipeline-held-entry
+all: messages messages-two-sets messages-three-slots messages-three-lines pipeline pipeline-held-entry
 
 messages:
 	$(CHECK) $(MESSAGES) messages stuck pass
@@ -19,6 +19,11 @@ messages-two-sets:
 # A third hold slot lets two aliases stand in the lookup pipeline together
 messages-three-slots:
 	$(CHECK) $(MESSAGES) messages_three_slots stuck pass PRIMITIVES=3 HOLD_SLOTS=3
+
+# Lines 0 and 1 share set 0 and line 2 has set 1, so a token waiting for set 0 can be passed by
+# a younger token of set 1. Sequence numbers do not alias, which keeps the run within its limit.
+messages-three-lines:
+	$(CHECK) $(MESSAGES) messages_three_lines stuck pass PRIMITIVES=3 LINES=3 ONE_SET=false SEQUENCE_MODULUS=4
 
 pipeline:
 	$(CHECK) $(PIPELINE) pipeline stuttering pass

@@ -6,6 +6,7 @@ const
   TABLE_ENTRIES: 3;
   HOLD_SLOTS: 2;
   SEQUENCE_MODULUS: 2;
+  LINES: 2;
   ONE_SET: true;
   QUEUE_DEPTH: 4;
   COMMANDS: 2;
@@ -29,7 +30,7 @@ type
   primitive_t: 1..PRIMITIVES;
   primitive0_t: 0..PRIMITIVES;
   value_t: 0..PRIMITIVES + 1;
-  line_t: 0..1;
+  line_t: 0..LINES - 1;
   set_t: 0..1;
   sample_t: 0..1;
   sequence_t: 0..SEQUENCE_MODULUS - 1;
@@ -130,15 +131,17 @@ var
   expected: array[line_t] of array[sample_t] of primitive0_t;
   written: array[line_t] of array[sample_t] of primitive0_t;
   finished: boolean;
+  allocation_passed: boolean;
 
 -- Helpers
 
+-- with two sets, the last line has set 1 to itself and the others share set 0
 function set_of(line: line_t): set_t;
 begin
-  if ONE_SET then
+  if ONE_SET | line < LINES - 1 then
     return 0;
   endif;
-  return line;
+  return 1;
 end;
 
 function sequence_of(k: primitive_t): sequence_t;
@@ -402,6 +405,18 @@ begin
   endif;
 end;
 
+-- record an allocation made while an older token of the set waits, for a cover property
+procedure note_passing(k: primitive_t; s: set_t);
+begin
+  for j: primitive_t do
+    if j < k & is_live(j) then
+      if token[j].waiting_allocation & set_of(token[j].position) = s then
+        allocation_passed := true;
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure allocate(s: set_t; line: line_t);
 var a: allocation_t;
 begin
@@ -463,7 +478,7 @@ end;
 
 -- Reset with an unknown tag array
 
-ruleset initial0: 0..2; initial1: 0..2 do
+ruleset initial0: 0..LINES; initial1: 0..LINES do
 startstate "reset"
   for k: primitive_t do
     undefine token[k];
@@ -518,6 +533,7 @@ startstate "reset"
     endfor;
   endfor;
   finished := false;
+  allocation_passed := false;
 end;
 endruleset;
 
@@ -617,6 +633,7 @@ begin
   if holds_line(s, token[k].position) then
     token[k].resident := !(PENDING_FILL_IS_MISS & fill_pending[s]);
   elsif !set_pinned(s) then
+    note_passing(k, s);
     allocate(s, token[k].position);
   else
     token[k].waiting_allocation := true;
@@ -651,14 +668,8 @@ begin
   if !token[k].waiting_allocation | allocation_count >= QUEUE_DEPTH then
     return false;
   endif;
+  -- Waiting tokens are replayed in table order from a rotating start, not in age order.
   s := set_of(token[k].position);
-  for j: primitive_t do
-    if j < k & is_live(j) then
-      if token[j].waiting_allocation & set_of(token[j].position) = s then
-        return false;
-      endif;
-    endif;
-  endfor;
   return holds_line(s, token[k].position) | !set_pinned(s);
 end;
 
@@ -672,6 +683,7 @@ begin
   if holds_line(s, token[k].position) then
     token[k].resident := !(PENDING_FILL_IS_MISS & fill_pending[s]);
   else
+    note_passing(k, s);
     allocate(s, token[k].position);
   endif;
   token[k].waiting_allocation := false;
@@ -1096,8 +1108,10 @@ invariant "a resident line is owned by the slice"
 
 -- Reachability of the cases the rules are for
 
+-- Aliases need more primitives than sequence numbers
 cover "a token waits for its live alias to retire"
-  exists k: primitive_t do
+  PRIMITIVES <= SEQUENCE_MODULUS
+  | exists k: primitive_t do
     token[k].state = T_PIPELINE
     & exists j: primitive_t do
         is_live(j) & token[j].position = token[k].position & sequence_of(j) = sequence_of(k)
@@ -1105,11 +1119,12 @@ cover "a token waits for its live alias to retire"
   end;
 
 cover "an ambiguous quad is parked against a live token"
-  exists k: primitive_t do quad_is(k, Q_AMBIGUOUS) & is_live(candidate(k, 1)) end;
+  PRIMITIVES <= SEQUENCE_MODULUS
+  | exists k: primitive_t do quad_is(k, Q_AMBIGUOUS) & is_live(candidate(k, 1)) end;
 
 -- Two aliases in the pipeline need three tokens in it, and so a third hold slot for the credit
 cover "an ambiguous quad is parked while both its tokens are in the pipeline"
-  HOLD_SLOTS < 3
+  HOLD_SLOTS < 3 | PRIMITIVES <= SEQUENCE_MODULUS
   | exists k: primitive_t do quad_is(k, Q_AMBIGUOUS) & token[candidate(k, 1)].state = T_PIPELINE end;
 
 cover "a quad is parked while its token is in the lookup pipeline"
@@ -1117,8 +1132,30 @@ cover "a quad is parked while its token is in the lookup pipeline"
 
 -- Only lines that share a set can wait for each other
 cover "a token waits for its pinned set"
-  !ONE_SET
+  (!ONE_SET & LINES < 3)
   | exists k: primitive_t do is_live(k) & token[k].waiting_allocation end;
+
+-- A waiting token can be passed by tokens already in the pipeline when it began to wait
+cover "an older token waits for a set that a younger token pins"
+  (!ONE_SET & LINES < 3)
+  | exists j: primitive_t do exists k: primitive_t do
+      j < k & is_live(j) & is_live(k)
+      & token[j].waiting_allocation & !token[k].waiting_allocation
+      & set_of(token[k].position) = set_of(token[j].position)
+      & holds_line(set_of(token[k].position), token[k].position)
+    end end;
+
+cover "a younger token allocates the set that an older token waits for"
+  (!ONE_SET & LINES < 3) | allocation_passed;
+
+cover "a younger token of another set has its line while an older token waits"
+  ONE_SET | LINES < 3
+  | exists j: primitive_t do exists k: primitive_t do
+      j < k & is_live(j) & is_live(k)
+      & token[j].waiting_allocation & !token[k].waiting_allocation
+      & set_of(token[k].position) != set_of(token[j].position)
+      & holds_line(set_of(token[k].position), token[k].position)
+    end end;
 
 cover "a quad is parked while its line fills"
   exists k: primitive_t do quad_is(k, Q_PARKED) & !token[k].resident end;
