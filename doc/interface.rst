@@ -500,6 +500,11 @@ Where requests meet
      - The quad waits in the quad input, with ``quad_ready`` low behind it, until its token
        has entered the table, four edges after the token was accepted and one more for each
        allocation that takes the tag port meanwhile.
+   * - A token whose set is pinned by another line, and younger tokens
+     - The token waits for its allocation with ``order_ready`` low. The tokens taken before
+       ``order_ready`` fell are served meanwhile, so their fills, write-backs and blends can come
+       before the waiting token's, even when they take the same set first. The order between
+       positions is free, and quads at one position are still blended in token order.
    * - A quad with no matching token
      - The quad is dropped and STATUS bit 8 is set.
    * - A slot read and a fill write, or a victim read and a slot write, on one bank word

@@ -285,8 +285,20 @@ Allocation
 Pinning
    A set is pinned while any live token maps to it, and from its allocation until the last beat
    of its fill is written. A killed quad that retires its token therefore cannot unpin a line
-   whose fill is in flight. Only older tokens pin a set against a younger one, and older tokens
-   never wait on younger ones, so a waiting allocation cannot deadlock.
+   whose fill is in flight. A token that waits for its allocation pins nothing.
+
+Passing a waiting token
+   While a token waits for its allocation, the tokens taken before ``order_ready`` fell go on.
+   They can allocate and fill lines of other sets, hit the line that pins the waiting token's
+   set, or allocate that set themselves once it is free, since a new lookup has the tag port
+   before a replay and waiting tokens are replayed in table order from a rotating start. An older
+   token can therefore wait on younger ones. This cannot deadlock. A token that pins a set never
+   waits for an allocation, so it waits only for older tokens at its own position. A waiting token
+   at the position of a pinning token finds its own line resident at its next replay. The chain of
+   waits thus always ends at an older token, and since no token is taken while one waits, the
+   tokens that can pass are few. Quads at different positions have no order between them, so
+   passing changes no pixel, only the order of fills and write-backs on the L2 link. The message
+   model checks it with three lines in two sets.
 
 Evictions and fills
    ``fill_evict`` takes allocations in order. It reads the victim through the bank ports (beats 0
