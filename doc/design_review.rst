@@ -178,18 +178,28 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - The Murphi message model found that a token accepted between a flush and a BIST start
        can dirty a line again, and BIST then overwrites it, losing its pixels.
      - medium
-     - None in the RTL yet. The interface states that the slice must be flushed, with no
-       traffic in between, before BIST is started. A clean flag that refuses BIST after any
-       allocation would close it.
-     - message model (counterexample kept); open
+     - BIST is refused while the cache holds a line. The tag unit keeps an empty flag (STATUS
+       bit 5), set when the tag clear or a flush ends and cleared by every allocation, and BIST
+       checks it with idle at the start and at the end of the quiet period. Flush and BIST also
+       kept ``quad_ready`` low, so a flush hung when a token was taken as the command arrived
+       and its quad came later. Only the tag clear now closes the quad port.
+     - message model (``BIST_REQUIRES_CLEAN``, counterexample kept), ``+test=bist`` (BIST
+       after traffic without a flush, a token taken in the closing window, the image after the
+       next flush) and ``+test=control`` (flush with a token in the closing window and a late
+       quad), as the interface specification states them in section Flush and BIST. The two
+       bench cases are not yet in the scenes.
    * - M2
      - A token waiting for an allocation can be passed by a younger token of another set, and
        the younger line is filled first. The plan's deadlock argument assumes that older tokens
        never wait on younger ones.
      - low
-     - None yet. The final image stays correct in every bench run, and the pipeline model found
-       no deadlock with the pinned-set rule.
-     - ``+test=cache`` (outcome only); open
+     - None needed. Passing is allowed and stated in the interface specification. Only tokens
+       taken before ``order_ready`` fell can pass, a waiting token pins nothing, and a token
+       that pins a set waits only for older tokens at its own position, so every chain of waits
+       ends. The order between positions is free. The plan's argument is replaced by this one.
+     - message model, ``messages-three-lines`` (14,433,564 states, no deadlock or error, a
+       younger token of another set and of the same set reached as cover properties),
+       ``+test=cache`` (outcome)
    * - B1
      - A BIST engine that skips the tag macro, or runs extra operations, still reports every
        macro as passing.
