@@ -184,21 +184,30 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
      - The Murphi message model found that a token accepted between a flush and a BIST start
        can dirty a line again, and BIST then overwrites it, losing its pixels.
      - medium
-     - None in the RTL yet. The interface states that the slice must be flushed, with no
-       traffic in between, before BIST is started. A clean flag that refuses BIST after any
-       allocation would close it.
-     - message model (counterexample kept), ``+test=bist`` (BIST over dirty lines and after a
-       token between a flush and the start, both refused, every line written back); open
+     - BIST is refused while the cache holds a line. The tag unit keeps an empty flag (STATUS
+       bit 5), set when the tag clear or a flush ends and cleared by every allocation, and BIST
+       checks it with idle at the start and at the end of the quiet period. Flush and BIST also
+       kept ``quad_ready`` low, so a flush hung when a token was taken as the command arrived
+       and its quad came later. Only the tag clear now closes the quad port.
+     - message model (``BIST_REQUIRES_CLEAN``, counterexample kept), ``+test=bist`` (BIST over
+       dirty lines and after a token between a flush and the start, both refused with only
+       STATUS bit 9 changing, every line written back by the next flush; a token swept across
+       the closing window gives the three specified outcomes), as the interface specification
+       states them in section Flush and BIST; the run fails on the RTL of 9c1283d and passes on
+       the merged RTL
    * - M2
      - A token waiting for an allocation can be passed by a younger token of another set, and
        the younger line is filled first. The plan's deadlock argument assumes that older tokens
        never wait on younger ones.
      - low
-     - None yet. The final image stays correct in every bench run, and the pipeline model found
-       no deadlock with the pinned-set rule.
-     - ``+test=cache`` (outcome only, and two allocations waiting for one set, made oldest
-       first); open, since the pinned-set case of that run, with its fill order checked, fills
-       a younger token's line first (testbench record)
+     - None needed. Passing is allowed and stated in the interface specification. Only tokens
+       taken before ``order_ready`` fell can pass, a waiting token pins nothing, and a token
+       that pins a set waits only for older tokens at its own position, so every chain of waits
+       ends. The order between positions is free. The plan's argument is replaced by this one.
+     - message model, ``messages-three-lines`` (14,433,564 states, no deadlock or error, a
+       younger token of another set and of the same set reached as cover properties),
+       ``+test=cache`` (outcome, and the pinned-set case whose younger line is filled first,
+       which the interface now allows)
    * - B1
      - A BIST engine that skips the tag macro, or runs extra operations, still reports every
        macro as passing.
