@@ -290,4 +290,31 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl scripts/draw_layout.py
 	@mkdir -p $(dir $(PICTURE))
 	python3 scripts/draw_layout.py $(BUILD)/$(PICTURE_STAGE).cells $(PICTURE)
 
+# Estimated against extracted setup slack on one routed database (SS, func): the 100 worst endpoints
+# of the extraction, the estimate at the same endpoints, and the wire ratios net by net
+CORRELATE_DB   ?= $(BUILD)/6_final.odb
+CORRELATE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+CORRELATE_DIR  ?= $(BUILD)/correlate
+correlate:
+	test -f $(CORRELATE_DB) && test -f $(CORRELATE_SPEF)
+	@mkdir -p $(CORRELATE_DIR)/extracted $(CORRELATE_DIR)/estimate
+	CORRELATE_DB=$(CORRELATE_DB) SPEF=$(CORRELATE_SPEF) CORRELATE_DIR=$(CORRELATE_DIR)/extracted PARASITICS=extracted \
+	  $(OPENROAD) scripts/correlate.tcl > $(CORRELATE_DIR)/extracted.log 2>&1
+	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1])))[1:]; rows.sort(key=lambda r: float(r[2])); \
+	  print("endpoint,startpoint,slack_ps"); [print(",".join(r)) for r in rows[:100]]' \
+	  $(CORRELATE_DIR)/extracted/extracted.csv > $(CORRELATE_DIR)/worst100.csv
+	CORRELATE_DB=$(CORRELATE_DB) CORRELATE_DIR=$(CORRELATE_DIR)/estimate PARASITICS=estimate ENDPOINTS=$(CORRELATE_DIR)/worst100.csv \
+	  $(OPENROAD) scripts/correlate.tcl > $(CORRELATE_DIR)/estimate.log 2>&1
+	grep -h "^correlate:" $(CORRELATE_DIR)/extracted.log $(CORRELATE_DIR)/estimate.log
+	python3 scripts/compare_spef.py $(CORRELATE_DIR)/estimate/estimate.spef $(CORRELATE_SPEF)
+
+# Hold buffers of a database by the pins that they serve. Both targets read a database as it stands
+# and never build it.
+HOLD_DB ?= $(BUILD)/6_final.odb
+hold-classes:
+	test -f $(HOLD_DB)
+	HOLD_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_classes.tcl 2>&1 | grep "^hold:"
+
+.PHONY: correlate hold-classes
+
 include handoff.mk

@@ -112,7 +112,9 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        with more than 48 sinks are split into placement clusters (second pass).
      - ``make clock-report`` on the tree stage and the routed design at SS, TT and FF (second
        and third pass records); open, since the routed split-gate tree of the third pass reads
-       362.8 ps and 89.4 ps at SS on extracted parasitics, and passes at TT and FF
+       362.8 ps and 89.4 ps at SS on extracted parasitics, and passes at TT and FF; the fourth
+       pass's tree stage (gates split to 16 sinks, calibrated estimates) reads 402.6 ps and
+       77.6 ps at SS
    * - R11
      - At FF an SDFHx1 and an AO22x1 collar reach the SRAM pin about 7 to 10 ps short of its
        58 ps hold need, and faster cells are shorter still. The SRAM clock advance that fixes
@@ -124,7 +126,10 @@ covers it. Bench runs are named by their ``+test`` argument, and the Murphi mode
        first plan, so the planned advance leaves about 3 ps of hold short.
      - sign-off hold at every SRAM input at FF, skew script over flops and SRAM clock pins,
        collar-depth script; open, since the routed SRAM advance was -17 to +30 ps at SS in the
-       first pass and hold repair put buffers on the SRAM inputs
+       first pass and hold repair put buffers on the SRAM inputs. The flow now keeps buffers off
+       those nets (collar check counts every cell), and at the fourth pass's tree stage 1,160
+       SRAM inputs miss hold at FF: the north banks' macros are clocked after their flops, and
+       moving their buffers up the tree slowed other sinks (fourth pass record)
    * - R12
      - 9,000 plus 4,991 um2 in 200 x 126 um is 55.5%, not 54%.
      - low

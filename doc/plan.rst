@@ -664,8 +664,8 @@ west, southwest        ``clk``, ``rst_n``, just above the south row       2     
 =====================  =================================================  ======  ======
 
 The macros block M1 to M4 only, so the L2 wires route over the north row on M5 to M7. Signals use
-M1 to M7 and the clock M4 to M7. The power grid has the standard-cell rails, M5 and M6 straps at
-5.4 um, M7 straps at 21.6 um, M5 straps at 1.2 um and M7 straps at 2.7 um over each macro, and an
+M1 to M7 and the clock M4 to M7. The power grid has the standard-cell rails, M5 straps at 2.7 um,
+M6 straps at 5.4 um, M7 straps at 21.6 um, M5 straps at 1.2 um and M7 straps at 2.7 um over each macro, and an
 M8 and M9 mesh whose M9 straps (21.6 um) are the block's supply pins. M8 carries no signal, so its
 straps stand at 5.4 um: at 21.6 um a small macro's M7 straps could miss every M8 strap, and the
 core's M7 straps met M8 only every 21.6 um. The macros draw 16 x 3 + 5 x 1 = 53 mW for the IR
@@ -682,6 +682,18 @@ M7 core / M8 pitch         worst cell drop            worst macro drop
 5.4 / 5.4 um               8.1 mV, 7.9 mV             10.3 mV VSS, hold macro
 21.6 / 5.4 um (chosen)     9.0 mV, 8.7 mV             10.7 mV VSS, hold macro
 =========================  =========================  ==========================
+
+The third pass, routed with that grid, read 2.21% on VSS and 1.83% on VDD in its sign-off run,
+both at the west side of the bank 6 channel. With M5 straps at 5.4 um the macro halo removes the
+strap nearest one side of most bank channels, and the channel's cells then draw their current
+along the rails for up to 5.2 um. With the M5 straps at 2.7 um, the same analysis on that pass's
+routing read 1.51% on VDD and 1.48% on VSS, with the worst point at a hold macro (fourth pass
+record). This leaves the 0.2 points of margin that the slice keeps on each net.
+
+Every port register stands within 20 um of its pin, in the nearer bank channel where the macros
+lie under the pin, and every collar cell with its flop stands beside its SRAM pin. The nets
+between an SRAM pin and its flop carry no other cell, so repair and hold buffers are kept off
+them, and loads that do not belong to the pin's path hang behind a buffer of their own.
 
 Clock tree
 ----------
@@ -717,9 +729,10 @@ Each macro's clock pins (25 fF each) hang on a BUFx24 of their own, driven from 
 net above the register tree's leaf buffers, so the macros are clocked about 15 ps (at FF) before
 their collar flops. The advance is needed for SRAM input hold. The first plan put a bank's four
 pins on one buffer, which took 46 ps at SS against about 38 ps for one macro's two pins. Clock
-gates with more than 48 sinks are split into copies that each drive one placement cluster of at
-most 32 sinks, since the largest gates (256 sinks over up to 107 um) needed three levels below
-the gate and the tree builder padded every other branch to match them.
+gates with more than 24 sinks are split into copies that each drive one placement cluster of at
+most 16 sinks, since the largest gates (256 sinks over up to 107 um) needed three levels below
+the gate and the tree builder padded every other branch to match them. Clusters of 32 left 40
+routed gated leaves at 103.7 ps of clock-pin slew at TT, against 60 ps.
 
 ===========================================================  ==========
 SRAM input hold at FF                                        Value

@@ -367,158 +367,63 @@ dict for {group iterms} $sram_groups {
 }
 detailed_placement
 
-# Clock each macro ahead of the flops that launch its inputs and capture its read data. The macros
-# want 50 ps of hold at their inputs, which a flop and one collar cell give only with the macro's
-# clock early: level with the flops, the third pass took 1,221 hold buffers on the SRAM inputs, and
-# hold repair may no longer buffer those nets. Each macro buffer is moved up the tree, at most three
-# levels, until the macro is clocked 28 ps before those flops at SS, about the 21 ps at FF that the
-# plan's SRAM input hold table needs.
-set sram_advance 28.0
+# Deeper moves to clock the macros 28 ps ahead of their flops, tried on the fourth pass's trial, put
+# the north banks' macros up to 38 ps after their flops (no upper driver within 40 um) and, with
+# macro pins hung straight on upper nets, raised the tree to 444.6 ps and 149.0 ps of skew at SS, so
+# the one-level move stands until the macros get a designed branch of their own.
+# Move each SRAM buffer up one level where its macro is clocked after the flops that capture the
+# macro's read data, which would cost the read paths setup time
 estimate_parasitics -placement
 report_worst_slack -max
-
-# Mean clock arrival of the flops that capture a macro's read data or drive its inputs, each
-# through at most one buffer, inverter or collar cell
-proc macro_flop_times {iterms} {
-  set times {}
-  set macro [[lindex $iterms 0] getInst]
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set nets [list [$iterm getNet]]
-      for {set depth 0} {$depth < 2} {incr depth} {
-        set next_nets {}
-        foreach net $nets {
-          foreach load [$net getITerms] {
-            set master_name [[[$load getInst] getMaster] getName]
-            if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "D"} {
-              lappend times [clock_arrival [[$load getInst] getName] CLK]
-            } elseif {$depth == 0 && [regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
-              set output [[$load getInst] findITerm Y]
-              if {[$output getNet] ne "NULL"} {
-                lappend next_nets [$output getNet]
-              }
-            }
-          }
-        }
-        set nets $next_nets
-      }
-    } elseif {[$iterm isInputSignal]} {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set cell [$driver getInst]
-      if {[string match SDFH* [[$cell getMaster] getName]]} {
-        lappend times [clock_arrival [$cell getName] CLK]
-        continue
-      }
-      foreach input [$cell getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
-          set source [[[$input getNet] getFirstOutput] getInst]
-          if {[string match SDFH* [[$source getMaster] getName]]} {
-            lappend times [clock_arrival [$source getName] CLK]
-          }
-        }
-      }
-    }
-  }
-  if {![llength $times]} {
-    error "cts: no flop found at [$macro getName]"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Arrival at a macro's clock pins, the latest of them
-proc sram_arrival {iterms} {
-  set time 0
-  foreach iterm $iterms {
-    set time [expr {max($time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
-  }
-  return $time
-}
-
-# Move a macro's buffer up while it is late and the upper net's driver lies within 40 um, and take
-# back a move that left the macro farther from its target: a net high in the tree can be so far
-# away that its wire costs more than the level saves, and a level can also overshoot.
 set moved 0
 dict for {group iterms} $sram_groups {
-  set flop_time [macro_flop_times $iterms]
-  set buffer [$block findInst clock_sram_$group]
-  set input [$buffer findITerm A]
-  set sram_time [sram_arrival $iterms]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  for {set level 0} {$level < 3 && $sram_time > $flop_time - $sram_advance} {incr level} {
-    set lower_net [$input getNet]
-    set driver [$lower_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
+  set sram_time 0
+  foreach iterm $iterms {
+    set sram_time [expr {max($sram_time, [clock_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]])}]
+  }
+  set captures {}
+  set nets {}
+  foreach iterm [[[lindex $iterms 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
-    set upper_net [[[$driver getInst] findITerm A] getNet]
-    set upper_driver [$upper_net getFirstOutput]
-    if {$upper_driver eq "NULL"} {
-      break
-    }
-    lassign [[$upper_driver getInst] getLocation] x y
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} {
-      puts "cts: group $group stays on [$lower_net getName], the next driver lying [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}] um away"
-      break
-    }
-    $input disconnect
-    $input connect $upper_net
-    estimate_parasitics -placement
-    report_worst_slack -max
-    set new_time [sram_arrival $iterms]
-    set target [expr {$flop_time - $sram_advance}]
-    if {abs($new_time - $target) >= abs($sram_time - $target)} {
-      puts [format "cts: group %s would be clocked at %.1f ps on %s, so stays on %s" $group $new_time \
-        [$upper_net getName] [$lower_net getName]]
-      $input disconnect
-      $input connect $lower_net
-      estimate_parasitics -placement
-      report_worst_slack -max
-      break
-    }
-    set sram_time $new_time
-    incr moved
   }
 
-  # where no move helps, hang the macro's pins straight on the buffer's net, which saves the
-  # buffer's own delay at the cost of 25 fF a pin on that net
-  set driven_from [[$input getNet] getName]
-  if {$sram_time > $flop_time - $sram_advance} {
-    set buffer_net [[$buffer findITerm Y] getNet]
-    set upper_net [$input getNet]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $upper_net
-    }
-    estimate_parasitics -placement
-    report_worst_slack -max
-    set new_time [sram_arrival $iterms]
-    set target [expr {$flop_time - $sram_advance}]
-    if {abs($new_time - $target) < abs($sram_time - $target)} {
-      $input disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffer_net
-      set sram_time $new_time
-      set driven_from "$driven_from without a buffer"
-      incr moved
-    } else {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $buffer_net
+  # look through one inverter or buffer, where synthesis put the flop's inversion
+  for {set depth 0} {$depth < 2 && ![llength $captures]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set master_name [[[$load getInst] getMaster] getName]
+        if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "D"} {
+          lappend captures [clock_arrival [[$load getInst] getName] CLK]
+        } elseif {[regexp {^(INV|BUF)} $master_name] && [$load isInputSignal]} {
+          set output [[$load getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next_nets [$output getNet]
+          }
+        }
       }
-      estimate_parasitics -placement
-      report_worst_slack -max
     }
+    set nets $next_nets
   }
-  puts [format "cts: group %s clocked at %.1f ps from %s, its flops at %.1f ps" $group $sram_time \
-    $driven_from $flop_time]
+  if {![llength $captures]} {
+    error "cts: no capture flop found for group $group"
+  }
+  set capture_time [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+  set line [format "cts: group %s clocked at %.1f ps, its %d capture flops at %.1f ps" $group $sram_time \
+    [llength $captures] $capture_time]
+  set input [[$block findInst clock_sram_$group] findITerm A]
+  if {$sram_time > $capture_time} {
+    set upper_net [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$upper_net getNet]
+    append line ", moved up to [[$upper_net getNet] getName]"
+    incr moved
+  }
+  puts $line
 }
-puts "cts: $moved moves of SRAM clock buffers in all"
+puts "cts: $moved SRAM buffers moved up a level"
 global_connect
 
 # Stitch the chains again now that the leaves are known, so that neighbours on a chain share a

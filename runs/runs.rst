@@ -238,7 +238,56 @@ of their own.
      - 
      - 64,729 and 79,065 cells flat, 73,901 by unit with the area-driven script
 
-Records: ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+   * - third pass's routing, ECO repair stage ``5_3_eco`` (610c8cd flow, 4 threads)
+     - ECO repair
+     - -235.9 (extracted, before repair)
+     - -99.2
+     - -2.9 (SS, TT, FF and scan ports)
+     - 
+     - not routed
+     - 59 slew buffers, 6 resizes, 94 hold buffers; 6 min 18 s, 5.5 GB
+   * - third pass's routing, ECO route ``5_4_eco_route`` with fill first (610c8cd flow, 4 threads, timer out of the session)
+     - ECO route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 1,619,140 router violations at 30% of the first iteration, 41.0 GB after 54 min
+     - 317 nets to route
+   * - fourth pass trial ``p4``, placement (c41848c flow, 4 threads)
+     - placement with scan
+     - -92.1 (calibrated estimates)
+     - -28.4
+     - not read
+     - not routed
+     - not routed
+     - 100,193 cells, 58.4%
+   * - fourth pass trial ``p4b``, placement (6719df7 flow before the split buffers' placement, 4 threads)
+     - placement with scan
+     - -107.3 (calibrated estimates)
+     - -48.8
+     - not read
+     - not routed
+     - not routed
+     - 100,993 cells, 58.5%
+   * - ``p4b`` tree with the SRAM advance moves, hold repair alone (8 threads)
+     - clock tree
+     - -340.4 (before setup repair, which was stopped after 68 min)
+     - -58.9
+     - -91.2 after 1,011 hold buffers (1,156 endpoints below 0 at FF, 1,137 at SRAM pins)
+     - not routed
+     - not routed
+     - SS insertion 444.6 ps, skew 149.0 ps
+   * - ``p4c``, ``p4b``'s placement with the landed tree, hold repair alone (8 threads)
+     - clock tree
+     - -345.6 (before setup repair)
+     - 
+     - -69.3 after 875 hold buffers (1,177 endpoints below 0 at FF, 1,160 at SRAM pins)
+     - not routed
+     - not routed
+     - SS insertion 402.6 ps, skew 77.6 ps (TT 328.6 / 75.2, FF 292.2 / 75.5)
+
+Records: ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branch ``sb-redesign`` and its review), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

@@ -23,8 +23,25 @@ of that run for time (`make signoff ECO=0`). The first and second passes
 (`runs/first_full_pass.rst`, `runs/second_pass.rst`) found the causes behind the RTL comparison,
 the IR drop at the hold macros and the clock figures.
 
+A fourth pass changed the flow where the third pass's misses had their causes (`runs/fourth_pass.rst`):
+wire estimates calibrated on the extraction, port registers and SRAM collar paths placed at their
+pins with repair kept off the collar nets, scan chains stitched again by clock leaf, hold repair with
+the kit's delay cells, designed trees for `scan_en` and `test_mode`, smaller gated leaves and M5
+straps every 2.7 um. It was tried from the third pass's synthesis through placement and the clock
+tree: hold repair at the tree stage needed 875 buffers where the third pass took 7,261, and the
+grid change took the IR analysis on the third pass's routing to 1.51% and 1.48%. Its tree still
+misses insertion at SS, 1,160 SRAM inputs keep a hold miss that no buffer may fix, and setup
+repair after the tree did not converge, so no routed database of this flow exists yet. The
+figures below are the third pass's unless a row says otherwise.
+
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
-a report, a review row or a failing test.
+a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
+flush and a BIST start with traffic between them lost dirty lines, seen in the message model and
+in `+test=bist`) changed the tag, BIST, ring and quad input units: BIST is refused while the cache
+holds a line, and flush and BIST no longer close the quad port. A pipeline change of the scoreboard,
+for the sign-off setup report's -235.9 ps on its pick path, stays on branch `sb-redesign`: its
+worst unit path came to 938.6 ps against about 750, and a fresh review's tests found two alias
+ordering defects (`runs/scoreboard_timing.rst`).
 
 ## Targets and results
 
@@ -41,10 +58,12 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | cells | about 50,000, ceiling 100,000 | 82,905 after synthesis (the `size` check passes), 45% of them in the scoreboard; 103,824 in the routed design, of which about 9,500 are hold buffers | third pass sign-off run and logs, `make synth-units` |
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 53.92% at the floorplan, 61.39% routed without fill | `check-utilization`, third pass |
 | setup at SS, func and mbist | WNS 0 | -235.9 ps at SS, 1,195 endpoints, on the scoreboard's pick path | third pass sign-off run (ECO=0) |
+| placement estimate against the route | (issue: within 30 ps) | 100 worst endpoints 73.0 ps kinder on average after calibration, 163.1 ps before | `make correlate`, `runs/fourth_pass.rst` |
+| hold buffers | fewer than 2,000 routed | third pass 9,621 routed; 875 at the fourth pass's tree stage, with 1,177 hold misses left that buffers may not fix (7,261 at the third pass's tree stage) | `make hold-classes`, `runs/fourth_pass.rst` |
 | hold at SS and FF | WNS 0 | -2.9 ps at FF on 13 endpoints, -4.2 ps in shift at FF on 16 | third pass sign-off run (ECO=0) |
-| clock insertion | at most 350 ps | third pass routed (split-gate tree): 362.8 ps at SS, 294.5 at TT, 260.9 at FF; first pass routed: 488.2 ps at SS; second pass routed (SLVT tree): 441.0 ps at SS | `make clock-report` on the routed database, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | third pass routed: 89.4 ps at SS, 76.7 at TT, 71.0 at FF; first pass routed: 105.4 ps at SS; second pass routed: 118.5 ps at SS | `make clock-report` |
-| static IR drop | 2% | 2.21% on VSS (15.5 mV) and 1.83% on VDD at the SRAM clock buffer of bank 6; first pass 6.93% on VDD, 5.34% on VSS at a hold macro | third pass sign-off run |
+| clock insertion | at most 350 ps | third pass routed (split-gate tree): 362.8 ps at SS, 294.5 at TT, 260.9 at FF; fourth pass tree stage on calibrated estimates: 402.6 ps at SS, 328.6 at TT, 292.2 at FF; first pass routed: 488.2 ps at SS; second pass routed (SLVT tree): 441.0 ps at SS | `make clock-report` on the routed database, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | third pass routed: 89.4 ps at SS, 76.7 at TT, 71.0 at FF; fourth pass tree stage: 77.6, 75.2 and 75.5 ps; first pass routed: 105.4 ps at SS; second pass routed: 118.5 ps at SS | `make clock-report` |
+| static IR drop | 2% | 2.21% on VSS (15.5 mV) and 1.83% on VDD at the SRAM clock buffer of bank 6; with M5 straps every 2.7 um, 1.48% and 1.51% (the sign-off IR scripts on the same routing, grid rebuilt); first pass 6.93% on VDD, 5.34% on VSS at a hold macro | third pass sign-off run; `runs/fourth_pass.rst` |
 | SLVT share | at most 32% | 2.22% of the cells (4.80% of the area) | `check-slvt`, third pass |
 | collar depth | at most one cell at every SRAM pin | 1,829 of 3,992 data pins fail with 2 to 7 cells, the collar and up to six hold or repair buffers (7 at seven pins in banks 4 and 6) | `check-collars` on the third pass netlist |
 | scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, third pass |
@@ -68,14 +87,17 @@ that plants a fault and expects it caught.
 
 Open: everything in `signoff/pending`. The largest item is setup: -235.9 ps at SS after
 routing, on the scoreboard's 64-entry pick and read select (about 1,105 ps of logic), which
-repair does not close and an RTL change must shorten (`runs/third_pass.rst` discusses the
-candidates). The clock tree misses its targets at SS only (362.8 ps and 89.4 ps routed). The
-slew misses and the small hold misses are for the ECO stage, which now routes its changes in a
-session of its own and has not yet run to the end. The IR drop peaks at one SRAM clock buffer on
-the core's north edge. Hold buffers on the SRAM inputs, three surviving mutants (two equivalent, one that only a
-tolerance of the interface hides, `runs/bench.rst`), the Murphi models' finding M2 and the bench's
-finding B2 (an alias pair blended out of order with most hold slots reserved, `+test=alias`) are
-open too.
+repair does not close. The pipeline change on branch `sb-redesign` shortens it to 938.6 ps at
+unit level but not to the 750 ps asked, and its review found alias ordering defects, so it is not
+merged (`runs/scoreboard_timing.rst`). The clock tree misses insertion and skew at SS (362.8 ps
+and 89.4 ps routed in the third pass), and the fourth pass's tree reads worse on the calibrated
+estimates. The SRAM macros must be clocked about 20 ps (FF) ahead of their flops for input hold,
+since buffers are now kept off those nets, and the tree's upper nets lie too far from the north
+banks to give that advance. Setup repair after the fourth pass's tree did not converge on the
+split clock gates' enables. The ECO stage's routing has not run to its end (`runs/fourth_pass.rst`).
+The surviving mutants (two equivalent, one that only a tolerance of the interface hides,
+`runs/bench.rst`) and the bench's finding B2 (an alias pair blended out of order with most hold
+slots reserved, `+test=alias`) are open too.
 
 ## Layout of the repository
 
@@ -108,9 +130,11 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make handoff` | the hand-off views (GDS, netlists, SPEF, SDC, abstract, timing models, pin order, BIST and scan map) from the final database and the last sign-off run, each read back (`doc/integration.rst`) |
 | `make handoff-faults` | the read-back on a truncated abstract, timing model and GDS, which must fail |
 | `make own-checks` | the project's own checks on the final netlist and database |
-| `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; about 35 GB) |
+| `make eco` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; not yet run to its end) |
 | `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
 | `make stamp`, `make restamp` | note every committed file's hash and time after a build; on a new checkout with a kept `build/`, give unchanged files their old times back, so that make redoes only the stages whose inputs changed in content |
+| `make correlate` | the placement estimate against the extraction on a routed database at SS: the 100 worst endpoints and the wire ratios net by net |
+| `make hold-classes` | the hold buffers of a database (`HOLD_DB`) by the pins that they serve |
 | `make synth-units` | synthesis with the unit hierarchy kept, and a table of cells, flops and area per unit set against the flat netlist |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
