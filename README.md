@@ -70,8 +70,8 @@ view only, derated by 10%, so every timing figure that involves them is an estim
 | scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim`, third pass |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim`, third pass |
 | routing | no violation | 0 router violations; DRC and LVS pass | third pass sign-off run |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | `make mutants` on branch bench-tests, `runs/bench.rst` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants` on branch bench-tests, `runs/bench.rst` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | CI run of 4e1c0e6, `runs/bench.rst` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI run of 4e1c0e6, `runs/bench.rst` |
 | netlist against the RTL | proved equal | proved equal, with `scan_en` at 0 | third pass sign-off run |
 | sign-off in all three modes | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, electrical, clocks and ir open | third pass sign-off run (ECO=0) |
 
