@@ -41,6 +41,16 @@ import rop_model as model
 #                 [144] read (the reset hits a read fetch instead of a write)
 #   12    LOOSE   [0] 1: from here the order of fills and the data of write-backs are not
 #                 predicted, 0: predicted again (after a flush)
+#   20    RESET AT  core reset for the next RUN, rst_n first sampled low [31:16] - 256 edges
+#                 after the acceptance of [63:32], a token if [8] is set, else a quad
+#
+# Fields of the scoreboard review runs: TOKEN [64] alias, order_ready must stay low from the
+# sixth edge after its acceptance until its quad arrives; QUAD [232:217] quad ordinal + 1
+# that must be accepted first, [248:233] least cycles after that quad's acceptance; RUN flag
+# 32 same-sample spacing probe, [79:72] younger quad's acceptance - 128 relative to the
+# blocker's retirement, [80] blocker killed; flag 64 credit count, [95:88] 1 at distinct
+# positions, 2 at one position; flag 128 core reset with both links offered, [79:72] phase of
+# rst_n in percent of a period.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -65,6 +75,7 @@ RESET_MID_FILL = 1
 RESET_MID_EVICT = 2
 RESET_RING = 3
 RESET_BOTH = 4
+RESET_AT = 5
 
 SWEEP_CORE = 1
 SWEEP_RING = 2
@@ -234,7 +245,7 @@ class Scene:
         first, last = window if window else (0, 0)
         payload = flags | (first << 16) | (last << 32) | (probe << 48) | (floor << 56)
         self.records.append(record(RUN, payload))
-        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH):
+        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH, RESET_AT):
             self.slice.core_reset(self.touched)
             self.touched = set()
             self.epoch += 1
@@ -931,6 +942,327 @@ SCENES = {
     "handshake": handshake,
     "faults": faults,
 }
+
+
+# Scoreboard review scenes
+
+RUN_SPACING = 32
+RUN_CREDIT = 64
+RUN_RESET_EDGE = 128
+RESET_AT_RECORD = 0x20
+CREDIT_TABLE = 1
+CREDIT_POSITION = 2
+OLDER_STATE = 3
+YOUNGER_STATE = 0
+
+
+def review_scene(name, seed, title, **settings):
+    scene = Scene(name, seed, title)
+    scene.config(**settings)
+    for entry, control in enumerate(ORDERED_STATES):
+        scene.state(entry, control, scene.color())
+    scene.quad_records = {}
+    return scene
+
+
+def ordered_item(scene, qx, qy, coverage, state, alias=False, follows=None, gap_after=1,
+                 **options):
+    """An item whose token may be an alias and whose quad may follow another quad."""
+    quad = scene.item(qx, qy, coverage, state, **options)
+    scene.quad_records[quad] = len(scene.records) - 1
+    if alias:
+        scene.records[-2] |= 1 << 64
+    if follows is not None:
+        follow(scene, quad, follows, gap_after)
+    return quad
+
+
+def follow(scene, quad, leader, gap=1):
+    """Lets a quad arrive no sooner than gap cycles after the leader."""
+    index = scene.quad_records[quad]
+    scene.records[index] &= ~(((1 << 32) - 1) << 217)
+    scene.records[index] |= ((leader + 1) << 217) | (gap << 233)
+
+
+def run_with(scene, flags, fields):
+    scene.run(flags)
+    scene.records[-1] |= fields
+
+
+def arm_reset_at(scene, ordinal, offset, token=False):
+    scene.armed = RESET_AT
+    scene.records.append(record(RESET_AT_RECORD, (int(token) << 8) | ((offset + 256) << 16)
+                                | (ordinal << 32)))
+
+
+def line_positions(qx0, qy0, count, width=16):
+    """One position in each of count lines, row by row."""
+    return [(qx0 + 2 * (index % width), qy0 + 2 * (index // width)) for index in range(count)]
+
+
+def cold_positions(qx0, qy0, count):
+    """One position in each of count lines of distinct sets."""
+    return [(qx0 + 2 * (index % 8), qy0 + 2 * (index // 8)) for index in range(count)]
+
+
+def filler_items(scene, positions, count, delay=4):
+    for _ in range(count):
+        qx, qy = positions.pop(0)
+        positions.append((qx, qy))
+        scene.item(qx, qy, 0x1111, 4, seq=scene.next_sequence(), delay=delay, exact=True)
+
+
+def credit_batch(scene, positions, kind):
+    """Tokens with their quads held until the credit closes the order port, then released."""
+    if kind == CREDIT_TABLE:
+        for qx, qy in positions[:80]:
+            scene.item(qx, qy, 0x1111 << scene.rng.randrange(4), scene.rng.randrange(8),
+                       seq=scene.next_sequence())
+    else:
+        qx, qy = positions[0]
+        for _ in range(40):
+            scene.item(qx, qy, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence())
+    run_with(scene, RUN_CREDIT, kind << 88)
+
+
+def alias_pair(scene, qx, qy, first, gap, older_coverage=0xFFFF, younger_coverage=0x1248,
+               lead=8, closes=False):
+    """Tokens of primitives 256 apart; first names the quad that arrives first. With closes,
+    the bench checks that the younger token keeps the order port closed until its quad."""
+    older = scene.next_sequence()
+    quads = {}
+    quads["older"] = ordered_item(scene, qx, qy, older_coverage, OLDER_STATE, seq=older,
+                                  delay=lead if first == "older" else 1, exact=True)
+    quads["younger"] = ordered_item(scene, qx, qy, younger_coverage, YOUNGER_STATE,
+                                    seq=(older + 256) & 0x1FFF, alias=closes,
+                                    delay=lead if first == "younger" else 1, exact=True)
+    second = "younger" if first == "older" else "older"
+    follow(scene, quads[second], quads[first], gap)
+    return quads
+
+
+def alias_order(folder):
+    scene = review_scene("alias_order", 1301, "alias pairs in token order", latency=20,
+                         advance=20)
+    spots = scene.region_positions(0, 0, 16, 8)
+    scene.warm(spots)
+    fillers = scene.region_positions(0, 8, 16, 2)
+    scene.warm(fillers)
+
+    scene.mark("older quad first")
+    for gap in [20, 1, 2, 3, 4, 5, 6, 8, 12]:
+        qx, qy = spots.pop(0)
+        alias_pair(scene, qx, qy, "older", gap)
+        filler_items(scene, fillers, 8)
+        scene.run()
+
+    # an older token's quad wakes the parked first quad, and the second one meets that
+    # re-decision
+    scene.mark("second quad on a re-decision")
+    for gap in range(1, 10):
+        qx, qy = spots.pop(0)
+        blocker = ordered_item(scene, qx, qy, 0x0011, 5, seq=scene.next_sequence(), delay=1,
+                               exact=True)
+        quads = alias_pair(scene, qx, qy, "older", 300)
+        follow(scene, blocker, quads["older"], 10)
+        follow(scene, quads["younger"], blocker, gap)
+        filler_items(scene, fillers, 8)
+        scene.run()
+
+    # the first quad parks on a line whose fill is in flight
+    scene.mark("second quad around a fill")
+    for index, gap in enumerate(range(14, 42, 2)):
+        qx, qy = cold_positions(0, 10, 24)[index]
+        alias_pair(scene, qx, qy, "older", gap, lead=4)
+        filler_items(scene, fillers, 8)
+        scene.run()
+
+    scene.mark("younger quad first")
+    for gap in [1, 2, 3, 5, 8, 20]:
+        qx, qy = spots.pop(0)
+        alias_pair(scene, qx, qy, "younger", gap)
+        filler_items(scene, fillers, 8)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def alias_early(folder):
+    scene = review_scene("alias_early", 1302, "younger alias quad before its token is in",
+                         latency=20, advance=20)
+    spots = scene.region_positions(0, 0, 16, 4)
+    scene.warm(spots)
+    fillers = scene.region_positions(0, 4, 16, 2)
+    scene.warm(fillers)
+    cold = cold_positions(0, 10, 24)
+    for allocation in (False, True):
+        scene.mark("advance 1 to 12%s" % (" behind a miss" if allocation else ""))
+        for advance in range(1, 13):
+            qx, qy = spots.pop(0)
+            older = scene.next_sequence()
+            first = ordered_item(scene, qx, qy, 0xFFFF, OLDER_STATE, seq=older, delay=1,
+                                 exact=True)
+            if allocation:
+                miss_x, miss_y = cold.pop(0)
+                scene.item(miss_x, miss_y, 0x0001, 1, seq=scene.next_sequence(), gap=10,
+                           delay=30, exact=True)
+            second = ordered_item(scene, qx, qy, 0x1248, YOUNGER_STATE,
+                                  seq=(older + 256) & 0x1FFF, gap=0 if allocation else 10,
+                                  delay=advance, exact=True)
+            follow(scene, first, second, 6)
+            filler_items(scene, fillers, 8)
+            scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def alias_slots(folder):
+    scene = review_scene("alias_slots", 1303, "two alias pairs at the hold credit limit",
+                         latency=20, advance=20)
+    spots = scene.region_positions(0, 0, 16, 1)
+    scene.warm(spots)
+    blocked, pair_a, pair_b = spots[0], spots[1], spots[2]
+    wide = spots[3:5]
+    fillers = spots[5:9]
+    for with_wide in (True, False):
+        for gap in [1, 2, 3, 4, 6]:
+            scene.mark("two alias pairs, gap %d%s" % (gap, ", wide quads" if with_wide else ""))
+            waiting = [ordered_item(scene, blocked[0], blocked[1], 1 << scene.rng.randrange(16),
+                                    scene.rng.randrange(8), seq=scene.next_sequence(),
+                                    delay=1, exact=True) for _ in range(30)]
+            wide_quads = [ordered_item(scene, qx, qy, 0xFFFF, 6, seq=scene.next_sequence(),
+                                       delay=1, exact=True) for qx, qy in wide]
+            first_a = scene.next_sequence()
+            first_b = scene.next_sequence()
+            q1 = ordered_item(scene, *pair_a, 0xFFFF, OLDER_STATE, seq=first_a, delay=1,
+                              exact=True)
+            q3 = ordered_item(scene, *pair_b, 0xFFFF, OLDER_STATE, seq=first_b, delay=1,
+                              exact=True)
+            q2 = ordered_item(scene, *pair_a, 0x1248, YOUNGER_STATE,
+                              seq=(first_a + 256) & 0x1FFF, delay=1, exact=True)
+            q4 = ordered_item(scene, *pair_b, 0x8421, YOUNGER_STATE,
+                              seq=(first_b + 256) & 0x1FFF, delay=1, exact=True)
+            rest = [ordered_item(scene, qx, qy, 0x1111, 4, seq=scene.next_sequence(), delay=1,
+                                 exact=True) for qx, qy in fillers]
+
+            # U30 to U2 park behind U1, then Q1 and Q3, the wide quads, Q2, Q4 and U1
+            chain = list(reversed(waiting[1:])) + [q1, q3]
+            if with_wide:
+                chain += wide_quads
+            chain += [q2]
+            for leader, quad in zip(chain, chain[1:]):
+                follow(scene, quad, leader)
+            follow(scene, q4, q2, gap)
+            follow(scene, waiting[0], q4)
+
+            # the fillers' tokens wait for free reservations, so their quads follow U1
+            for quad in rest:
+                follow(scene, quad, waiting[0])
+            if not with_wide:
+                for quad in wide_quads:
+                    follow(scene, quad, waiting[0])
+            scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def alias_state(folder):
+    scene = review_scene("alias_state", 1308, "alias pairs with a third token", latency=20,
+                         advance=20)
+    spots = scene.region_positions(0, 0, 16, 4)
+    scene.warm(spots)
+    fillers = scene.region_positions(0, 4, 16, 2)
+    scene.warm(fillers)
+
+    # T3 is younger, with other sequence bits, and shares only the second quad's sample
+    for arrival in ["older third younger", "younger third older", "older younger third",
+                    "third older younger"]:
+        scene.mark("arrival " + arrival)
+        qx, qy = spots.pop(0)
+        older = scene.next_sequence()
+        order = arrival.split()
+        lead = {name: 8 if name == order[0] else 1 for name in order}
+        quads = {}
+        quads["older"] = ordered_item(scene, qx, qy, 0x0001, OLDER_STATE, seq=older,
+                                      delay=lead["older"], exact=True)
+        quads["younger"] = ordered_item(scene, qx, qy, 0x0002, 5, seq=(older + 256) & 0x1FFF,
+                                        alias=True, delay=lead["younger"], exact=True)
+        quads["third"] = ordered_item(scene, qx, qy, 0x0002, YOUNGER_STATE,
+                                      seq=scene.next_sequence(), delay=lead["third"], exact=True)
+        for leader, quad in zip(order, order[1:]):
+            follow(scene, quads[quad], quads[leader], 10)
+        filler_items(scene, fillers, 8)
+        scene.run()
+
+    # a killed second quad in token order, with a younger T3 on the first quad's samples
+    for gap, third_between in [(1, False), (5, False), (20, False), (5, True)]:
+        scene.mark("killed second quad, gap %d%s" % (gap, ", T3 between" if third_between else ""))
+        qx, qy = spots.pop(0)
+        older = scene.next_sequence()
+        first = ordered_item(scene, qx, qy, 0xFFFF, OLDER_STATE, seq=older, delay=8,
+                             exact=True)
+        second = ordered_item(scene, qx, qy, 0, 5, seq=(older + 256) & 0x1FFF, alias=True,
+                              delay=1, exact=True)
+        third = ordered_item(scene, qx, qy, 0x000F, YOUNGER_STATE, seq=scene.next_sequence(),
+                             delay=1, exact=True)
+        if third_between:
+            follow(scene, third, first, gap)
+            follow(scene, second, third, 3)
+        else:
+            follow(scene, second, first, gap)
+            follow(scene, third, second, 3)
+        filler_items(scene, fillers, 8)
+        scene.run()
+
+    # the first quad is decided again before the second arrives
+    scene.mark("re-decision before the pairing")
+    for gap in [2, 6, 12]:
+        qx, qy = spots.pop(0)
+        blocker = ordered_item(scene, qx, qy, 0x0011, 5, seq=scene.next_sequence(), delay=1,
+                               exact=True)
+        quads = alias_pair(scene, qx, qy, "older", 300, closes=True)
+        follow(scene, blocker, quads["older"], gap)
+        follow(scene, quads["younger"], blocker, 20)
+        filler_items(scene, fillers, 8)
+        scene.run()
+    scene.mark("fill before the pairing")
+    for index, gap in enumerate([40, 60, 80]):
+        qx, qy = cold_positions(0, 10, 8)[index]
+        alias_pair(scene, qx, qy, "older", gap, lead=4, closes=True)
+        filler_items(scene, fillers, 8)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def alias_ready(folder):
+    scene = review_scene("alias_ready", 1320, "alias of a token whose quad has arrived",
+                         latency=20, advance=20)
+    spots = scene.region_positions(0, 0, 16, 2)
+    scene.warm(spots)
+    fillers = scene.region_positions(0, 2, 16, 2)
+    scene.warm(fillers)
+    for gap, advance in [(2, 20), (6, 20), (2, 60), (6, 60), (2, 120)]:
+        scene.mark("alias %d after, its quad after %d" % (gap, advance))
+        qx, qy = spots.pop(0)
+        older = scene.next_sequence()
+        scene.item(qx, qy, 0x0001, OLDER_STATE, seq=older, delay=1, exact=True)
+        ordered_item(scene, qx, qy, 0x0002, YOUNGER_STATE, seq=(older + 256) & 0x1FFF,
+                     alias=True, gap=gap, delay=advance, exact=True)
+        filler_items(scene, fillers, 10)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+SCENES.update({
+    "alias_order": alias_order,
+    "alias_early": alias_early,
+    "alias_slots": alias_slots,
+    "alias_state": alias_state,
+    "alias_ready": alias_ready,
+})
 
 
 def main():
