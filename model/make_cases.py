@@ -1167,6 +1167,57 @@ def alias_slots(folder):
     scene.save(folder)
 
 
+def fill_wake(folder):
+    scene = review_scene("fill_wake", 1304, "quad parking as its fill completes", latency=20,
+                         request_ready=100, response_valid=100, advance=20)
+    for index, delay in enumerate(range(12, 44)):
+        if index % 8 == 0:
+            scene.mark("advance %d to %d" % (delay, delay + 7))
+        qx, qy = cold_positions(0, 0, 64)[index]
+        scene.item(qx, qy, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                   seq=scene.next_sequence(), delay=delay, exact=True)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def token_entry(folder):
+    scene = review_scene("token_entry", 1305, "one token in flight", latency=20, advance=20)
+    spots = scene.region_positions(0, 0, 16, 1)
+    scene.warm(spots)
+    cold = cold_positions(0, 2, 12)
+    for miss in (False, True):
+        scene.mark("advance 1 to 12, %s" % ("miss" if miss else "hit"))
+        for advance in range(1, 13):
+            qx, qy = cold.pop(0) if miss else spots.pop(0)
+            scene.item(qx, qy, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence(), delay=advance, exact=True)
+            scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def spacing(folder):
+    scene = review_scene("spacing", 1306, "same-sample spacing", latency=20, advance=20)
+    region = scene.region_positions(32, 0, 16, 8)
+    scene.warm(region)
+    cases = [(False, offset) for offset in range(-6, 3)] \
+        + [(True, offset) for offset in [-5, -4, -3, -1, 0, 1, 2, 3]]
+    for killed, offset in cases:
+        scene.mark("%s blocker, younger on w %+d" % ("killed" if killed else "written", offset))
+        positions = region[:]
+        scene.rng.shuffle(positions)
+        qx, qy = positions.pop()
+        scene.item(qx, qy, 0 if killed else 0x0001, OLDER_STATE, seq=scene.next_sequence())
+        scene.item(qx, qy, 0x0001, YOUNGER_STATE, seq=scene.next_sequence())
+        for other_x, other_y in positions[:78]:
+            scene.item(other_x, other_y, 0x1111 << scene.rng.randrange(4), scene.rng.randrange(8),
+                       seq=scene.next_sequence())
+        run_with(scene, RUN_SPACING, ((offset + 128) << 72) | (int(killed) << 80))
+    scene.flush()
+    scene.save(folder)
+
+
 def alias_state(folder):
     scene = review_scene("alias_state", 1308, "alias pairs with a third token", latency=20,
                          advance=20)
@@ -1236,6 +1287,195 @@ def alias_state(folder):
     scene.save(folder)
 
 
+def fill_lookup(folder):
+    scene = review_scene("fill_lookup", 1309, "tokens looked up as their fill completes",
+                         latency=20, request_ready=100, response_valid=100, advance=20)
+    cold = cold_positions(0, 0, 64)
+    scene.mark("hit on a filling line")
+    for gap in range(8, 40):
+        qx, qy = cold.pop(0)
+        scene.item(qx, qy, 0x0001, OLDER_STATE, seq=scene.next_sequence(), delay=60, exact=True)
+        scene.item(qx + 1, qy, 0x0010, YOUNGER_STATE, seq=scene.next_sequence(), gap=gap,
+                   delay=6, exact=True)
+        scene.run()
+
+    # the line's allocation waits for a pinned set, and a replay lookup makes it
+    scene.mark("hit after a replayed allocation")
+    olds = cold[:16]
+    scene.warm(olds)
+    for index, gap in enumerate(range(0, 64, 4)):
+        qx, qy = olds[index]
+        scene.item(qx, qy, 0x0001, OLDER_STATE, seq=scene.next_sequence(), delay=40, exact=True)
+        scene.item(qx + 16, qy, 0x0001, YOUNGER_STATE, seq=scene.next_sequence(), delay=10,
+                   exact=True)
+        scene.item(qx + 17, qy, 0x0010, 5, seq=scene.next_sequence(), gap=gap, delay=6,
+                   exact=True)
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
+def pinning(folder):
+    scene = review_scene("pinning", 1310, "sets pinned by tokens in lookup and younger tokens",
+                         latency=20, advance=20)
+    lines = cold_positions(0, 0, 16)
+    scene.warm(lines)
+    scene.mark("miss behind a hit in lookup")
+    for index, gap in enumerate([0, 1, 2, 3, 0, 1, 2, 3]):
+        qx, qy = lines[index]
+        scene.item(qx, qy, 0xFFFF, OLDER_STATE, seq=scene.next_sequence(), delay=30, exact=True)
+        scene.item(qx + 16, qy, 0xFFFF, YOUNGER_STATE, seq=scene.next_sequence(), gap=gap,
+                   delay=5, exact=True)
+        scene.run()
+
+    # A younger hit on the pinned line is accepted before the port closes, so the waiting
+    # allocation and the later lookups of that set are free in order.
+    scene.mark("younger hit on a pinned line")
+    scene.set_loose(True)
+    for index, gap in enumerate([0, 1, 2, 3, 6, 10, 0, 1]):
+        qx, qy = lines[8 + index]
+        scene.item(qx, qy, 0xFFFF, OLDER_STATE, seq=scene.next_sequence(), delay=80, exact=True)
+        scene.item(qx + 16, qy, 0xFFFF, 5, seq=scene.next_sequence(), delay=10, exact=True)
+        scene.item(qx + 1, qy, 0xFFFF, YOUNGER_STATE, seq=scene.next_sequence(), gap=gap,
+                   delay=100, exact=True)
+        scene.run()
+    scene.flush()
+    scene.set_loose(False)
+    scene.save(folder)
+
+
+def reuse(folder):
+    scene = review_scene("reuse", 1312, "token table reused", latency=20, advance=12,
+                         jitter=12)
+    region = scene.region_positions(0, 0, 16, 8)
+    scene.warm(region)
+    aliases = scene.region_positions(0, 8, 4, 1)
+    scene.warm(aliases)
+    credit_batch(scene, region, CREDIT_TABLE)
+    scene.mark("released, parked, killed and alias tokens")
+    cursor = 0
+    for index in range(90):
+        kind = scene.rng.choice(["direct", "direct", "park", "killed", "alias"])
+        if kind == "alias":
+            qx, qy = aliases[index % len(aliases)]
+            alias_pair(scene, qx, qy, scene.rng.choice(["older", "younger"]),
+                       scene.rng.randrange(1, 20))
+            continue
+        qx, qy = region[cursor % len(region)]
+        cursor += 1
+        if kind == "park":
+            coverage = 1 << scene.rng.randrange(16)
+            scene.item(qx, qy, coverage | 0x1000, OLDER_STATE, seq=scene.next_sequence(),
+                       delay=30, exact=True)
+            scene.item(qx, qy, coverage, YOUNGER_STATE, seq=scene.next_sequence(), delay=8,
+                       exact=True)
+        else:
+            coverage = 0 if kind == "killed" else scene.rng.getrandbits(16) | 1
+            scene.item(qx, qy, coverage, scene.rng.randrange(8), seq=scene.next_sequence())
+    scene.run()
+    scene.mark("table counted again")
+    credit_batch(scene, region, CREDIT_TABLE)
+    scene.flush()
+    scene.save(folder)
+
+
+def head_pass(folder):
+    scene = review_scene("head_pass", 1313, "a token entering as the head passes", latency=20,
+                         advance=20)
+    region = scene.region_positions(0, 0, 16, 8)
+    scene.warm(region)
+    credit_batch(scene, region, CREDIT_TABLE)
+    for killed in (False, True):
+        advance = 6 if killed else 4
+        retire = 2 if killed else 12
+        for step in range(-3, 4):
+            # the token enters four edges after acceptance, on the pass edge w + 1 + step
+            gap = advance + retire + 1 + step - 4 - 1
+            scene.mark("%s head, entry on pass %+d" % ("killed" if killed else "written", step))
+            qx, qy = region[0]
+            scene.item(qx, qy, 0 if killed else 0x0001, OLDER_STATE, seq=scene.next_sequence(),
+                       delay=advance, exact=True)
+            qx, qy = region[1]
+            scene.item(qx, qy, 0x0002, YOUNGER_STATE, seq=scene.next_sequence(), gap=gap,
+                       delay=4, exact=True)
+            for qx, qy in region[2:4]:
+                scene.item(qx, qy, 0x0004, 5, seq=scene.next_sequence(), delay=4, exact=True)
+            scene.run()
+    scene.mark("table counted again")
+    credit_batch(scene, region, CREDIT_TABLE)
+    scene.flush()
+    scene.save(folder)
+
+
+def credits(folder):
+    scene = review_scene("credits", 1314, "credits at the table and hold limits", latency=20,
+                         advance=10, jitter=10)
+    region = scene.region_positions(0, 0, 16, 8)
+    scene.warm(region)
+    credit_batch(scene, region, CREDIT_TABLE)
+    credit_batch(scene, region[100:], CREDIT_POSITION)
+    for round_index in range(3):
+        scene.mark("full table and hold buffer, round %d" % round_index)
+        qx, qy = region[round_index]
+        others = region[8:]
+        scene.rng.shuffle(others)
+        for index in range(32):
+            scene.item(qx, qy, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence(), delay=90 - 2 * index, exact=True)
+            other_x, other_y = others[2 * index]
+            scene.item(other_x, other_y, 0, 0, seq=scene.next_sequence(),
+                       delay=scene.rng.randrange(3, 12), exact=True)
+            other_x, other_y = others[2 * index + 1]
+            scene.item(other_x, other_y, 0x1111 << scene.rng.randrange(4),
+                       scene.rng.randrange(8), seq=scene.next_sequence())
+        scene.run()
+    scene.mark("credits counted again")
+    credit_batch(scene, region, CREDIT_TABLE)
+    credit_batch(scene, region[100:], CREDIT_POSITION)
+    scene.flush()
+    scene.save(folder)
+
+
+def redecision(folder):
+    scene = review_scene("redecision", 1315, "aborted re-decisions", latency=20, advance=20)
+    region = scene.region_positions(0, 0, 16, 4)
+    scene.warm(region)
+    spots = region[:16]
+    others = region[16:]
+
+    # a new quad waits in stage 1 for its token when the parked quad is picked
+    for step in range(-4, 4):
+        scene.mark("new quad on w %+d" % step)
+        qx, qy = spots.pop(0)
+        blocker = ordered_item(scene, qx, qy, 0x0001, OLDER_STATE, seq=scene.next_sequence(),
+                               delay=1, exact=True)
+        parked = ordered_item(scene, qx, qy, 0x0001, YOUNGER_STATE, seq=scene.next_sequence(),
+                              delay=4, exact=True)
+        follow(scene, blocker, parked, 10)
+        other_x, other_y = others[step % len(others)]
+        scene.item(other_x, other_y, 0x0010, 5, seq=scene.next_sequence(), after_quad=blocker,
+                   gap=10 + step, delay=1, exact=True)
+        scene.run()
+
+    # wide quads fill the release register when the parked quad is decided again
+    for lead in range(4, 12):
+        scene.mark("wide quads %d after the blocker" % lead)
+        qx, qy = spots.pop(0) if spots else region[lead]
+        wide = [ordered_item(scene, other_x, other_y, 0xFFFF, 6, seq=scene.next_sequence(),
+                             delay=1, exact=True) for other_x, other_y in others[lead:lead + 3]]
+        blocker = ordered_item(scene, qx, qy, 0x0001, OLDER_STATE, seq=scene.next_sequence(),
+                               delay=1, exact=True)
+        parked = ordered_item(scene, qx, qy, 0x0001, YOUNGER_STATE, seq=scene.next_sequence(),
+                              delay=4, exact=True)
+        follow(scene, blocker, parked, 10)
+        follow(scene, wide[0], blocker, lead)
+        follow(scene, wide[1], wide[0])
+        follow(scene, wide[2], wide[1])
+        scene.run()
+    scene.flush()
+    scene.save(folder)
+
+
 def alias_ready(folder):
     scene = review_scene("alias_ready", 1320, "alias of a token whose quad has arrived",
                          latency=20, advance=20)
@@ -1260,7 +1500,16 @@ SCENES.update({
     "alias_order": alias_order,
     "alias_early": alias_early,
     "alias_slots": alias_slots,
+    "fill_wake": fill_wake,
+    "token_entry": token_entry,
+    "spacing": spacing,
     "alias_state": alias_state,
+    "fill_lookup": fill_lookup,
+    "pinning": pinning,
+    "reuse": reuse,
+    "head_pass": head_pass,
+    "credits": credits,
+    "redecision": redecision,
     "alias_ready": alias_ready,
 })
 
