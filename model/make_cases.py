@@ -1476,6 +1476,108 @@ def redecision(folder):
     scene.save(folder)
 
 
+def stale_quad(folder):
+    scene = review_scene("stale_quad", 1317, "quad of a token from before a core reset",
+                         latency=20, advance=20)
+    fresh = line_positions(0, 0, 64)
+    for delay in (0, 30):
+        scene.mark("stale quad %d cycles after the batch starts" % delay)
+        for _ in range(4):
+            qx, qy = fresh.pop(0)
+            scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        qx, qy = fresh.pop(0)
+        sequence = scene.next_sequence()
+        colors = [scene.color() for _ in range(4)]
+        scene.item(qx, qy, 0xFFFF, OLDER_STATE, seq=sequence, colors=colors, delay=3000,
+                   exact=True)
+        arm_reset_at(scene, scene.tokens - 1, 10, token=True)
+        scene.run()
+
+        # the quad arrives after the reset, with no token
+        scene.slice.no_token = True
+        scene.records.append(record(QUAD, encode_quad(qx, qy, sequence, colors, 0xFFFF,
+                                                      OLDER_STATE)
+                                    | (NO_TOKEN << 184) | (delay << 200)))
+        scene.quads += 1
+        for _ in range(6):
+            qx, qy = fresh.pop(0)
+            scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        scene.run()
+        scene.status()
+        scene.write(model.ERROR_CLEAR, 0x100)
+        scene.status()
+        for entry, control in enumerate(ORDERED_STATES):
+            scene.state(entry, control, scene.color())
+        scene.flush()
+    scene.save(folder)
+
+
+def reset_edge(folder):
+    scene = review_scene("reset_edge", 1318, "core reset with both links offered", latency=20,
+                         advance=2)
+    fresh = line_positions(0, 0, 128)
+    for phase in (5, 20, 35, 50, 65, 80, 95):
+        scene.mark("rst_n at %d%% of a period" % phase)
+
+        # tokens at distinct positions, so that neither credit closes the order port
+        for _ in range(10):
+            line_x, line_y = fresh.pop(0)
+            for quad in range(4):
+                scene.item(line_x + (quad & 1), line_y + (quad >> 1), 1 << scene.rng.randrange(16),
+                           scene.rng.randrange(8), seq=scene.next_sequence())
+        run_with(scene, RUN_RESET_EDGE, phase << 72)
+        scene.slice.core_reset(scene.touched)
+        scene.touched = set()
+        scene.epoch += 1
+        scene.status()
+        for _ in range(8):
+            qx, qy = fresh.pop(0)
+            scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        scene.run()
+        scene.flush()
+    scene.save(folder)
+
+
+def reset_redecision(folder):
+    scene = review_scene("reset_redecision", 1319, "core reset in a re-decision", latency=20,
+                         advance=20)
+    fresh = line_positions(0, 0, 128)
+
+    def after_reset():
+        scene.mark("first token after the reset")
+        for _ in range(4):
+            qx, qy = fresh.pop(0)
+            scene.item(qx, qy, 0xFFFF, scene.rng.randrange(8), seq=scene.next_sequence())
+        scene.run(RUN_FIRST_CYCLE)
+        scene.status()
+        for entry, control in enumerate(ORDERED_STATES):
+            scene.state(entry, control, scene.color())
+        scene.flush()
+
+    for offset in range(11, 20):
+        scene.mark("reset on w %+d of a re-decision" % (offset - 12))
+        qx, qy = fresh.pop(0)
+        scene.warm([(qx, qy)])
+        blocker = ordered_item(scene, qx, qy, 0x0001, OLDER_STATE, seq=scene.next_sequence(),
+                               delay=1, exact=True)
+        parked = ordered_item(scene, qx, qy, 0x0001, YOUNGER_STATE, seq=scene.next_sequence(),
+                              delay=4, exact=True)
+        follow(scene, blocker, parked, 10)
+        arm_reset_at(scene, blocker, offset)
+        scene.run()
+        after_reset()
+
+    for offset in range(1, 10):
+        scene.mark("reset %d edges after the second alias quad" % offset)
+        qx, qy = fresh.pop(0)
+        scene.warm([(qx, qy)])
+        quads = alias_pair(scene, qx, qy, "older", 10)
+        arm_reset_at(scene, quads["younger"], offset)
+        scene.run()
+        after_reset()
+    scene.save(folder)
+
+
 def alias_ready(folder):
     scene = review_scene("alias_ready", 1320, "alias of a token whose quad has arrived",
                          latency=20, advance=20)
@@ -1510,6 +1612,9 @@ SCENES.update({
     "head_pass": head_pass,
     "credits": credits,
     "redecision": redecision,
+    "stale_quad": stale_quad,
+    "reset_edge": reset_edge,
+    "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,
 })
 
