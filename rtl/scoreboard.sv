@@ -424,6 +424,7 @@ module scoreboard
   logic [5:0]   s1_partner;
   logic         s1_found;
   logic         s1_alias_free;
+  logic         s1_holds;
   logic [15:0]  s1_place;
   logic         s1_plain;
   logic         s1_no_token;
@@ -459,7 +460,7 @@ module scoreboard
   // even with one match, so that no count of matches lies on the decision path.
   assign s1_plain      = s1_valid && !s1_redecide && !s1_ambiguous && (resolve_state == RESOLVE_IDLE);
   assign s1_found      = (s1_place[15:8] != 8'd0);
-  assign s1_new        = s1_plain && s1_found && s1_alias_free;
+  assign s1_new        = s1_holds && s1_found;
   assign s1_no_token   = s1_plain && !s1_found;
   assign new_drop      = s1_no_token && !tokens_in_flight && !s1_late_token;
   assign s1_retry_next = s1_no_token && !new_drop;
@@ -545,7 +546,7 @@ module scoreboard
   // hold slot on every edge while it is in stage 2, so that the bits do not wait for the
   // release register or the blocker search. The last write, on the decision edge, stands.
   // No other quad is decided meanwhile.
-  assign holding = (s1_plain && s1_alias_free) ? s1_match : 64'd0;
+  assign holding = s1_holds ? s1_match : 64'd0;
   assign direct_release = s1_new && !s1_killed && rel_free && s1_ready;
   assign park           = s1_new && !s1_killed && rel_free && !s1_ready;
   assign hold_release   = s1_again && s1_ready && rel_free;
@@ -696,26 +697,34 @@ module scoreboard
   // Stage 1 registers
   logic s1_data_clk;
 
+  // s1_holds is s1_plain && s1_alias_free, kept as a flop of its own because it steers the
+  // table bits of all 64 entries.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid      <= 1'b0;
       s1_retrying   <= 1'b0;
       s1_ambiguous  <= 1'b0;
+      s1_holds      <= 1'b0;
       resolve_state <= RESOLVE_IDLE;
     end
     else if (s1_free) begin
       s1_valid      <= s1_load_read || s1_load_new;
       s1_retrying   <= 1'b0;
       s1_ambiguous  <= 1'b0;
+      s1_holds      <= s1_load_new && !s1_load_read && !alias_seen;
       resolve_state <= RESOLVE_IDLE;
     end
     else begin
       s1_retrying <= s1_retry_next;
+      if (s1_no_token) begin
+        s1_holds <= !alias_seen;
+      end
       if (resolve_start) begin
         resolve_state <= RESOLVE_REDUCE;
       end
       else if (resolve_reduce) begin
         resolve_state <= count_over(s1_match)[0] ? RESOLVE_COMPARE : RESOLVE_IDLE;
+        s1_holds      <= !count_over(s1_match)[0];
       end
       else if (resolve_compare) begin
         resolve_state <= RESOLVE_CHOOSE;
@@ -726,6 +735,7 @@ module scoreboard
       else if (resolve_apply) begin
         resolve_state <= RESOLVE_IDLE;
         s1_ambiguous  <= create;
+        s1_holds      <= !create;
       end
     end
 
@@ -1281,6 +1291,8 @@ module scoreboard
         else $error("scoreboard: quad parked without a reservation");
       assert (!(ambiguous_park && ((s1_match & ~resolve_vector & reserved) == 64'd0)))
         else $error("scoreboard: ambiguous quad parked under a token with no reservation");
+      assert (s1_holds == (s1_plain && s1_alias_free))
+        else $error("scoreboard: stage-2 hold flag out of step with the stage state");
       assert (reserved_count <= 6'(SLOTS))
         else $error("scoreboard: more than %0d hold-slot reservations", SLOTS);
     end
