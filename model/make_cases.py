@@ -1163,6 +1163,50 @@ def alias_slots(folder):
                 for quad in wide_quads:
                     follow(scene, quad, waiting[0])
             scene.run()
+
+    # Random rounds: up to six alias pairs accepted back to back near the hold credit limit.
+    # An alias token may wait for a reservation that only U1's release frees, so U1 arrives
+    # 40 cycles after U2 whether or not the alias quads before it have come.
+    pair_spots = spots[9:16]
+    for round_index in range(12):
+        count = scene.rng.randrange(24, 30)
+        pairs = scene.rng.randrange(2, 7)
+        scene.mark("round %d: %d waiting %d pairs" % (round_index, count, pairs))
+        waiting = [ordered_item(scene, blocked[0], blocked[1], 1 << scene.rng.randrange(16),
+                                scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                                exact=True) for _ in range(count)]
+        wide_quads = [ordered_item(scene, qx, qy, 0xFFFF, 6, seq=scene.next_sequence(),
+                                   delay=1, exact=True) for qx, qy in wide]
+        olders = [scene.next_sequence() for _ in range(pairs)]
+        older_quads = [ordered_item(scene, *pair_spots[index], 0xFFFF, OLDER_STATE,
+                                    seq=olders[index], delay=1, exact=True)
+                       for index in range(pairs)]
+        younger_quads = [ordered_item(scene, *pair_spots[index], 0x1248 << (index % 4),
+                                      YOUNGER_STATE, seq=(olders[index] + 256) & 0x1FFF,
+                                      delay=1, exact=True) for index in range(pairs)]
+        firsts = []
+        seconds = []
+        for older_quad, younger_quad in zip(older_quads, younger_quads):
+            if scene.rng.random() < 0.5:
+                firsts.append(older_quad)
+                seconds.append(younger_quad)
+            else:
+                firsts.append(younger_quad)
+                seconds.append(older_quad)
+        chain = list(reversed(waiting[1:]))
+        for leader, quad in zip(chain, chain[1:]):
+            follow(scene, quad, leader)
+
+        # no quad waits for another whose token may still wait for a reservation
+        late = firsts + wide_quads
+        scene.rng.shuffle(late)
+        for step, quad in enumerate(late):
+            follow(scene, quad, waiting[1], 1 + step)
+        for first, second in zip(older_quads + younger_quads, younger_quads + older_quads):
+            if second in seconds:
+                follow(scene, second, first, scene.rng.randrange(1, 20))
+        follow(scene, waiting[0], waiting[1], 40)
+        scene.run()
     scene.flush()
     scene.save(folder)
 
