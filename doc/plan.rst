@@ -192,36 +192,42 @@ update  one edge after stage 2          parked, released and reserved bits, rech
 ======  ==============================  ==================================================
 
 Pick
-   The candidates are the live, parked tokens whose recheck bit is set, less the token whose
-   stage-2 outcome is still waiting for the update edge. A pick loads, as a one-hot register of
-   64 bits, only while no pick is in the pick or read stage, no re-decision is in stage 1, no
-   release from the hold buffer waits in the release register, and stage 1 is neither resolving
-   an alias nor waiting for a token. The search starts above the previous pick, and the rotation
-   register loads one edge after the pick. The pick clears the token's recheck bit.
+   The candidates are the parked tokens whose recheck bit is set (a parked token is always
+   live). A pick loads, as a one-hot register of 64 bits, only while no pick is in the pick or
+   read stage, no re-decision is in stage 1, no release from the hold buffer waits in the
+   release register, and stage 1 is neither resolving an alias nor waiting for a token. The
+   last of these conditions also keeps a quad released from the hold buffer from being picked
+   again before its parked bit clears on the update edge. The search starts above the previous
+   pick, and the rotation register loads from the picked index one edge after the read. The
+   pick clears the token's recheck bit.
 
 Read
    The registered one-hot pick selects the entry's position, coverage and hold slot (45 bits)
    into the read registers, with the entry index. The hold slot goes to the hold buffer, whose
    address register loads on the same edge, so the macro is read on the next edge and its
    capture flops load on the edge of the decision. A waiting token due for a replay lookup is
-   picked in a cycle without a parked pick and read the same way one edge later, and
-   ``replay_valid`` rises on its read edge.
+   picked, from a request vector registered one edge before, in a cycle without a parked pick,
+   and read the same way one edge later. ``replay_valid`` rises on its read edge, and the replay
+   is cancelled there if its token has retired since or its quad is being killed.
 
 Stage 1
-   Stage 1 loads from one of three sources, in this order: its own quad when that quad waits
-   for its token, the read registers, or the quad at the head of ``quad_in``. The head is popped
-   on the edge on which stage 1 takes it, whether or not a token matches. New quads are held at
-   the head while a pick is in the pick or read stage, or while a candidate existed on the
-   previous edge, so that parked quads are decided first. Stage 1 loads only on an edge on which
-   stage 2 completes its quad.
+   Stage 1 loads from the read registers, or else from the quad at the head of ``quad_in``. The
+   head is popped on the edge on which stage 1 takes it, whether or not a token matches. New
+   quads are held at the head while a pick is in the pick or read stage, while a candidate
+   existed on the previous edge, so that parked quads are decided first, and while an ambiguous
+   quad waits to park. Stage 1 loads only on an edge on which stage 2 completes its quad.
 
 Stage 2
-   Stage 2 forms from the stage-1 registers and the current table: the count of matched tokens
-   (none, one, more), the matched token's line state and reservation, the older entries (from
-   the head to the matched index, both registered) and the blockers. The outcome loads the
+   Stage 2 forms from the stage-1 registers and the current table: whether a token matched,
+   the matched token's line state and reservation, the older entries (from the registered head
+   mask and the group and column of the matched entry) and the blockers. The outcome loads the
    release register, the park request to the hold buffer and the stage data register on the
    decision edge. The table bits that depend on the blockers load one edge later, from an
-   outcome register that holds the token index and the kind of outcome.
+   outcome register that holds the token's one-hot vector and the kind of outcome. The bits of
+   a new quad with one match that do not depend on the blockers (``claimed``, ``arrived``, its
+   coverage and hold slot, and the clearing of its recheck bit) load on every edge while the
+   quad is in stage 2, so that they do not wait for the release register. No other quad is
+   decided meanwhile, and the write on the decision edge stands.
 
 .. list-table:: Stage-1 registers, loaded from the table state of the cycle before
    :header-rows: 1
@@ -232,8 +238,9 @@ Stage 2
    * - ``s1_match``
      - live entries at the quad's position with its sequence bits whose token is not claimed.
        The token of the quad in stage 2 counts as claimed. A parked quad's own entry alone.
-   * - ``s1_index``
-     - index of the lowest matched entry, or of the parked quad's entry
+   * - ``s1_place``
+     - group and column (one-hot, eight bits each) of the matched entry, which give the
+       older entries in stage 2 without an index decode
    * - ``s1_same``
      - live entries at the quad's position
    * - ``s1_conflict``
@@ -245,8 +252,8 @@ Stage 2
 
 The blockers in stage 2 are ``s1_conflict`` & older & live. A blocker that retires on the
 stage-1 edge is therefore no longer counted, and one whose quad arrives then is counted with the
-coverage it arrived with. Older is recomputed from the registered head and ``s1_index`` in stage
-2, so it is right after an alias resolution too.
+coverage it arrived with. Older is recomputed from the registered head mask and ``s1_place`` in
+stage 2, so it is right after an alias resolution too.
 
 .. list-table:: Table bits and their update edges
    :header-rows: 1
@@ -257,22 +264,24 @@ coverage it arrived with. Older is recomputed from the registered head and ``s1_
    * - ``live``
      - set on table entry, cleared by retirement or by the decision of a killed quad
    * - ``claimed``
-     - set on the decision edge of the quad that matched it
+     - set on every edge while the quad that matched it is in stage 2, and by an alias update
    * - ``arrived``
-     - set on the decision edge (release or park), and for both tokens of an alias pair
+     - set on every edge while its quad is in stage 2, and for both tokens of an alias pair
    * - ``parked``
      - set on the update edge of a park, cleared on the update edge of a release from the
        hold buffer
    * - ``released``
      - set on the update edge of a release
    * - ``reserved``
-     - set on table entry or by an alias pair, cleared on the update edge of a release or kill
+     - set one edge after table entry, or by an alias pair, cleared on the update edge of a
+       release or kill
    * - ``recheck``
      - set by a wake (retirement of the awaited blocker, arrival at the position, fill done,
        replay result, blocker gone at the wait write, alias pairing) and by an aborted
-       re-decision on the update edge. Cleared by the pick and by the decision of a new quad
+       re-decision on the update edge. Cleared by the pick and on every edge while its new
+       quad is in stage 2. A wake on the same edge wins.
    * - ``alias_mark``
-     - set on table entry of an alias, cleared when the token is claimed
+     - set one edge after table entry of an alias, cleared when the token is claimed
    * - ``ambiguous``
      - set when an ambiguous quad parks under the entry, cleared by its pairing
 
@@ -283,13 +292,20 @@ blocker, which is chosen one edge after the decision and written to the entry on
 If that blocker has retired by the write edge, the quad is woken on it.
 
 Alias pairs and missing tokens
-   When stage 2 finds more than one matched token, the quad stays in stage 1 for three more
-   cycles: the 64-wide reductions of the pair (ambiguous and plain matches, their counts, the
-   oldest match, the ambiguous quad's record) load into registers, the resolution is chosen from
-   them, and the table is updated. The quad is then decided in stage 2 like a single match, one
-   edge after the update. When stage 2 finds no match while tokens are accepted but not yet in
-   the table, the quad stays in stage 1 and is compared again on every edge until its token has
-   entered. With no token in flight it is dropped and STATUS bit 8 is set.
+   A quad can match several tokens only while a token marked as an alias is live, so stage 1
+   records whether one was live (or entering) when it compared the quad. Such a quad is not
+   decided at once: the count of its matches and the 64-wide reductions of the pair (ambiguous
+   and plain matches, their counts and indices, the oldest match, the ambiguous quad's record)
+   load into registers. With one match the quad goes back to stage 2 two edges after it
+   entered. With several, the resolution is compared from the registered reductions, the chosen
+   vectors load, and the table is updated, one edge each, and the quad is then decided in
+   stage 2 like a single match, one edge after the update. When stage 2 finds no match while
+   tokens are accepted but not yet in the table, the quad stays in stage 2. Every token that
+   enters the table meanwhile is compared with it, one that shares its position joins
+   ``s1_same`` and ``s1_conflict`` (it is older than the quad's own token), and its own token is
+   taken into ``s1_match`` one edge after it enters, when its reservation bit is set. A token
+   that enters on the edge on which stage 1 loads is compared with the head the same way. With
+   no token in flight the quad is dropped and STATUS bit 8 is set.
 
 The edges of a new quad, with its token in the table and no stall:
 
@@ -298,7 +314,7 @@ Edge        Event
 ==========  ============================================================================
 *a*         quad in the ``quad_in`` output register
 *a* + 1     stage 1 loads, the head is popped
-*a* + 2     decision: release register or park request, ``claimed`` and ``arrived`` set
+*a* + 2     decision: release register or park request, ``claimed`` and ``arrived`` stand
 *a* + 3     update edge, first slot register loads, or the hold macro is written
 ==========  ============================================================================
 
