@@ -45,7 +45,7 @@ import rop_model as model
 #                 after the acceptance of [63:32], a token if [8] is set, else a quad
 #
 # Fields of the scoreboard review runs: TOKEN [64] alias, order_ready must stay low from the
-# sixth edge after its acceptance until its quad arrives; QUAD [232:217] quad ordinal + 1
+# seventh edge after its acceptance until its quad arrives; QUAD [232:217] quad ordinal + 1
 # that must be accepted first, [248:233] least cycles after that quad's acceptance; RUN flag
 # 32 same-sample spacing probe, [79:72] younger quad's acceptance - 128 relative to the
 # blocker's retirement, [80] blocker killed; flag 64 credit count, [95:88] 1 at distinct

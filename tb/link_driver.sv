@@ -256,8 +256,8 @@ module link_driver (
   endfunction
 
   // Check that no token is taken while an alias token lacks its quad. The alias enters the
-  // table four edges after its acceptance and order_ready is a flop, so tokens may still be
-  // taken up to the fifth edge.
+  // table four edges after its acceptance, its alias mark loads one edge later and
+  // order_ready is a flop, so tokens may still be taken up to the sixth edge.
   function automatic void check_alias_closed(input int token);
     if (alias_answered >= 0) begin
       $display("[%0.1f ns] link: token %0d accepted %0d edges after alias token %0d, whose quad arrived after %0d",
@@ -266,7 +266,7 @@ module link_driver (
       alias_answered = -1;
     end
     foreach (alias_waiting[index]) begin
-      if (cycle >= token_accept[alias_waiting[index]] + 6) begin
+      if (cycle >= token_accept[alias_waiting[index]] + 7) begin
         error($sformatf("token %0d (%h) accepted %0d edges after alias token %0d, whose quad has not arrived",
                         token, token_data[token], cycle - token_accept[alias_waiting[index]],
                         alias_waiting[index]));
