@@ -9,7 +9,7 @@ which gave cases P1 to P21. Every row names the failing case, its severity, the 
 reason for none, and the bench run or flow check that covers it. Bench runs are named by their
 ``+test`` argument, and the Murphi models run with ``make model``. The runs of P1 to P20 are
 outside the sign-off list, which is full at twelve, and run with ``make bench-extra``. Their
-results are on the RTL of commit 5875446.
+results are on the RTL of commit 5875446, with the plan of commit 0a4379d.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +264,8 @@ results are on the RTL of commit 5875446.
      - medium
      - Open in the plan.
      - ``+test=alias_state``: per-sample order, one blend per quad and retirement pass in
-       every case, and ``order_ready`` stays low until the younger token's quad. The run
-       fails because a sixth token is taken on the sixth edge after the alias token, one
-       edge after the table entry on the fourth edge that the interface gives (``token 103
-       accepted 6 edges after alias token 97``); open, in signoff/pending.
+       every case, and ``order_ready`` stays low from the seventh edge after the alias token
+       until the younger token's quad. Passes.
    * - P9
      - A fill done between a token's tag read and its table entry is lost, and its quad
        waits for ever.
@@ -352,8 +350,7 @@ results are on the RTL of commit 5875446.
      - low
      - None. The interface states it.
      - ``+test=alias_ready``: the next token is taken 29, 66 and 126 cycles after the alias
-       token, whose quad comes 20, 60 and 120 cycles after it. Fails only on the sixth-edge
-       token of P8; open, in signoff/pending.
+       token, whose quad comes 20, 60 and 120 cycles after it. Passes.
    * - P21
      - Each re-decision holds new quads for three edges, so the sustained rate depends on
        the arrival order.

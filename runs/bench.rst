@@ -42,24 +42,18 @@ Scoreboard review runs
 The review of the rebuilt scoreboard (cases P1 to P21 of the design review) added 17 runs of
 the same testbench, with their scenes from ``model/make_cases.py``. The sign-off list holds
 twelve runs at most and is full, so ``make bench-extra`` builds the testbench and runs them.
-On the RTL of commit 5875446 the build takes about 3 minutes on two threads and the 17 runs
-about 7 s together. Twelve pass and five fail::
+On the RTL of commit 5875446, with the plan of commit 0a4379d, the build takes about 3 minutes
+on two threads and the 17 runs 7.3 s together. Fourteen pass and three fail::
 
     bench-extra: +test=alias_early +seed=22: BENCH FAIL: 24 checks failed, the first at
       8718.5 ns: write-back of line 000000 beat 0: expected d0fe75c678fe76dd..., got
       d0fe75c673fe74e3...
-    bench-extra: +test=spacing +seed=26: BENCH FAIL: 3 checks failed, the first at 5798.5 ns:
-      younger quad accepted on w -1: its slot left 11 cycles after the older quad's slot for
-      a common sample, the interface gives at least 14
-    bench-extra: +test=alias_state +seed=28: BENCH FAIL: 14 checks failed, the first at
-      3400.5 ns: token 103 (67004004) accepted 6 edges after alias token 97, whose quad has
-      not arrived
-    bench-extra: +test=alias_ready +seed=40: BENCH FAIL: 5 checks failed, the first at
-      3269.5 ns: token 71 (47002005) accepted 6 edges after alias token 65, whose quad has
-      not arrived
     bench-extra: +test=alias_slots +seed=23: BENCH FAIL: 4 checks failed, the first at
       29540.5 ns: write-back of line 000006 beat 0: expected 578be0795d7fcf54..., got
       578be079587fd053...
+    bench-extra: +test=spacing +seed=26: BENCH FAIL: 3 checks failed, the first at 5798.5 ns:
+      younger quad accepted on w -1: its slot left 11 cycles after the older quad's slot for
+      a common sample, the interface gives at least 14
 
 .. list-table::
    :header-rows: 1
@@ -71,55 +65,55 @@ about 7 s together. Twelve pass and five fail::
      - Result
    * - ``alias_order``
      - P1
-     - 0.40
+     - 0.27
      - pass
    * - ``alias_early``
      - P2
-     - 0.28
+     - 0.25
      - fail, younger alias quads 1 to 3 cycles behind their tokens blended first
    * - ``alias_slots``
      - P3
-     - 0.44
+     - 1.53
      - fail, random rounds with a younger-first alias pair near the hold credit limit
    * - ``fill_wake``
      - P4
-     - 0.27
+     - 0.47
      - pass
    * - ``token_entry``
      - P5
-     - 0.23
+     - 0.36
      - pass
    * - ``spacing``
      - P6, P7
-     - 0.37
+     - 0.61
      - fail on the interface's 14-cycle figure (gaps of 11 to 13), the w + 7 bound passes
    * - ``alias_state``
      - P8
-     - 0.33
-     - fail on a token taken on the sixth edge after an alias token, order passes
+     - 0.36
+     - pass
    * - ``fill_lookup``
      - P9
-     - 0.66
+     - 0.63
      - pass
    * - ``pinning``
      - P10
-     - 0.35
+     - 0.37
      - pass
    * - ``reuse``
      - P12
-     - 0.33
+     - 0.32
      - pass
    * - ``head_pass``
      - P13
-     - 0.30
+     - 0.34
      - pass
    * - ``credits``
      - P14
-     - 0.31
+     - 0.32
      - pass
    * - ``redecision``
      - P15
-     - 0.21
+     - 0.10
      - pass
    * - ``stale_quad``
      - P17
@@ -127,22 +121,25 @@ about 7 s together. Twelve pass and five fail::
      - pass
    * - ``reset_edge``
      - P18
-     - 0.26
+     - 0.14
      - pass
    * - ``reset_redecision``
      - P19
-     - 2.19
+     - 0.89
      - pass
    * - ``alias_ready``
      - P20
-     - 0.19
-     - fail on the same sixth-edge token as ``alias_state``
+     - 0.08
+     - pass
 
-The times are for one run on one core of the shared machine, without the build. Each new
-check (the spacing figure and bound, the alias port check, the credit counts, the live-token
-bound and the transfer check at a core reset) was seen to fail once with its limit tightened
-by one, in a copy of the testbench that was not kept.
+The times are for one run on one core of the shared machine, without the build. The same
+results came with five other seeds for every run. Each new check (the spacing figure and bound,
+the credit counts, the live-token bound and the transfer check at a core reset) was seen to
+fail once with its limit tightened by one, in a copy of the testbench that was not kept. The
+alias port check failed on this RTL while its window followed the earlier plan, in which the
+alias mark loaded on the table entry edge. It now allows a token on the sixth edge after an
+alias token, as the plan of 0a4379d gives.
 
-``make bench`` on the same commit passes 16 of 16 bench items in 96 s, with
+``make bench`` on the same commit passes 16 of 16 bench items in 53 s, build included, with
 ``bench_same_sample_loop_cycles=15`` and the other figures as above. Its lock check fails,
 because the limits file of this branch predates the locked one.
