@@ -140,17 +140,6 @@ package ordering_pkg;
     return above;
   endfunction
 
-  // Entries older than the one at index, in the circular table that starts at head
-  function automatic logic [63:0] older_than (input logic [5:0] head, input logic [5:0] index);
-    logic [63:0] from_head;
-    logic [63:0] below_index;
-    for (int i = 0; i < 64; i++) begin
-      from_head[i]   = (6'(i) >= head);
-      below_index[i] = (6'(i) < index);
-    end
-    return (head <= index) ? (from_head & below_index) : (from_head | below_index);
-  endfunction
-
   // set index and tag of a quad position
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [5:0] set_of (input logic [11:0] qx, input logic [11:0] qy);
