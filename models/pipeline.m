@@ -1268,9 +1268,6 @@ cover "a quad is in the decision while another issues"
 cover "a parked quad is re-decided"
   deciding != 0 & deciding_again;
 
-cover "a picked quad is read while a new quad is in the decision"
-  reading != 0 & deciding != 0 & !deciding_again;
-
 cover "a slot is about to be held for a same-word write"
   issuing != 0
   & exists j: primitive_t do

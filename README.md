@@ -24,7 +24,10 @@ of that run for time (`make signoff ECO=0`). The first and second passes
 the IR drop at the hold macros and the clock figures.
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
-a report, a review row or a failing test.
+a report, a review row or a failing test. The scoreboard has been changed since, because the
+third pass's sign-off setup report read -235.9 ps at SS on its pick path. It now picks, reads,
+compares and decides in separate cycles, which lengthens the same-sample loop from 13 to 14
+cycles (`runs/scoreboard_timing.rst`).
 
 ## Targets and results
 
