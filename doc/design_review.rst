@@ -9,7 +9,7 @@ which gave cases P1 to P21. Every row names the failing case, its severity, the 
 reason for none, and the bench run or flow check that covers it. Bench runs are named by their
 ``+test`` argument, and the Murphi models run with ``make model``. The runs of P1 to P20 are
 outside the sign-off list, which is full at twelve, and run with ``make bench-extra``. Their
-results are on the RTL of commit 5875446, with the plan of commit 0a4379d.
+results are on the RTL of commit 5060969, with the plan of commit 0a4379d.
 
 .. list-table::
    :header-rows: 1

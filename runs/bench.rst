@@ -42,8 +42,9 @@ Scoreboard review runs
 The review of the rebuilt scoreboard (cases P1 to P21 of the design review) added 17 runs of
 the same testbench, with their scenes from ``model/make_cases.py``. The sign-off list holds
 twelve runs at most and is full, so ``make bench-extra`` builds the testbench and runs them.
-On the RTL of commit 5875446, with the plan of commit 0a4379d, the build takes about 3 minutes
-on two threads and the 17 runs 7.3 s together. Fourteen pass and three fail::
+On the RTL of commit 5060969, with the plan of commit 0a4379d, the build takes about 3 minutes
+on two threads and the 17 runs 7.3 s together. Fourteen pass and three fail, as on the RTL of
+5875446 before it::
 
     bench-extra: +test=alias_early +seed=22: BENCH FAIL: 24 checks failed, the first at
       8718.5 ns: write-back of line 000000 beat 0: expected d0fe75c678fe76dd..., got
@@ -140,6 +141,6 @@ alias port check failed on this RTL while its window followed the earlier plan, 
 alias mark loaded on the table entry edge. It now allows a token on the sixth edge after an
 alias token, as the plan of 0a4379d gives.
 
-``make bench`` on the same commit passes 16 of 16 bench items in 53 s, build included, with
+``make bench`` on the same commit passes 16 of 16 bench items in 44 s, build included, with
 ``bench_same_sample_loop_cycles=15`` and the other figures as above. Its lock check fails,
 because the limits file of this branch predates the locked one.
