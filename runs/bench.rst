@@ -43,7 +43,7 @@ The review of the rebuilt scoreboard (cases P1 to P21 of the design review) adde
 the same testbench, with their scenes from ``model/make_cases.py``. The sign-off list holds
 twelve runs at most and is full, so ``make bench-extra`` builds the testbench and runs them.
 On the RTL of commit 5060969, with the plan of commit 0a4379d, the build takes about 3 minutes
-on two threads and the 17 runs 7.3 s together. Fourteen pass and three fail, as on the RTL of
+on two threads and the 17 runs 4.1 s together. Fourteen pass and three fail, as on the RTL of
 5875446 before it::
 
     bench-extra: +test=alias_early +seed=22: BENCH FAIL: 24 checks failed, the first at
@@ -66,71 +66,71 @@ on two threads and the 17 runs 7.3 s together. Fourteen pass and three fail, as 
      - Result
    * - ``alias_order``
      - P1
-     - 0.27
+     - 0.23
      - pass
    * - ``alias_early``
      - P2
-     - 0.25
+     - 0.21
      - fail, younger alias quads 1 to 3 cycles behind their tokens blended first
    * - ``alias_slots``
      - P3
-     - 1.53
+     - 0.58
      - fail, random rounds with a younger-first alias pair near the hold credit limit
    * - ``fill_wake``
      - P4
-     - 0.47
+     - 0.15
      - pass
    * - ``token_entry``
      - P5
-     - 0.36
+     - 0.11
      - pass
    * - ``spacing``
      - P6, P7
-     - 0.61
+     - 0.20
      - fail on the interface's 14-cycle figure (gaps of 11 to 13), the w + 7 bound passes
    * - ``alias_state``
      - P8
-     - 0.36
+     - 0.12
      - pass
    * - ``fill_lookup``
      - P9
-     - 0.63
+     - 0.21
      - pass
    * - ``pinning``
      - P10
-     - 0.37
+     - 0.23
      - pass
    * - ``reuse``
      - P12
-     - 0.32
+     - 0.14
      - pass
    * - ``head_pass``
      - P13
-     - 0.34
+     - 0.13
      - pass
    * - ``credits``
      - P14
-     - 0.32
+     - 0.14
      - pass
    * - ``redecision``
      - P15
-     - 0.10
+     - 0.16
      - pass
    * - ``stale_quad``
      - P17
-     - 0.25
+     - 0.20
      - pass
    * - ``reset_edge``
      - P18
-     - 0.14
+     - 0.16
      - pass
    * - ``reset_redecision``
      - P19
-     - 0.89
+     - 1.02
      - pass
    * - ``alias_ready``
      - P20
-     - 0.08
+     - 0.09
      - pass
 
 The times are for one run on one core of the shared machine, without the build. The same
