@@ -181,9 +181,13 @@ buffer may enter, and on 17 scan inputs fed by collar flops' kept nets (worst -4
 input hold therefore needs the macros clocked ahead of their flops by a branch designed for it,
 which neither tree has.
 
-Setup repair after the tree (``4_1_cts``) on ``p4b`` was stopped after 68 minutes at its first
-progress line (-340.4 ps, TNS -58.9 ns), on ``u_issue.u_slot_gate_clone`` enables: the 417
-copies of the split clock gates spread each gate's enable over several clusters.
+Setup repair after the tree (``4_1_cts``, 8 threads) did not converge: on ``p4b`` it was stopped
+after 68 minutes at its first progress line (-340.4 ps, TNS -58.9 ns), and on ``p4c`` after 42
+minutes (-345.6 ps, TNS -52.6 ns, 1,775 endpoints), both on ``u_issue.u_slot_gate_clone`` enables.
+The 417 copies of the split clock gates spread each gate's enable over several clusters, and
+their gating checks count from the gate's earlier clock. The third pass, with 131 copies, took 68
+minutes in all to -13.06 ps. Whether the 16-sink clusters or the calibrated estimates slow the
+repair is not yet known.
 
 ECO stage
 ---------

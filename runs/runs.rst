@@ -280,8 +280,8 @@ of their own.
      - SS insertion 444.6 ps, skew 149.0 ps
    * - ``p4c``, ``p4b``'s placement with the landed tree, hold repair alone (8 threads)
      - clock tree
-     - -345.6 (before setup repair)
-     - 
+     - -345.6 (setup repair stopped after 42 min at its first progress line)
+     - -52.6
      - -69.3 after 875 hold buffers (1,177 endpoints below 0 at FF, 1,160 at SRAM pins)
      - not routed
      - not routed
