@@ -385,8 +385,32 @@ of their own.
      - 
      - 
      - started 09:48, stopped 11:56
+   * - ``t11``, floorplan to global route (``p9c``'s synthesis, flow of e916bf1, hold pair's channel and tag gap at 24 um, 4 threads)
+     - global route
+     - -36.4 (-115.9 before the first repair)
+     - -0.10
+     - -21.7
+     - 0
+     - not routed
+     - 5_0 918 s, 5_1 579 s; east clock without detour
+   * - ``t11b``, the same with the tag gap at 14 um
+     - global route
+     - -123.4
+     - -25.93
+     - -17.8
+     - 0
+     - not routed
+     - port paths ``l2_req_ready``, ``quad_valid``; east clock detour back (+27.7 ps)
+   * - ``t11c``, the hold pair's channel at 14 um, tag gap at 24 um
+     - global route
+     - -19.6 (-38.6 before the first repair)
+     - -0.06
+     - -13.9
+     - 0
+     - not routed
+     - 5_0 454 s; worst a scoreboard entry flop into the tag's address
 
-Records: ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``release_1_0.rst`` (the release run), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

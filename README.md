@@ -62,6 +62,15 @@ global route ends at -42.9 ps (TNS -0.40 ns) with hold at -22.5 ps. A buffer on 
 crowded the macros' pins and cost about 100 ps at global route. A release run of 3dac0ff, which
 buffered all of them, was stopped in global route for that reason, so no release run has ended.
 
+A seventh pass read two causes on `t10t` (`runs/seventh_pass.rst`). Detailed routing stalls in
+one 20 um window at the south mouth of the hold macros' channel, above the tag macro, where the
+scoreboard's and hold buffer's cells fill 92% of an 8 um bin with 1,352 signal pins. The same
+crowding makes global routing take the H-tree's level-2 net round the tag macro, 27.9 ps later
+than estimated, so the quad input, tag and hold buffer flops come up to 36 ps late, which is most
+of `t10t`'s -42.9 ps. Of three floorplan trials judged at global route, `t11c` (a 24 um gap
+between the hold and tag macros) removed the detour and ended at -19.6 ps (TNS -0.06 ns) and
+-13.9 ps of hold; it has not been routed, so the flow is unchanged.
+
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
 flush and a BIST start with traffic between them lost dirty lines, seen in the message model and
