@@ -865,7 +865,8 @@ leaves a band of 140.40 - 2 x 33.6 = 73.2 um between the rows for the lanes, the
 The east strip, 224.640 - 122.88 = 101.76 um wide, holds the quad and order inputs, the tag unit,
 the scoreboard, the hold macros and the tag macro. The four hold macros form two facing pairs
 across 14 um channels, one pair above the other around the middle of the strip, and the tag macro
-sits 14 um below them. The ring station and the BIST engine sit at the south-east of the band,
+sits 24 um below them, so that the clock tree's net to the strip's east half passes between them
+(at 14 um, global routing took it round the tag macro; seventh pass record). The ring station and the BIST engine sit at the south-east of the band,
 beside their pins. The die is 2.16 um larger than the core at the north and south edges, to keep
 the core's straps clear of the pins, and 3.456 um at the east and west edges, so that the die
 keeps the 1.6:1 aspect. The floorplan check script holds the placed design to the channel

@@ -167,7 +167,10 @@ for {set pair 0} {$pair < 2} {incr pair} {
     -location [list [expr {$hold_left + $hold_width + $channel}] $y] -orientation R0
 }
 set tag_left [expr {$hold_left + ($hold_block_width - $tag_width) / 2}]
-set tag_bottom [expr {$hold_bottom - $channel - $tag_height}]
+# The tag macro stands TAG_GAP below the hold macros. With a bank channel's 14 um there, the cells
+# of the hold channel's mouth crowded the gap, and global routing took the H-tree's net to the east
+# quadrant round the tag macro, 27.9 ps late; 24 um removed the detour on the trial t11c.
+set tag_bottom [expr {$hold_bottom - $::env(TAG_GAP) - $tag_height}]
 place_macro -macro_name [lindex $tag_macros 0] -location [list $tag_left $tag_bottom] -orientation R0
 
 foreach name [concat $data_macros $hold_macros $tag_macros] {

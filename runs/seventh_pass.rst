@@ -141,8 +141,8 @@ channel. Moving the tag macro 10 um south lengthened the tag's address paths (``
 path after the first repair).
 
 No trial was routed in detail, since the release run held the memory that a detailed route
-needs, and the flow is unchanged. The next pass's candidates: ``t11c``'s wider gap between the
-hold and tag macros, the H-tree's buffers kept out of macro channels, the scoreboard's gated entry
+needs. ``t11c``'s gap entered the flow after this record's release run (the floorplan setting
+``TAG_GAP``, 24 um), on its global-route figures alone. The next pass's candidates: the H-tree's buffers kept out of macro channels, the scoreboard's gated entry
 flops (the latest sinks in every trial, 30 to 44 ps above their estimate at global route), and a
 cap on the cell density at the hold channel's mouth. Each is to be judged by the router's
 violations in the window above as well as at global route.

@@ -69,7 +69,8 @@ crowding makes global routing take the H-tree's level-2 net round the tag macro,
 than estimated, so the quad input, tag and hold buffer flops come up to 36 ps late, which is most
 of `t10t`'s -42.9 ps. Of three floorplan trials judged at global route, `t11c` (a 24 um gap
 between the hold and tag macros) removed the detour and ended at -19.6 ps (TNS -0.06 ns) and
--13.9 ps of hold; it has not been routed, so the flow is unchanged.
+-13.9 ps of hold. That gap is now in the flow (`TAG_GAP`, 24 um), judged at global route only:
+no build of it has been routed.
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
