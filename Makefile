@@ -80,7 +80,11 @@ place: $(BUILD)/3_place.odb
 settings = $(shell mkdir -p $(BUILD); echo "$(2)" | cmp -s - $(BUILD)/$(1).settings || echo "$(2)" > $(BUILD)/$(1).settings)$(BUILD)/$(1).settings
 SYNTH_SETTINGS := $(call settings,synth,LANES=$(LANES) SYNTH_VT=$(SYNTH_VT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
 FLOORPLAN_SETTINGS := $(call settings,floorplan,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) BANK_CHANNEL=$(BANK_CHANNEL) TAG_GAP=$(TAG_GAP) MACRO_HALO=$(MACRO_HALO))
-ROUTE_END_ITER ?= 64
+# Detailed routing ends after 40 iterations. The seventh pass's release run reached one violation
+# at iteration 32 (2 h 13 min) and kept it through iteration 52; iteration 53 then ran for over
+# 50 minutes on that one violation (runs/release_1_0.rst). A violation left at the end fails the
+# sign-off's routing check, where it stays visible, instead of keeping the run from ending.
+ROUTE_END_ITER ?= 40
 ROUTE_SETTINGS := $(call settings,route,ROUTE_END_ITER=$(ROUTE_END_ITER))
 PLACE_SETTINGS := $(call settings,place,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) REPAIR_DONT_USE=$(REPAIR_DONT_USE))
 

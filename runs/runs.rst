@@ -409,6 +409,14 @@ of their own.
      - 0
      - not routed
      - 5_0 454 s; worst a scoreboard entry flop into the tag's address
+   * - release attempt, ``make signoff THREADS=10`` on a clean clone of e916bf1
+     - detailed route, stopped
+     - -42.9 at the second global route (equal to ``t10t``)
+     - -0.40
+     - -22.5
+     - 0
+     - 1 router violation from iteration 32 (2 h 13 min) on
+     - started 14:55, stopped 19:40 in iteration 53; 36.8 GB
 
 Records: ``release_1_0.rst`` (the release run), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL

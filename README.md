@@ -132,9 +132,15 @@ and skew, and the SRAM input hold misses by up to 15.9 ps at FF. The scoreboard'
 survives with an argument in `runs/bench.rst`. On the sixth pass's trial `t10t`, global route
 reads -42.9 ps at SS on the quad input FIFO's read pointer into the scoreboard's stage 1, the
 tree's estimate misses insertion (378.9 ps) and skew (93.6 ps), and the H-tree's level-4 nets
-carry 137 clock pins over the slew limit on that estimate. No release run has ended: the one
-started this pass was stopped in global route (`runs/sixth_pass.rst`), and the release (issue 12)
-waits for a clean `make signoff`.
+carry 137 clock pins over the slew limit on that estimate. On the seventh pass's trial `t11c`
+(the tag macro 24 um below the hold macros, now in the flow), global route reads -19.6 ps, TNS
+-0.06 ns and -13.9 ps of hold; it has not been routed. No release run has ended. The sixth
+pass's was stopped in global route (`runs/sixth_pass.rst`). The seventh pass's, `make signoff
+THREADS=10` on a clean clone of e916bf1 (`runs/release_1_0.rst`), routed down to one violation
+in 2 h 13 min, kept it through iteration 52 and then spent over an hour in iteration 53; it was
+stopped at 4 h 45 min, before its sign-off run, since it could not end within the session. Detailed routing at the hold channel's mouth is what keeps a clean
+`make signoff` from ending within a session, and the release (issue 12) waits for that window to
+be thinned.
 
 ## Layout of the repository
 
@@ -179,6 +185,8 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Set `THREADS` to pin the thread count of the OpenROAD steps; runs repeat exactly at a fixed count.
+`ROUTE_END_ITER` (40 by default) bounds detailed routing's iterations, so that a run ends; a
+violation left at the end fails the sign-off's routing check (`runs/release_1_0.rst`).
 `ECO=0`, the default since the ECO stage's routing has not fit in three attempts (`signoff/pending`, row
 `eco_route`), takes the routed database to finishing without the ECO stage; `ECO=1` runs the stage.
 A dry run (`make -n`) of `signoff` prints its commands and runs none.
