@@ -4,7 +4,7 @@ Seventh pass: the routing hotspot and the east clock detour, read on ``t10t``
 This pass ran the release (``release_1_0.rst``) and, beside it, read two causes on the sixth
 pass's trial ``t10t`` (main's synthesis ``p9c``, flow of 9d6376f, the same figures up to global
 route as the release run): where detailed routing stalls, and why the east side's flops come late
-at global route. Three floorplan trials from the same synthesis were judged at global route. The
+at global route. Three floorplan trials from the same synthesis were judged at global route, and a fourth at placement. The
 scripts of this record ran outside the repository on scratch copies of the databases; figures are
 at SS.
 
@@ -17,6 +17,8 @@ Build       Flow                                                             Rea
             of 14, and the tag macro 24 um below the hold macros
 ``t11b``    the hold pair's channel at 24 um, the tag macro where it was     global route
 ``t11c``    the hold pair's channel at 14 um, the tag macro 24 um below      global route
+``t12``     ``t11c`` with a partial placement blockage below the hold        placement (stopped,
+            macros                                                           DPL-0033)
 ==========  ===============================================================  ==========================
 
 The routing hotspot
@@ -139,6 +141,15 @@ latest flops are now the scoreboard's gated entry flops behind delay buffers (up
 more of the scoreboard's logic into it, and its densest bins (85 to 99%) now lie inside the
 channel. Moving the tag macro 10 um south lengthened the tag's address paths (``t11``'s worst
 path after the first repair).
+
+A fourth trial, ``t12`` (``t11c``'s floorplan with a partial placement blockage of 50% maximum
+density over the gap below the hold macros, x 164 to 190.5 um), was judged at placement. After
+global placement and the collar and port register moves, the densest bins of ``t11c`` and ``t12``
+are the same: inside the hold pair's channel (x 176 to 184, y 56 to 64 um, 103% and 1,280 and
+1,275 pins before legalisation) and beside the tag macro's pins (x 160 to 168, y 24 to 32 um, 98%
+and 95%). Both lie where the flow moves collar flops to their macro pins, and the blockage does
+not reach them. Detailed placement of ``t12`` stopped with DPL-0033, so a hard partial blockage
+does not serve; the crowding has to be met where the collar flops and their logic gather.
 
 No trial was routed in detail, since the release run held the memory that a detailed route
 needs. ``t11c``'s gap entered the flow after this record's release run (the floorplan setting
