@@ -66,7 +66,7 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS     := $(BUILD)/logs
 
-.PHONY: stamp restamp synth synth-units floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
+.PHONY: stamp restamp synth synth-units floorplan grid global scan place grt clock-report clock-report-faults signoff own-checks final-floorplan place-reports cts route finish eco ci ci-flow early check-floorplan check-floorplan-faults clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -277,7 +277,10 @@ signoff: $(BUILD)/6_final.gds handoff-views
 	$(submake) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: clock-report check-chains scan-sim checks
+# The final floorplan check is a prerequisite of its own, so that 'make -k own-checks' runs it when
+# another check fails; as the recipe of own-checks it was skipped on the release run of e9bfc39
+own-checks: clock-report check-chains scan-sim checks final-floorplan
+final-floorplan: $(BUILD)/6_final.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
 
 # Stages judged by their inputs' content: 'make stamp' after a build notes every committed file's
