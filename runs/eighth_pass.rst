@@ -102,3 +102,37 @@ of user time, against 7 min 58 s and 655 s, in 431 iterations against 426) and t
 ran at four threads beside a release run's detailed routing at ten, so the user times show more
 work in both stages; what the extra repair work is has not been read. The change entered the flow
 on these figures; detailed routing, where the hotspot stalled, has not yet run on it.
+
+A detailed route of ``t13`` at five threads (cores apart from the release run's) started after
+the run of e9bfc39 had routed, and was stopped 46 min in, at 40% of its first iteration, so that
+the release run's detailed routing had the memory; none of its figures counts.
+
+Hold in shift after the tree
+----------------------------
+
+The run of e9bfc39 misses hold in ``shift`` at FF by 20.4 ps on 117 endpoints, on the ring
+station's request data into the D pins of the core port's capture registers (``ring_clk`` to
+``clk``). The flow repairs hold in ``shift`` once, at the tree stage (``4_2_cts_shift``: 275
+endpoints, 129 buffers, -122.4 ps to -6.2 ps on the placement estimate), and the global route
+stages repair hold in the functional constraints only. A trial on ``t13``'s second global route
+read ``shift`` at SS and FF on the global route (``shift_grt.tcl``, outside the repository):
+
+=====================================  ===========================================================
+Figure                                 ``t13``
+=====================================  ===========================================================
+``shift`` hold before repair           -18.55 ps (``u_ring_core_port.captured_data[5]/D``), then
+                                       bank macros' ``wdata_in`` at -8.5 ps
+repair_hold, incremental route         469 endpoints, 148 buffers
+``shift`` hold after repair            -8.54 ps, all of it at bank macros' ``wdata_in``
+functional setup on a new global       -47.12 ps (TNS -0.19 ns), against -6.00 ps (TNS -0.01 ns)
+route, worst of SS, TT, FF                             on the same global route of ``t13``'s own database
+functional hold, worst corner          -4.47 ps, against -22.47 ps
+=====================================  ===========================================================
+
+So a second ``shift`` repair would close the crossing's D pins but cost the functional mode about
+41 ps of setup, on paths not yet read. While ``scan_en`` is 1 every scan flop's multiplexer selects
+SI, so the D pins' checks in ``shift`` time paths that the mode does not capture; the functional
+mode holds the same crossing to 1 ns (``set_max_delay``), met by 389 ps on the run of e9bfc39,
+which carries the tree stage's shift hold buffers (``hold19468`` to ``hold19470`` on
+``captured_data[18]``). The candidates for the next pass are a repair that serves the SI pins
+alone, or a reasoned exception on the D pins in ``shift``; neither is in the flow.
