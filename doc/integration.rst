@@ -7,10 +7,10 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-**The slice is not signed off.** Unless a figure on this page names another run, it comes from
-the third pass (the routed database ``6_final.odb`` of ``make signoff ECO=0``, record
-``runs/third_pass.rst``), whose sign-off run ended in SIGNOFF OPEN. The views are built from that database, and they will be
-built again from the database that passes.
+**The slice is not signed off.** Every figure on this page comes from release 1.0, the run of
+``make signoff THREADS=10`` on a clean checkout of commit 3151f92 (record
+``runs/release_1_0.rst``), whose sign-off run ended in SIGNOFF OPEN (26 checks pass; ``slack`` and ``electrical`` open). The views are that
+run's, and they will be built again from the run that passes.
 
 Views
 -----
@@ -50,28 +50,28 @@ read-back failing on a truncated abstract, timing model and GDS.
    * - ``rop_slice.gds``
      - layout with fill and decap cells, register files as empty cells
      - the flow's GDS stage
-     - 154 MB
+     - 162 MB
    * - ``rop_slice.v``
      - netlist without taps, fill and decap
      - the flow's finishing stage
-     - 13.4 MB
+     - 13.1 MB
    * - ``rop_slice_physical.v``
      - netlist of every cell, with supply pins
      - ``handoff/netlist.tcl``
-     - 24.3 MB
+     - 23.6 MB
    * - ``spef/rop_slice_SS.spef``, ``_TT``, ``_FF``
      - parasitics that the sign-off run extracted
      - sign-off run
-     - 197 MB each
+     - 206 MB each
    * - ``sdc/rop_slice_MODE_CORNER.sdc``
      - constraints of ``func``, ``mbist`` and ``shift`` as the sign-off run read them
      - sign-off run
      - 0.4 MB each
 
-The first four are committed in ``handoff/views``. Their copies there come from the third pass's
-database. The others stay in ``build/handoff`` and are never committed. On that database
-``make handoff`` took 7 min 20 s from an empty ``build/handoff`` with three threads, and no session
-needed more than 1.9 GB.
+The first four are committed in ``handoff/views``, as the release run built them. The others stay
+in ``build/handoff`` and are never committed. In the run of e9bfc39, which built the same views,
+the small views took 3 min 21 s before the sign-off run and the rest with the read-back 1 min 40 s
+after it, at ten threads, and no session needed more than 1.8 GB.
 
 The sign-off run extracts the layout once, with OpenROAD's extractor and the kit's one set of RC
 rules, and times SS, TT and FF on that one SPEF, so the three SPEF files are the same. The timing
@@ -109,14 +109,14 @@ The supply pins are the M9 straps of the block's mesh: 11 of VDD and 11 of VSS, 
 the full height of the die. The VSS straps are centred at x = 7.456 + 21.6k um and the VDD straps
 at x = 9.456 + 21.6k um (k = 0 to 10). Connect them on M9, or from the layer above through V9.
 
-The sign-off run put the slice's power at 196.3 mW at TT on the sustained workload. The static
-IR drop inside the slice, with ideal supplies on every M9 strap, is 1.83% (12.8 mV) on VDD and
-2.21% (15.5 mV) on VSS, both at the SRAM clock buffer of bank 6 on the core's north edge. The
-specification allows 2% (14 mV) on each net for the chip and the slice together, so the slice
-alone already takes 91% of the VDD budget and more than the whole VSS budget. Until that miss is
-closed, no drop is left for the chip's grid on VSS, and on VDD you have 1.2 mV. The register
-files' power rests on their typical views and the specification's 3 mW and 1 mW per macro, so
-both figures are estimates.
+The sign-off run put the slice's power at 200.2 mW at TT on the sustained workload, 166.0 mW of
+it in the macros. The static IR drop inside the slice, with ideal supplies on every M9 strap, is
+1.52% (10.6 mV) on VDD at the hold macro ``u_hold_buffer.g_macro[2]`` (167.2, 80.9 um) and 1.50%
+(10.5 mV) on VSS at ``u_hold_buffer.g_macro[0]`` (167.2, 63.4 um). The specification allows 2%
+(14 mV) on each net for the chip and the slice together, so the slice takes 76% of the VDD budget
+and 75% of the VSS budget, and leaves 3.4 mV on VDD and 3.5 mV on VSS for the chip's grid. The
+register files' power rests on their typical views and the specification's 3 mW and 1 mW per
+macro, so both figures are estimates.
 
 Clock
 -----
@@ -127,26 +127,28 @@ southwest corner. The slice's own tree carries the clock from the pin to every f
 clock pin.
 
 The project's clock report measured insertion delay and skew over every sink, flops and SRAM
-clock pins together, on the third pass's routed database with extracted parasitics
+clock pins together, on the release run's routed database with extracted parasitics
 (``make clock-report`` on ``6_final.odb``):
 
-======  =============  ==========  ======================  ======================
-Corner  Insertion      Skew        Mean register arrival   Model's clock tree path
-======  =============  ==========  ======================  ======================
-SS      362.8 ps       89.4 ps     295.1 ps                229.1 to 322.9 ps
-TT      294.5 ps       76.7 ps     237.3 ps                186.4 to 266.5 ps
-FF      260.9 ps       71.0 ps     208.7 ps                164.9 to 238.8 ps
-======  =============  ==========  ======================  ======================
+======  =========  ========  ==============  ===================  ====================  ===================
+Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
+                             alone           arrival                                    tree path
+======  =========  ========  ==============  ===================  ====================  ===================
+SS      404.3 ps   139.6 ps  82.1 ps         343.9 ps             264.7 to 331.7 ps     222.0 to 362.4 ps
+TT      329.8 ps   122.9 ps  79.3 ps         270.6 ps             206.9 to 261.3 ps     176.9 to 300.0 ps
+FF      293.6 ps   116.8 ps  80.3 ps         233.4 ps             176.8 to 225.1 ps     153.4 to 269.9 ps
+======  =========  ========  ==============  ===================  ====================  ===================
 
-The limits are 350 ps and 80 ps, so the slice misses both at SS and meets them at TT and FF. The
-mean register arrival is the sign-off run's reference for the port budgets. The last column is the
+The limits are 350 ps and 80 ps: the slice misses insertion at SS and skew at every corner. The
+tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
+clock pins are the early end of the skew. The mean register arrival is the sign-off run's reference for the port budgets. The last column is the
 spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
 models leave out the driving cell that the constraints put on the ``clk`` pin, which the clock
 report and the sign-off run count, and they take register clock pins only, so their figures are
 lower than the clock report's.
 
-``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its registers see it on
-average 105.6 ps after the pin at SS, 80.1 ps at TT and 67.3 ps at FF (sign-off run).
+``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
+average 126.1 ps after the pin at SS, 94.0 ps at TT and 77.9 ps at FF (sign-off run).
 
 Port budgets
 ------------
@@ -155,7 +157,7 @@ The budgets are the external input and output delays that the sign-off run held 
 They count from the mean clock arrival at the slice's registers, not from the ``clk`` pin, so
 they assume that the chip clocks the registers on the other side of each link at that same time.
 Balance the chip's tree to the slice's insertion delay above, and the budgets apply as given. The
-port registers of ``clk`` lie within 40.5 ps of that mean at SS (limit 50 ps, sign-off run).
+port registers of ``clk`` lie within 33.3 ps of that mean at SS (limit 50 ps, sign-off run).
 
 =======  ==============================================  ========  ==================  =========
 Edge     Ports                                           Clock     Input and output    Minimum
@@ -189,9 +191,12 @@ output arc counts from the clock pin and contains the slice's own insertion dela
 model's header states. The header also lists the port budgets above. ``write_timing_model``
 lists VDD and VSS as input pins with no arc, so a netlist for timing can leave them open.
 
-The sessions that wrote the models read the sign-off run's worst setup and hold slacks of the
-functional mode at SS (-235.9 and +32.7 ps) and TT (+43.7 and +13.9 ps) exactly, and at FF
-+142.8 and -2.9 ps against +142.2 and -2.9 ps, where the worst setup path starts at an input.
+The sessions that wrote the models read the sign-off run's worst hold slack of the functional
+mode exactly at each corner (+38.1 ps at SS, +14.6 ps at TT, -6.3 ps at FF), but not its worst
+setup slack: -80.2 ps against -70.2 ps at SS, +81.1 against +119.3 ps at TT and +181.2 against
++176.1 ps at FF. The models' sessions leave the driving cell off the clock ports, which changes the
+clock's edge at the root, and the difference has not been traced further, so take the setup arcs
+as within about 40 ps of the sign-off run's timing.
 The register files have a typical view only, derated by 10%, so every arc through them is an
 estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
 shift modes, time the netlist with the SPEF and the SDC of that mode.
@@ -220,22 +225,30 @@ reset alone does.
 What the sign-off run covered
 -----------------------------
 
-The third pass's sign-off run (``make signoff ECO=0``) ran every check of the ``signoff``
-command on the routed database and ended in SIGNOFF OPEN: 24 checks pass, and four are open.
+The release run's sign-off run ran every check of the ``signoff`` command on the routed database
+and ended in SIGNOFF OPEN (26 checks pass; ``slack`` and ``electrical`` open). Two checks are open:
 
 ==========  ====================================================================================
 Check       Result
 ==========  ====================================================================================
-slack       Setup at SS misses by 235.9 ps in ``func`` and ``mbist`` (1,195 endpoints, in the
-            scoreboard) and by 84.7 ps at the output ``l2_req_data[251]``. Hold at FF misses by
-            2.9 ps on 13 endpoints, and by 4.2 ps in ``shift`` on 16.
-electrical  112 pins exceed the 320 ps slew limit at SS, and one pin its capacitance limit.
-clocks      Clock pin slew at TT reaches 103.7 ps on 40 of 14,062 pins, against 60 ps.
-ir          The static drop on VSS is 2.21%, against 2%.
+slack       Setup at SS misses by 70.2 ps in ``func`` and ``mbist`` (19 endpoints, TNS -0.48 ns):
+            a gated scoreboard entry flop into the tag's address register, and the tag's stage
+            valid into the scoreboard's conflict register. The output
+            ``l2_req_addr[2]`` misses by 26.5 ps at SS. Hold at FF misses by 6.3 ps on 116
+            endpoints in ``func`` and ``mbist`` (bank macros' write data inputs and ring station
+            flops), and by 20.4 ps in ``shift`` on 117 endpoints, on the ring station's paths into
+            the D pins of the core port's capture registers, whose ``ring_clk`` launch comes
+            early; while ``scan_en`` is 1 those D pins are not selected.
+electrical  30 pins exceed the 320 ps slew limit at SS, the worst 347.9 ps at a scoreboard entry
+            gate's enable. No pin exceeds its capacitance limit.
 ==========  ====================================================================================
 
-Routing, DRC, LVS, the netlist's equivalence with the RTL (with ``scan_en`` at 0), the gate-level
-bench, crossings, the power grid, placement and the constraints pass. The sign-off run does not
+The project's own checks add two misses: the clock report above (insertion at SS, skew at every
+corner) and the starting utilization, 55.54% against 54% +-1 point, with the outline held at its
+frozen size. Routing, DRC, LVS, IR drop, power, the clock tree's pin slew and port skew, the netlist's
+equivalence with the synthesised netlist and with the RTL (with ``scan_en`` at 0), the gate-level
+bench, crossings, the power grid, placement, the constraints and the hand-off views' comparison
+pass. The sign-off run does not
 cover the following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS
@@ -245,15 +258,14 @@ cover the following, and you must allow for them:
   to the cells' pins and extracted no device.
 * The timing models are not compared with the layout. No capture mode of scan is timed, and no
   test pattern set comes with the slice.
-* That run compared no hand-off view. The ``rebuilt`` check now compares the four committed views
-  with those just built, and ``signoff run signoff/rop_slice.toml --only rebuilt`` passed on the
-  views of this page (6 of 6 items).
+* The ``rebuilt`` check compares the four committed views with those just built; the release
+  run's own views are the committed ones.
 
 Scan test
 ---------
 
 The slice has 16 scan chains of SDFH flops, from ``scan_in[n]`` to ``scan_out[n]`` on the south
-edge, 878 to 879 flops each (14,060 in all). ``rop_slice_test_map.txt`` lists every chain's flops
+edge, 918 to 919 flops each (14,694 in all). ``rop_slice_test_map.txt`` lists every chain's flops
 in shift order by instance name, position 1 next to ``scan_in``, with its lockup latches. The SRAM
 macros are not in the chains. BIST covers them, and their capture flops are scanned.
 
@@ -263,7 +275,7 @@ at 1, which selects every flop's scan input and opens every clock gate. Hold ``r
 tester may change ``scan_in`` up to 2.0 ns after an edge, and ``scan_out`` is valid from 2.0 ns
 before the next edge.
 
-Chain 0 holds 764 flops on ``clk`` and 115 on ``ring_clk``. It passes from ``clk`` flops to
+Chain 0 holds 805 flops on ``clk`` and 113 on ``ring_clk``. It passes from ``clk`` flops to
 ``ring_clk`` flops through ``scan_lockup_0`` and back through ``scan_lockup_1``. Each latch is
 transparent while the clock of the flop before it is low, which gives the crossing half a shift
 period of hold margin against the difference between the two trees. The other 15 chains hold
@@ -275,8 +287,8 @@ inverted at every flop it leaves. In a chain of *L* flops, a value that you appl
 position *k* reaches ``scan_out`` after *L* - *k* further shifts, inverted *L* - *k* + 1 times.
 A chain of odd length therefore delivers at ``scan_out`` the complement of what entered
 ``scan_in``. Every flop stores the value of its RTL register, so the map's instance names
-give the register bits directly. The project's shift simulation flushed all 16 chains of the third
-pass's netlist, 2,068 bits, with no mismatch and no unknown value.
+give the register bits directly. The project's shift simulation flushed all 16 chains of the release
+run's netlist, 2,074 bits, with no mismatch and no unknown value.
 
 Register ring
 -------------

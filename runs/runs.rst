@@ -425,6 +425,22 @@ of their own.
      - 0
      - not routed
      - densest bin at the second global route 1,299 pins, 50% (``t11c``: the hold channel's mouth, 96%)
+   * - ``make signoff THREADS=10`` on a clean clone of e9bfc39 (tag macro 24 um below the hold macros)
+     - sign-off run, hand-off views, own checks (2 h 31 min)
+     - -70.2 (extracted, sign-off run); -19.6 at the second global route
+     - -0.48
+     - -6.3 at FF (func); -20.4 in shift
+     - 0
+     - 0 router violations after 10 iterations (1 h 7 min); DRC and LVS pass
+     - SIGNOFF FAIL: clocks (a pending row with nothing under it) and rebuilt (views of the third pass); 934 hold buffers; 36.4 GB
+   * - release 1.0: ``make signoff THREADS=10`` on a clean clone of 3151f92 (e9bfc39 with its hand-off views)
+     - sign-off run, hand-off views, own checks (2 h 19 min)
+     - -70.2 (extracted, sign-off run)
+     - -0.48
+     - -6.3 at FF (func); -20.4 in shift
+     - 0
+     - 0 router violations after 10 iterations (1 h 3 min); DRC and LVS pass
+     - SIGNOFF OPEN, 26 checks pass, slack and electrical open; every figure equal to the run of e9bfc39; 36.2 GB
 
 Records: ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL

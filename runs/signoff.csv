@@ -1,23 +1,23 @@
 name,figure,value
 rop_slice,bench_bist_cycles,2249
 rop_slice,bench_max_release_to_write_cycles,9
-rop_slice,bench_same_sample_loop_cycles,14
+rop_slice,bench_same_sample_loop_cycles,15
 rop_slice,bench_samples_per_lane_cycle,1
 rop_slice,bench_samples_per_lane_cycle_double_advance,0.6637
-rop_slice,bench_token_advance_cycles,42
+rop_slice,bench_token_advance_cycles,45
 rop_slice,bench_token_advance_cycles_double_advance,80
-rop_slice,bench_window_end_ns,6815.5
-rop_slice,bench_window_start_ns,3551.5
-rop_slice,cell_area_um2,14370
+rop_slice,bench_window_end_ns,8222.5
+rop_slice,bench_window_start_ns,4958.5
+rop_slice,cell_area_um2,14071.5
 rop_slice,core_area_um2,31539.5
 rop_slice,die_area_um2,33510.2
-rop_slice,excepted_endpoints,524
+rop_slice,excepted_endpoints,512
 rop_slice,exceptions,15
-rop_slice,hold_slack_ns,-0.004183
+rop_slice,hold_slack_ns,-0.020357
 rop_slice,max_delays_ns,4
 rop_slice,period_ns,1
-rop_slice,power_mw,196.31
-rop_slice,setup_slack_ns,-0.235909
-rop_slice,synth_cells,82905
-rop_slice,timed_endpoints,93037
-rop_slice,wire_length_um,949504
+rop_slice,power_mw,200.237
+rop_slice,setup_slack_ns,-0.07024
+rop_slice,synth_cells,85522
+rop_slice,timed_endpoints,98212
+rop_slice,wire_length_um,979266

@@ -10,12 +10,100 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice (third pass, `make picture`): data macros in the north and south rows, the hold
-and tag macros in the east strip, the scoreboard in red, banks in blue, lanes in light green,
-crossbar in green, slot unit in cyan, fill and evict datapath in white. Cells that the flow added
-(clock, repair and hold buffers) are grey.
+Routed slice of release 1.0 (`make picture` on the release run's final database): data macros in
+the north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in
+blue, lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in
+white. Cells that the flow added (clock, repair and hold buffers) are grey.
 
-The design is **not signed off**. The third pass took it from RTL through detailed routing to
+## Release 1.0
+
+Release 1.0 is commit 3151f92 (branch `release-1.0`, merged into main), taken by one clean
+`make signoff THREADS=10` in 2 h 19 min on this machine (`runs/release_1_0.rst`). **The block is not
+signed off.** The sign-off run ends in SIGNOFF OPEN: 26 checks pass, and two stay open. Routing (0 violations), DRC, LVS,
+both equivalence checks, the gate-level bench, IR drop, power, clock-pin slew, the hand-off views'
+comparison and the bench, coverage and mutant checks pass; setup and hold (`slack`) and slew
+(`electrical`) stay open, and of the project's own checks the clock report (insertion and skew)
+and the starting utilization fail. Every open item is in `signoff/pending` with its figure and
+cause. The hand-off views come from the same run (`doc/integration.rst`).
+
+## Targets and results
+
+Figures are the release run's (commit 3151f92) unless a row names another run; records are in
+`runs/`. The register files have a typical view only, derated by 10%, so every timing figure that
+involves them is an estimate.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | sign-off `bench` (`+test=workload`) |
+| release-to-write per sample slot | at most 11 cycles | 9 | sign-off `bench` |
+| BIST of all 21 macros | at most 40,000 cycles | 2,249 | sign-off `bench` (`+test=bist`) |
+| BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
+| lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
+| cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes); 96,700 standard cells routed, fill, decap and taps aside, 934 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.54% at the floorplan (fails 54 +-1), 60.44% routed without fill | `check-utilization` |
+| setup at SS, func and mbist | WNS 0 | -70.2 ps on 19 endpoints (TNS -0.48 ns), a gated scoreboard entry flop into the tag's address register; output -26.5 ps at `l2_req_addr[2]` | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | func and mbist -6.3 ps on 116 endpoints (bank macros' `wdata_in`, ring station flops); shift -20.4 ps on 117 (ring station into the core port's D pins) | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | 30 pins over, worst 347.9 ps on a scoreboard entry gate's enable; no capacitance miss | sign-off `electrical` |
+| placement estimate against the route | (issue: within 30 ps) | 100 worst endpoints 73.0 ps kinder on average after calibration, 163.1 ps before | `make correlate`, `runs/fourth_pass.rst` |
+| hold buffers | fewer than 2,000 routed | 934 | `make hold-classes` on the final database |
+| clock insertion | at most 350 ps | 404.3 ps at SS, 329.8 at TT, 293.6 at FF | `make clock-report`, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | 139.6 ps at SS, 122.9 at TT, 116.8 at FF (flops alone 82.1, 79.3 and 80.3 ps) | `make clock-report` |
+| clock-pin slew | 60 ps at TT | 57.4 ps, none over | sign-off `clocks` |
+| static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
+| power | (reported) | 200.2 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.04% of the cells (3.99% of the area) | `check-slvt` |
+| collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
+| port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database, run by hand (see `runs/release_1_0.rst`) |
+| scan chains | 16, within 2% | 16 chains of 918 to 919 flops (0.11%), 2 lockup latches | `check-chains` |
+| scan shift | every chain flushes | all 16 chains, 2,074 bits with no mismatch and no X | `scan-sim` |
+| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
+| routing | no violation | 0 router violations after 10 iterations; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% of lines (1,419), 99.82% of branches (541 of 542) | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in `runs/bench.rst`) | sign-off `mutants` |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,703 of 14,704 registers' next states proved, `u_scoreboard.s1_found` on 20,000 random cycles | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | 2 h 19 min (detailed routing 1 h 3 min, 36.2 GB at most) | `runs/release_1_0.rst` |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `slack` and `electrical` open | release run |
+
+## Closed and open
+
+Closed: the specification, interface and review table (`doc/`); the Murphi models of the
+ordering rules; every unit of the plan in RTL with its 21 macros behind collared wrappers; the
+self-checking testbench with its reference model, with coverage and mutants over their bars; per
+mode constraints; the flow from synthesis to GDS, with scan stitching, clock tree, repair at SS
+and FF, routing, fill and GDS, in 2 h 19 min on this machine (release run); the hand-off views, read back and
+compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
+reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
+plants a fault and expects it caught. Routing, DRC, LVS, IR drop, clock-pin slew, hold buffers,
+collar depth, port registers and the run time are met on the release run.
+
+Open (`signoff/pending`):
+
+- Setup at SS, -70.2 ps on 19 endpoints: a gated scoreboard entry flop, clocked late, into the
+  tag's address register (-70.2 to -38.7 ps), and the tag's stage valid into the scoreboard's
+  conflict register (-37.7 ps); the output `l2_req_addr[2]` by 26.5 ps.
+- Hold at FF, -6.3 ps at bank macros' write data inputs, where no buffer may enter the collar net,
+  and -20.4 ps in shift on the ring station's paths into the core port's D pins, whose `ring_clk`
+  launch comes about 140 ps before the `clk` capture.
+- Slew, 30 pins over 320 ps at SS, the worst a scoreboard entry gate's enable at 347.9 ps. The ECO
+  stage, which would repair slew and hold on the extracted routing, is off: its routing has not
+  fit in memory.
+- The clock tree: 404.3 ps of insertion at SS and 139.6 ps of skew with the SRAM clock pins, which
+  the flow clocks early for their input hold (82.1 ps over flops alone).
+- The starting utilization, 55.54% against 54% +-1, with the outline held at freeze and synthesis
+  grown to 85,522 cells with the scoreboard change.
+- The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
+  mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`.
+
+Since the release, main holds the collar cells at their SRAM pins during global placement
+(`runs/eighth_pass.rst`), which removed the crowding at the hold channel's mouth and took the
+second global route of trial `t13` to -10.2 ps and -0.9 ps of hold; it has not been routed in a
+release run, and the committed hand-off views are the release's, so the next release commits the
+views of a build of its own flow first. A second hold repair in `shift` at global route closed the
+crossing's D pins on `t13` but cost about 41 ps of functional setup, and is not in the flow.
+
+## How the design got here
+
+The third pass took the design from RTL through detailed routing to
 no violation, GDS and the whole sign-off run (`runs/third_pass.rst`), which ends in SIGNOFF OPEN (not
 signed off): 24 checks pass, and setup, slew, clock-pin slew and IR drop miss, each listed in `signoff/pending` with its figure and
 cause. Routing, DRC, LVS and the netlist comparison with the RTL pass. The ECO stage was left out
@@ -47,8 +135,7 @@ state. Synthesis now maps arrays word by word and keeps state encodings, and the
 on the merged scoreboard's scan netlist. Insertion delay, skew, clock-pin slew, slew at the fill
 unit's north port registers and hold at collar scan inputs miss. Main's RTL (049c24d, before the synthesis fix) was routed too (`p8`): 0 violations in 1 h 43 min,
 setup -83.4 ps at SS on the scoreboard, hold -30.7 ps at FF on scan inputs, and 90 slew pins, some
-on collar nets that now run unbuffered. None of these trial builds is a release build, so the
-table keeps the third pass's sign-off figures where a row names no other run.
+on collar nets that now run unbuffered. None of these trial builds was a release build.
 
 A sixth pass fixed causes read on `p8`'s reports (`runs/sixth_pass.rst`). The tree stage's
 restitching had joined scan inputs straight to kept collar nets, where no hold buffer may enter,
@@ -60,7 +147,7 @@ insertion and 93.6 ps of skew (52.3 ps over flops), against 438.8 and 150.9 ps w
 tree on the same placement; no clock gate's net is over the clock-pin slew limit at the tree; and
 global route ends at -42.9 ps (TNS -0.40 ns) with hold at -22.5 ps. A buffer on all 1,600 links
 crowded the macros' pins and cost about 100 ps at global route. A release run of 3dac0ff, which
-buffered all of them, was stopped in global route for that reason, so no release run has ended.
+buffered all of them, was stopped in global route for that reason.
 
 A seventh pass read two causes on `t10t` (`runs/seventh_pass.rst`). Detailed routing stalls in
 one 20 um window at the south mouth of the hold macros' channel, above the tag macro, where the
@@ -69,8 +156,16 @@ crowding makes global routing take the H-tree's level-2 net round the tag macro,
 than estimated, so the quad input, tag and hold buffer flops come up to 36 ps late, which is most
 of `t10t`'s -42.9 ps. Of three floorplan trials judged at global route, `t11c` (a 24 um gap
 between the hold and tag macros) removed the detour and ended at -19.6 ps (TNS -0.06 ns) and
--13.9 ps of hold. That gap is now in the flow (`TAG_GAP`, 24 um), judged at global route only:
-no build of it has been routed.
+-13.9 ps of hold. That gap entered the flow (`TAG_GAP`, 24 um). A release run of e916bf1, before
+the gap, routed down to one violation at the hold channel's mouth and held it for 20 iterations,
+and was stopped at 4 h 45 min; `ROUTE_END_ITER` (40) has bounded detailed routing since.
+
+With the gap, `make signoff` of e9bfc39 routed to no violation in 10 iterations (1 h 7 min) and
+ended, sign-off run, hand-off views and own checks included, in 2 h 31 min. Its hand-off views
+were committed (3151f92), and the run of that commit is release 1.0 (`runs/release_1_0.rst`).
+An eighth pass (`runs/eighth_pass.rst`) found that the flow's move of 5,597 collar cells to their
+SRAM pins after global placement had overfilled the hold macros' channel and pushed its logic into
+the mouth; global placement now sets them at their pins first and holds them there.
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
@@ -80,67 +175,6 @@ holds a line, and flush and BIST no longer close the quad port. The scoreboard w
 pipeline, for the sign-off setup report's -235.9 ps on its pick path, and merged with its review
 runs (merge 049c24d): a fresh review's two alias ordering defects are fixed, and its worst unit
 path is 858.5 ps against about 750 (`runs/scoreboard_timing.rst`).
-
-## Targets and results
-
-Figures name the run that gave them (records in `runs/`). The register files have a typical
-view only, derated by 10%, so every timing figure that involves them is an estimate.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | `+test=workload`, `signoff --only bench` |
-| release-to-write per sample slot | at most 11 cycles | 9 | every bench run that measures it |
-| BIST of all 21 macros | at most 40,000 cycles | 2,249 | `+test=bist` |
-| BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` |
-| lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells; 99,220 at 4 lanes, 116,306 at 6) | `runs/synthesis_units.rst` |
-| cells | about 50,000, ceiling 100,000 | 82,905 after synthesis (the `size` check passes), 45% of them in the scoreboard; 103,824 in the routed design, of which about 9,500 are hold buffers | third pass sign-off run and logs, `make synth-units` |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um (31,540 um2), 53.92% at the floorplan, 61.39% routed without fill | `check-utilization`, third pass |
-| setup at SS, func and mbist | WNS 0 | -235.9 ps at SS, 1,195 endpoints, on the scoreboard's pick path; fifth pass trial: -81.9 ps, 239 endpoints, on a crossbar select net, the scoreboard at -60.0 ps | third pass sign-off run (ECO=0); trial sign-off run of `p6b`, `runs/fifth_pass.rst` |
-| placement estimate against the route | (issue: within 30 ps) | 100 worst endpoints 73.0 ps kinder on average after calibration, 163.1 ps before | `make correlate`, `runs/fourth_pass.rst` |
-| hold buffers | fewer than 2,000 routed | fifth pass trial 1,117 routed; third pass 9,621 routed | `make hold-classes` on each final database |
-| hold at SS and FF | WNS 0 | -2.9 ps at FF on 13 endpoints, -4.2 ps in shift at FF on 16; fifth pass trial -19.7 ps at FF on 126, on collar flops' scan inputs | third pass sign-off run (ECO=0); trial sign-off run of `p6b` |
-| clock insertion | at most 350 ps | third pass routed: 362.8 ps at SS, 294.5 at TT, 260.9 at FF; fifth pass trial routed: 388.2 ps at SS, 311.7 at TT, 273.0 at FF | `make clock-report` on the routed database, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | third pass routed: 89.4 ps at SS, 76.7 at TT, 71.0 at FF; fifth pass trial routed: 134.8, 111.7 and 100.7 ps (96.4 ps at SS over flops alone) | `make clock-report` |
-| static IR drop | 2% | fifth pass trial 1.51% (10.6 mV) with M5 straps every 2.7 um; third pass 2.21% on VSS (15.5 mV) | trial sign-off run of `p6b`; third pass sign-off run |
-| SLVT share | at most 32% | 2.22% of the cells (4.80% of the area) | `check-slvt`, third pass |
-| collar depth | at most one cell at every SRAM pin | passes on the merged scoreboard's placement (0 of 3,992 pins); the third pass's netlist fails 1,829 pins | `check-collars` on `p8b`'s placement, `runs/fifth_pass.rst`; third pass |
-| scan chains | 16, within 2% | 16 chains of 878 to 879 flops (0.11%), 2 lockup latches | `check-chains`, third pass |
-| scan shift | every chain flushes | all 16 chains, 2,068 bits with no mismatch and no X | `scan-sim`, third pass |
-| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim`, third pass |
-| routing | no violation | 0 router violations; DRC and LVS pass | third pass sign-off run |
-| coverage | 90% of lines and branches | 100% of lines, 99.82% of branches | `make mutants` on 8417290, `runs/bench.rst` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make mutants` on 8417290, `runs/bench.rst` |
-| netlist against the RTL | proved equal | merged scoreboard, synthesis of this pass: equal with `scan_en` at 0 (1 of 47,189 points by 20,000 random cycles); 3,203 registers differed with the earlier synthesis; third pass proved equal | `signoff run --only rtl` on the scan netlists of `p9c` and `p8`; third pass sign-off run |
-| sign-off in all three modes | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, electrical, clocks and ir open | third pass sign-off run (ECO=0) |
-
-## Closed and open
-
-Closed: the specification, interface and review table (`doc/`); the Murphi models of the
-ordering rules; every unit of the plan in RTL with its 21 macros behind collared wrappers; the
-self-checking testbench with its reference model, with coverage and mutants over their bars; per
-mode constraints; the flow from synthesis to GDS, with scan stitching, clock tree, repair at SS
-and FF, routing, a repair stage on the extracted routing, fill and GDS; the project's own checks (floorplan, chains, scan shift, collar
-depth, reset simulation, utilization, SLVT share, clock insertion and skew), each with a target
-that plants a fault and expects it caught.
-
-Open: everything in `signoff/pending`. On the fifth pass's routed trial, setup misses by 81.9 ps
-at SS, on a crossbar select net that placement repair buffered poorly and on the scoreboard's
-stage-1 paths (up to 60 ps), which the ECO stage would repair on extracted parasitics, but the
-ECO stage's routing does not fit in memory. The port paths of the fill unit and the quad and order
-inputs run from the pins into the core and back. The clock tree misses insertion (388.2 ps at SS)
-and skew, and the SRAM input hold misses by up to 15.9 ps at FF. The scoreboard's unit paths reach 858.5 ps against about 750. Mutant 107 (`s1_resolving`)
-survives with an argument in `runs/bench.rst`. On the sixth pass's trial `t10t`, global route
-reads -42.9 ps at SS on the quad input FIFO's read pointer into the scoreboard's stage 1, the
-tree's estimate misses insertion (378.9 ps) and skew (93.6 ps), and the H-tree's level-4 nets
-carry 137 clock pins over the slew limit on that estimate. On the seventh pass's trial `t11c`
-(the tag macro 24 um below the hold macros, now in the flow), global route reads -19.6 ps, TNS
--0.06 ns and -13.9 ps of hold; it has not been routed. No release run has ended. The sixth
-pass's was stopped in global route (`runs/sixth_pass.rst`). The seventh pass's, `make signoff
-THREADS=10` on a clean clone of e916bf1 (`runs/release_1_0.rst`), routed down to one violation
-in 2 h 13 min, kept it through iteration 52 and then spent over an hour in iteration 53; it was
-stopped at 4 h 45 min, before its sign-off run, since it could not end within the session. Detailed routing at the hold channel's mouth is what keeps a clean
-`make signoff` from ending within a session, and the release (issue 12) waits for that window to
-be thinned.
 
 ## Layout of the repository
 
