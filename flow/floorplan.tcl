@@ -14,6 +14,38 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take out the buffers that synthesis put in, as the stock flow does ahead of timing-driven
+# placement: ABC buffers fanout without wires or placement, and the placement's repair buffers
+# the nets again on their estimated wires. Buffers at a port stay, since the scan stage joins each
+# chain's last flop to its scan_out buffer. The starting utilization counts the netlist from here.
+# On release 1.1's netlist this took out 3,778 of 4,088 buffers (278.3 um2), and global placement
+# ended at -592.9 ps and -24.3 ns of TNS at SS against -647.7 ps and -96.2 ns with them
+# (runs/utilization.rst).
+proc count_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count [regexp {^BUFx} [[$inst getMaster] getName]]
+  }
+  return $count
+}
+set buffers_before [count_buffers]
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] || [llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+    continue
+  }
+  lappend synthesis_buffers [$inst getName]
+}
+# remove_buffers without an argument would take every buffer
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+set buffers_after [count_buffers]
+puts "floorplan: [expr {$buffers_before - $buffers_after}] synthesis buffers removed, $buffers_after kept"
+
 # Swap every flop for its scan twin. The scan enables join scan_en after global placement, because
 # timing-driven placement rebuilds the parasitics of a net with every change to a cell on it, and a
 # net on every flop made that take hours.

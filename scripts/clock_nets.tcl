@@ -1,5 +1,5 @@
 # Clock buffer nets, wire delay
-# Usage: CLOCK_NETS_DB=... [CLOCK_NETS_SPEF=...] openroad -exit scripts/clock_nets.tcl
+# Usage: CLOCK_NETS_DB=... [CLOCK_NETS_SPEF=... | CLOCK_NETS_PARASITICS=global_route] openroad -exit scripts/clock_nets.tcl
 foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -14,6 +14,9 @@ source flow/wire_rc.tcl
 if {[info exists ::env(CLOCK_NETS_SPEF)] && $::env(CLOCK_NETS_SPEF) ne ""} {
   read_spef $::env(CLOCK_NETS_SPEF)
   puts "clock-nets: $::env(CLOCK_NETS_DB) at SS with $::env(CLOCK_NETS_SPEF)"
+} elseif {[info exists ::env(CLOCK_NETS_PARASITICS)] && $::env(CLOCK_NETS_PARASITICS) eq "global_route"} {
+  estimate_parasitics -global_routing
+  puts "clock-nets: $::env(CLOCK_NETS_DB) at SS, global route estimate"
 } else {
   estimate_parasitics -placement
   puts "clock-nets: $::env(CLOCK_NETS_DB) at SS, placement estimate"

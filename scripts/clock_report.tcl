@@ -1,5 +1,5 @@
 # Clock insertion delay and skew
-# Usage: CLOCK_DB=... CLOCK_CORNER=ss|tt|ff openroad -exit scripts/clock_report.tcl
+# Usage: CLOCK_DB=... CLOCK_CORNER=ss|tt|ff [CLOCK_PARASITICS=global_route] openroad -exit scripts/clock_report.tcl
 set db_file $::env(CLOCK_DB)
 set corner [string toupper $::env(CLOCK_CORNER)]
 set insertion_limit 350.0
@@ -29,6 +29,10 @@ if {$routed} {
   write_spef $spef_file
   read_spef $spef_file
   puts "clocks: parasitics extracted from the routing"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+  # A globally routed database: the wires estimated along the stored route guides
+  estimate_parasitics -global_routing
+  puts "clocks: parasitics estimated from the global route"
 } else {
   estimate_parasitics -placement
   puts "clocks: parasitics estimated from the placement"
