@@ -308,6 +308,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl scripts/draw_layout.py
 CORRELATE_DB   ?= $(BUILD)/6_final.odb
 CORRELATE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 CORRELATE_DIR  ?= $(BUILD)/correlate
+CORRELATE_LABEL ?= $(CORRELATE_DB)
 correlate:
 	test -f $(CORRELATE_DB) && test -f $(CORRELATE_SPEF)
 	@mkdir -p $(CORRELATE_DIR)/extracted $(CORRELATE_DIR)/estimate
@@ -319,6 +320,8 @@ correlate:
 	CORRELATE_DB=$(CORRELATE_DB) CORRELATE_DIR=$(CORRELATE_DIR)/estimate PARASITICS=estimate ENDPOINTS=$(CORRELATE_DIR)/worst100.csv \
 	  $(OPENROAD) scripts/correlate.tcl > $(CORRELATE_DIR)/estimate.log 2>&1
 	grep -h "^correlate:" $(CORRELATE_DIR)/extracted.log $(CORRELATE_DIR)/estimate.log
+	python3 scripts/join_correlation.py $(CORRELATE_DIR)/worst100.csv $(CORRELATE_DIR)/estimate/estimate.csv \
+	  $(CORRELATE_DIR)/correlation_100.csv "$(CORRELATE_LABEL)"
 	python3 scripts/compare_spef.py $(CORRELATE_DIR)/estimate/estimate.spef $(CORRELATE_SPEF)
 
 # Hold buffers of a database by the pins that they serve. Both targets read a database as it stands

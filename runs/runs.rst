@@ -474,8 +474,32 @@ of their own.
      - 0
      - 0 router violations after 9 iterations (1 h 12 min, 36.5 GB); DRC and LVS pass
      - SIGNOFF PASS, 28 checks pass; own checks: clock report (409.2 ps, skew 153.8 ps at SS) and starting utilization fail; 194 ECO swaps; 1,061 hold buffers
+   * - starting utilization trial: synthesis buffers taken out at the floorplan, on release 1.1's synthesis netlist (5 threads, ``utilization.rst``)
+     - placement
+     - -114.8 (release 1.1's build: -104.2)
+     - -1.70
+     - not timed
+     - 
+     - not routed
+     - starting utilization 54.66% (55.54%); 98,284 cells, 13,418.5 um2 placed (98,580, 13,456.4 um2)
+   * - clock trial ``xb``: double-width rule on 307 clock nets above the leaves, both global route stages from release 1.1's ``4_cts.odb`` (5 threads, ``tenth_pass.rst``)
+     - global route
+     - -29.0 (release 1.1: -6.1)
+     - -0.28
+     - -4.4 (release 1.1: -6.1)
+     - 0
+     - not routed
+     - flops 318.2 to 426.2 ps at SS on the guides (release 1.1: 323.2 to 402.4 ps)
+   * - clock trial ``xc``: tree stage of c790970 (``try2``) and the ``xb`` rule, from release 1.1's ``3_place.odb`` (5 threads, ``tenth_pass.rst``)
+     - global route
+     - -48.2
+     - -0.48
+     - +3.7
+     - 0
+     - not routed
+     - flops 297.2 to 391.8 ps, SRAM clock pins 224.6 to 281.7 ps at SS on the guides
 
-Records: ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
