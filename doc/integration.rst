@@ -7,9 +7,9 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-Every figure on this page comes from release 1.1, the build of commit aae6a92 by
-``make signoff THREADS=10`` on a clean clone (record ``runs/release_1_1.rst``), whose sign-off
-run ended in SIGNOFF PASS (28 checks pass). The views are that build's. The slice's clock tree
+Every figure on this page comes from release 1.2, the build of commit 9d8eb6a on a clean clone,
+fast-forwarded to commit 5c744b3 for its sign-off run (record ``runs/release_1_2.rst``), which
+ended in SIGNOFF PASS (28 checks pass). The views are that build's. The slice's clock tree
 misses the specification's insertion delay and skew (below), and those figures are the ones to
 plan the chip's clock around.
 
@@ -47,11 +47,11 @@ read-back failing on a truncated abstract, timing model and GDS.
    * - ``rop_slice_test_map.txt``
      - BIST and scan map
      - ``handoff/test_map.py``
-     - 823 KB
+     - 860 KB
    * - ``rop_slice.gds``
      - layout with fill and decap cells, register files as empty cells
      - the flow's GDS stage
-     - 162 MB
+     - 161 MB
    * - ``rop_slice.v``
      - netlist without taps, fill and decap
      - the flow's finishing stage
@@ -63,7 +63,7 @@ read-back failing on a truncated abstract, timing model and GDS.
    * - ``spef/rop_slice_SS.spef``, ``_TT``, ``_FF``
      - parasitics that the sign-off run extracted
      - sign-off run
-     - 206 MB each
+     - 204 MB each
    * - ``sdc/rop_slice_MODE_CORNER.sdc``
      - constraints of ``func``, ``mbist`` and ``shift`` as the sign-off run read them
      - sign-off run
@@ -71,7 +71,7 @@ read-back failing on a truncated abstract, timing model and GDS.
 
 The first four are committed in ``handoff/views``, as the release build made them. The others
 stay in ``build/handoff`` and are never committed. In the release build the small views took
-about 5 min before the sign-off run and the rest with the read-back about 4 min after it, at ten
+about 5 min before the sign-off run and the rest with the read-back about 3 min after it, at ten
 threads.
 
 The sign-off run extracts the layout once, with OpenROAD's extractor and the kit's one set of RC
@@ -110,7 +110,7 @@ The supply pins are the M9 straps of the block's mesh: 11 of VDD and 11 of VSS, 
 the full height of the die. The VSS straps are centred at x = 7.456 + 21.6k um and the VDD straps
 at x = 9.456 + 21.6k um (k = 0 to 10). Connect them on M9, or from the layer above through V9.
 
-The sign-off run put the slice's power at 201.9 mW at TT on the sustained workload, 166.0 mW of
+The sign-off run put the slice's power at 201.8 mW at TT on the sustained workload, 166.1 mW of
 it in the macros. The static IR drop inside the slice, with ideal supplies on every M9 strap, is
 1.52% (10.6 mV) on VDD at the hold macro ``u_hold_buffer.g_macro[2]`` (167.2, 80.9 um) and 1.50%
 (10.5 mV) on VSS at ``u_hold_buffer.g_macro[0]`` (167.2, 63.4 um). The specification allows 2%
@@ -135,15 +135,15 @@ clock pins together, on the release build's routed database with extracted paras
 Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
                              alone           arrival                                    tree path
 ======  =========  ========  ==============  ===================  ====================  ===================
-SS      409.2 ps   153.8 ps  92.7 ps         346.3 ps             255.4 to 309.6 ps     212.4 to 367.0 ps
-TT      336.8 ps   138.3 ps  89.5 ps         273.8 ps             198.5 to 244.7 ps     168.5 to 306.7 ps
-FF      302.1 ps   133.3 ps  90.0 ps         237.1 ps             168.8 to 211.2 ps     145.7 to 277.9 ps
+SS      382.8 ps   147.9 ps  68.8 ps         345.2 ps             235.0 to 294.6 ps     195.9 to 342.0 ps
+TT      307.6 ps   126.1 ps  61.3 ps         272.0 ps             181.5 to 230.3 ps     154.7 to 278.9 ps
+FF      271.5 ps   118.0 ps  61.7 ps         235.0 ps             153.5 to 197.0 ps     133.0 to 248.8 ps
 ======  =========  ========  ==============  ===================  ====================  ===================
 
 The limits are 350 ps and 80 ps: the slice misses insertion at SS and skew at every corner. The
 tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
 clock pins are the early end of the skew. The sign-off run's reference for the port budgets is
-its own mean clock arrival, 321.3 ps at SS, 254.2 ps at TT and 220.3 ps at FF, which is lower
+its own mean clock arrival, 320.2 ps at SS, 252.6 ps at TT and 218.3 ps at FF, which is lower
 than the clock report's mean register arrival; the difference has not been traced. The last column is the
 spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
 models leave out the driving cell that the constraints put on the ``clk`` pin, which the clock
@@ -151,7 +151,7 @@ report and the sign-off run count, and they take register clock pins only, so th
 lower than the clock report's.
 
 ``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
-average 109.3 ps after the pin at SS, 82.8 ps at TT and 69.3 ps at FF (sign-off run).
+average 133.2 ps after the pin at SS, 100.1 ps at TT and 83.6 ps at FF (sign-off run).
 
 Port budgets
 ------------
@@ -160,7 +160,7 @@ The budgets are the external input and output delays that the sign-off run held 
 They count from the mean clock arrival at the slice's registers, not from the ``clk`` pin, so
 they assume that the chip clocks the registers on the other side of each link at that same time.
 Balance the chip's tree to the slice's insertion delay above, and the budgets apply as given. The
-port registers of ``clk`` lie within 22.2 ps of that mean at SS (limit 50 ps, sign-off run).
+port registers of ``clk`` lie within 28.5 ps of that mean (limit 50 ps, sign-off run).
 
 =======  ==============================================  ========  ==================  =========
 Edge     Ports                                           Clock     Input and output    Minimum
@@ -194,13 +194,12 @@ output arc counts from the clock pin and contains the slice's own insertion dela
 model's header states. The header also lists the port budgets above. ``write_timing_model``
 lists VDD and VSS as input pins with no arc, so a netlist for timing can leave them open.
 
-The sessions that wrote the models read the sign-off run's worst slacks of the functional mode
-to the tenth of a ps at SS (setup +6.2 ps, hold +39.1 ps) and its worst hold at TT (+19.7 ps)
-and FF (0.0 ps against +0.016 ps). Their worst setup slack differs at the fast corners: +119.3 ps
-against +120.8 ps at TT and +172.6 ps against +178.3 ps at FF. The models' sessions leave the
-driving cell off the clock ports, which changes the clock's edge at the root, and the difference
-has not been traced further, so take the setup arcs as within about 6 ps of the sign-off run's
-timing.
+The sessions that wrote the models read the sign-off run's worst hold of the functional mode to
+the tenth of a ps at every corner (+36.4 ps at SS, +17.7 ps at TT, +0.2 ps at FF). Their worst
+setup slack differs: -7.6 ps against +6.0 ps at SS, +116.7 ps against +119.1 ps at TT and
++178.8 ps against +173.7 ps at FF. The models' sessions leave the driving cell off the clock
+ports, which changes the clock's edge at the root, and the difference has not been traced
+further, so take the setup arcs as within about 14 ps of the sign-off run's timing.
 The register files have a typical view only, derated by 10%, so every arc through them is an
 estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
 shift modes, time the netlist with the SPEF and the SDC of that mode.
@@ -234,10 +233,9 @@ database and ended in SIGNOFF PASS (28 checks pass): setup and hold in ``func``,
 ``shift`` at SS, TT and FF, slew and capacitance, routing, DRC, LVS, IR drop, power, the clock
 tree's pin slew and port skew, the netlist's equivalence with the synthesised netlist and with the
 RTL (with ``scan_en`` at 0), the gate-level bench, crossings, the power grid, placement, the
-constraints and the hand-off views' comparison. Hold at FF closes with 0.016 ps to spare at a
-bank macro's write data input, and setup at SS with 6.2 ps. The project's own checks add two
-misses: the clock report above (insertion at SS, skew at every corner) and the starting
-utilization, 55.54% against 54% +-1 point, with the outline held at its frozen size. The sign-off
+constraints and the hand-off views' comparison. Hold at FF closes with 0.19 ps to spare at a
+bank macro's write data input, and setup at SS with 6.0 ps. The project's own checks add one
+miss, the clock report above (insertion at SS, skew at every corner). The sign-off
 run does not cover the following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS

@@ -8,16 +8,16 @@ rop_slice,bench_token_advance_cycles,45
 rop_slice,bench_token_advance_cycles_double_advance,80
 rop_slice,bench_window_end_ns,8222.5
 rop_slice,bench_window_start_ns,4958.5
-rop_slice,cell_area_um2,14054.6
+rop_slice,cell_area_um2,13991.3
 rop_slice,core_area_um2,31539.5
 rop_slice,die_area_um2,33510.2
 rop_slice,excepted_endpoints,664
 rop_slice,exceptions,16
-rop_slice,hold_slack_ns,1.6e-05
+rop_slice,hold_slack_ns,0.000191
 rop_slice,max_delays_ns,4
 rop_slice,period_ns,1
-rop_slice,power_mw,201.902
-rop_slice,setup_slack_ns,0.006197
+rop_slice,power_mw,201.838
+rop_slice,setup_slack_ns,0.006029
 rop_slice,synth_cells,85522
-rop_slice,timed_endpoints,98335
-rop_slice,wire_length_um,962869
+rop_slice,timed_endpoints,98203
+rop_slice,wire_length_um,956500

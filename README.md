@@ -10,29 +10,30 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice of release 1.1 (`make picture` on the release run's final database): data macros in
+Routed slice of release 1.2 (`make picture` on the release run's final database): data macros in
 the north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in
 blue, lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in
 white. Cells that the flow added (clock, repair and hold buffers) are grey.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit aae6a92 (branch `release-1.1`), built by `make signoff THREADS=10` on a
-clean clone in 2 h 22 min to GDS (`runs/release_1_1.rst`). Its sign-off run ends in
-**SIGNOFF PASS** in `func`, `mbist` and `shift`: 28 checks pass, setup and hold at every corner,
-slew, clock-pin slew, routing, DRC, LVS, IR drop, both equivalence checks, the gate-level bench,
-the hand-off views' comparison and the bench, coverage and mutant checks among them. Two of the
-project's own checks fail on the same build, and stay open in `signoff/pending`: the clock report
-(409.2 ps of insertion at SS, and 153.8 ps of skew with the SRAM clock pins, which the flow clocks
-early for their input hold) and the starting utilization (55.54% against 54% +-1 point, with the
-outline held at freeze). The build was stopped once, after its hand-off views were built, so that
-they could be committed in aae6a92, and its sign-off run ran on the same build; a single run of
-aae6a92 from an empty build was not made. The hand-off views come from this build
-(`doc/integration.rst`).
+Release 1.2 is commit 5c744b3 (branch `release-1.2`). A clean clone of 9d8eb6a built every stage
+and the hand-off views by `make handoff-views THREADS=10` in 2 h 12 min. The views were committed
+as 5c744b3, and `make signoff THREADS=10` then ran in the same build (`runs/release_1_2.rst`); the
+commits in between change no stage's input, and a single run of 5c744b3 from an empty build was
+not made. Its sign-off run ends in **SIGNOFF PASS** in `func`, `mbist` and `shift`: 28 checks
+pass, setup and hold at every corner, slew, clock-pin slew, routing, DRC, LVS, IR drop, both
+equivalence checks, the gate-level bench, the hand-off views' comparison and the bench, coverage
+and mutant checks among them. Every own check passes except the clock report (382.8 ps of
+insertion at SS, and 147.9 ps of skew with the SRAM clock pins, which the flow clocks early for
+their input hold), which stays open in `signoff/pending`, so the block is not signed off. Against
+release 1.1, the floorplan stage now takes out the buffers that synthesis put in before the
+outline is measured, as the stock flow does, and the starting utilization passes at 54.66%
+(`runs/utilization.rst`). The hand-off views come from this build (`doc/integration.rst`).
 
 ## Targets and results
 
-Figures are the release run's (release 1.1, commit aae6a92) unless a row names another run; records are in
+Figures are the release run's (release 1.2, commit 5c744b3) unless a row names another run; records are in
 `runs/`. The register files have a typical view only, derated by 10%, so every timing figure that
 involves them is an estimate.
 
@@ -43,19 +44,19 @@ involves them is an estimate.
 | BIST of all 21 macros | at most 40,000 cycles | 2,249 | sign-off `bench` (`+test=bist`) |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
-| cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes); 97,009 standard cells routed, fill, decap and taps aside, 1,061 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.54% at the floorplan (fails 54 +-1), 60.39% routed without fill | `check-utilization` |
-| setup at SS, func and mbist | WNS 0 | +6.2 ps (`u_scoreboard.tail[1]` into `entry_state[42][1]`); outputs +41.4 ps | sign-off `slack` |
-| hold at FF, every mode | WNS 0 | +0.016 ps in func and shift (a bank macro's `wdata_in`), +0.3 ps in mbist; +39.1 ps at SS | sign-off `slack` |
-| slew and capacitance | 320 ps at SS | no pin over, worst 319.5 ps; no capacitance miss | sign-off `electrical` |
-| placement estimate against the route | (issue: within 30 ps) | 100 worst endpoints 73.0 ps kinder on average after calibration, 163.1 ps before | `make correlate`, `runs/fourth_pass.rst` |
+| cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes), 81,744 at the floorplan with the synthesis buffers out; 96,709 standard cells routed, fill, decap and taps aside, 1,061 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 54.66% at the floorplan, 60.18% routed without fill | `check-utilization` |
+| setup at SS, func and mbist | WNS 0 | +6.0 ps (`u_scoreboard.s1_match[42]` into `s1_new_flag`); outputs +12.9 ps | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +0.19 ps in func and shift (a bank macro's `wdata_in`), +1.8 ps in mbist; +35.0 ps at SS | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | no pin over, worst 319.1 ps; no capacitance miss | sign-off `electrical` |
+| placement estimate against the route | within 30 ps | on release 1.1's final netlist the estimate is 6.7 ps harsher than the extraction on average over the 100 worst endpoints (21.8 ps harsher to 34.8 ps kinder); 73.0 ps kinder on the third pass | `make correlate`, `runs/tenth_pass.rst` |
 | hold buffers | fewer than 2,000 routed | 1,061 | `make hold-classes` on the final database |
-| clock insertion | at most 350 ps | 409.2 ps at SS, 336.8 at TT, 302.1 at FF | `make clock-report`, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | 153.8 ps at SS, 138.3 at TT, 133.3 at FF (flops alone 92.7, 89.5 and 90.0 ps) | `make clock-report` |
-| clock-pin slew | 60 ps at TT | 42.0 ps, none over | sign-off `clocks` |
+| clock insertion | at most 350 ps | 382.8 ps at SS, 307.6 at TT, 271.5 at FF | `make clock-report`, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | 147.9 ps at SS, 126.1 at TT, 118.0 at FF (flops alone 68.8, 61.3 and 61.7 ps) | `make clock-report` |
+| clock-pin slew | 60 ps at TT | 49.8 ps, none over | sign-off `clocks` |
 | static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
-| power | (reported) | 201.9 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` |
-| SLVT share | at most 32% | 2.50% of the cells (4.39% of the area) | `check-slvt` |
+| power | (reported) | 201.8 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.77% of the cells (4.50% of the area) | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
 | port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database |
 | scan chains | 16, within 2% | 16 chains of 918 to 919 flops (0.11%), 2 lockup latches | `check-chains` |
@@ -64,8 +65,8 @@ involves them is an estimate.
 | routing | no violation | 0 router violations after 9 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% of lines (1,419), 99.82% of branches (541 of 542) | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in `runs/bench.rst`) | sign-off `mutants` |
-| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,703 of 14,704 registers' next states proved, `u_scoreboard.s1_found` on 20,000 random cycles | sign-off `equiv`, `rtl` |
-| run time | `make signoff` within 5 hours | 2 h 22 min to GDS, sign-off run 22 min 33 s, hand-off and own checks about 15 min (detailed routing 1 h 12 min, 36.5 GB at most) | `runs/release_1_1.rst` |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,690 of 14,704 registers' next states proved; the other 14, all in the scoreboard's stage 1 (`s1_found`, `s1_holds`, `s1_new_flag`, `s1_pending`, ten bits of `s1_place`), were undecided by the proof and rest on 64 random runs of 20,000 cycles (release 1.1: one undecided) | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | 2 h 12 min to the final database and views, GDS 25 s, sign-off run 23 min 4 s, hand-off and own checks about 17 min (detailed routing 1 h 17 min, 37.3 GB at most) | `runs/release_1_2.rst` |
 | sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | release run |
 
 ## Closed and open
@@ -77,26 +78,25 @@ mode constraints; the flow from synthesis to GDS, with scan stitching, clock tre
 and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, read back and
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
-plants a fault and expects it caught. On release 1.1 the sign-off passes, and so do the hold
-buffer count, collar depth, port registers, chains, scan shift, reset simulation, SLVT share and
-the run time.
+plants a fault and expects it caught. On release 1.2 the sign-off passes, and so do the hold
+buffer count, collar depth, port registers, chains, scan shift, reset simulation, utilization,
+SLVT share and the run time.
 
 Open (`signoff/pending`):
 
-- The clock tree: 409.2 ps of insertion at SS against 350, and 153.8 ps of skew with the SRAM
-  clock pins (92.7 ps over flops alone) against 80. The SRAM clock pins come 45 ps ahead of their
-  launch flops by design, because no buffer may stand on a collar net and SRAM input hold rests on
-  the advance alone. On the tree stage's estimate the latest flop spends 196.7 ps in the H-tree
-  above its tap against a budget of 100 (`runs/clock_insertion_study.rst`); the best of three
-  changes tried there took the estimate from 383.1 to 366.3 ps but widened the flop skew, and is
-  on branch `clock-insertion`, not in the flow. Once routed, the tree matches its estimate on
-  average, but two nets in series above the latest gated flops came 57 ps slower than estimated
-  (`make clock-nets`, `runs/release_1_1.rst`).
-- The starting utilization, 55.54% against 54% +-1, with the outline held at freeze and synthesis
-  grown to 85,522 cells with the scoreboard change.
+- The clock tree: 382.8 ps of insertion at SS against 350, and 147.9 ps of skew with the SRAM
+  clock pins (68.8 ps over flops alone) against 80. The SRAM clock pins come ahead of their
+  flops by design, because no buffer may stand on a collar net and SRAM input hold rests on the
+  advance alone. The tree builder's H-tree puts six or seven levels of buffers above the taps
+  (`runs/clock_insertion_study.rst`), and at global route the flops' mean already stands at
+  351 ps, so balancing that tree cannot meet 350 ps. Five changes to it missed
+  (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`); the plan's own H-tree of four levels
+  is not built.
 - The ECO stage that adds cells and routes them again (`ECO=1`) has not fit in memory; the default
   ECO stage changes threshold flavours only and needs no routing.
-- Hold at FF closes with 0.016 ps to spare on a bank macro's write data input, so any later change
+- The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage 1
+  were undecided by the proof and rest on random cycles (one on release 1.1).
+- Hold at FF closes with 0.19 ps to spare on a bank macro's write data input, so any later change
   to the routed design must be checked there first.
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
   mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`.
@@ -171,7 +171,8 @@ A ninth pass (`runs/ninth_pass.rst`) added the threshold-flavour ECO on the rout
 which closes the last setup, hold and slew misses without moving a wire, moved the SRAM clock
 advance from 30 to 45 ps, and cut the shift-mode hold checks of the ring clock's paths into the
 scan flops' D pins, which the kit's Liberty checks only with `SE` low. With these, release 1.1
-reached SIGNOFF PASS (`runs/release_1_1.rst`).
+reached SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.2 takes the synthesis buffers out at the
+floorplan, which brings the starting utilization within its target (`runs/release_1_2.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
