@@ -498,6 +498,14 @@ of their own.
      - 0
      - not routed
      - flops 297.2 to 391.8 ps, SRAM clock pins 224.6 to 281.7 ps at SS on the guides
+   * - clock trial: the plan's own H-tree (branch ``own-htree``, d469f23, trial ``t10``), tree stage to the second global route from release 1.1's ``3_place.odb`` (4 threads, record ``own_htree.rst`` on that branch)
+     - global route
+     - -22.6 (release 1.1: -6.1); -98.0 after the tree's repair (-85.0)
+     - 
+     - +10.2 (release 1.1: -6.1)
+     - 0
+     - not routed
+     - flops 295.7 to 372.9 ps, SRAM clock pins 238.8 to 281.6 ps at SS on the guides (release 1.1: 323.2 to 402.4 and 265.8 to 316.7 ps)
    * - release 1.2: ``make handoff-views THREADS=10`` on a clean clone of 9d8eb6a, fast-forwarded to 5c744b3 (views) and ``make signoff THREADS=10`` in the same build (``release_1_2.rst``)
      - sign-off run and own checks
      - +6.0 (extracted, sign-off run); -48.9 at global route, -112.5 before the ECO

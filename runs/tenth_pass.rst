@@ -101,7 +101,8 @@ ps, leaves 110 ps) assumes an H-tree of four levels of large buffers to about 16
 builder working below them; the tree builder's own H-tree here has six or seven levels of
 ``BUFx16f`` above the taps (196.7 ps for the latest flop, ``clock_insertion_study.rst``). That
 own H-tree is the next change, with short, wide nets above the taps so that the routed delay
-follows the buffers rather than the route's shape. It was not built in this pass.
+follows the buffers rather than the route's shape. It was not built in this pass; a study of it
+is on branch ``own-htree`` (record ``own_htree.rst`` there).
 
 Correlation on release 1.1
 --------------------------

@@ -90,8 +90,10 @@ Open (`signoff/pending`):
   advance alone. The tree builder's H-tree puts six or seven levels of buffers above the taps
   (`runs/clock_insertion_study.rst`), and at global route the flops' mean already stands at
   351 ps, so balancing that tree cannot meet 350 ps. Five changes to it missed
-  (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`); the plan's own H-tree of four levels
-  is not built.
+  (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`). The plan's own H-tree, on branch
+  `own-htree` and not in the flow, takes the latest flop on the global route's guides from 402.4
+  to 372.9 ps, but skew stays at 134.1 ps and setup at the end of global route is 16.5 ps worse;
+  it has not been routed.
 - The ECO stage that adds cells and routes them again (`ECO=1`) has not fit in memory; the default
   ECO stage changes threshold flavours only and needs no routing.
 - The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage 1
