@@ -194,12 +194,17 @@ output arc counts from the clock pin and contains the slice's own insertion dela
 model's header states. The header also lists the port budgets above. ``write_timing_model``
 lists VDD and VSS as input pins with no arc, so a netlist for timing can leave them open.
 
-The sessions that wrote the models read the sign-off run's worst hold of the functional mode to
-the tenth of a ps at every corner (+36.4 ps at SS, +17.7 ps at TT, +0.2 ps at FF). Their worst
-setup slack differs: -7.6 ps against +6.0 ps at SS, +116.7 ps against +119.1 ps at TT and
-+178.8 ps against +173.7 ps at FF. The models' sessions leave the driving cell off the clock
-ports, which changes the clock's edge at the root, and the difference has not been traced
-further, so take the setup arcs as within about 14 ps of the sign-off run's timing.
+The sessions that write the models read the sign-off extraction before the constraints, because
+the port budgets count from the register at the mean clock arrival as the constraints are read.
+Read the other way round, the constraints picked a register 20.5 ps early, and the sessions of
+release 1.2 read an output (``l2_req_addr[20]``) at -7.6 ps against the sign-off run's +12.9 ps.
+On release 1.2's database, with the extraction read first, the sessions read the sign-off run's
+worst hold of the functional mode to the tenth of a ps at every corner (+36.4 ps at SS, +17.7 ps
+at TT, +0.2 ps at FF), and its worst setup at SS (+6.0 ps). At TT and FF they read +121.1 and
++175.1 ps against +119.1 and +173.7 ps, because they leave the driving cell off the clock ports,
+which moves the register at the mean arrival; with the driving cell kept, the FF session read
++173.7 ps. The three models that the corrected sessions wrote equal those of release 1.2 byte for
+byte, since the arcs do not depend on the port budgets.
 The register files have a typical view only, derated by 10%, so every arc through them is an
 estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
 shift modes, time the netlist with the SPEF and the SDC of that mode.

@@ -13,6 +13,11 @@ foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
 read_db $database
 puts "model: read [file tail $database] at $corner"
 
+# Read the parasitics before the constraints, which pick the register at the mean clock arrival
+# for the port budgets as they are read. Read after them, they picked a register 20.5 ps early on
+# release 1.2. They are read again after the constraints, for the port loads.
+read_spef $spef
+
 # Read the functional constraints without a driver on the clock ports. write_timing_model counts a
 # clock port's driving cell into every arc, and the chip's own tree drives the pin.
 set ::clock_tree_built 1

@@ -7,10 +7,18 @@ set_parasitics
 if {[info exists ::env(WIRE_RC_TCL)] && $::env(WIRE_RC_TCL) ne ""} {
   source $::env(WIRE_RC_TCL)
 }
+# The port budgets count from the register that is at the mean clock arrival as the constraints
+# are read. For the extraction, read its parasitics first, as the sign-off run times it (read after
+# them, the constraints picked a register 20.5 ps early on release 1.2). The estimate reads them
+# as the flow's stages do, before any parasitics.
+if {$source eq "extracted"} {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
-# Annotate the nets from the extraction, or estimate them from placement
+# Annotate the nets from the extraction (again, so that the constraints' port loads are timed with
+# the nets), or estimate them from placement
 if {$source eq "extracted"} {
   read_spef $::env(SPEF)
 } else {
