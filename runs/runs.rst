@@ -514,8 +514,24 @@ of their own.
      - 0
      - 0 router violations after 9 iterations (1 h 17 min, 37.3 GB); DRC and LVS pass
      - SIGNOFF PASS, 28 checks pass; own checks: only the clock report fails (382.8 ps, skew 147.9 ps at SS); starting utilization 54.66%; 715 ECO swaps; 1,061 hold buffers
+   * - scoreboard third round, branch ``sb-round3`` (9fb1c89), synthesis to placement (4 threads, scratch build)
+     - placement
+     - -110.0 (release 1.2's placement: -114.8), scoreboard worst +3.1 (+2.0), 505 scoreboard endpoints below +100 ps (585)
+     - -1.29 (-1.70)
+     - +33.4
+     - 
+     - not routed
+     - 86,229 cells after synthesis, 15,069 flops (85,522, 14,694)
+   * - release 1.3: one ``make signoff THREADS=10`` on a clean clone of 8531182 and an empty build (3 h 17 min), then the sign-off command again on the same build from a clean clone of 077f737 (views) (``release_1_3.rst``)
+     - sign-off run and own checks
+     - +5.8 (extracted, sign-off run); -48.9 at global route, -111.4 before the ECO
+     - 0
+     - +0.015 at FF (func, shift)
+     - 0
+     - 0 router violations after 9 iterations (1 h 26 min, 36.9 GB); DRC and LVS pass
+     - first run SIGNOFF FAIL on ``rebuilt`` alone (timing models differ: the placement's mirroring step is not repeatable); second run SIGNOFF PASS, 28 checks pass; own checks: only the clock report fails (381.0 ps, skew 146.0 ps at SS); 725 ECO swaps; 1,061 hold buffers
 
-Records: ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
