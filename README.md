@@ -240,7 +240,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make model` | the Murphi models (about 17 minutes on four threads and up to 3 GB, outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-Set `THREADS` to pin the thread count of the OpenROAD steps; runs repeat exactly at a fixed count.
+Set `THREADS` to pin the thread count of the OpenROAD steps. At a fixed count the stages repeated exactly up to the placement stage's mirroring step, which turned three flops differently in two builds of one input (`runs/release_1_3.rst`), so a new build's routing and timing models differ by a little.
 `ROUTE_END_ITER` (40 by default) bounds detailed routing's iterations, so that a run ends; a
 violation left at the end fails the sign-off's routing check (`runs/release_1_0.rst`).
 `ECO=0`, the default, runs the threshold-flavour ECO on the routed database (`flow/eco_vt.tcl`,
