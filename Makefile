@@ -175,9 +175,9 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl fl
 
 # ECO on the routed database. ECO=0, the default, swaps threshold flavours on the extracted routing
 # (flow/eco_vt.tcl): the kit draws the three flavours of a cell alike, so the routing stands. ECO=1
-# runs the repair stage that adds and resizes cells and routes them again, for a trial: its
-# detailed routing has not run to its end in three attempts (30 to 41.9 GB, signoff/pending row
-# eco_route).
+# runs the repair stage that adds and resizes cells, and routes the design again on its guides: on
+# release 1.2's routing that took 1 h 21 min and 37.7 GB at 10 threads, but it repairs slew and hold
+# only, so setup stays open there (runs/release_1_3.rst).
 ECO ?= 0
 ifeq ($(ECO),0)
 $(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_2_route.odb flow/eco_vt.tcl flow/load.tcl $(SDC_FUNC) $(SDC_FLOW)
@@ -188,7 +188,7 @@ else
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
 	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-# Detailed routing of the ECO's changes, in a session without the timer
+# Detailed routing after the ECO, in a session without the timer
 $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_route.tcl flow/load.tcl
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 endif

@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
 # the test pins freed for the slew repair as in the global route stage. Setup is
 # left to the earlier stages: on extracted parasitics each repair move took several seconds, and
 # the remaining misses are logic paths of about 20 stages that sizing alone does not close.
+# Start the incremental global route ahead of the edits, from the guides in the database, so that
+# it sees the new cells' nets. Started after them, on release 1.2's routing, it left the 37 nets
+# of the new buffers without a guide.
+source flow/grt_layers.tcl
+global_route -start_incremental
 remove_fillers
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
@@ -74,13 +79,10 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# Route the changes globally: the wiring comes off every net of a changed cell, so that the next
-# stage's detailed routing connects it again. That routing runs in a session of its own, without
-# the timer and the three corners' parasitics: in one session with them, the second pass's ECO
+# Route the changes globally. The detailed routing runs in a session of its own, without the
+# timer and the three corners' parasitics: in one session with them, the second pass's ECO
 # routing grew past 41 GB in its first iteration and was stopped by the out-of-memory killer.
 if {[llength $changed]} {
-  source flow/grt_layers.tcl
-  global_route -start_incremental
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -97,9 +99,9 @@ if {[llength $changed]} {
     }
   }
   puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 } else {
   puts "eco: no cell new, resized or moved; the routing stands"
 }
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 write_stage 5_3_eco

@@ -144,6 +144,47 @@ FF      210.1 to 271.4 ps (235.1)  153.5 to 197.3 ps       271.4 ps, 117.9 ps
 
 Release 1.2 read 382.8 ps and 147.9 ps at SS. The tree is the same; only the routing moved it.
 
+Port budgets in the timing-model sessions
+-----------------------------------------
+
+The sessions that write the timing models read setup at SS as -7.6 ps on release 1.2, against the
+sign-off run's +6.0 ps, at the output ``l2_req_addr[20]``. The constraints name the port budgets'
+reference register, the one at the mean clock arrival, while they are read, and the sessions read
+them before the extraction. On the wires' pin loads alone the constraints chose
+``u_scoreboard.g_entry[63].coverage[10]``, whose clock arrives 20.5 ps before that of
+``u_fill_evict.g_buffer[2].entry[120]``, the register they choose once the extraction is read. With
+the extraction read first (8531182), the session reads +6.0 ps at SS, equal to the sign-off run,
+and +12.9 ps at that output. The models came out byte-identical, because their arcs do not depend
+on the budgets. The flow's stages also read the constraints before they estimate any parasitics,
+so their port budgets count from a register chosen on pin loads alone. That was found by reading
+the scripts and was not measured; the ECO stage, which decides the last swaps, reads the extraction
+first.
+
+ECO stage that routes again
+---------------------------
+
+The ECO stage that adds and resizes cells (``ECO=1``, ``flow/eco.tcl``) had never run to its end:
+its detailed routing on the third pass's database reached 30 to 41.9 GB and 10% of its first
+iteration in 36 minutes. It ran again on release 1.2's ``5_2_route.odb`` at 4 threads, in a build
+folder of its own, and repaired 35 slew nets with 34 buffers and one resize, and added 3 hold
+buffers (38 cells). Its incremental global route was started after those edits, so it never saw
+the new nets: 37 of the 98,210 signal nets had no guide in ``5_3_eco.odb``. The stage now starts
+it ahead of the edits, and every net then had a guide. The routing stage (``flow/eco_route.tcl``)
+now takes the wiring off every signal net, places the fill and routes the whole design on those
+guides, as the route stage does. At 10 threads, alone on the machine for most of the run::
+
+    eco route: wiring taken off 98134 nets
+    eco route: 0 violations after detailed routing
+        Elapsed (wall clock) time (h:mm:ss or m:ss): 1:21:00
+        Maximum resident set size (kbytes): 37712228
+
+The router reported 39,473, 9,066, 7,295, 338, 15, 10, 10 and 0 violations. A timing session on
+the result, extracted, with ``constraints/func.sdc`` at SS and FF, read setup -64.1 ps, TNS
+-3.33 ns, hold -4.9 ps and two pins 0.5 ps over the slew limit. The stage repairs slew and hold
+only, and leaves setup to the earlier stages, so it does not close this database, and the
+release keeps the threshold-flavour ECO. The hold miss was not traced, and neither ``make
+finish`` nor the sign-off command ran on this result.
+
 Not run
 -------
 

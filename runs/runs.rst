@@ -522,6 +522,14 @@ of their own.
      - 
      - not routed
      - 86,229 cells after synthesis, 15,069 flops (85,522, 14,694)
+   * - ECO trial ``ECO=1`` on release 1.2's ``5_2_route.odb``: slew and hold repair (4 threads), then the whole design routed again on its guides (10 threads) (``release_1_3.rst``)
+     - detailed route
+     - -64.1 (extracted, func); -112.5 before the repair
+     - -3.33
+     - -4.9 at SS and FF
+     - 
+     - 0 router violations after 8 iterations (1 h 21 min, 37.7 GB)
+     - 38 cells added or resized; two pins 0.5 ps over the slew limit
    * - release 1.3: one ``make signoff THREADS=10`` on a clean clone of 8531182 and an empty build (3 h 17 min), then the sign-off command again on the same build from a clean clone of 077f737 (views) (``release_1_3.rst``)
      - sign-off run and own checks
      - +5.8 (extracted, sign-off run); -48.9 at global route, -111.4 before the ECO

@@ -96,8 +96,10 @@ Open (`signoff/pending`):
   `own-htree` and not in the flow, takes the latest flop on the global route's guides from 402.4
   to 372.9 ps, but skew stays at 134.1 ps and setup at the end of global route is 16.5 ps worse;
   it has not been routed.
-- The ECO stage that adds cells and routes them again (`ECO=1`) has not run to its end; the
-  default ECO stage changes threshold flavours only and needs no routing.
+- The ECO stage that adds cells and routes them again (`ECO=1`) now runs to its end, but on
+  release 1.2's routing it left setup at -64.1 ps and hold at -4.9 ps, since it repairs slew and
+  hold only. The release uses the default ECO stage, which changes threshold flavours and needs
+  no routing.
 - The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage 1
   were undecided by the proof and rest on random cycles (one on release 1.1).
 - Hold at FF closes with 0.015 ps to spare on a bank macro's write data input, so any later change
@@ -227,7 +229,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make handoff` | the hand-off views (GDS, netlists, SPEF, SDC, abstract, timing models, pin order, BIST and scan map) from the final database and the last sign-off run, each read back (`doc/integration.rst`) |
 | `make handoff-faults` | the read-back on a truncated abstract, timing model and GDS, which must fail |
 | `make own-checks` | the project's own checks on the final netlist and database |
-| `make eco ECO=1` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the changes in a session of its own (`5_4_eco_route`, only if a net lost its wiring; not yet run to its end, so this stage is a trial) |
+| `make eco ECO=1` | the flow to the routed database, then slew and hold repair at SS, TT and FF on its extracted parasitics (`5_3_eco`), and detailed routing of the whole design again on the guides in a session of its own (`5_4_eco_route`; 1 h 21 min and 37.7 GB at 10 threads on release 1.2's routing, a trial) |
 | `make clock-report` | insertion delay and skew over every sink of the core clock, at SS, TT and FF (`CLOCK_DB` names the database) |
 | `make stamp`, `make restamp` | note every committed file's hash and time after a build; on a new checkout with a kept `build/`, give unchanged files their old times back, so that make redoes only the stages whose inputs changed in content |
 | `make correlate` | the placement estimate against the extraction on a routed database at SS: the 100 worst endpoints and the wire ratios net by net |
@@ -248,6 +250,6 @@ violation left at the end fails the sign-off's routing check (`runs/release_1_0.
 5 ps of setup slack at SS and the drivers of pins over the slew limit move one flavour faster
 (RVT to LVT, LVT to SLVT), and a swap that leaves a cell under 5 ps of hold at FF is taken back.
 The kit draws the three flavours of a cell alike but for their implant layers, so the routing
-stands. `ECO=1` runs the repair stage that adds cells and routes them again instead (its routing
-has not fit in three attempts, `signoff/pending` row `eco_route`).
+stands. `ECO=1` runs the repair stage that adds cells and routes the design again instead, as a
+trial: it runs to its end, but repairs slew and hold only (`runs/release_1_3.rst`).
 A dry run (`make -n`) of `signoff` prints its commands and runs none.
