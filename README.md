@@ -32,6 +32,7 @@ SRAM clock pins, which the flow clocks early for their input hold), which stays 
 `signoff/pending`, so the block is not signed off. The design and flow are those of release 1.2;
 the timing-model sessions now read the sign-off extraction before the constraints, and read the
 sign-off run's setup at SS. The hand-off views come from this build (`doc/integration.rst`).
+Later commits change records and the `ECO=1` trial stage, which the default build does not run.
 
 ## Targets and results
 
