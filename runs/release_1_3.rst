@@ -53,7 +53,7 @@ tree                   5 min 54 s
 tree repair, shift     5 min 50 s    711 hold buffers
 global route           11 min 13 s   316 hold buffers
 second global route    9 min 4 s     setup -48.9 ps, TNS -0.16 ns, hold -2.3 ps, overflow 0
-detailed routing       1 h 25 min    0 violations after 9 iterations, 36.9 GB at most
+detailed routing       1 h 26 min    0 violations after 9 iterations, 36.9 GB at most
 ECO (threshold swaps)  4 min 14 s    725 swaps
 final database, GDS    37 s
 views                  9 min 16 s    extraction, three timing models, abstract, test map
@@ -62,7 +62,7 @@ hand-off, own checks   19 min 27 s
 total                  3 h 17 min
 =====================  ============  ===========================================================
 
-The router reported 39,620, 8,879, 7,182, 344, 26, 3, 2, 2 and 0 violations, and took 8 minutes
+The router reported 39,620, 8,879, 7,182, 344, 26, 3, 2, 2 and 0 violations, and took about 9 minutes
 longer than on release 1.2. The ECO stage read::
 
     eco_vt: before: setup -111.4 ps (159 endpoints below 0, -2974.3 ps in all), hold -2.4 ps (55 endpoints below 0), 46 slew pins
