@@ -127,7 +127,7 @@ $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/3_2_scan.log
 
 # Repair and detailed placement
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/mirror.tcl flow/load.tcl $(SDC_FLOW)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # Timing of each mode at a placed stage

@@ -121,7 +121,10 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
 }
-optimize_mirroring
+
+# Mirror cells where that shortens their nets, in an order that the database fixes (flow/mirror.tcl)
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # Connect the supplies of the cells that repair added
