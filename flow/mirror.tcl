@@ -1,17 +1,8 @@
-# Mirroring of placed cells about their vertical axis where that shortens the wiring
+# Cell mirroring
 #
-# The same greedy step as OpenROAD's optimize_mirroring, in an order that the database alone fixes.
-# optimize_mirroring takes its nets from a hash table keyed by the nets' memory addresses, and
-# sorts them by half-perimeter with an unstable sort, so nets of equal length, and with them the
-# cells that it tries first, come in an order that depends on where the process's memory lies.
-# Two builds of one input then mirrored 38,242 and 38,241 cells, and every later stage differed
-# (release 1.3's record). Here the nets come in the database's order, sorted by a stable sort.
-#
-# Nets: every signal net with at most 100 cell pins (wider nets, the clock among them, are left
-# out, as optimize_mirroring leaves them). Candidates: each cell, unfixed and in the core, that
-# has a pin on the edge of a net's box, taken by the nets from the longest to the shortest and
-# each cell once. A candidate is mirrored and kept so where the summed half-perimeter of its nets
-# (a net counted once a pin) does not grow.
+# This replaces optimize_mirroring, which visits nets in the order of their memory addresses, so
+# that two builds of one input mirrored different cells. Here nets come in the database's order,
+# sorted by length, and a cell stays mirrored where its nets' half-perimeter does not grow.
 
 proc mirror_net_hpwl {net} {
   set box [$net getTermBBox]
@@ -24,7 +15,7 @@ proc mirror_cells {} {
   set max_pins 100
   set mirrored_orient {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
 
-  # Signal nets and their boxes, in the database's order
+  # Collect signal nets up to 100 pins
   set boxes {}
   set total_before 0
   foreach net [$block getNets] {
@@ -41,10 +32,10 @@ proc mirror_cells {} {
     incr total_before $hpwl
     lappend boxes [list $hpwl $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  # lsort is a stable merge sort: nets of equal length keep the database's order
+  # Sort longest first, keeping the database's order for equal lengths (lsort is stable)
   set boxes [lsort -integer -decreasing -index 0 $boxes]
 
-  # Candidates: cells with a pin on the edge of a net's box, from the longest net down
+  # Take cells with a pin on a net box's edge
   set candidates {}
   array unset seen
   foreach entry $boxes {
@@ -62,7 +53,7 @@ proc mirror_cells {} {
     }
   }
 
-  # Mirror each candidate where its nets get no longer
+  # Mirror each candidate, undo where its nets grow
   set count 0
   foreach inst $candidates {
     set nets {}
