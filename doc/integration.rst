@@ -7,9 +7,10 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-Every figure on this page comes from release 1.3, one ``make signoff`` of commit 8531182 on a
-clean clone and an empty build, whose timing models were then committed as 077f737, and whose
-second sign-off run ended in SIGNOFF PASS (28 checks pass; record ``runs/release_1_3.rst``). The
+Every figure on this page comes from release 1.4, one ``make signoff`` of commit 508c86d on a
+clean clone and an empty build, whose timing models were then committed as 696dfe5, and whose
+second sign-off run ended in SIGNOFF PASS (28 checks pass; record ``runs/release_1_4.rst``). From
+the clock tree on, that build is byte-identical to release 1.2's, so its figures are release 1.2's. The
 views are that build's. The slice's clock tree
 misses the specification's insertion delay and skew (below), and those figures are the ones to
 plan the chip's clock around.
@@ -136,15 +137,15 @@ clock pins together, on the release build's routed database with extracted paras
 Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
                              alone           arrival                                    tree path
 ======  =========  ========  ==============  ===================  ====================  ===================
-SS      381.0 ps   146.0 ps  66.7 ps         345.2 ps             235.0 to 294.8 ps     195.9 to 340.2 ps
-TT      307.5 ps   126.0 ps  60.9 ps         272.2 ps             181.5 to 230.6 ps     154.7 to 278.8 ps
-FF      271.4 ps   117.9 ps  61.3 ps         235.1 ps             153.5 to 197.3 ps     133.0 to 248.7 ps
+SS      382.8 ps   147.9 ps  68.8 ps         345.2 ps             235.0 to 294.6 ps     195.9 to 342.0 ps
+TT      307.6 ps   126.1 ps  61.3 ps         272.0 ps             181.5 to 230.3 ps     154.7 to 278.9 ps
+FF      271.5 ps   118.0 ps  61.7 ps         235.0 ps             153.5 to 197.0 ps     133.0 to 248.8 ps
 ======  =========  ========  ==============  ===================  ====================  ===================
 
 The limits are 350 ps and 80 ps: the slice misses insertion at SS and skew at every corner. The
 tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
 clock pins are the early end of the skew. The sign-off run's reference for the port budgets is
-its own mean clock arrival, 320.2 ps at SS, 252.7 ps at TT and 218.4 ps at FF, which is lower
+its own mean clock arrival, 320.2 ps at SS, 252.6 ps at TT and 218.3 ps at FF (release 1.2's run), which is lower
 than the clock report's mean register arrival; the difference has not been traced. The last column is the
 spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
 models leave out the driving cell that the constraints put on the ``clk`` pin, which the clock
@@ -239,8 +240,8 @@ database and ended in SIGNOFF PASS (28 checks pass): setup and hold in ``func``,
 ``shift`` at SS, TT and FF, slew and capacitance, routing, DRC, LVS, IR drop, power, the clock
 tree's pin slew and port skew, the netlist's equivalence with the synthesised netlist and with the
 RTL (with ``scan_en`` at 0), the gate-level bench, crossings, the power grid, placement, the
-constraints and the hand-off views' comparison. Hold at FF closes with 0.015 ps to spare at a
-bank macro's write data input, and setup at SS with 5.8 ps. The project's own checks add one
+constraints and the hand-off views' comparison. Hold at FF closes with 0.19 ps to spare at a
+bank macro's write data input, and setup at SS with 6.0 ps. The project's own checks add one
 miss, the clock report above (insertion at SS, skew at every corner). The sign-off
 run does not cover the following, and you must allow for them:
 
@@ -252,10 +253,9 @@ run does not cover the following, and you must allow for them:
 * The timing models are not compared with the layout. No capture mode of scan is timed, and no
   test pattern set comes with the slice.
 * The ``rebuilt`` check compares the four committed views with those just built; the release
-  build's own views are the committed ones. The flow does not repeat exactly (the placement's
-  mirroring step turned three flops differently in two builds of one input), so a new build gives
-  timing models that differ by a few ps, and its first sign-off run fails that check until its
-  models are committed.
+  build's own views are the committed ones. At 10 threads the flow has repeated exactly since
+  release 1.4, so a new build of that commit is expected to pass the check, but no such build
+  has been run yet.
 
 Scan test
 ---------

@@ -538,8 +538,32 @@ of their own.
      - 0
      - 0 router violations after 9 iterations (1 h 26 min, 36.9 GB); DRC and LVS pass
      - first run SIGNOFF FAIL on ``rebuilt`` alone (timing models differ: the placement's mirroring step is not repeatable); second run SIGNOFF PASS, 28 checks pass; own checks: only the clock report fails (381.0 ps, skew 146.0 ps at SS); 725 ECO swaps; 1,061 hold buffers
+   * - repeat runs on release 1.3's build (``release_1_4.rst``): the place stage of 8531182 on its ``3_2_scan.odb`` at 10 and 1 threads, the stages from ``3_place.odb`` to ``5_1_grt.odb`` at 10 threads, and the place stage of 508c86d (own mirroring step) at 2 threads twice
+     - global route
+     - -48.9 at global route, as release 1.3
+     - -0.16
+     - -2.3
+     - 0
+     - not routed
+     - 8531182's place stage: 38,241 cells mirrored both times, the 10-thread database differs from release 1.3's and the 1-thread one is byte-identical; tree, repair, shift and both global routes byte-identical to release 1.3's; 508c86d's place stage byte-identical in both runs and in the release build at 10 threads (38,242 mirrored)
+   * - scoreboard third round, branch ``sb-round3`` (9fb1c89), its placement taken through the tree, repair and both global routes (flow of 9fb1c89, 4 threads, scratch build)
+     - global route
+     - -39.9 (release 1.3's build: -48.9), ``u_issue.schedule_token[8][0]`` to ``u_scoreboard.head_stop_ahead[1]``; next ``u_scoreboard.live[54]`` to ``u_tag.walk_index[5]``
+     - -1.62 (-0.16)
+     - -5.8 at ``g_bank[4]`` macro ``wen_in`` (-2.3)
+     - 0
+     - not routed
+     - 1,024 hold buffers at the tree and global route (1,058); the worst paths now cross from the issue and tag units into the scoreboard, which the unit estimate does not see, and TNS is ten times release 1.3's, so the branch is not merged
+   * - release 1.4: one ``make signoff THREADS=10`` on a clean clone of 508c86d (own mirroring step) and an empty build (3 h 21 min), then the sign-off command again on the same build from a clean clone of 696dfe5 (views) (``release_1_4.rst``)
+     - sign-off run and own checks
+     - +6.0 (extracted, sign-off run); -48.9 at global route, -112.5 before the ECO
+     - 0
+     - +0.19 at FF (func, shift)
+     - 0
+     - 0 router violations after 9 iterations (1 h 26 min in the router, 36.8 GB); DRC and LVS pass
+     - byte-identical to release 1.2's build from ``4_0_tree.odb`` to ``6_final.odb`` and in its four views; first run SIGNOFF FAIL on ``rebuilt`` alone (release 1.3's models were committed); second run SIGNOFF PASS, 28 checks pass; own checks: only the clock report fails (382.8 ps, skew 147.9 ps at SS); 715 ECO swaps; 1,061 hold buffers
 
-Records: ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

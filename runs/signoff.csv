@@ -13,11 +13,11 @@ rop_slice,core_area_um2,31539.5
 rop_slice,die_area_um2,33510.2
 rop_slice,excepted_endpoints,664
 rop_slice,exceptions,16
-rop_slice,hold_slack_ns,1.5e-05
+rop_slice,hold_slack_ns,0.000191
 rop_slice,max_delays_ns,4
 rop_slice,period_ns,1
-rop_slice,power_mw,201.835
-rop_slice,setup_slack_ns,0.005768
+rop_slice,power_mw,201.838
+rop_slice,setup_slack_ns,0.006029
 rop_slice,synth_cells,85522
 rop_slice,timed_endpoints,98203
-rop_slice,wire_length_um,956485
+rop_slice,wire_length_um,956500

@@ -10,33 +10,35 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice of release 1.3 (`make picture` on the release run's final database): data macros in
+Routed slice of release 1.4 (`make picture` on the release run's final database): data macros in
 the north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in
 blue, lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in
 white. Cells that the flow added (clock, repair and hold buffers) are grey.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 077f737 (branch `release-1.3`). One `make signoff THREADS=10` on a clean
-clone of 8531182, with an empty build folder, built every stage to GDS, the hand-off views, the
-sign-off run, the hand-off read-back and the own checks in 3 h 17 min (`runs/release_1_3.rst`). Its
-sign-off run ended in SIGNOFF FAIL on the hand-off views' comparison alone: the placement stage's
-mirroring step turned three flops the other way than in release 1.2's build of the same input, so
-the routing and the three timing models differ from release 1.2's. The build's models were committed as 077f737, and the
-sign-off command, run again on the same build from a clean clone of 077f737, ends in
+Release 1.4 is commit 696dfe5 (branch `release-1.4`). One `make signoff THREADS=10` on a clean
+clone of 508c86d, with an empty build folder, built every stage to GDS, the hand-off views, the
+sign-off run, the hand-off read-back and the own checks in 3 h 21 min (`runs/release_1_4.rst`).
+The placement stage now mirrors cells with the flow's own step, in an order that the database
+fixes, because OpenROAD's `optimize_mirroring` orders its nets by memory address and had turned
+single flops differently in builds of one input. From the clock tree on, this build came out byte
+for byte equal to release 1.2's build, routing included, and its timing models equal release 1.2's.
+Its first sign-off run ended in SIGNOFF FAIL on the models' comparison alone, because the
+committed models were release 1.3's. The build's models were committed as 696dfe5, and the
+sign-off command, run again on the same build from a clean clone of 696dfe5, ends in
 **SIGNOFF PASS** in `func`, `mbist` and `shift`: 28 checks pass, setup and hold at every corner,
 slew, clock-pin slew, routing, DRC, LVS, IR drop, both equivalence checks, the gate-level bench,
 the hand-off views' comparison and the bench, coverage and mutant checks among them. Every own
-check passes except the clock report (381.0 ps of insertion at SS, and 146.0 ps of skew with the
+check passes except the clock report (382.8 ps of insertion at SS, and 147.9 ps of skew with the
 SRAM clock pins, which the flow clocks early for their input hold), which stays open in
-`signoff/pending`, so the block is not signed off. The design and flow are those of release 1.2;
-the timing-model sessions now read the sign-off extraction before the constraints, and read the
-sign-off run's setup at SS. The hand-off views come from this build (`doc/integration.rst`).
-Later commits change records and the `ECO=1` trial stage, which the default build does not run.
+`signoff/pending`, so the block is not signed off. A `make signoff` of 696dfe5 from an empty
+build, which should pass in one run, has not been run yet. The hand-off views come from this
+build (`doc/integration.rst`).
 
 ## Targets and results
 
-Figures are the release run's (release 1.3, commit 077f737) unless a row names another run; records are in
+Figures are the release run's (release 1.4, commit 696dfe5) unless a row names another run; records are in
 `runs/`. The register files have a typical view only, derated by 10%, so every timing figure that
 involves them is an estimate.
 
@@ -49,17 +51,17 @@ involves them is an estimate.
 | lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
 | cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes), 81,744 at the floorplan with the synthesis buffers out; 96,709 standard cells routed, fill, decap and taps aside, 1,061 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
 | outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 54.66% at the floorplan, 60.18% routed without fill | `check-utilization` |
-| setup at SS, func and mbist | WNS 0 | +5.8 ps (`u_scoreboard.s1_match[42]` into `s1_new_flag`); outputs +13.3 ps | sign-off `slack` |
-| hold at FF, every mode | WNS 0 | +0.015 ps in func and shift (bank 0's `wdata_in[37]`), +1.8 ps in mbist; +34.6 ps at SS | sign-off `slack` |
-| slew and capacitance | 320 ps at SS | no pin over, worst 318.2 ps; no capacitance miss | sign-off `electrical` |
+| setup at SS, func and mbist | WNS 0 | +6.0 ps (`u_scoreboard.s1_match[42]` into `s1_new_flag`); outputs +12.9 ps | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +0.19 ps in func and shift (bank 2's `wdata_in[28]`), +1.8 ps in mbist; +35.0 ps at SS | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | no pin over, worst 319.1 ps; no capacitance miss | sign-off `electrical` |
 | placement estimate against the route | within 30 ps | on release 1.1's final netlist the estimate is 6.7 ps harsher than the extraction on average over the 100 worst endpoints (21.8 ps harsher to 34.8 ps kinder); 73.0 ps kinder on the third pass | `make correlate`, `runs/tenth_pass.rst` |
 | hold buffers | fewer than 2,000 routed | 1,061 | `make hold-classes` on the final database |
-| clock insertion | at most 350 ps | 381.0 ps at SS, 307.5 at TT, 271.4 at FF | `make clock-report`, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | 146.0 ps at SS, 126.0 at TT, 117.9 at FF (flops alone 66.7, 60.9 and 61.3 ps) | `make clock-report` |
-| clock-pin slew | 60 ps at TT | 50.3 ps, none over | sign-off `clocks` |
+| clock insertion | at most 350 ps | 382.8 ps at SS, 307.6 at TT, 271.5 at FF | `make clock-report`, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | 147.9 ps at SS, 126.1 at TT, 118.0 at FF (flops alone 68.8, 61.3 and 61.7 ps) | `make clock-report` |
+| clock-pin slew | 60 ps at TT | 49.8 ps, none over | sign-off `clocks` |
 | static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
 | power | (reported) | 201.8 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
-| SLVT share | at most 32% | 2.78% of the cells (4.51% of the area) | `check-slvt` |
+| SLVT share | at most 32% | 2.77% of the cells (4.50% of the area) | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
 | port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database |
 | scan chains | 16, within 2% | 16 chains of 918 to 919 flops (0.11%), 2 lockup latches | `check-chains` |
@@ -69,7 +71,7 @@ involves them is an estimate.
 | coverage | 90% of lines and branches | 100% of lines (1,419), 99.82% of branches (541 of 542) | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in `runs/bench.rst`) | sign-off `mutants` |
 | netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,690 of 14,704 registers' next states proved; the other 14, all in the scoreboard's stage 1 (`s1_found`, `s1_holds`, `s1_new_flag`, `s1_pending`, ten bits of `s1_place`), were undecided by the proof and rest on 64 random runs of 20,000 cycles (release 1.1: one undecided) | sign-off `equiv`, `rtl` |
-| run time | `make signoff` within 5 hours | 3 h 17 min for one `make signoff` from an empty build: 2 h 18 min to the final database and GDS, views 9 min, sign-off run about 30 min, hand-off and own checks 19 min (detailed routing 1 h 26 min, 36.9 GB at most) | `runs/release_1_3.rst` |
+| run time | `make signoff` within 5 hours | 3 h 21 min for one `make signoff` from an empty build: 2 h 26 min to the final database and GDS, views 9 min, sign-off run 28 min, hand-off and own checks 19 min (detailed routing 1 h 31 min, 36.8 GB at most, with CI beside it for part of it) | `runs/release_1_4.rst` |
 | sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, in the second run on the build, once its timing models were committed; the first, on 8531182, failed on the views' comparison alone | release run |
 
 ## Closed and open
@@ -81,14 +83,14 @@ mode constraints; the flow from synthesis to GDS, with scan stitching, clock tre
 and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, read back and
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
-plants a fault and expects it caught. On release 1.3 the sign-off passes, and so do the hold
+plants a fault and expects it caught. On release 1.4 the sign-off passes, and so do the hold
 buffer count, collar depth, port registers, chains, scan shift, reset simulation, utilization,
 SLVT share and the run time.
 
 Open (`signoff/pending`):
 
-- The clock tree: 381.0 ps of insertion at SS against 350, and 146.0 ps of skew with the SRAM
-  clock pins (66.7 ps over flops alone) against 80. The SRAM clock pins come ahead of their
+- The clock tree: 382.8 ps of insertion at SS against 350, and 147.9 ps of skew with the SRAM
+  clock pins (68.8 ps over flops alone) against 80. The SRAM clock pins come ahead of their
   flops by design, because no buffer may stand on a collar net and SRAM input hold rests on the
   advance alone. The tree builder's H-tree puts six or seven levels of buffers above the taps
   (`runs/clock_insertion_study.rst`), and at global route the flops' mean already stands at
@@ -103,18 +105,25 @@ Open (`signoff/pending`):
   no routing.
 - The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage 1
   were undecided by the proof and rest on random cycles (one on release 1.1).
-- Hold at FF closes with 0.015 ps to spare on a bank macro's write data input, so any later change
+- Hold at FF closes with 0.19 ps to spare on a bank macro's write data input, so any later change
   to the routed design must be checked there first.
-- The flow does not repeat exactly: the placement's mirroring step flipped 38,241 cells in the
-  release build against 38,242 in release 1.2's from the same input, and six repeated runs of
-  that step did not show why. Every release therefore commits the timing models of its own build.
+- One `make signoff` from an empty build that passes without committing its models has not been
+  run. The build of 508c86d repeated release 1.2's from the tree on, byte for byte, and its models
+  are the committed ones, so a build of 696dfe5 is expected to pass in one run.
+- The flow's stages read the constraints before any wire parasitics, so the port budgets'
+  reference register is chosen on pin loads alone, 5.8 ps off the mean on the placement estimate
+  at SS (`runs/release_1_4.rst`). The sign-off run and the timing models read the extraction
+  first.
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
   mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`. A third round of
   timing steps on branch `sb-round3` (9fb1c89, not in the release) brings every unit path to
-  746.6 ps or less on the same estimate (record in that branch's `runs/scoreboard_timing.rst`); it
-  passes the bench, coverage and mutants, and at the slice's placement (4 threads) reads -110.0 ps
-  and TNS -1.29 ns against -114.8 ps and -1.70 ns on this RTL (10 threads), but it has not been
-  taken through the tree, routing or sign-off.
+  746.6 ps or less on the same estimate (record in that branch's `runs/scoreboard_timing.rst`).
+  Taken through the tree and both global routes, its slice reads -39.9 ps but TNS -1.62 ns,
+  against -48.9 ps and -0.16 ns on this RTL, because its worst paths now cross from the issue and
+  tag units into the scoreboard (`u_issue.schedule_token` to `u_scoreboard.head_stop_ahead`),
+  which the unit estimate does not see. It is not merged. Branch `sb3-bench` adds the bench case
+  that kills its one surviving scoreboard mutant (29), which brings that branch to 30 of 30 and
+  19 of 20 (`runs/bench.rst` there).
 
 ## How the design got here
 
@@ -189,6 +198,8 @@ scan flops' D pins, which the kit's Liberty checks only with `SE` low. With thes
 reached SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.2 takes the synthesis buffers out at the
 floorplan, which brings the starting utilization within its target (`runs/release_1_2.rst`).
 Release 1.3 is the first built by one `make signoff` from an empty build (`runs/release_1_3.rst`).
+Release 1.4 mirrors cells with the flow's own step, which repeats, and its build equals release
+1.2's from the clock tree on (`runs/release_1_4.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
@@ -243,7 +254,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make model` | the Murphi models (about 17 minutes on four threads and up to 3 GB, outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-Set `THREADS` to pin the thread count of the OpenROAD steps. At a fixed count the stages repeated exactly up to the placement stage's mirroring step, which turned three flops differently in two builds of one input (`runs/release_1_3.rst`), so a new build's routing and timing models differ by a little.
+Set `THREADS` to pin the thread count of the OpenROAD steps. At 10 threads, the release builds' count, every stage has repeated exactly since the placement's mirroring step was replaced (`runs/release_1_4.rst`). The timing models are compared with the committed ones by the sign-off run, so a build at another count may fail that comparison.
 `ROUTE_END_ITER` (40 by default) bounds detailed routing's iterations, so that a run ends; a
 violation left at the end fails the sign-off's routing check (`runs/release_1_0.rst`).
 `ECO=0`, the default, runs the threshold-flavour ECO on the routed database (`flow/eco_vt.tcl`,
