@@ -3,7 +3,8 @@ Release 1.4
 
 Release 1.4 is commit 696dfe5. Its design and constraints are those of release 1.3. The placement
 stage mirrors cells with the flow's own step (``flow/mirror.tcl``, 508c86d) in place of
-OpenROAD's ``optimize_mirroring``, and the timing models of this build were committed (696dfe5).
+OpenROAD's ``optimize_mirroring``, and the timing models of this build were committed (696dfe5). Between 508c86d and 696dfe5
+only the comments of ``flow/mirror.tcl`` changed.
 
 The build is one ``make signoff THREADS=10`` on a clean clone of 508c86d, with ``build`` linked to
 an empty folder. It ran every stage to GDS, the hand-off views, the sign-off command, the hand-off
