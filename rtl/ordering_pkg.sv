@@ -26,6 +26,21 @@ package ordering_pkg;
     return vector & ~above_lowest(vector);
   endfunction
 
+  // highest set bit of a 64-bit vector, as a one-hot vector
+  function automatic logic [63:0] highest_one (input logic [63:0] vector);
+    logic [63:0] reversed;
+    logic [63:0] lowest;
+    logic [63:0] result;
+    for (int i = 0; i < 64; i++) begin
+      reversed[i] = vector[63 - i];
+    end
+    lowest = lowest_one(reversed);
+    for (int i = 0; i < 64; i++) begin
+      result[i] = lowest[63 - i];
+    end
+    return result;
+  endfunction
+
   // At least three and at least two set bits of a 64-bit vector, as a balanced tree
   function automatic logic [1:0] count_over (input logic [63:0] vector);
     logic [63:0] any;

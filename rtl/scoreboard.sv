@@ -471,7 +471,6 @@ module scoreboard
   logic [63:0]  below_index;
   logic         head_below;
   logic [63:0]  s1_older;
-  logic [63:0]  s1_younger;
   logic [63:0]  blockers;
   logic         blocked;
   logic         s1_resident;
@@ -563,7 +562,6 @@ module scoreboard
   assign blocked         = head_below ? blocked_inside : blocked_wrapped;
   assign s1_older        = head_below ? (head_mask & below_index) : (head_mask | below_index);
   assign blockers        = conflict_live & s1_older;
-  assign s1_younger      = live & ~s1_older & ~s1_match;
 
   assign s1_resident = ((s1_match & resident) != 64'd0);
   assign s1_reserved = ((s1_match & reserved) != 64'd0);
@@ -1033,12 +1031,16 @@ module scoreboard
 
   // Blocker that a parked quad waits on
 
-  // The blocker is chosen a cycle after the decision and written a cycle after that, to keep
-  // the search and the encoder off the decision path and apart. A blocker that has retired
-  // by the write wakes the quad at once.
+  // A parked quad waits on its nearest older blocker, so that the quads of a chain at one
+  // sample wake one at a time, each when the token ahead of it arrives or retires. The
+  // blocker is chosen a cycle after the decision and written a cycle after that, to keep the
+  // search and the encoder off the decision path and apart. A blocker that has retired by the
+  // write wakes the quad at once, and so does one that arrives before the write.
   logic        wait_request;
   logic [5:0]  wait_entry;
   logic [63:0] wait_blockers;
+  logic [63:0] wait_below;
+  logic [63:0] wait_below_blockers;
   logic [63:0] wait_choice;
   logic        wait_write;
   logic [5:0]  wait_write_entry;
@@ -1047,10 +1049,14 @@ module scoreboard
   logic        wait_gone;
   logic [63:0] retire_vector;
 
-  assign retire_vector = retire_valid ? decode_index(retire_token) : 64'd0;
-  assign wait_choice   = lowest_one(wait_blockers);
-  assign wait_index    = encode_one_hot(wait_write_choice);
-  assign wait_gone     = wait_write && ((wait_write_choice & live & ~retire_vector) == 64'd0);
+  // Blockers below the token's entry are younger than those above it, which exist only when
+  // the table wraps.
+  assign retire_vector       = retire_valid ? decode_index(retire_token) : 64'd0;
+  assign wait_below_blockers = wait_blockers & wait_below;
+  assign wait_choice         = (wait_below_blockers != 64'd0) ? highest_one(wait_below_blockers)
+                                                              : highest_one(wait_blockers);
+  assign wait_index          = encode_one_hot(wait_write_choice);
+  assign wait_gone           = wait_write && ((wait_write_choice & live & ~retire_vector) == 64'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1063,6 +1069,7 @@ module scoreboard
     end
     wait_entry        <= match_index;
     wait_blockers     <= blockers;
+    wait_below        <= below_index;
     wait_write_entry  <= wait_entry;
     wait_write_choice <= wait_choice;
   end
@@ -1150,6 +1157,8 @@ module scoreboard
   logic [63:0] fill_vector;
   logic [63:0] pick_vector;
   logic [63:0] wake_arrival;
+  logic [63:0] arrival_waiters;
+  logic [63:0] arrival_pending;
   logic [63:0] wake_retire;
   logic [63:0] wake_replay;
   logic [63:0] wake_gone;
@@ -1174,10 +1183,17 @@ module scoreboard
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      fill_vector[i] = fill_done_valid && live[i] && (entry_set[i] == fill_done_set);
-      wake_retire[i] = retire_valid && parked[i] && (entry_wait[i] == retire_token);
+      fill_vector[i]     = fill_done_valid && live[i] && (entry_set[i] == fill_done_set);
+      wake_retire[i]     = retire_valid && parked[i] && (entry_wait[i] == retire_token);
+      arrival_waiters[i] = parked[i] && (entry_wait[i] == match_index);
     end
   end
+
+  // A quad whose wait entry is not yet written wakes when any of its blockers arrives.
+  assign arrival_pending = ((wait_request && ((wait_blockers & s1_match) != 64'd0))
+                            ? decode_index(wait_entry) : 64'd0)
+                           | ((wait_write && ((wait_write_choice & s1_match) != 64'd0))
+                              ? decode_index(wait_write_entry) : 64'd0);
 
   assign update_park_vector    = update_park ? update_vector : 64'd0;
   assign update_unpark_vector  = update_unpark ? update_vector : 64'd0;
@@ -1187,7 +1203,7 @@ module scoreboard
   assign decide_vector = holding;
   assign pick_vector   = pick_load ? pick_choice : 64'd0;
   assign abort_vector  = (update_abort ? update_vector : 64'd0) | (read_abort ? decode_index(pick_index) : 64'd0);
-  assign wake_arrival  = new_decided ? (s1_same & s1_younger) : 64'd0;
+  assign wake_arrival  = new_decided ? (arrival_waiters | arrival_pending) : 64'd0;
   assign wake_replay   = (lookup_state == LINE_RESIDENT) ? replay_vector : 64'd0;
   assign wake_gone     = wait_gone ? decode_index(wait_write_entry) : 64'd0;
   assign wake_pair     = (pair_keep || pair_move) ? ((s1_same & parked) | pair_vector) : 64'd0;
