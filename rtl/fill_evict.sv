@@ -2,6 +2,7 @@
 module fill_evict (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_early,
   input  logic          scan_en,
 
   output logic          l2_req_valid,
@@ -225,8 +226,10 @@ module fill_evict (
     .gated_clk (request_data_clk)
   );
 
+  // The request and the response ready clear on the early reset, so that L2 takes nothing
+  // on the edge that resets this unit.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_early) begin
       l2_req_valid <= 1'b0;
     end
     else begin
@@ -296,7 +299,6 @@ module fill_evict (
       fill_read_pointer  <= '0;
       fill_count         <= '0;
       response_beat      <= '0;
-      l2_rsp_ready       <= 1'b0;
       fill_waiting       <= 1'b0;
       fill_write_urgent  <= 1'b0;
     end
@@ -305,9 +307,17 @@ module fill_evict (
       fill_read_pointer  <= fill_read_pointer + 2'(fill_pop);
       fill_count         <= fill_count_next;
       response_beat      <= next_beat;
-      l2_rsp_ready       <= (fill_count_next != '0) && banks_free;
       fill_waiting       <= fill_refused;
       fill_write_urgent  <= fill_refused & fill_waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      l2_rsp_ready <= 1'b0;
+    end
+    else begin
+      l2_rsp_ready <= (fill_count_next != '0) && banks_free;
     end
   end
 

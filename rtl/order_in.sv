@@ -2,6 +2,7 @@
 module order_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   input  logic        order_valid,
   output logic        order_ready,
@@ -59,15 +60,23 @@ module order_in (
   end
 
   // Ready is registered, so it also covers the token that may arrive on the edge where it
-  // loads: the room check ignores pops and counts the current ready as one more token.
+  // loads: the room check ignores pops and counts the current ready as one more token. It
+  // clears on the early reset, so that no token is taken on the edge that resets the skid.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_early) begin
       order_ready <= 1'b0;
-      accepted    <= 1'b0;
     end
     else begin
       order_ready <= credit && ((4'(count) + 4'(order_ready) + 4'd1) <= 4'(DEPTH));
-      accepted    <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+    end
+    else begin
+      accepted <= push;
     end
   end
 

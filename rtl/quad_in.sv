@@ -2,6 +2,7 @@
 module quad_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
 
   input  logic         quad_valid,
   output logic         quad_ready,
@@ -49,7 +50,6 @@ module quad_in (
       write_pointer <= 2'd0;
       count         <= 2'd0;
       port_open     <= 1'b0;
-      quad_ready    <= 1'b0;
     end
     else begin
       if (push) begin
@@ -63,9 +63,17 @@ module quad_in (
       // Only the tag clear closes the port. Flush and BIST leave it open, because the quads
       // of tokens taken before the order port closed must arrive for the slice to drain.
       port_open <= clear_done;
+    end
+  end
 
-      // Ready ignores the pop, so that it does not wait for the match. The third entry
-      // keeps one quad per cycle while the head is taken every cycle.
+  // Ready ignores the pop, so that it does not wait for the match. The third entry keeps one
+  // quad per cycle while the head is taken every cycle. It clears on the early reset, so that
+  // no quad is taken on the edge that resets the skid.
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      quad_ready <= 1'b0;
+    end
+    else begin
       quad_ready <= port_open && ((3'(count) + 3'(push)) < 3'(DEPTH));
     end
   end

@@ -44,20 +44,26 @@ module rop_slice #(
 
   // reset synchronizers
   logic rst;
+  logic rst_early;
   logic ring_rst;
 
-  sync_reset u_core_reset (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .reset     (rst)
+  // the link handshakes clear one edge ahead of the core
+  sync_reset #(
+    .EARLY_STAGE (1'b1)
+  ) u_core_reset (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .test_mode   (test_mode),
+    .reset       (rst),
+    .reset_early (rst_early)
   );
 
   sync_reset u_ring_reset (
-    .clk       (ring_clk),
-    .reset_n   (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_rst)
+    .clk         (ring_clk),
+    .reset_n     (ring_rst_n),
+    .test_mode   (test_mode),
+    .reset       (ring_rst),
+    .reset_early ()
   );
 
   // ordering cluster nets
@@ -211,6 +217,7 @@ module rop_slice #(
   quad_in u_quad_in (
     .clk           (clk),
     .rst           (rst),
+    .rst_early     (rst_early),
     .quad_valid    (quad_valid),
     .quad_ready    (quad_ready),
     .quad_data     (quad_data),
@@ -228,6 +235,7 @@ module rop_slice #(
   order_in u_order_in (
     .clk            (clk),
     .rst            (rst),
+    .rst_early      (rst_early),
     .order_valid    (order_valid),
     .order_ready    (order_ready),
     .order_data     (order_data),
@@ -496,6 +504,7 @@ module rop_slice #(
   fill_evict u_fill_evict (
     .clk                (clk),
     .rst                (rst),
+    .rst_early          (rst_early),
     .scan_en            (scan_en),
     .l2_req_valid       (l2_req_valid),
     .l2_req_ready       (l2_req_ready),
