@@ -265,6 +265,7 @@ ci: ci-verify ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/3_2_scan.odb CHECK_LEGALIZE=1
 	$(MAKE) check-chains NETLIST=$(BUILD)/3_2_scan.v
 	$(MAKE) early EARLY_DB=$(BUILD)/3_2_scan.odb
+	$(MAKE) check-macro-derate check-macro-derate-faults DERATE_DB=$(BUILD)/3_2_scan.odb
 
 # Sign-off: the flow to GDS, the sign-off command with its figures recorded, and the project's
 # own checks. Every check runs even after a failure, and the target fails if any did.

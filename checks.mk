@@ -22,10 +22,12 @@ MACRO_MODELS  := tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_32x46.sv 
 RESET_SIM     := $(CHECK_BUILD)/reset_sim
 
 .PHONY: checks check-collars check-collars-faults reset-sim reset-sim-faults check-utilization \
-        check-utilization-faults check-slvt check-slvt-faults checks-faults
+        check-utilization-faults check-slvt check-slvt-faults checks-faults check-macro-derate \
+        check-macro-derate-faults
 
-checks: check-collars check-utilization check-slvt reset-sim
-checks-faults: check-collars-faults check-utilization-faults check-slvt-faults reset-sim-faults
+checks: check-collars check-utilization check-slvt reset-sim check-macro-derate
+checks-faults: check-collars-faults check-utilization-faults check-slvt-faults reset-sim-faults \
+               check-macro-derate-faults
 
 # Cells between every SRAM pin and its functional flops
 check-collars:
@@ -118,3 +120,24 @@ reset-sim-faults: $(RESET_SIM)/cells_rvt.v
 	grep -q "^reset-sim: FAIL ring_out_valid is x" $(RESET_SIM)/reset_faults.log
 	! grep -q "^reset-sim: PASS" $(RESET_SIM)/reset_faults.log
 	@echo "reset-sim-faults: every planted fault was caught"
+
+# Setup and hold checks of the register files, derated like their delays in every mode
+DERATE_DB     ?= $(DB)
+DERATE_FACTOR ?= 1.10
+check-macro-derate:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; for mode in $(MODES); do \
+	  BUILD=$(CHECK_BUILD) THREADS=1 DERATE_DB=$(DERATE_DB) DERATE_MODE=$$mode DERATE_FACTOR=$(DERATE_FACTOR) \
+	    $(CHECK_OPENROAD) scripts/check_macro_derate.tcl > $(CHECK_BUILD)/macro_derate_$$mode.log 2>&1 || status=1; \
+	  grep "^check-macro-derate:" $(CHECK_BUILD)/macro_derate_$$mode.log || { echo "check-macro-derate: FAIL no result in $$mode"; status=1; }; \
+	done; exit $$status
+
+# The same check with the check derate taken off must fail at every pin
+check-macro-derate-faults:
+	@mkdir -p $(CHECK_BUILD)
+	BUILD=$(CHECK_BUILD) THREADS=1 DERATE_DB=$(DERATE_DB) DERATE_MODE=func DERATE_FACTOR=$(DERATE_FACTOR) DERATE_PLANT=1 \
+	  $(CHECK_OPENROAD) scripts/check_macro_derate.tcl > $(CHECK_BUILD)/macro_derate_faults.log 2>&1; \
+	  status=$$?; grep "^check-macro-derate:" $(CHECK_BUILD)/macro_derate_faults.log; test $$status -ne 0
+	test $$(grep -c "^check-macro-derate: FAIL func" $(CHECK_BUILD)/macro_derate_faults.log) -eq 6
+	! grep -q "^check-macro-derate: PASS" $(CHECK_BUILD)/macro_derate_faults.log
+	@echo "check-macro-derate-faults: the planted fault failed all six checks"

@@ -30,10 +30,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have only a typical view
+# The register files have only a typical view, so their setup and hold checks are as uncertain
+# at SS and FF as their delays, and are derated alike.
 set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46 */fakeram7_64x28}]
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
+set_timing_derate -early 1.10 -cell_check $register_files
+set_timing_derate -late 1.10 -cell_check $register_files
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
