@@ -16,30 +16,22 @@ set planted [expr {[info exists ::env(DERATE_PLANT)] && $::env(DERATE_PLANT) eq 
 source flow/load.tcl
 read_db $::env(DERATE_DB)
 
-# One clocked data input of the first instance of each register file
-set pins {}
+# Clocked data inputs of each register file, in database order
+set candidates [dict create]
 foreach macro $::env(MACROS) {
-  set found ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $macro} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"
-          && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
-        set found "[$inst getName]/[[$iterm getMTerm] getName]"
-        break
-      }
-    }
-    if {$found ne ""} {
-      break
+  dict set candidates $macro {}
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set macro [[$inst getMaster] getName]
+  if {![dict exists $candidates $macro]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      dict lappend candidates $macro "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  if {$found eq ""} {
-    puts "check-macro-derate: FAIL no instance of $macro with a connected data input"
-    exit 1
-  }
-  lappend pins $found
 }
 
 # Library setup or hold time of the check at a pin, from the full path report
@@ -64,6 +56,24 @@ if {$planted} {
   set_timing_derate -late 1.0 -cell_check $cells
   puts "check-macro-derate: planted fault, the check derate is taken off in $mode"
 }
+
+# The first input of each register file that this mode times for setup and hold
+set pins {}
+foreach macro $::env(MACROS) {
+  set found ""
+  foreach pin [lrange [dict get $candidates $macro] 0 199] {
+    if {[check_time $pin min hold] ne "" && [check_time $pin max setup] ne ""} {
+      set found $pin
+      break
+    }
+  }
+  if {$found eq ""} {
+    puts "check-macro-derate: FAIL no input of $macro is timed for setup and hold in $mode"
+    exit 1
+  }
+  lappend pins $found
+}
+
 set derated [dict create]
 foreach pin $pins {
   foreach {delay kind} {min hold max setup} {
