@@ -89,10 +89,10 @@ proc sram_branch_remove {group} {
   }
 }
 
-# Hang a group's buffer on a tap net. Beyond 10 um the branch starts with a repeater beside the
-# tap's driver, so that the tap sees one input and no long wire, and goes on with a repeater about
-# every reach um, first along x and then along y.
-proc sram_branch_build {group tap_net x y reach} {
+# Hang a group's buffer on a tap net through a given number of repeaters. The first stands beside
+# the tap's driver, so that the tap sees one input and no long wire, and the rest are spread evenly,
+# first along x and then along y.
+proc sram_branch_build {group tap_net x y hops} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,7 +100,6 @@ proc sram_branch_build {group tap_net x y reach} {
   set run_x [expr {$x - $start_x}]
   set run_y [expr {$y - $start_y}]
   set length [expr {double(abs($run_x) + abs($run_y)) / $dbu}]
-  set hops [sram_hops $length $reach]
   set net $tap_net
   for {set index 1} {$index <= $hops} {incr index} {
     set along [expr {(abs($run_x) + abs($run_y)) * double($index - 1) / $hops}]
@@ -124,32 +123,43 @@ proc sram_branch_build {group tap_net x y reach} {
   return [list $length $hops]
 }
 
-# Repeaters on a branch of a given length: none up to 10 um, else one at the tap and one more for
-# every further reach um
-proc sram_hops {length reach} {
+# Repeater counts that a branch of a given length may take: none up to 10 um, else from one every
+# 64 um, the fastest, to four more than one every reach um. Fewer repeaters reach a far macro
+# sooner, and more of them give a near macro a later arrival than its tap alone.
+proc sram_hop_options {length reach} {
   if {$length <= 10.0} {
     return 0
   }
-  return [expr {int(ceil($length / $reach))}]
+  set fewest [expr {int(ceil($length / 64.0))}]
+  set most [expr {int(ceil($length / $reach)) + 4}]
+  set options {}
+  for {set hops $fewest} {$hops <= $most} {incr hops} {
+    lappend options $hops
+  }
+  return $options
 }
 
 # Predicted arrival at the macro pins through a tap, in ps at SS: the repeaters (20 ps each), the
 # wire's RC at the calibrated clock values, and the macro buffer (35 ps)
-proc sram_predict {tap_time length reach} {
-  set hops [sram_hops $length $reach]
+proc sram_predict {tap_time length hops} {
   set segment [expr {$length / max(1, $hops)}]
   return [expr {$tap_time + 20.0 * $hops + max(1, $hops) * 0.0026 * $segment * $segment + 0.1 * $length + 35.0}]
 }
 
 # Clock each macro ahead of the earliest flop that launches into its inputs. No cell other than the
 # collar may stand on those paths, so their hold at FF rests on this advance (plan, SRAM input
-# hold). An advance of 20 ps at SS left 119 pins up to 15.9 ps short at FF once routed, and one of
-# 30 ps left 116 pins on four macros up to 6.3 ps short (release run of e9bfc39), while every
-# macro input had at least 547 ps of setup slack at SS; so the advance is 45 ps. Each
-# macro's buffer hangs on the tap whose predicted arrival comes nearest 8 ps before the target, taps
-# beyond two repeaters counting as later, and each round corrects the prediction by the arrival
-# measured in the last.
-set sram_advance 45.0
+# hold). An advance of 20 ps at SS left 119 pins up to 15.9 ps short at FF once routed, one of
+# 30 ps left 116 pins on four macros up to 6.3 ps short (release run of e9bfc39), and one of 45 ps
+# closed with 0.19 ps on the macros' 50 ps hold check (release 1.4). The check is derated to 55 ps,
+# so the advance is at least 55 ps, and a branch may come up to 30 ps earlier, since every macro
+# input had at least 470 ps of setup slack at SS and every read data path 28 ps of hold slack at
+# FF on the tree stage's estimate. A branch that comes later than the target costs SRAM input hold,
+# which nothing else can mend. Each macro's buffer hangs on the tap and repeater count whose
+# predicted arrival comes nearest 15 ps before the target, predictions within 4 ps of the target
+# and taps beyond two repeaters counting as later, and each round corrects the prediction by the
+# arrival measured in the last.
+set sram_advance 55.0
+set sram_window 30.0
 set repeater_reach 40.0
 set sram_targets [dict create]
 set sram_places [dict create]
@@ -185,7 +195,7 @@ dict for {group iterms} $sram_groups {
 }
 
 set rebuild [dict keys $sram_groups]
-for {set round 1} {$round <= 4 && [llength $rebuild]} {incr round} {
+for {set round 1} {$round <= 6 && [llength $rebuild]} {incr round} {
   set taps {}
   foreach net [free_clock_nets] {
     set driver [[$net getFirstOutput] getInst]
@@ -200,17 +210,21 @@ for {set round 1} {$round <= 4 && [llength $rebuild]} {incr round} {
     foreach tap $taps {
       lassign $tap net tap_time tap_x tap_y
       set length [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-      set time [expr {[sram_predict $tap_time $length $repeater_reach] + $offset}]
-      set error [expr {abs($time - ($target - 8.0)) + max(0.0, $length - 2 * $repeater_reach) * 0.2}]
-      if {$error < $best_error} {
-        set best $net
-        set best_time $time
-        set best_error $error
+      foreach hops [sram_hop_options $length $repeater_reach] {
+        set time [expr {[sram_predict $tap_time $length $hops] + $offset}]
+        set error [expr {abs($time - ($target - 15.0)) + max(0.0, $time - ($target - 4.0)) * 2.0
+                         + max(0.0, $length - 2 * $repeater_reach) * 0.2}]
+        if {$error < $best_error} {
+          set best $net
+          set best_hops $hops
+          set best_time $time
+          set best_error $error
+        }
       }
     }
     dict set sram_predictions $group [expr {$best_time - $offset}]
     sram_branch_remove $group
-    lassign [sram_branch_build $group $best $x $y $repeater_reach] length hops
+    lassign [sram_branch_build $group $best $x $y $best_hops] length hops
     puts [format "cts: round %d, group %s on %s, %.1f um, %d repeaters, predicted %.1f ps" $round $group \
       [$best getName] $length $hops $best_time]
   }
@@ -219,16 +233,16 @@ for {set round 1} {$round <= 4 && [llength $rebuild]} {incr round} {
   report_worst_slack -max
 
   # measure each branch and correct its prediction where it comes later than the target or more
-  # than 16 ps before it
+  # than the window before it
   set rebuild {}
   dict for {group iterms} $sram_groups {
     set time [sram_arrival $iterms]
     set target [dict get $sram_targets $group]
     puts [format "cts: round %d, group %s clocked at %.1f ps, target %.1f ps" $round $group $time $target]
-    if {$time > $target || $time < $target - 16.0} {
+    if {$time > $target || $time < $target - $sram_window} {
       dict set sram_offsets $group [expr {$time - [dict get $sram_predictions $group]}]
       lappend rebuild $group
     }
   }
 }
-puts "cts: [llength $rebuild] SRAM groups left later than their targets or over 16 ps before them"
+puts "cts: [llength $rebuild] SRAM groups left later than their targets or over $sram_window ps before them"
