@@ -216,7 +216,10 @@ Resets
 
 Both resets are asynchronous inputs, active low, each synchronized inside the slice by two flops
 of its own clock. Keep both clocks running while a reset is low. The resets may be released in
-either order.
+either order. ``quad_ready``, ``order_ready``, ``l2_rsp_ready`` and ``l2_req_valid`` fall on the
+third or fourth ``clk`` edge after ``rst_n`` falls, one edge before the rest of the core is
+reset. A transfer on that edge or earlier is dropped by the reset, and no link transfers after
+it until the core reset has ended.
 
 ==============  ======================================================  ===========
 Reset           Minimum low time                                        At nominal
@@ -228,7 +231,8 @@ Reset           Minimum low time                                        At nomin
 After ``rst_n`` ends, the slice clears its tag array, and ``order_ready`` rises 64 ``clk``
 cycles later and ``quad_ready`` one cycle after that. The L2 end of the link must share
 ``rst_n``. Ring commands are answered not ready (operation 3) while the core is in reset. After
-``ring_rst_n`` ends, the ring master must send one idle cycle before its first header. In
+``ring_rst_n`` rises, keep ``ring_in_valid`` low for four ``ring_clk`` cycles before the first
+header. In
 functional use ``test_mode`` and ``scan_en`` are 0. The interface specification gives what each
 reset alone does.
 
@@ -318,9 +322,8 @@ Memory BIST
 
 BIST runs March C- (⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0)) on the 16 data
 macros in parallel, then the four hold macros, then the tag macro, with all-zero and all-one words.
-It takes 2,253 ``clk`` cycles from the start edge by the RTL's constants (the test map derives
-them), and the testbench measured 2,249 (``FIGURE bist_cycles`` of ``+test=bist``), against the
-40,000 allowed.
+It closes the order port for 2,253 ``clk`` edges, from edge *c* to *c* + 2,252 in the
+interface specification's Flush and BIST table, against the 40,000 cycles allowed.
 
 To test the macros:
 
@@ -328,8 +331,8 @@ To test the macros:
    the cache invalid and discards dirty lines.
 2. Send no traffic, and check that STATUS bit 4 (idle) is set.
 3. Write COMMAND with bit 0 (start BIST). The start is refused, and STATUS bit 9 set, if the
-   slice is not idle, or if a token accepted on the start edge keeps it busy past the eight-cycle
-   quiet period.
+   slice is not idle, or if the cache is not empty (STATUS bit 5 clear), or if a token accepted
+   on the start edge keeps it busy past the eight-cycle quiet period.
 4. Read STATUS until bit 1 (done) is set. Bit 0 is busy meanwhile, and ``order_ready`` is low.
 5. Read BIST_RESULT. Bit *m* is 1 when macro *m* passed, so 0x001F_FFFF means that all 21 passed.
 
@@ -346,9 +349,3 @@ Bits      Macros                                           Instances
 ``rop_slice_test_map.txt`` gives every macro's instance, position, orientation, role and result
 bit, and the cycles of each phase. BIST_RESULT is valid once STATUS bit 1 is set, and done is
 cleared when the next BIST run begins. A core reset clears BIST_RESULT.
-
-Review finding M1 is open. A token accepted between the flush and the BIST start can dirty a line
-again, and BIST then overwrites it, so its pixels are lost. The slice does not refuse such a
-start, so keep the links quiet from the flush to the start, as steps 1 to 3 say. The start
-described here is that of the current RTL and specification, and the fix of M1 will change how a
-start meets dirty lines.

@@ -212,19 +212,19 @@ ready before it raises valid. The slice keeps this rule on ``l2_req_*`` and expe
 from a valid input to a ready output in the same cycle.
 
 No link of the slice takes a transfer while the logic behind it is in reset. ``quad_ready``,
-``order_ready`` and ``l2_rsp_ready`` are low, and ``l2_req_valid`` is low, from the third or
-fourth ``clk`` edge after ``rst_n`` falls until the core reset has ended. The synchronizer
-samples ``rst_n`` low on the first edge after it falls (on the second if it falls inside the
-first edge's setup and hold window), the synchronized reset is high after the next edge, and the
-registered outputs are cleared on the edge after that. Before then a ready follows the flow
-control as on any edge, so it can already be low because its skid is full. A token or quad
-taken on the first or second edge after ``rst_n`` falls is cleared by the reset with the rest
-of the state and leaves no trace. ``order_ready`` and
-``quad_ready`` then stay low for the 64-cycle tag clear. ``order_ready`` loads 1 on the 64th
-edge after the first edge that finds the synchronized reset released, and ``quad_ready`` one edge
-later, since the quad port opens from a registered copy of the clear state. From then on
-``quad_ready`` is low only while the quad input is full. A flush or BIST never closes the quad
-port, because the quads of tokens that were already accepted must still arrive.
+``order_ready`` and ``l2_rsp_ready`` are low, and ``l2_req_valid`` is low, from the third or fourth
+``clk`` edge after ``rst_n`` falls until the core reset has ended. The synchronizer samples
+``rst_n`` low on the first edge after it falls (on the second if it falls inside the first edge's
+setup and hold window). These registered outputs are cleared two edges after that sample, and the
+rest of the core is reset from the next edge, so no link transfers on an edge on which the logic
+behind it is reset. Before then a ready follows the flow control as on any edge, so it can already
+be low because its skid is full. A token or quad taken on or before the edge that clears the readys
+is cleared by the reset with the rest of the state and leaves no trace. ``order_ready`` and
+``quad_ready`` then stay low for the 64-cycle tag clear. ``order_ready`` loads 1 on the 64th edge
+after the first edge that finds the synchronized reset released, and ``quad_ready`` one edge later,
+since the quad port opens from a registered copy of the clear state. From then on ``quad_ready`` is
+low only while the quad input is full. A flush or BIST never closes the quad port, because the
+quads of tokens that were already accepted must still arrive.
 
 Quad link
 ---------
@@ -280,7 +280,8 @@ each with the victim's line address. A fill is one request with ``l2_req_write``
 address alone. L2 answers every fill with eight beats on ``l2_rsp`` in beat order, and answers
 fills in request order. A victim's eight beats are always sent before the fill request of the
 allocation that replaced it. Up to four fills can be outstanding. ``l2_rsp_ready`` is high only
-while a fill is outstanding and both banks of the next beat are free, so L2 must hold a beat
+while a fill is outstanding (from the edge on which its request is offered until its eighth beat
+is taken) and both banks of the next beat are free, so L2 must hold a beat
 until the slice takes it.
 
 Ring
@@ -307,7 +308,8 @@ and, for a read answered 2, the two data flits carry the register value. Answers
 
 * A write is answered 2 if the slice's handshake to its core is free and the core is out of
   reset, and the register is written. Otherwise it is answered 3 and has no effect. A packet cut
-  short, with ``ring_in_valid`` low before its last data flit, writes nothing.
+  short, with ``ring_in_valid`` low before its last data flit, writes nothing and leaves the
+  handshake free.
 * A read of an address that this slice fetched on an earlier pass is answered 2 with the value
   fetched, if the handshake is free. Otherwise, if the handshake is free and the core is out of
   reset, the slice fetches the value and answers 3. Otherwise it answers 3. Fetched data is kept
@@ -322,7 +324,7 @@ the nominal clocks. The figures were measured on the ring units' own bench at fi
 Event                                                    Ring edge
 =======================================================  ======================================
 answer header on ``ring_out``                            after *H*
-write: register updated in the core                      between *H* + 2.62 and *H* + 2.80
+write: register updated in the core                      between *H* + 2.6 and *H* + 2.8 (derived)
 write: next packet to this slice answered 2              a header on *H* + 8 or later
 read: fetch starts on the first pass                     *H*
 read: fetched data held in the station                   *H* + 3 (derived)
@@ -364,6 +366,7 @@ BLEND_CTRL    [31:27]     read as zero
 BLEND_CONST   [31:0]      constant color, RGBA8, R in the low byte
 COMMAND       [0]         1 starts BIST
 COMMAND       [1]         1 starts a flush
+COMMAND       [31:2]      ignored
 STATUS        [0]         BIST busy
 STATUS        [1]         BIST done, cleared when the next BIST run begins
 STATUS        [2]         flush busy
@@ -381,11 +384,12 @@ BIST_RESULT   [20]        pass of the tag macro
 ERROR_CLEAR   [8], [9]    1 clears STATUS bit 8 or 9
 ============  ==========  ==============================================================
 
-A COMMAND write with bit 0 alone starts BIST if STATUS bits 4 and 5 are both set, so the slice is
-idle and the cache is empty. With bit 1 alone it starts a flush if the slice is idle and BIST is
-not busy. A command that finds these conditions unmet, or that has both bits set, starts nothing
-and sets STATUS bit 9. A write with both bits clear does nothing. BIST_RESULT is valid once STATUS
-bit 1 is set. A sticky event in the same cycle as its clear wins, so the bit stays set.
+A COMMAND write with bit 0 set and bit 1 clear starts BIST if STATUS bits 4 and 5 are both set, so
+the slice is idle and the cache is empty. With bit 1 set and bit 0 clear it starts a flush if the
+slice is idle and BIST is not busy. A command that finds these conditions unmet, or that has both
+bits set, starts nothing and sets STATUS bit 9. A write with both bits clear does nothing.
+BIST_RESULT is valid once STATUS bit 1 is set. A sticky event in the same cycle as its clear wins,
+so the bit stays set.
 
 Every valid line of the cache is dirty, since a line is marked dirty when it is allocated. BIST
 leaves every macro all zero, so it is refused while STATUS bit 5 is clear, and no pixel is ever
@@ -398,9 +402,12 @@ Flush and BIST
 --------------
 
 A flush or BIST command is checked on the ``clk`` edge on which the core takes the COMMAND write
-(the register update in the ring table above), against STATUS as it stands on that edge. Take *c* as the first edge on which ``order_ready`` is
-low because of the command. A token offered on edge *c* or earlier can still be taken, and
-``quad_ready`` stays open throughout, so the quads of those tokens are taken and blended as usual.
+(the register update in the ring table above), against STATUS as it stands on that edge. A token
+taken on the edge before the core takes the COMMAND write does not make a flush refuse. The token
+is served, and its line is written back by the flush. Take *c* as the first edge on which
+``order_ready`` is low because of the command. A token offered on edge *c* or earlier can still be
+taken, and ``quad_ready`` stays open throughout, so the quads of those tokens are taken and blended
+as usual.
 
 A flush that is refused changes nothing but STATUS bit 9. An accepted flush sets STATUS bit 2 and
 clears bit 3 one edge after the write is taken, and *c* is that same edge. The flush waits until
@@ -486,15 +493,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Two quads at one position that cover a common sample
-     - Each common sample is blended in token order, whatever the order in which the quads
-       arrive. The younger quad's write of that sample reads the older quad's result. Take *w*
-       as the edge of the older quad's last bank write, on which its token retires. A younger
-       quad released on arrival has its first slot leave on *w* + 2 at the earliest, which it
-       reaches when it is accepted on *w* - 1 or later. Its bank read then comes after the
-       write. A younger quad that was parked behind the older one leaves on *w* + 5 at the
-       earliest. For an older quad of one slot (written on its slot edge + 9), the younger
-       quad's slot leaves at least 11 cycles after the older quad's slot, and at least 14 when
-       the younger quad was parked.
+     - Each common sample is blended in token order, whatever the order in which the quads arrive.
+       The younger quad's write of that sample reads the older quad's result. Take *w* as the edge
+       of the older quad's last bank write, on which its token retires. A younger quad released on
+       arrival has its first slot leave on *w* + 2 at the earliest, which it reaches when it is
+       accepted on *w* - 1 or later. Its bank read then comes after the write. A younger quad that
+       was parked behind the older one leaves on *w* + 5 at the earliest, on *w* + 6 when it was
+       accepted on *w* - 3, and on *w* + 7 when accepted on *w* - 2, since such a quad is woken
+       only when its wait entry is written, two edges after its decision. For an older quad of one
+       slot (written on its slot edge + 9), the younger quad's slot leaves at least 11 cycles after
+       the older quad's slot, and at least 14 when the younger quad was parked.
    * - Two quads at one position that cover different samples of one pixel
      - The order is free. Each sample holds the blend of its own quad, and both writes stand. If
        a slot's bank read would fall on the edge of another slot's write to the same macro and
@@ -502,24 +510,29 @@ Where requests meet
    * - Two quads at one position covering different pixels, or at different positions
      - The order is free.
    * - Two live tokens at one position with equal sequence bits [7:0]
-     - The younger token is accepted, and ``order_ready`` stays low until the younger token
-       has its quad. The two quads are paired with their tokens by their full 13-bit sequence
-       numbers (the two primitives less than 4096 apart), in either arrival order, and blended
-       in token order. The first of them waits parked until
-       the second arrives. With a killed quad among them, or three or more such tokens, the
+     - The younger token is accepted, and ``order_ready`` stays low until the younger token has its
+       quad. The alias is known only when it enters the table, so with *A* the edge on which the
+       alias token is accepted, other tokens can still be taken up to edge *A* + 6, and one edge
+       later for each allocation that takes the tag port while the alias token or a token ahead of
+       it waits in the order skid. Such tokens are served normally. The two quads are paired with
+       their tokens by their full 13-bit sequence numbers (the two primitives less than 4096
+       apart), in either arrival order, and blended in token order. The first of them waits parked
+       until the second arrives. With a killed quad among them, or three or more such tokens, the
        quads must arrive in token order (see Integration rules).
    * - A quad whose token is still being looked up
      - The quad waits in the scoreboard's first decision stage until its token has entered the
-       table, four edges after the token was accepted and one more for each allocation that
-       takes the tag port meanwhile. The quads behind it wait in the quad input, and
-       ``quad_ready`` falls when that is full. A quad waits the same way while any token with
-       its position and sequence bits [7:0] is still being looked up, even if another such
-       token is already in the table, so that an alias pair is paired by sequence number.
+       table, four edges after the token was accepted and one more for each allocation that takes
+       the tag port while the token or a token ahead of it waits in the order skid. The quads
+       behind it wait in the quad input, and ``quad_ready`` falls when that is full. A quad waits
+       the same way while any token with its position and sequence bits [7:0] is still being looked
+       up, even if another such token is already in the table, so that an alias pair is paired by
+       sequence number.
    * - A token whose set is pinned by another line, and younger tokens
      - The token waits for its allocation with ``order_ready`` low. The tokens taken before
        ``order_ready`` fell are served meanwhile, so their fills, write-backs and blends can come
        before the waiting token's, even when they take the same set first. The order between
-       positions is free, and quads at one position are still blended in token order.
+       positions is free, and quads at one position are still blended in token order. If its quad
+       is killed meanwhile, the token retires and no line is allocated.
    * - A quad with no matching token
      - The quad is dropped and STATUS bit 8 is set.
    * - A slot read and a fill write, or a victim read and a slot write, on one bank word
@@ -569,10 +582,13 @@ A token or quad offered in the first cycle in which ready is high is taken norma
 A ring reset (``ring_rst_n``) alone clears this slice's station. While it lasts, every flit that
 reaches the station is dropped and ``ring_out_valid`` is low. A write whose last data flit was
 taken before the reset takes effect, an earlier one does not, and fetched read data is dropped.
-The core, its links and the blend state are not affected. After the reset the station keeps
-dropping flits until it sees a cycle with ``ring_in_valid`` low, so the rest of a packet cut by
-the reset is dropped whole. The first flit after that idle cycle is decoded as a header. The ring
-master must therefore start with at least one idle cycle after the ring reset.
+The core, its links and the blend state are not affected. The station's reset passes two
+``ring_clk`` synchronizer flops, so the station still drops flits on the first two ring edges
+after ``ring_rst_n`` rises (three if the rise falls in an edge's setup and hold window). It then
+keeps dropping flits until it sees a cycle with ``ring_in_valid`` low, so the rest of a packet
+cut by the reset is dropped whole, and the first flit after that idle cycle is decoded as a
+header. After ``ring_rst_n`` rises, keep ``ring_in_valid`` low for four ``ring_clk`` cycles
+before the first header.
 
 ==============  ======================================================  ===========
 Reset           Minimum low time                                        At nominal
@@ -581,7 +597,9 @@ Reset           Minimum low time                                        At nomin
 ``ring_rst_n``  4 ``ring_clk`` periods                                  20 ns
 ==============  ======================================================  ===========
 
-Both reset inputs are asynchronous. ``test_mode`` = 1 holds both resets inactive.
+Both reset inputs are asynchronous. ``test_mode`` = 1 holds both resets inactive. ``ring_clk``
+may stop while both resets are high. The core is not affected, and a register access in
+progress completes when ``ring_clk`` runs again.
 
 Integration rules
 -----------------
@@ -607,7 +625,7 @@ Integration rules
   line in request order, so a fill returns the data of every earlier write-back of that line.
 * The ring master sends a packet's three flits on consecutive cycles, retries every answer 3 and
   reads each register in two passes. It is reset with the ring, or sends nothing while the ring
-  is in reset, and it starts with a header afterwards.
+  is in reset, and waits after the reset as Resets gives.
 * BIST runs only on an empty cache. You flush first, wait for STATUS bit 3, and then start BIST
   with no token sent in between, for example with the rasterizer stopped. A token sent in between
   makes BIST refuse, and you flush and start it again.

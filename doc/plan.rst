@@ -153,12 +153,16 @@ no covered sample with it. Otherwise the quad is parked. It always has a hold sl
 credit rule below reserves one for every token that might need it. A quad with no covered sample
 retires its token in the decision, with no slot and no write.
 
-A parked quad is decided again when one of its blockers retires or arrives, or when its line
-becomes resident. One re-decision runs at a time. For a blocker whose retirement is taken on edge
-*w*, the parked quad's recheck bit is set on *w*, the pick loads on *w* + 1, the table read and the
-hold-buffer read address on *w* + 2, stage 1 on *w* + 3 (the hold macro is read on the same edge),
-and the decision on *w* + 4, so the parked quad's first slot loads on *w* + 5. The scoreboard
-pipeline below gives the stages.
+A parked quad waits on its nearest older blocker, and is decided again when that blocker
+retires or its quad arrives, or when its line becomes resident. The quads of a chain at one
+sample therefore wake one at a time, each behind the quad ahead of it. One re-decision runs at a
+time. For a blocker whose retirement is taken on edge *w*, the parked quad's recheck bit is set on
+*w*, the pick loads on *w* + 1, the table read and the hold-buffer read address on *w* + 2, stage 1
+on *w* + 3 (the hold macro is read on the same edge), and the decision on *w* + 4, so the parked
+quad's first slot loads on *w* + 5. A quad accepted on *w* - 3 or *w* - 2 parks on one of the
+last edges before its blocker retires and is woken only when its wait entry is written, two edges
+after its decision, so its first slot loads on *w* + 6 or *w* + 7. The scoreboard pipeline below
+gives the stages.
 
 A quad is matched to the live token at its position with the same eight sequence bits whose
 quad has not arrived. A younger token whose position and sequence bits equal those of a live
@@ -285,9 +289,9 @@ stage 2, so it is right after an alias resolution too.
    * - ``reserved``
      - set one edge after table entry, cleared on the update edge of a release or kill
    * - ``recheck``
-     - set by a wake (retirement of the awaited blocker, arrival at the position, fill done,
-       replay result, blocker gone at the wait write, alias pairing) and by an aborted
-       re-decision on the update edge. Cleared by the pick and on every edge while its new
+     - set by a wake (retirement or arrival of the awaited blocker, fill done, replay result,
+       a blocker that is gone or arrives before the wait write, alias pairing) and by an
+       aborted re-decision on the update edge. Cleared by the pick and on every edge while its new
        quad is in stage 2. A wake on the same edge wins.
    * - ``alias_mark``
      - set one edge after table entry of an alias, cleared when the token is claimed
@@ -296,9 +300,11 @@ stage 2, so it is right after an alias resolution too.
 
 A re-decision whose quad can be released while the release register is full is aborted, and
 its recheck bit is set again on the update edge. A re-decision that finds stage 1 occupied when
-it leaves the read stage is aborted the same way. A quad that parks again waits on the lowest
-blocker, which is chosen one edge after the decision and written to the entry one edge later.
-If that blocker has retired by the write edge, the quad is woken on it.
+it leaves the read stage is aborted the same way. A parked quad waits on its nearest older
+blocker, the youngest of the older entries that block it, which is chosen one edge after the
+decision and written to the entry one edge later. If that blocker has retired by the write edge,
+the quad is woken on it, and if the quad of any of its blockers arrives before the write, the
+quad is woken then. A retirement or an arrival wakes only the quads that wait on its token.
 
 Alias pairs and missing tokens
    A quad can match several tokens only while a token marked as an alias is live, so stage 1
@@ -373,6 +379,10 @@ Edge        Event
 *w* + 5     first slot register loads
 ==========  ============================================================================
 
+A quad accepted on *w* - 3 is decided on *w* - 1 and one accepted on *w* - 2 on *w*, while the
+blocker is live, and their wait entries are written on *w* + 1 and *w* + 2. The blocker has gone
+by then, so the recheck is set on that edge, and the first slot loads on *w* + 6 or *w* + 7.
+
 Same-sample loop
 ----------------
 
@@ -400,7 +410,8 @@ retirement edge *w*, so such a quad is released on *w* + 1 at the earliest and i
 loads on *w* + 2, when it was accepted on *w* - 1. Its bank read comes two edges after that, so
 it always reads the older quad's write. Behind an older quad of one slot this is 11 cycles from
 slot to slot, against 14 on the parked path. A quad accepted on *w* - 2 or earlier is decided
-while the older token is live, parks, and takes the parked path.
+while the older token is live, parks, and takes the parked path (first slot on *w* + 7 when
+accepted on *w* - 2, and on *w* + 6 when accepted on *w* - 3).
 
 Delay balancing
 ---------------
@@ -684,16 +695,19 @@ Resets
 
 No register has an asynchronous reset, because the kit's scan flops have none. Each reset is
 synchronized in its own domain by ``sync_reset`` (two flops, on assertion and on release) and
-then acts synchronously.
+then acts synchronously. The core reset passes one more flop, so that the link handshakes are
+cleared one edge ahead of the logic behind them.
 
 Core reset (``rst_n``)
-   The first synchronizer flop samples ``rst_n`` low on the first ``clk`` edge after it falls,
-   or on the second when it falls inside the first edge's setup and hold window. The
-   synchronized reset is high from the next edge, so the registered outputs ``quad_ready``,
-   ``order_ready``, ``l2_rsp_ready`` and ``l2_req_valid`` are cleared on the third or fourth
-   ``clk`` edge after ``rst_n`` falls. A ready that is low earlier is low for flow control (a
-   full skid), and a transfer taken before the clearing edge is cleared with the rest of the
-   state. The reset clears the token table, the
+   The first synchronizer flop samples ``rst_n`` low on the first ``clk`` edge *e* after it
+   falls, or on the second when it falls inside the first edge's setup and hold window. The
+   second flop's output (``rst_early``) clears the registered outputs ``quad_ready``,
+   ``order_ready``, ``l2_rsp_ready`` and ``l2_req_valid`` on edge *e* + 2, the third or fourth
+   ``clk`` edge after ``rst_n`` falls. The synchronized reset (``rst``) comes from the third
+   flop and clears the rest of the core from edge *e* + 3, so no link transfers on an edge on
+   which the logic behind it is reset. ``rst_early`` stays high until ``rst`` falls. A ready
+   that is low earlier is low for flow control (a full skid), and a transfer taken on edge
+   *e* + 2 or earlier is cleared with the rest of the state. The reset clears the token table, the
    skids, the hold-buffer free list, every pipeline valid bit, the allocation and fill queues,
    the blend state entries, STATUS and the BIST result. The data macros are not cleared. From
    the first edge *r* on which the synchronized reset is low again, the tag array is written

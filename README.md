@@ -46,7 +46,7 @@ involves them is an estimate.
 |---|---|---|---|
 | throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | sign-off `bench` (`+test=workload`) |
 | release-to-write per sample slot | at most 11 cycles | 9 | sign-off `bench` |
-| BIST of all 21 macros | at most 40,000 cycles | 2,249 | sign-off `bench` (`+test=bist`) |
+| BIST of all 21 macros | at most 40,000 cycles | 2,253, the order port closed from edge *c* to *c* + 2,252 | interface specification, Flush and BIST (the sign-off bench's `bist_cycles` starts its count four edges after the port closes) |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
 | cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes), 81,744 at the floorplan with the synthesis buffers out; 96,709 standard cells routed, fill, decap and taps aside, 1,061 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
