@@ -83,6 +83,7 @@ RESET_MID_EVICT = 2
 RESET_RING = 3
 RESET_BOTH = 4
 RESET_AT = 5
+RESET_LINKS = 6
 
 SWEEP_CORE = 1
 SWEEP_RING = 2
@@ -253,7 +254,7 @@ class Scene:
         first, last = window if window else (0, 0)
         payload = flags | (first << 16) | (last << 32) | (probe << 48) | (floor << 56)
         self.records.append(record(RUN, payload))
-        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH, RESET_AT):
+        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH, RESET_AT, RESET_LINKS):
             self.slice.core_reset(self.touched)
             self.touched = set()
             self.epoch += 1
@@ -1293,6 +1294,7 @@ CREDIT_TABLE = 1
 CREDIT_POSITION = 2
 OLDER_STATE = 3
 YOUNGER_STATE = 0
+RESETS_IN_TRAFFIC = 48
 
 
 def review_scene(name, seed, title, **settings):
@@ -1920,6 +1922,38 @@ def reset_edge(folder):
     scene.save(folder)
 
 
+def reset_links(folder):
+    """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
+
+    Each batch streams fresh lines through eight sets, eight quads a line, so that fills start at
+    once and write-backs of dirty victims from the ninth line on. The bench resets the core at a
+    random edge and phase of the batch, while every sender keeps offering.
+    """
+    scene = review_scene("reset_links", 1322, "core resets, every link busy", latency=16,
+                         request_ready=90, response_valid=90, advance=16)
+    line_count = [0]
+
+    def fresh_line():
+        index = line_count[0]
+        line_count[0] += 1
+        tag = index // 8
+        return 2 * (index % 8) + 16 * (tag % 64), 16 * (tag // 64)
+
+    for index in range(RESETS_IN_TRAFFIC + 1):
+        if index < RESETS_IN_TRAFFIC:
+            scene.arm_reset(RESET_LINKS)
+        for _ in range(16):
+            line_x, line_y = fresh_line()
+            for quad in range(8):
+                scene.item(line_x + (quad & 1), line_y + ((quad >> 1) & 1),
+                           workload_coverage(scene.rng), scene.rng.randrange(8),
+                           seq=scene.next_sequence())
+        scene.run()
+        scene.status()
+    scene.flush()
+    scene.save(folder)
+
+
 def reset_redecision(folder):
     scene = review_scene("reset_redecision", 1319, "core reset in a re-decision", latency=20,
                          advance=20)
@@ -1996,6 +2030,7 @@ SCENES.update({
     "redecision": redecision,
     "stale_quad": stale_quad,
     "reset_edge": reset_edge,
+    "reset_links": reset_links,
     "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,
 })

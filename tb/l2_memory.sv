@@ -64,8 +64,13 @@ module l2_memory (
   string  first_error;
   realtime first_error_time;
 
-  // The L2 end shares rst_n, so it answers nothing before its first reset.
+  // The L2 end shares rst_n, so it answers nothing before its first reset. It may see rst_n
+  // through a synchronizer of its own, reset_lag edges late, and keeps serving meanwhile.
   bit           reset_seen;
+  int           reset_lag;
+  logic [7:0]   rst_n_history = '1;
+  bit           own_rst_n;
+  bit           epoch_pending;
 
   // Request hold check
   bit           request_waiting;
@@ -127,9 +132,10 @@ module l2_memory (
     victim_expect_data[entry * 8 + beat] = data;
   endfunction
 
-  // A core reset ends every transfer; expectations of the old epoch are dropped.
+  // A core reset ends every transfer. Expectations of the old epoch are dropped once this end
+  // is in reset, because requests taken before that still belong to the old epoch.
   function automatic void next_epoch();
-    epoch++;
+    epoch_pending = 1'b1;
   endfunction
 
   // Request checks
@@ -227,8 +233,14 @@ module l2_memory (
 
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n || !reset_seen) begin
-      reset_seen = reset_seen || !rst_n;
+    own_rst_n = reset_lag == 0 ? rst_n : rst_n_history[reset_lag - 1];
+    rst_n_history = {rst_n_history[6:0], rst_n};
+    if (!own_rst_n || !reset_seen) begin
+      reset_seen = reset_seen || !own_rst_n;
+      if (!own_rst_n && epoch_pending) begin
+        epoch++;
+        epoch_pending = 1'b0;
+      end
       fill_line.delete();
       fill_due.delete();
       fill_beats.delete();
@@ -240,9 +252,9 @@ module l2_memory (
       l2_rsp_data <= '0;
     end
     else begin
-      // request channel
-      if (request_waiting && (!l2_req_valid
-                              || request_held != {l2_req_write, l2_req_addr, l2_req_data})) begin
+      // request channel, which the slice's reset may withdraw
+      if (request_waiting && rst_n && (!l2_req_valid
+                                       || request_held != {l2_req_write, l2_req_addr, l2_req_data})) begin
         error("a request changed or was withdrawn before it was accepted");
       end
       request_waiting = l2_req_valid && !l2_req_ready;

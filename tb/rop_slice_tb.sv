@@ -87,6 +87,7 @@ module rop_slice_tb;
   localparam int RESET_RING = 3;
   localparam int RESET_BOTH = 4;
   localparam int RESET_AT = 5;
+  localparam int RESET_LINKS = 6;
 
   localparam int SWEEP_CORE = 1;
   localparam int SWEEP_RING = 2;
@@ -353,6 +354,140 @@ module rop_slice_tb;
     end
   end
 
+  // Link transfers against the core's synchronized reset. The probe bound into the slice for
+  // the runs outside the sign-off list calls this on every clk edge with the reset as it stood
+  // before the edge, since a sign-off bench may not reach inside the design.
+  localparam int LINKS = 4;
+  localparam int SENDER_HOLD_EDGES = 6;
+
+  string      link_names [LINKS] = '{"quad", "order", "L2 response", "L2 request"};
+  bit         probe_bound;
+  bit         probe_in_reset;
+  int         probe_fall_edges;
+  int         probe_first_edge = -1;
+  logic [3:0] probe_offered_first;
+  logic [3:0] probe_taken_after_fall;
+  int         probe_taken_in_reset;
+
+  function automatic void core_reset_edge(input logic core_reset);
+    logic [3:0] taken;
+    logic [3:0] offered;
+    taken = {l2_req_valid && l2_req_ready, l2_rsp_valid && l2_rsp_ready,
+             order_valid && order_ready, quad_valid && quad_ready};
+    offered = {l2_req_ready, l2_rsp_valid, order_valid, quad_valid};
+    probe_bound = 1'b1;
+    probe_fall_edges = rst_n ? 0 : probe_fall_edges + 1;
+    if (probe_fall_edges == 1) begin
+      probe_first_edge = -1;
+      probe_taken_after_fall = '0;
+      probe_taken_in_reset = 0;
+    end
+
+    if (core_reset === 1'b1) begin
+      if (!probe_in_reset && probe_fall_edges > 0) begin
+        probe_first_edge = probe_fall_edges;
+        probe_offered_first = offered;
+      end
+      probe_in_reset = 1'b1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (taken[link]) begin
+          probe_taken_in_reset++;
+          error($sformatf("%s link transfer on an edge on which the core's synchronized reset is high (%s)",
+                          link_names[link], rst_n ? "rst_n high again"
+                          : $sformatf("edge %0d after rst_n fell", probe_fall_edges)));
+        end
+      end
+    end
+    else begin
+      probe_in_reset = 1'b0;
+      if (probe_fall_edges > 0) begin
+        probe_taken_after_fall |= taken;
+      end
+    end
+  endfunction
+
+  // Resets with every sender offering, counted per link
+  int links_resets;
+  int links_offered [LINKS];
+  int links_busy [LINKS];
+  int links_failed;
+
+  task automatic wait_links_point();
+    longint limit;
+    int target;
+    target = 4 + u_link.next_random() % ((u_link.quad_last - u_link.quad_first) * 3 / 4);
+    limit = u_link.cycle + 20000;
+    while (u_link.batch_quads_accepted < target) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("the batch did not reach %0d accepted quads for the reset", target));
+      end
+    end
+    repeat (u_link.next_random() % 8) @(posedge clk);
+    u_l2.reset_lag = 2 + u_link.next_random() % 4;
+  endtask
+
+  // Transfers taken after rst_n fell and before the core's reset rose are lost with the rest
+  // of the state, as the interface allows. The probe fails any later one.
+  task automatic note_links_reset();
+    string offered;
+    string busy;
+    longint opened;
+    wait_order_ready(1'b1, 1000, opened);
+    links_resets++;
+    if (!probe_bound) begin
+      error("no core reset probe is bound into the slice; build the bench with tb/core_reset_probe.sv");
+      return;
+    end
+    if (probe_first_edge < 0) begin
+      error("the core's synchronized reset did not rise while rst_n was low");
+      return;
+    end
+    offered = "none";
+    busy = "none";
+    for (int link = 0; link < LINKS; link++) begin
+      links_offered[link] += probe_offered_first[link];
+      links_busy[link] += probe_taken_after_fall[link];
+      if (probe_offered_first[link]) begin
+        offered = offered == "none" ? link_names[link] : {offered, ", ", link_names[link]};
+      end
+      if (probe_taken_after_fall[link]) begin
+        busy = busy == "none" ? link_names[link] : {busy, ", ", link_names[link]};
+      end
+    end
+    if (probe_taken_in_reset > 0) begin
+      links_failed++;
+    end
+    $display("[%0.1f ns] %s: reset %0d, L2 end %0d edges late: core reset first high before edge %0d after the fall; taken after the fall: %s; offered to the slice then: %s; %0d transfers in reset",
+             $realtime, test, links_resets, u_l2.reset_lag, probe_first_edge, busy, offered,
+             probe_taken_in_reset);
+  endtask
+
+  // Each link must have been busy into the reset often enough for the run to judge it.
+  localparam int LINKS_RESETS_LEAST = 40;
+  localparam int LINKS_BUSY_LEAST = 8;
+
+  task automatic check_links_resets();
+    string counts;
+    counts = $sformatf("%s %0d and %0d", link_names[0], links_busy[0], links_offered[0]);
+    for (int link = 1; link < LINKS; link++) begin
+      counts = {counts, $sformatf(", %s %0d and %0d", link_names[link], links_busy[link],
+                                  links_offered[link])};
+    end
+    $display("[%0.1f ns] %s: %0d resets, %0d with a transfer in reset; per link, resets with a transfer after the fall and with the sender offering on the first edge in reset: %s",
+             $realtime, test, links_resets, links_failed, counts);
+    if (links_resets < LINKS_RESETS_LEAST) begin
+      error($sformatf("%0d resets in traffic, fewer than %0d", links_resets, LINKS_RESETS_LEAST));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (links_busy[link] < LINKS_BUSY_LEAST || links_offered[link] < LINKS_BUSY_LEAST) begin
+        error($sformatf("the %s link was busy after the fall in %0d and offered on the first edge in reset in %0d of %0d resets, fewer than %0d",
+                        link_names[link], links_busy[link], links_offered[link], links_resets,
+                        LINKS_BUSY_LEAST));
+      end
+    end
+  endtask
+
   // Clock edges of the core, for waits in the bench
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
@@ -365,6 +500,7 @@ module rop_slice_tb;
       RESET_RING: return "ring_rst_n alone";
       RESET_BOTH: return "rst_n and ring_rst_n together";
       RESET_AT: return "rst_n at a set edge";
+      RESET_LINKS: return "rst_n with every sender offering";
       default: return "unknown";
     endcase
   endfunction
@@ -624,6 +760,9 @@ module rop_slice_tb;
       RESET_AT: begin
         wait_reset_point();
       end
+      RESET_LINKS: begin
+        wait_links_point();
+      end
       default: begin
         while (u_link.batch_quads_accepted < (u_link.quad_last - u_link.quad_first) / 3) begin
           @(posedge clk);
@@ -652,6 +791,11 @@ module rop_slice_tb;
     if (kind == RESET_BOTH) begin
       ring_rst_n = 1'b0;
     end
+
+    // the senders keep offering until the slice has closed its links
+    if (kind == RESET_LINKS) begin
+      repeat (SENDER_HOLD_EDGES) @(posedge clk);
+    end
     u_link.abort = 1'b1;
     u_link.clear_positions();
     u_l2.next_epoch();
@@ -675,6 +819,9 @@ module rop_slice_tb;
              $realtime - fall, first_cycle ? ", first token waiting" : "");
     if (kind == RESET_BOTH) begin
       u_ring.wait_packet(packet);
+    end
+    if (kind == RESET_LINKS) begin
+      note_links_reset();
     end
   endtask
 
@@ -2113,6 +2260,10 @@ module rop_slice_tb;
       "alias_order", "alias_early", "alias_slots", "alias_state", "alias_ready", "token_entry",
       "spacing", "pinning", "reuse", "head_pass", "redecision", "stale_quad", "reset_edge",
       "reset_redecision": play(test);
+      "reset_links": begin
+        play(test);
+        check_links_resets();
+      end
       "fill_wake", "fill_lookup": begin
         fill_monitor = 1'b1;
         play(test);
