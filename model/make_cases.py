@@ -57,7 +57,9 @@ import rop_model as model
 # positions, 2 at one position; flag 128 core reset with both links offered, [79:72] phase of
 # rst_n in percent of a period. RUN [96] killed quad of a waiting token: the batch's first
 # quad pins the set, the second is killed, and its line [118:97] must not be filled if the
-# kill comes by the replay's read edge.
+# kill comes by the replay's read edge. RUN [135:128] chain of parked quads: the batch's first
+# [135:128] tokens share a position and a sample, the rest of its first 64 fill the table, and
+# the same number again wait for the chain to retire.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -1294,6 +1296,7 @@ CREDIT_TABLE = 1
 CREDIT_POSITION = 2
 OLDER_STATE = 3
 YOUNGER_STATE = 0
+TOKEN_TABLE = 64
 RESETS_IN_TRAFFIC = 48
 
 
@@ -1922,6 +1925,44 @@ def reset_edge(folder):
     scene.save(folder)
 
 
+def parked_chain(folder):
+    """Chains of parked quads at one sample, with the token table full.
+
+    The chain's quads arrive youngest first and the oldest last, so every younger quad is parked
+    when the oldest is released on arrival. Each retirement at the chain's position then frees
+    the table's head entry, and one waiting token is taken per retirement while the chain drains.
+    Sixteen quads of other tokens follow the oldest quad three edges later.
+    """
+    scene = review_scene("parked_chain", 1321, "parked chains at one sample",
+                         latency=20, advance=20)
+    region = scene.region_positions(0, 0, 16, 16)
+    scene.warm(line_positions(0, 0, 64, width=8))
+    for length in (4, 16, 30):
+        scene.mark("chain of %d at one sample" % length)
+        positions = region[:]
+        scene.rng.shuffle(positions)
+        qx, qy = positions.pop()
+        sample_bit = 1 << scene.rng.randrange(16)
+        chain = [ordered_item(scene, qx, qy, sample_bit, scene.rng.randrange(8),
+                              seq=scene.next_sequence(), delay=1, exact=True)
+                 for _ in range(length)]
+        others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
+                               scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                               exact=True)
+                  for other_x, other_y in positions[:TOKEN_TABLE - length]]
+        for index in range(length - 1):
+            follow(scene, chain[index], chain[index + 1])
+        follow(scene, others[0], chain[0], 3)
+        for index in range(1, len(others)):
+            follow(scene, others[index], others[index - 1])
+        for waiting_x, waiting_y in positions[TOKEN_TABLE - length:TOKEN_TABLE]:
+            scene.item(waiting_x, waiting_y, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence(), delay=20, exact=True)
+        run_with(scene, 0, length << 128)
+    scene.flush()
+    scene.save(folder)
+
+
 def reset_links(folder):
     """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
 
@@ -2030,6 +2071,7 @@ SCENES.update({
     "redecision": redecision,
     "stale_quad": stale_quad,
     "reset_edge": reset_edge,
+    "parked_chain": parked_chain,
     "reset_links": reset_links,
     "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,

@@ -1026,7 +1026,8 @@ module rop_slice_tb;
     start = u_link.cycle;
 
     // scoreboard review batches run on their own
-    if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0) begin
+    if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0
+        || records[run_record][135:128] != 0) begin
       review_batch(run_record, flags, first_token, last_token, first_quad, last_quad);
       return;
     end
@@ -2124,6 +2125,111 @@ module rop_slice_tb;
              test, $realtime - fall);
   endtask
 
+  // Chain of parked quads at one position and sample, with the token table full. The oldest
+  // quad is released on arrival on edge a and retires on a + 12, so the table takes its next
+  // token on a + 15, and every later quad of the chain retires SPACING_PARKED cycles after the
+  // one before. New quads wait at the head while each re-decision is picked and read, which
+  // costs the other quads at most PICK_HOLD_EDGES edges for the one retirement in their span.
+  localparam int CHAIN_OTHERS = 16;
+  localparam int CHAIN_OTHERS_START = 3;
+  localparam int CHAIN_FIRST_TOKEN = SINGLE_SLOT_RETIRE + RETIRE_TO_READY + 1;
+  localparam int PICK_HOLD_EDGES = 3;
+
+  task automatic chain_batch(input int first_token, input int last_token, input int first_quad,
+                             input int last_quad, input int length);
+    longint limit;
+    longint oldest;
+    longint last_other;
+    longint edge_number;
+    longint previous;
+    int span;
+    int misses;
+    string spacings;
+    hold_quads(first_quad, last_quad);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+
+    // fill the token table with every quad held
+    limit = u_link.cycle + 5000;
+    while (u_link.token_next - first_token < TOKENS) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the token table took only %0d tokens", length,
+                       u_link.token_next - first_token));
+      end
+    end
+    cycles(40);
+    if (u_link.token_next - first_token != TOKENS) begin
+      error($sformatf("chain of %0d: %0d tokens taken with every quad held, the table has %0d",
+                      length, u_link.token_next - first_token, TOKENS));
+    end
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      u_link.quad_release[quad] = 1'b1;
+    end
+
+    // chain quads, youngest first
+    wait_accepted(first_quad, oldest);
+    for (int index = 1; index < length; index++) begin
+      if (u_link.quad_accept[first_quad + index] < 0
+          || u_link.quad_accept[first_quad + index] >= u_link.quad_accept[first_quad + index - 1]) begin
+        error($sformatf("chain of %0d: quad %0d of the chain was not taken before the older one",
+                        length, index));
+      end
+    end
+    $display("[%0.1f ns] %s: chain of %0d: quads taken youngest first from edge %0d, the oldest on edge %0d (a)",
+             $realtime, test, length, u_link.quad_accept[first_quad + length - 1], oldest);
+
+    // other quads from a + 3
+    limit = u_link.cycle + 4000;
+    while (u_link.quad_accept[first_quad + length + CHAIN_OTHERS - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the other quads were not taken", length));
+      end
+    end
+    last_other = u_link.quad_accept[first_quad + length + CHAIN_OTHERS - 1];
+    span = int'(last_other - (oldest + CHAIN_OTHERS_START)) + 1;
+    $display("[%0.1f ns] %s: chain of %0d: %0d other quads taken in %0d edges from a + %0d",
+             $realtime, test, length, CHAIN_OTHERS, span, CHAIN_OTHERS_START);
+    if (span > CHAIN_OTHERS + PICK_HOLD_EDGES) begin
+      error($sformatf("chain of %0d: the %0d other quads took %0d edges from a + %0d, more than %0d",
+                      length, CHAIN_OTHERS, span, CHAIN_OTHERS_START,
+                      CHAIN_OTHERS + PICK_HOLD_EDGES));
+    end
+
+    // waiting tokens, one per retirement of the chain
+    limit = u_link.cycle + 200 * length + 2000;
+    while (u_link.token_accept[first_token + TOKENS + length - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the waiting tokens were not taken", length));
+      end
+    end
+    edge_number = u_link.token_accept[first_token + TOKENS];
+    $display("[%0.1f ns] %s: chain of %0d: first waiting token taken on a + %0d", $realtime,
+             test, length, edge_number - oldest);
+    if (edge_number - oldest != CHAIN_FIRST_TOKEN) begin
+      error($sformatf("chain of %0d: first waiting token taken on a + %0d, expected a + %0d",
+                      length, edge_number - oldest, CHAIN_FIRST_TOKEN));
+    end
+    misses = 0;
+    spacings = "";
+    previous = edge_number;
+    for (int index = 1; index < length; index++) begin
+      edge_number = u_link.token_accept[first_token + TOKENS + index];
+      spacings = {spacings, $sformatf(" %0d", edge_number - previous)};
+      if (edge_number - previous != SPACING_PARKED) begin
+        misses++;
+      end
+      previous = edge_number;
+    end
+    $display("[%0.1f ns] %s: chain of %0d: later waiting tokens taken apart by%s", $realtime,
+             test, length, spacings);
+    if (misses != 0) begin
+      error($sformatf("chain of %0d: %0d of %0d waiting tokens not taken %0d cycles after the one before, spacings%s",
+                      length, misses, length - 1, SPACING_PARKED, spacings));
+    end
+  endtask
+
   task automatic review_batch(input int run_record, input int flags, input int first_token,
                               input int last_token, input int first_quad, input int last_quad);
     longint start;
@@ -2133,7 +2239,10 @@ module rop_slice_tb;
                        records[run_record][79:72]);
       return;
     end
-    if ((flags & RUN_SPACING) != 0) begin
+    if (records[run_record][135:128] != 0) begin
+      chain_batch(first_token, last_token, first_quad, last_quad, records[run_record][135:128]);
+    end
+    else if ((flags & RUN_SPACING) != 0) begin
       spacing_probe(first_token, last_token, first_quad, last_quad,
                     int'(records[run_record][79:72]) - 128, records[run_record][80]);
     end
@@ -2259,7 +2368,7 @@ module rop_slice_tb;
       end
       "alias_order", "alias_early", "alias_slots", "alias_state", "alias_ready", "token_entry",
       "spacing", "pinning", "reuse", "head_pass", "redecision", "stale_quad", "reset_edge",
-      "reset_redecision": play(test);
+      "reset_redecision", "parked_chain": play(test);
       "reset_links": begin
         play(test);
         check_links_resets();
