@@ -542,6 +542,86 @@ alias token, as the plan of 0a4379d gives.
 ``bench_same_sample_loop_cycles=15``. Its lock check failed then, because the limits file of
 that branch predated the locked one, and it passes on this branch.
 
+Parked chains and resets with busy links
+----------------------------------------
+
+Two runs were added to ``make bench-extra`` for two faults of 2ef3e9b. The sign-off list is full
+at twelve runs, and the reset run needs the core's internal reset, which a sign-off bench may not
+reach.
+
+``+test=parked_chain`` fills the token table with every quad held: *k* tokens at one position
+whose quads cover one sample, 64 - *k* tokens at other resident positions, and *k* more tokens
+waiting at the order port. The chain's quads then arrive youngest first, the oldest on edge *a*,
+and 16 quads of other tokens follow from *a* + 3. It runs with *k* = 4, 16 and 30. The oldest
+quad is released on arrival and retires on *a* + 12, so the run expects the first waiting token
+on *a* + 15, and one token every 14 cycles while the chain drains, from the parked path of the
+specification's Ordering rule. The 16 quads are allowed 19 edges from *a* + 3, one an edge and
+three more for the one re-decision in their span, whose pick and read stages hold new quads at
+the head (Scoreboard pipeline, Stage 1).
+
+``+test=reset_links`` resets the core 48 times at random edges and phases of batches that stream
+fresh lines through eight sets, so that fills and write-backs are in flight. The senders keep
+offering for six edges after ``rst_n`` falls, and the L2 model resets two to five edges after
+it, as an L2 end with a synchronizer of its own would. ``tb/core_reset_probe.sv``, which
+``make bench-extra`` binds into the slice, passes the core's synchronized reset
+(``u_core_reset.reset``) to the testbench on every edge. A transfer on the quad, order, L2
+request or L2 response link on an edge on which that reset is high fails the run, in every run
+of ``make bench-extra``. Transfers taken after the fall and before that edge are lost with the
+reset, as the interface allows, so the run reads STATUS after each reset and compares the final
+L2 image. It also fails unless each link was busy after the fall, and offered to the slice on
+the first edge in reset, in at least 8 of the resets.
+
+On 2ef3e9b both runs fail, at both lane counts::
+
+    bench-extra: +test=parked_chain +seed=42: BENCH FAIL: 8 checks failed, the first at 4703.5 ns:
+      chain of 4: the 16 other quads took 43 edges from a + 3, more than 19
+    ERROR bench at 5580.5 ns: chain of 16: first waiting token taken on a + 65, expected a + 15
+    ERROR bench at 7906.5 ns: chain of 30: first waiting token taken on a + 125, expected a + 15
+    bench-extra: +test=reset_links +seed=43: BENCH FAIL: 107 checks failed, the first at 3614.5 ns:
+      order link transfer on an edge on which the core's synchronized reset is high (edge 3 after
+      rst_n fell)
+
+All four links fail there: 37 quad, 34 order, 18 L2 response and 18 L2 request transfers on the
+third edge after the fall, in 48 of the 48 resets. With the reset mend of 8bb4148 (RTL of
+73bc907) ``reset_links`` passes, with no transfer in reset. ``parked_chain`` still fails there,
+although the chain drains at 14 cycles a token once its first retirement is past:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - *k*
+     - First waiting token, 2ef3e9b and 73bc907
+     - Later tokens apart, 2ef3e9b and 73bc907
+     - 16 other quads from *a* + 3, 2ef3e9b and 73bc907
+   * - 4
+     - *a* + 15, *a* + 15
+     - 18 18 14, all 14
+     - 43, 26 edges
+   * - 16
+     - *a* + 65, *a* + 29
+     - mean 32.4, 18 then 14
+     - 189, 48 edges
+   * - 30
+     - *a* + 125, *a* + 29
+     - mean 49.7, 11 then 14
+     - 402, 42 edges
+
+On 73bc907 each arriving quad of the chain wakes the quad parked just before it, whose wait entry
+is not yet written, and that re-decision parks it again, since the arriving quad covers its
+sample. These re-decisions hold new quads at the head. With *k* = 16 three are still pending
+on edge *a*, so the oldest quad enters stage 1 only on *a* + 13 and retires on *a* + 26.
+
+At ``LANES`` = 6, run in a copy with the RTL's default and the testbench's lane count set to 6
+and the scenes written with ``--lanes 6``, ``parked_chain`` gives the same figures on both RTLs.
+``reset_links`` fails on 2ef3e9b in 34 of the 48 resets and passes on 73bc907.
+
+The two runs take 0.17 s and 0.44 s. All twelve runs of the sign-off list pass on both RTLs with
+the changed L2 model, built as the sign-off bench is, without the probe. The phase of ``rst_n``
+changes nothing in a simulation without delays, so a fall inside the setup and hold window of an
+edge is not covered. Lines written before a reset are left out of the final comparison, so a
+write-back beat taken before a reset is not checked against the image.
+
 Failing runs
 ------------
 
