@@ -57,7 +57,9 @@ import rop_model as model
 # positions, 2 at one position; flag 128 core reset with both links offered, [79:72] phase of
 # rst_n in percent of a period. RUN [96] killed quad of a waiting token: the batch's first
 # quad pins the set, the second is killed, and its line [118:97] must not be filled if the
-# kill comes by the replay's read edge.
+# kill comes by the replay's read edge. RUN [135:128] chain of parked quads: the batch's first
+# [135:128] tokens share a position and a sample, the rest of its first 64 fill the table, and
+# the same number again wait for the chain to retire.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -83,6 +85,7 @@ RESET_MID_EVICT = 2
 RESET_RING = 3
 RESET_BOTH = 4
 RESET_AT = 5
+RESET_LINKS = 6
 
 SWEEP_CORE = 1
 SWEEP_RING = 2
@@ -253,7 +256,7 @@ class Scene:
         first, last = window if window else (0, 0)
         payload = flags | (first << 16) | (last << 32) | (probe << 48) | (floor << 56)
         self.records.append(record(RUN, payload))
-        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH, RESET_AT):
+        if self.armed in (RESET_MID_FILL, RESET_MID_EVICT, RESET_BOTH, RESET_AT, RESET_LINKS):
             self.slice.core_reset(self.touched)
             self.touched = set()
             self.epoch += 1
@@ -1293,6 +1296,8 @@ CREDIT_TABLE = 1
 CREDIT_POSITION = 2
 OLDER_STATE = 3
 YOUNGER_STATE = 0
+TOKEN_TABLE = 64
+RESETS_IN_TRAFFIC = 48
 
 
 def review_scene(name, seed, title, **settings):
@@ -1920,6 +1925,76 @@ def reset_edge(folder):
     scene.save(folder)
 
 
+def parked_chain(folder):
+    """Chains of parked quads at one sample, with the token table full.
+
+    The chain's quads arrive youngest first and the oldest last, so every younger quad is parked
+    when the oldest is released on arrival. Each retirement at the chain's position then frees
+    the table's head entry, and one waiting token is taken per retirement while the chain drains.
+    Sixteen quads of other tokens follow the oldest quad three edges later.
+    """
+    scene = review_scene("parked_chain", 1321, "parked chains at one sample",
+                         latency=20, advance=20)
+    region = scene.region_positions(0, 0, 16, 16)
+    scene.warm(line_positions(0, 0, 64, width=8))
+    for length in (4, 16, 30):
+        scene.mark("chain of %d at one sample" % length)
+        positions = region[:]
+        scene.rng.shuffle(positions)
+        qx, qy = positions.pop()
+        sample_bit = 1 << scene.rng.randrange(16)
+        chain = [ordered_item(scene, qx, qy, sample_bit, scene.rng.randrange(8),
+                              seq=scene.next_sequence(), delay=1, exact=True)
+                 for _ in range(length)]
+        others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
+                               scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                               exact=True)
+                  for other_x, other_y in positions[:TOKEN_TABLE - length]]
+        for index in range(length - 1):
+            follow(scene, chain[index], chain[index + 1])
+        follow(scene, others[0], chain[0], 3)
+        for index in range(1, len(others)):
+            follow(scene, others[index], others[index - 1])
+        for waiting_x, waiting_y in positions[TOKEN_TABLE - length:TOKEN_TABLE]:
+            scene.item(waiting_x, waiting_y, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence(), delay=20, exact=True)
+        run_with(scene, 0, length << 128)
+    scene.flush()
+    scene.save(folder)
+
+
+def reset_links(folder):
+    """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
+
+    Each batch streams fresh lines through eight sets, eight quads a line, so that fills start at
+    once and write-backs of dirty victims from the ninth line on. The bench resets the core at a
+    random edge and phase of the batch, while every sender keeps offering.
+    """
+    scene = review_scene("reset_links", 1322, "core resets, every link busy", latency=16,
+                         request_ready=90, response_valid=90, advance=16)
+    line_count = [0]
+
+    def fresh_line():
+        index = line_count[0]
+        line_count[0] += 1
+        tag = index // 8
+        return 2 * (index % 8) + 16 * (tag % 64), 16 * (tag // 64)
+
+    for index in range(RESETS_IN_TRAFFIC + 1):
+        if index < RESETS_IN_TRAFFIC:
+            scene.arm_reset(RESET_LINKS)
+        for _ in range(16):
+            line_x, line_y = fresh_line()
+            for quad in range(8):
+                scene.item(line_x + (quad & 1), line_y + ((quad >> 1) & 1),
+                           workload_coverage(scene.rng), scene.rng.randrange(8),
+                           seq=scene.next_sequence())
+        scene.run()
+        scene.status()
+    scene.flush()
+    scene.save(folder)
+
+
 def reset_redecision(folder):
     scene = review_scene("reset_redecision", 1319, "core reset in a re-decision", latency=20,
                          advance=20)
@@ -1996,6 +2071,8 @@ SCENES.update({
     "redecision": redecision,
     "stale_quad": stale_quad,
     "reset_edge": reset_edge,
+    "parked_chain": parked_chain,
+    "reset_links": reset_links,
     "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,
 })

@@ -87,6 +87,7 @@ module rop_slice_tb;
   localparam int RESET_RING = 3;
   localparam int RESET_BOTH = 4;
   localparam int RESET_AT = 5;
+  localparam int RESET_LINKS = 6;
 
   localparam int SWEEP_CORE = 1;
   localparam int SWEEP_RING = 2;
@@ -353,6 +354,140 @@ module rop_slice_tb;
     end
   end
 
+  // Link transfers against the core's synchronized reset. The probe bound into the slice for
+  // the runs outside the sign-off list calls this on every clk edge with the reset as it stood
+  // before the edge, since a sign-off bench may not reach inside the design.
+  localparam int LINKS = 4;
+  localparam int SENDER_HOLD_EDGES = 6;
+
+  string      link_names [LINKS] = '{"quad", "order", "L2 response", "L2 request"};
+  bit         probe_bound;
+  bit         probe_in_reset;
+  int         probe_fall_edges;
+  int         probe_first_edge = -1;
+  logic [3:0] probe_offered_first;
+  logic [3:0] probe_taken_after_fall;
+  int         probe_taken_in_reset;
+
+  function automatic void core_reset_edge(input logic core_reset);
+    logic [3:0] taken;
+    logic [3:0] offered;
+    taken = {l2_req_valid && l2_req_ready, l2_rsp_valid && l2_rsp_ready,
+             order_valid && order_ready, quad_valid && quad_ready};
+    offered = {l2_req_ready, l2_rsp_valid, order_valid, quad_valid};
+    probe_bound = 1'b1;
+    probe_fall_edges = rst_n ? 0 : probe_fall_edges + 1;
+    if (probe_fall_edges == 1) begin
+      probe_first_edge = -1;
+      probe_taken_after_fall = '0;
+      probe_taken_in_reset = 0;
+    end
+
+    if (core_reset === 1'b1) begin
+      if (!probe_in_reset && probe_fall_edges > 0) begin
+        probe_first_edge = probe_fall_edges;
+        probe_offered_first = offered;
+      end
+      probe_in_reset = 1'b1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (taken[link]) begin
+          probe_taken_in_reset++;
+          error($sformatf("%s link transfer on an edge on which the core's synchronized reset is high (%s)",
+                          link_names[link], rst_n ? "rst_n high again"
+                          : $sformatf("edge %0d after rst_n fell", probe_fall_edges)));
+        end
+      end
+    end
+    else begin
+      probe_in_reset = 1'b0;
+      if (probe_fall_edges > 0) begin
+        probe_taken_after_fall |= taken;
+      end
+    end
+  endfunction
+
+  // Resets with every sender offering, counted per link
+  int links_resets;
+  int links_offered [LINKS];
+  int links_busy [LINKS];
+  int links_failed;
+
+  task automatic wait_links_point();
+    longint limit;
+    int target;
+    target = 4 + u_link.next_random() % ((u_link.quad_last - u_link.quad_first) * 3 / 4);
+    limit = u_link.cycle + 20000;
+    while (u_link.batch_quads_accepted < target) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("the batch did not reach %0d accepted quads for the reset", target));
+      end
+    end
+    repeat (u_link.next_random() % 8) @(posedge clk);
+    u_l2.reset_lag = 2 + u_link.next_random() % 4;
+  endtask
+
+  // Transfers taken after rst_n fell and before the core's reset rose are lost with the rest
+  // of the state, as the interface allows. The probe fails any later one.
+  task automatic note_links_reset();
+    string offered;
+    string busy;
+    longint opened;
+    wait_order_ready(1'b1, 1000, opened);
+    links_resets++;
+    if (!probe_bound) begin
+      error("no core reset probe is bound into the slice; build the bench with tb/core_reset_probe.sv");
+      return;
+    end
+    if (probe_first_edge < 0) begin
+      error("the core's synchronized reset did not rise while rst_n was low");
+      return;
+    end
+    offered = "none";
+    busy = "none";
+    for (int link = 0; link < LINKS; link++) begin
+      links_offered[link] += probe_offered_first[link];
+      links_busy[link] += probe_taken_after_fall[link];
+      if (probe_offered_first[link]) begin
+        offered = offered == "none" ? link_names[link] : {offered, ", ", link_names[link]};
+      end
+      if (probe_taken_after_fall[link]) begin
+        busy = busy == "none" ? link_names[link] : {busy, ", ", link_names[link]};
+      end
+    end
+    if (probe_taken_in_reset > 0) begin
+      links_failed++;
+    end
+    $display("[%0.1f ns] %s: reset %0d, L2 end %0d edges late: core reset first high before edge %0d after the fall; taken after the fall: %s; offered to the slice then: %s; %0d transfers in reset",
+             $realtime, test, links_resets, u_l2.reset_lag, probe_first_edge, busy, offered,
+             probe_taken_in_reset);
+  endtask
+
+  // Each link must have been busy into the reset often enough for the run to judge it.
+  localparam int LINKS_RESETS_LEAST = 40;
+  localparam int LINKS_BUSY_LEAST = 8;
+
+  task automatic check_links_resets();
+    string counts;
+    counts = $sformatf("%s %0d and %0d", link_names[0], links_busy[0], links_offered[0]);
+    for (int link = 1; link < LINKS; link++) begin
+      counts = {counts, $sformatf(", %s %0d and %0d", link_names[link], links_busy[link],
+                                  links_offered[link])};
+    end
+    $display("[%0.1f ns] %s: %0d resets, %0d with a transfer in reset; per link, resets with a transfer after the fall and with the sender offering on the first edge in reset: %s",
+             $realtime, test, links_resets, links_failed, counts);
+    if (links_resets < LINKS_RESETS_LEAST) begin
+      error($sformatf("%0d resets in traffic, fewer than %0d", links_resets, LINKS_RESETS_LEAST));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (links_busy[link] < LINKS_BUSY_LEAST || links_offered[link] < LINKS_BUSY_LEAST) begin
+        error($sformatf("the %s link was busy after the fall in %0d and offered on the first edge in reset in %0d of %0d resets, fewer than %0d",
+                        link_names[link], links_busy[link], links_offered[link], links_resets,
+                        LINKS_BUSY_LEAST));
+      end
+    end
+  endtask
+
   // Clock edges of the core, for waits in the bench
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
@@ -365,6 +500,7 @@ module rop_slice_tb;
       RESET_RING: return "ring_rst_n alone";
       RESET_BOTH: return "rst_n and ring_rst_n together";
       RESET_AT: return "rst_n at a set edge";
+      RESET_LINKS: return "rst_n with every sender offering";
       default: return "unknown";
     endcase
   endfunction
@@ -624,6 +760,9 @@ module rop_slice_tb;
       RESET_AT: begin
         wait_reset_point();
       end
+      RESET_LINKS: begin
+        wait_links_point();
+      end
       default: begin
         while (u_link.batch_quads_accepted < (u_link.quad_last - u_link.quad_first) / 3) begin
           @(posedge clk);
@@ -652,6 +791,11 @@ module rop_slice_tb;
     if (kind == RESET_BOTH) begin
       ring_rst_n = 1'b0;
     end
+
+    // the senders keep offering until the slice has closed its links
+    if (kind == RESET_LINKS) begin
+      repeat (SENDER_HOLD_EDGES) @(posedge clk);
+    end
     u_link.abort = 1'b1;
     u_link.clear_positions();
     u_l2.next_epoch();
@@ -675,6 +819,9 @@ module rop_slice_tb;
              $realtime - fall, first_cycle ? ", first token waiting" : "");
     if (kind == RESET_BOTH) begin
       u_ring.wait_packet(packet);
+    end
+    if (kind == RESET_LINKS) begin
+      note_links_reset();
     end
   endtask
 
@@ -879,7 +1026,8 @@ module rop_slice_tb;
     start = u_link.cycle;
 
     // scoreboard review batches run on their own
-    if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0) begin
+    if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0
+        || records[run_record][135:128] != 0) begin
       review_batch(run_record, flags, first_token, last_token, first_quad, last_quad);
       return;
     end
@@ -1977,6 +2125,111 @@ module rop_slice_tb;
              test, $realtime - fall);
   endtask
 
+  // Chain of parked quads at one position and sample, with the token table full. The oldest
+  // quad is released on arrival on edge a and retires on a + 12, so the table takes its next
+  // token on a + 15, and every later quad of the chain retires SPACING_PARKED cycles after the
+  // one before. New quads wait at the head while each re-decision is picked and read, which
+  // costs the other quads at most PICK_HOLD_EDGES edges for the one retirement in their span.
+  localparam int CHAIN_OTHERS = 16;
+  localparam int CHAIN_OTHERS_START = 3;
+  localparam int CHAIN_FIRST_TOKEN = SINGLE_SLOT_RETIRE + RETIRE_TO_READY + 1;
+  localparam int PICK_HOLD_EDGES = 3;
+
+  task automatic chain_batch(input int first_token, input int last_token, input int first_quad,
+                             input int last_quad, input int length);
+    longint limit;
+    longint oldest;
+    longint last_other;
+    longint edge_number;
+    longint previous;
+    int span;
+    int misses;
+    string spacings;
+    hold_quads(first_quad, last_quad);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+
+    // fill the token table with every quad held
+    limit = u_link.cycle + 5000;
+    while (u_link.token_next - first_token < TOKENS) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the token table took only %0d tokens", length,
+                       u_link.token_next - first_token));
+      end
+    end
+    cycles(40);
+    if (u_link.token_next - first_token != TOKENS) begin
+      error($sformatf("chain of %0d: %0d tokens taken with every quad held, the table has %0d",
+                      length, u_link.token_next - first_token, TOKENS));
+    end
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      u_link.quad_release[quad] = 1'b1;
+    end
+
+    // chain quads, youngest first
+    wait_accepted(first_quad, oldest);
+    for (int index = 1; index < length; index++) begin
+      if (u_link.quad_accept[first_quad + index] < 0
+          || u_link.quad_accept[first_quad + index] >= u_link.quad_accept[first_quad + index - 1]) begin
+        error($sformatf("chain of %0d: quad %0d of the chain was not taken before the older one",
+                        length, index));
+      end
+    end
+    $display("[%0.1f ns] %s: chain of %0d: quads taken youngest first from edge %0d, the oldest on edge %0d (a)",
+             $realtime, test, length, u_link.quad_accept[first_quad + length - 1], oldest);
+
+    // other quads from a + 3
+    limit = u_link.cycle + 4000;
+    while (u_link.quad_accept[first_quad + length + CHAIN_OTHERS - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the other quads were not taken", length));
+      end
+    end
+    last_other = u_link.quad_accept[first_quad + length + CHAIN_OTHERS - 1];
+    span = int'(last_other - (oldest + CHAIN_OTHERS_START)) + 1;
+    $display("[%0.1f ns] %s: chain of %0d: %0d other quads taken in %0d edges from a + %0d",
+             $realtime, test, length, CHAIN_OTHERS, span, CHAIN_OTHERS_START);
+    if (span > CHAIN_OTHERS + PICK_HOLD_EDGES) begin
+      error($sformatf("chain of %0d: the %0d other quads took %0d edges from a + %0d, more than %0d",
+                      length, CHAIN_OTHERS, span, CHAIN_OTHERS_START,
+                      CHAIN_OTHERS + PICK_HOLD_EDGES));
+    end
+
+    // waiting tokens, one per retirement of the chain
+    limit = u_link.cycle + 200 * length + 2000;
+    while (u_link.token_accept[first_token + TOKENS + length - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chain of %0d: the waiting tokens were not taken", length));
+      end
+    end
+    edge_number = u_link.token_accept[first_token + TOKENS];
+    $display("[%0.1f ns] %s: chain of %0d: first waiting token taken on a + %0d", $realtime,
+             test, length, edge_number - oldest);
+    if (edge_number - oldest != CHAIN_FIRST_TOKEN) begin
+      error($sformatf("chain of %0d: first waiting token taken on a + %0d, expected a + %0d",
+                      length, edge_number - oldest, CHAIN_FIRST_TOKEN));
+    end
+    misses = 0;
+    spacings = "";
+    previous = edge_number;
+    for (int index = 1; index < length; index++) begin
+      edge_number = u_link.token_accept[first_token + TOKENS + index];
+      spacings = {spacings, $sformatf(" %0d", edge_number - previous)};
+      if (edge_number - previous != SPACING_PARKED) begin
+        misses++;
+      end
+      previous = edge_number;
+    end
+    $display("[%0.1f ns] %s: chain of %0d: later waiting tokens taken apart by%s", $realtime,
+             test, length, spacings);
+    if (misses != 0) begin
+      error($sformatf("chain of %0d: %0d of %0d waiting tokens not taken %0d cycles after the one before, spacings%s",
+                      length, misses, length - 1, SPACING_PARKED, spacings));
+    end
+  endtask
+
   task automatic review_batch(input int run_record, input int flags, input int first_token,
                               input int last_token, input int first_quad, input int last_quad);
     longint start;
@@ -1986,7 +2239,10 @@ module rop_slice_tb;
                        records[run_record][79:72]);
       return;
     end
-    if ((flags & RUN_SPACING) != 0) begin
+    if (records[run_record][135:128] != 0) begin
+      chain_batch(first_token, last_token, first_quad, last_quad, records[run_record][135:128]);
+    end
+    else if ((flags & RUN_SPACING) != 0) begin
       spacing_probe(first_token, last_token, first_quad, last_quad,
                     int'(records[run_record][79:72]) - 128, records[run_record][80]);
     end
@@ -2112,7 +2368,11 @@ module rop_slice_tb;
       end
       "alias_order", "alias_early", "alias_slots", "alias_state", "alias_ready", "token_entry",
       "spacing", "pinning", "reuse", "head_pass", "redecision", "stale_quad", "reset_edge",
-      "reset_redecision": play(test);
+      "reset_redecision", "parked_chain": play(test);
+      "reset_links": begin
+        play(test);
+        check_links_resets();
+      end
       "fill_wake", "fill_lookup": begin
         fill_monitor = 1'b1;
         play(test);
