@@ -591,30 +591,34 @@ although the chain drains at 14 cycles a token once its first retirement is past
    :widths: 10 30 30 30
 
    * - *k*
-     - First waiting token, 2ef3e9b and 73bc907
-     - Later tokens apart, 2ef3e9b and 73bc907
-     - 16 other quads from *a* + 3, 2ef3e9b and 73bc907
+     - First waiting token, 2ef3e9b, 73bc907 and 588008a
+     - Later tokens apart, 2ef3e9b, 73bc907 and 588008a
+     - 16 other quads from *a* + 3, 2ef3e9b, 73bc907 and 588008a
    * - 4
-     - *a* + 15, *a* + 15
-     - 18 18 14, all 14
-     - 43, 26 edges
+     - *a* + 15, *a* + 15, *a* + 15
+     - 18 18 14, all 14, all 14
+     - 43, 26, 18 edges
    * - 16
-     - *a* + 65, *a* + 29
-     - mean 32.4, 18 then 14
-     - 189, 48 edges
+     - *a* + 65, *a* + 29, *a* + 15
+     - mean 32.4, 18 then 14, all 14
+     - 189, 48, 18 edges
    * - 30
-     - *a* + 125, *a* + 29
-     - mean 49.7, 11 then 14
-     - 402, 42 edges
+     - *a* + 125, *a* + 29, *a* + 15
+     - mean 49.7, 11 then 14, all 14
+     - 402, 42, 18 edges
 
 On 73bc907 each arriving quad of the chain wakes the quad parked just before it, whose wait entry
 is not yet written, and that re-decision parks it again, since the arriving quad covers its
 sample. These re-decisions hold new quads at the head. With *k* = 16 three are still pending
-on edge *a*, so the oldest quad enters stage 1 only on *a* + 13 and retires on *a* + 26.
+on edge *a*, so the oldest quad enters stage 1 only on *a* + 13 and retires on *a* + 26. From
+588008a an arrival wakes a waiting quad only when the arriving quad shares no sample with it,
+and ``parked_chain`` passes with the figures of the table's last column. The other 18 runs of
+``make bench-extra`` and the twelve of the sign-off list pass on 588008a.
 
 At ``LANES`` = 6, run in a copy with the RTL's default and the testbench's lane count set to 6
 and the scenes written with ``--lanes 6``, ``parked_chain`` gives the same figures on both RTLs.
-``reset_links`` fails on 2ef3e9b in 34 of the 48 resets and passes on 73bc907.
+``reset_links`` fails on 2ef3e9b in 34 of the 48 resets and passes on 73bc907. Neither run has
+been repeated at ``LANES`` = 6 on 588008a.
 
 The two runs take 0.17 s and 0.44 s. All twelve runs of the sign-off list pass on both RTLs with
 the changed L2 model, built as the sign-off bench is, without the probe. The phase of ``rst_n``
