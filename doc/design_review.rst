@@ -382,7 +382,9 @@ another.
      - ``+test=reset_edge``: at seven phases of ``rst_n`` a token and a quad are taken on the
        first and second edges and leave no trace (STATUS idle, the next batch right). Both
        readys fall on the second edge because both skids are full then, not because of the
-       reset, which is high only after that edge. Passes.
+       reset, which is high only after that edge. Passes. ``+test=reset_links``: 48 resets
+       with every link busy, and no transfer on an edge on which the core's synchronized reset
+       is high (RTL of 588008a). Passes.
    * - P19
      - State of the scoreboard pipeline without a plain valid bit may survive a core reset.
      - low
