@@ -617,8 +617,9 @@ and ``parked_chain`` passes with the figures of the table's last column. The oth
 
 At ``LANES`` = 6, run in a copy with the RTL's default and the testbench's lane count set to 6
 and the scenes written with ``--lanes 6``, ``parked_chain`` gives the same figures on both RTLs.
-``reset_links`` fails on 2ef3e9b in 34 of the 48 resets and passes on 73bc907. Neither run has
-been repeated at ``LANES`` = 6 on 588008a.
+``reset_links`` fails on 2ef3e9b in 34 of the 48 resets and passes on 73bc907. On 588008a, in
+the same kind of copy, both pass at ``LANES`` = 6, ``parked_chain`` with the figures of the
+table's last column.
 
 The two runs take 0.17 s and 0.44 s. All twelve runs of the sign-off list pass on both RTLs with
 the changed L2 model, built as the sign-off bench is, without the probe. The phase of ``rst_n``
