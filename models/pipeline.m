@@ -30,6 +30,9 @@ const
   RETIRE_KILLED_QUAD: true;
   SAME_WORD_HOLD: true;
   WAKE_COVERS_DECISION: true;
+  WAIT_GONE_WAKES: true;
+  ARRIVAL_WAKES_UNWRITTEN_WAIT: true;
+  KILL_WAKES_WAITERS: true;
   FILL_YIELDS_TO_SLOTS: true;
   FILL_DONE_BYPASS: true;
   BIST_REQUIRES_CLEAN: true;
@@ -43,6 +46,7 @@ type
   line_t: 0..LINES - 1;
   set_t: 0..1;
   sample_t: 0..1;
+  coverage_t: array[sample_t] of boolean;
   entry_t: 0..TABLE_ENTRIES - 1;
   span_t: 0..TABLE_ENTRIES;
   age_t: 0..RELEASE_TO_WRITE_LIMIT;
@@ -65,7 +69,7 @@ type
   token_t: record
     state: token_state_t;
     position: line_t;
-    coverage: array[sample_t] of boolean;
+    coverage: coverage_t;
     previous: array[sample_t] of primitive0_t;
     entry: entry_t;
     resident: boolean;
@@ -74,6 +78,7 @@ type
     arrived: boolean;
     quad: quad_state_t;
     recheck: boolean;
+    waits_on: primitive0_t;
     issued: array[sample_t] of boolean;
     age: array[sample_t] of age_t;
     value: array[sample_t] of value_t;
@@ -135,6 +140,13 @@ var
   parked_last: primitive0_t;
   candidates_seen: boolean;
   issuing: primitive0_t;
+
+  -- blocker wait of a parked quad, written to the quad two edges after its decision
+  wait_request: primitive0_t;
+  wait_blockers: array[primitive_t] of boolean;
+  wait_nearest: primitive0_t;
+  wait_write: primitive0_t;
+  wait_write_nearest: primitive0_t;
 
   -- tags and data
   tag: array[set_t] of tag_entry_t;
@@ -317,21 +329,53 @@ begin
 end;
 
 -- per-sample blocking and residency
-function releasable(k: primitive_t): boolean;
+function blocks(j: primitive_t; k: primitive_t): boolean;
 begin
-  if !token[k].resident then
+  if j = k | !is_live(j) then
     return false;
   endif;
+  if token[j].position != token[k].position | !older(j, k) then
+    return false;
+  endif;
+  return !token[j].arrived | !disjoint(j, k);
+end;
+
+function blocked(k: primitive_t): boolean;
+begin
   for j: primitive_t do
-    if j != k & is_live(j) then
-      if token[j].position = token[k].position & older(j, k) then
-        if !token[j].arrived | !disjoint(j, k) then
-          return false;
-        endif;
+    if blocks(j, k) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function releasable(k: primitive_t): boolean;
+begin
+  return token[k].resident & !blocked(k);
+end;
+
+-- youngest of the older tokens that block a quad
+function nearest_blocker(k: primitive_t): primitive0_t;
+var nearest: primitive0_t;
+begin
+  nearest := 0;
+  for j: primitive_t do
+    if blocks(j, k) then
+      if nearest = 0 then
+        nearest := j;
+      elsif older(nearest, j) then
+        nearest := j;
       endif;
     endif;
   endfor;
-  return true;
+  return nearest;
+end;
+
+-- whether an arriving quad of the given coverage shares no covered sample with a parked quad
+function apart(k: primitive_t; coverage: coverage_t): boolean;
+begin
+  return !(token[k].coverage[0] & coverage[0]) & !(token[k].coverage[1] & coverage[1]);
 end;
 
 function entry_in_use(e: entry_t): boolean;
@@ -472,6 +516,11 @@ startstate "reset"
   parked_last := 0;
   candidates_seen := false;
   issuing := 0;
+  wait_request := 0;
+  undefine wait_blockers;
+  undefine wait_nearest;
+  wait_write := 0;
+  undefine wait_write_nearest;
   for s: set_t do
     fill_pending[s] := false;
     invalidate(s);
@@ -587,7 +636,7 @@ var pick_busy: boolean;
 var again_busy: boolean;
 var seen_before: boolean;
 var pick_primitive: primitive0_t;
-var event_position: array[line_t] of boolean;
+var filled_position: array[line_t] of boolean;
 var waiting_primitive: primitive0_t;
 var tag_port_used: boolean;
 var k: primitive0_t;
@@ -598,12 +647,27 @@ var r: request_t;
 var e: entry_t;
 var done: boolean;
 var parked_now: primitive0_t;
+var decide_blockers: array[primitive_t] of boolean;
+var decide_nearest: primitive0_t;
+var retired_now: primitive0_t;
+var arrival: primitive0_t;
+var arrival_coverage: coverage_t;
+var wait_gone: boolean;
+var wait_new: primitive0_t;
 begin
   -- State seen by this edge's logic
   for p: line_t do
-    event_position[p] := false;
+    filled_position[p] := false;
   endfor;
   parked_now := 0;
+  retired_now := 0;
+  arrival := 0;
+  undefine arrival_coverage;
+  wait_new := 0;
+  wait_gone := false;
+  if wait_write != 0 then
+    wait_gone := !is_live(wait_write_nearest);
+  endif;
   for b: set_t do
     pending_before[b] := fill_pending[b];
   endfor;
@@ -622,10 +686,18 @@ begin
   decide_killed := false;
   decide_releasable := false;
   decide_pending := false;
+  undefine decide_blockers;
+  decide_nearest := 0;
   if deciding != 0 then
     if is_live(deciding) then
       decide_killed := killed(deciding);
       decide_releasable := releasable(deciding);
+      -- The nearest blocker is taken here from the decision's own table state, which is what
+      -- the RTL's search sees in its registered copy of the blockers one edge later.
+      for j: primitive_t do
+        decide_blockers[j] := blocks(j, deciding);
+      endfor;
+      decide_nearest := nearest_blocker(deciding);
     else
       decide_pending := true;
     endif;
@@ -736,7 +808,7 @@ begin
       endif;
     endfor;
     if done then
-      event_position[token[k].position] := true;
+      retired_now := k;
       retire(k);
     endif;
   endif;
@@ -758,7 +830,7 @@ begin
       endfor;
       for p: line_t do
         if set_of(p) = fill.set then
-          event_position[p] := true;
+          filled_position[p] := true;
         endif;
       endfor;
       fill.valid := false;
@@ -829,8 +901,13 @@ begin
       deciding := 0;
       deciding_again := false;
     elsif decide_killed then
+      if KILL_WAKES_WAITERS then
+        arrival := k;
+        for b: sample_t do
+          arrival_coverage[b] := false;
+        endfor;
+      endif;
       if RETIRE_KILLED_QUAD then
-        event_position[token[k].position] := true;
         retire(k);
       else
         token[k].quad := Q_KILLED;
@@ -839,6 +916,10 @@ begin
       deciding_again := false;
     elsif decide_releasable then
       if issue_free then
+        if !deciding_again then
+          arrival := k;
+          arrival_coverage := token[k].coverage;
+        endif;
         token[k].reserved := false;
         token[k].quad := Q_ISSUE;
         issuing := k;
@@ -854,6 +935,13 @@ begin
     else
       if !token[k].reserved then
         error "parked quad has no reserved hold slot";
+      endif;
+      if !deciding_again then
+        arrival := k;
+        arrival_coverage := token[k].coverage;
+      endif;
+      if decide_nearest != 0 then
+        wait_new := k;
       endif;
       token[k].quad := Q_PARKED;
       token[k].recheck := false;
@@ -871,6 +959,7 @@ begin
       deciding := k;
       deciding_again := true;
       token[k].quad := Q_DECIDING;
+      undefine token[k].waits_on;
     else
       token[k].recheck := true;
     endif;
@@ -914,9 +1003,6 @@ begin
     deciding := k;
     deciding_again := false;
     token[k].arrived := true;
-    if is_live(k) then
-      event_position[token[k].position] := true;
-    endif;
     if quad_skid_count = 2 then
       quad_skid[0] := quad_skid[1];
     endif;
@@ -932,14 +1018,68 @@ begin
     token[quad_choice].quad := Q_SKID;
   endif;
 
-  -- Wake parked quads on a retirement, an arrival or a fill at their position
+  -- Wake parked quads on a fill done at their position, or on the retirement or the arrival of
+  -- the token that they wait on. An arrival that shares a sample with the quad does not wake it,
+  -- since that token still blocks it until its retirement.
   for j: primitive_t do
     if is_live(j) & quad_is(j, Q_PARKED) then
-      if event_position[token[j].position] & (j != parked_now | WAKE_COVERS_DECISION) then
+      if filled_position[token[j].position] & (j != parked_now | WAKE_COVERS_DECISION) then
         token[j].recheck := true;
+      endif;
+      if !isundefined(token[j].waits_on) then
+        if token[j].waits_on = retired_now then
+          token[j].recheck := true;
+        endif;
+        if token[j].waits_on = arrival then
+          if apart(j, arrival_coverage) then
+            token[j].recheck := true;
+          endif;
+        endif;
       endif;
     endif;
   endfor;
+
+  -- Wake a quad whose wait is not yet written when one of its blockers arrives
+  if ARRIVAL_WAKES_UNWRITTEN_WAIT & wait_request != 0 & arrival != 0 then
+    k := wait_request;
+    if quad_is(k, Q_PARKED) & wait_blockers[arrival] then
+      if apart(k, arrival_coverage) then
+        token[k].recheck := true;
+      endif;
+    endif;
+  endif;
+
+  -- Write the wait, waking the quad if its blocker has retired by now or arrives on this edge
+  if wait_write != 0 then
+    k := wait_write;
+    if quad_is(k, Q_PARKED) then
+      if WAIT_GONE_WAKES & (wait_gone | wait_write_nearest = retired_now) then
+        token[k].recheck := true;
+      endif;
+      if ARRIVAL_WAKES_UNWRITTEN_WAIT & wait_write_nearest = arrival then
+        if apart(k, arrival_coverage) then
+          token[k].recheck := true;
+        endif;
+      endif;
+      token[k].waits_on := wait_write_nearest;
+    endif;
+  endif;
+
+  -- Advance the wait registers
+  wait_write := wait_request;
+  if wait_request != 0 then
+    wait_write_nearest := wait_nearest;
+  else
+    undefine wait_write_nearest;
+  endif;
+  wait_request := wait_new;
+  if wait_new != 0 then
+    wait_blockers := decide_blockers;
+    wait_nearest := decide_nearest;
+  else
+    undefine wait_blockers;
+    undefine wait_nearest;
+  endif;
 
   -- Tag port, one access per edge: allocation write, clear, walk, waiting allocation, lookup read
   tag_port_used := tag_write_pending;
@@ -1256,6 +1396,15 @@ cover "a quad is parked while its line fills"
 
 cover "a parked quad waits for its recheck"
   exists k: primitive_t do quad_is(k, Q_PARKED) & token[k].recheck end;
+
+cover "a parked quad waits on its nearest blocker"
+  exists k: primitive_t do quad_is(k, Q_PARKED) & !isundefined(token[k].waits_on) end;
+
+cover "a blocker is gone before the wait is written"
+  wait_write != 0 & !is_live(wait_write_nearest);
+
+cover "a new quad is in its decision before a wait is written"
+  deciding != 0 & !deciding_again & (wait_request != 0 | wait_write != 0);
 
 -- Only a token held before table entry lets its quad park first, so this is for the held-entry run
 cover "a quad is parked while its token is in the lookup pipeline"
