@@ -62,6 +62,9 @@ counterexamples:
 	$(CHECK) $(PIPELINE) pipeline_killed_quad_stays stuttering "deadlock" RETIRE_KILLED_QUAD=false
 	THREADS=3 $(CHECK) $(PIPELINE) pipeline_no_same_word_hold stuttering "a slot read meets a slot write of the same bank word" SAME_WORD_HOLD=false
 	$(CHECK) $(PIPELINE) pipeline_wake_misses_decision stuttering "deadlock" WAKE_COVERS_DECISION=false
+	$(CHECK) $(PIPELINE) pipeline_gone_blocker_sleeps stuttering "deadlock" WAIT_GONE_WAKES=false
+	$(CHECK) $(PIPELINE) pipeline_unwritten_wait_sleeps stuttering "deadlock" ARRIVAL_WAKES_UNWRITTEN_WAIT=false
+	$(CHECK) $(PIPELINE) pipeline_kill_wakes_nobody stuttering "deadlock" KILL_WAKES_WAITERS=false
 	THREADS=3 $(CHECK) $(PIPELINE) pipeline_fill_takes_write_port stuttering "release-to-write exceeds the 9-cycle schedule" FILL_YIELDS_TO_SLOTS=false
 	$(CHECK) $(PIPELINE) pipeline_no_fill_done_bypass stuttering "deadlock" FILL_DONE_BYPASS=false
 	$(CHECK) $(PIPELINE) pipeline_bist_on_dirty_cache stuttering "fill of a line the slice still owns" BIST_REQUIRES_CLEAN=false

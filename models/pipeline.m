@@ -652,6 +652,7 @@ var decide_nearest: primitive0_t;
 var retired_now: primitive0_t;
 var arrival: primitive0_t;
 var arrival_coverage: coverage_t;
+var arrival_killed: boolean;
 var wait_gone: boolean;
 var wait_new: primitive0_t;
 begin
@@ -663,6 +664,7 @@ begin
   retired_now := 0;
   arrival := 0;
   undefine arrival_coverage;
+  arrival_killed := false;
   wait_new := 0;
   wait_gone := false;
   if wait_write != 0 then
@@ -901,12 +903,11 @@ begin
       deciding := 0;
       deciding_again := false;
     elsif decide_killed then
-      if KILL_WAKES_WAITERS then
-        arrival := k;
-        for b: sample_t do
-          arrival_coverage[b] := false;
-        endfor;
-      endif;
+      arrival := k;
+      arrival_killed := true;
+      for b: sample_t do
+        arrival_coverage[b] := false;
+      endfor;
       if RETIRE_KILLED_QUAD then
         retire(k);
       else
@@ -1030,7 +1031,7 @@ begin
         if token[j].waits_on = retired_now then
           token[j].recheck := true;
         endif;
-        if token[j].waits_on = arrival then
+        if token[j].waits_on = arrival & (KILL_WAKES_WAITERS | !arrival_killed) then
           if apart(j, arrival_coverage) then
             token[j].recheck := true;
           endif;
