@@ -12,9 +12,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(THREADS) --out build/signoff-mutants
 
-# Murphi models of the ordering rules, outside CI
+# Murphi models of the ordering rules, outside CI. BUILD is exported for the flow, so the
+# models' own folder is passed explicitly.
 model:
-	$(MAKE) -C models all
+	$(MAKE) -C models all BUILD=$(CURDIR)/build/models
 
 # Scene files of the testbench, from the reference model
 cases:
