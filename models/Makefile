@@ -38,7 +38,7 @@ pipeline-held-entry:
 	$(CHECK) $(PIPELINE) pipeline_held_entry stuttering pass PINNED_SET_TOKEN_ENTERS=false
 
 # Each rule switched off must give its counterexample, searched on one thread so that the trace
-# repeats; two of them take more than 300 s on one thread and run on three
+# repeats; three of them take more than 300 s on one thread and run on three
 counterexamples: export THREADS = 1
 counterexamples:
 	$(CHECK) $(MESSAGES) messages_no_alias_wait stuck "quad matches two live tokens" ALIAS_WAITS=false
@@ -62,7 +62,7 @@ counterexamples:
 	$(CHECK) $(PIPELINE) pipeline_killed_quad_stays stuttering "deadlock" RETIRE_KILLED_QUAD=false
 	THREADS=3 $(CHECK) $(PIPELINE) pipeline_no_same_word_hold stuttering "a slot read meets a slot write of the same bank word" SAME_WORD_HOLD=false
 	$(CHECK) $(PIPELINE) pipeline_wake_misses_decision stuttering "deadlock" WAKE_COVERS_DECISION=false
-	$(CHECK) $(PIPELINE) pipeline_gone_blocker_sleeps stuttering "deadlock" WAIT_GONE_WAKES=false
+	THREADS=3 $(CHECK) $(PIPELINE) pipeline_gone_blocker_sleeps stuttering "deadlock" WAIT_GONE_WAKES=false
 	$(CHECK) $(PIPELINE) pipeline_unwritten_wait_sleeps stuttering "deadlock" ARRIVAL_WAKES_UNWRITTEN_WAIT=false
 	$(CHECK) $(PIPELINE) pipeline_kill_wakes_nobody stuttering "deadlock" KILL_WAKES_WAITERS=false
 	THREADS=3 $(CHECK) $(PIPELINE) pipeline_fill_takes_write_port stuttering "release-to-write exceeds the 9-cycle schedule" FILL_YIELDS_TO_SLOTS=false
