@@ -208,7 +208,14 @@ in `+test=bist`) changed the tag, BIST, ring and quad input units: BIST is refus
 holds a line, and flush and BIST no longer close the quad port. The scoreboard was rebuilt as a
 pipeline, for the sign-off setup report's -235.9 ps on its pick path, and merged with its review
 runs (merge 049c24d): a fresh review's two alias ordering defects are fixed, and its worst unit
-path is 858.5 ps against about 750 (`runs/scoreboard_timing.rst`).
+path is 858.5 ps against about 750 (`runs/scoreboard_timing.rst`). After release 1.4 two failing
+bench runs changed the RTL (`runs/bench.rst`, Parked chains and resets with busy links). A chain of
+parked quads at one sample had woken every quad of the chain on each arrival and retirement, and
+took up to 118 cycles a quad while new quads waited. A parked quad now waits on its nearest older
+blocker, and an arrival wakes only the quads that wait on it and share no sample with it. The
+core reset passes one more flop after its synchronizer, and the synchronizer's output clears the
+link readys and `l2_req_valid` one edge before the rest of the core is reset, because a link
+could take a transfer on the edge that reset the logic behind it.
 
 ## Layout of the repository
 
@@ -230,7 +237,7 @@ path is 858.5 ps against about 750 (`runs/scoreboard_timing.rst`).
 
 The project needs the `signoff` command of this machine (sign-off is its verdict alone), Yosys
 with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and, for
-`make model` only, rumur. The ASAP7 platform is read from `/opt/orfs/flow/platforms/asap7`.
+`make model` only, rumur (Debian's `rumur` package). The ASAP7 platform is read from `/opt/orfs/flow/platforms/asap7`.
 
 ## Commands
 
