@@ -274,8 +274,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Setup: each round moves every free cell on the worst path to each endpoint below the margin one
-# flavour faster. A cell moves at most once a round.
-for {set round 1} {$round <= 3} {incr round} {
+# flavour faster. A cell moves at most once a round. The worst path to an endpoint changes as its
+# cells move, and after three rounds the build of f3e5742 kept one endpoint at -6.2 ps on a
+# path of RVT cells, so the rounds go on to eight.
+for {set round 1} {$round <= 8} {incr round} {
   set paths [failing_paths max $setup_margin]
   if {![llength $paths]} {
     break
