@@ -7,13 +7,12 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-Every figure on this page comes from release 1.4, one ``make signoff`` of commit 508c86d on a
-clean clone and an empty build, whose timing models were then committed as 696dfe5, and whose
-second sign-off run ended in SIGNOFF PASS (28 checks pass; record ``runs/release_1_4.rst``). From
-the clock tree on, that build is byte-identical to release 1.2's, so its figures are release 1.2's. The
-views are that build's. The slice's clock tree
-misses the specification's insertion delay and skew (below), and those figures are the ones to
-plan the chip's clock around.
+Every figure on this page comes from the mended build, a build of commit f3e5742 from an empty
+folder with the ECO stage of 0c92562, whose views were committed as 15d48da and whose sign-off
+run ended in SIGNOFF FAIL on the port register skew alone (27 checks pass; record
+``runs/mended_build.rst``). The views are that build's. The slice is not signed off. Its clock
+tree misses the specification's insertion delay and skew (below), and those figures are the ones
+to plan the chip's clock around.
 
 Views
 -----
@@ -71,10 +70,9 @@ read-back failing on a truncated abstract, timing model and GDS.
      - sign-off run
      - 0.4 MB each
 
-The first four are committed in ``handoff/views``, as the release build made them. The others
-stay in ``build/handoff`` and are never committed. In the release build the small views took
-about 9 min before the sign-off run and the rest with the read-back about 3 min after it, at ten
-threads.
+The first four are committed in ``handoff/views``, as the mended build made them. The others
+stay in ``build/handoff`` and are never committed. In the mended build the small views took
+about 7 min before the sign-off run, at ten threads.
 
 The sign-off run extracts the layout once, with OpenROAD's extractor and the kit's one set of RC
 rules, and times SS, TT and FF on that one SPEF, so the three SPEF files are the same. The timing
@@ -112,7 +110,7 @@ The supply pins are the M9 straps of the block's mesh: 11 of VDD and 11 of VSS, 
 the full height of the die. The VSS straps are centred at x = 7.456 + 21.6k um and the VDD straps
 at x = 9.456 + 21.6k um (k = 0 to 10). Connect them on M9, or from the layer above through V9.
 
-The sign-off run put the slice's power at 201.8 mW at TT on the sustained workload, 166.1 mW of
+The sign-off run put the slice's power at 200.9 mW at TT on the sustained workload, 166.1 mW of
 it in the macros. The static IR drop inside the slice, with ideal supplies on every M9 strap, is
 1.52% (10.6 mV) on VDD at the hold macro ``u_hold_buffer.g_macro[2]`` (167.2, 80.9 um) and 1.50%
 (10.5 mV) on VSS at ``u_hold_buffer.g_macro[0]`` (167.2, 63.4 um). The specification allows 2%
@@ -130,30 +128,32 @@ southwest corner. The slice's own tree carries the clock from the pin to every f
 clock pin.
 
 The project's clock report measured insertion delay and skew over every sink, flops and SRAM
-clock pins together, on the release build's routed database with extracted parasitics
+clock pins together, on the mended build's routed database with extracted parasitics
 (``make clock-report`` on ``6_final.odb``):
 
 ======  =========  ========  ==============  ===================  ====================  ===================
 Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
                              alone           arrival                                    tree path
 ======  =========  ========  ==============  ===================  ====================  ===================
-SS      382.8 ps   147.9 ps  68.8 ps         345.2 ps             235.0 to 294.6 ps     195.9 to 342.0 ps
-TT      307.6 ps   126.1 ps  61.3 ps         272.0 ps             181.5 to 230.3 ps     154.7 to 278.9 ps
-FF      271.5 ps   118.0 ps  61.7 ps         235.0 ps             153.5 to 197.0 ps     133.0 to 248.8 ps
+SS      435.6 ps   195.6 ps  91.3 ps         372.2 ps             240.0 to 277.5 ps     196.3 to 392.2 ps
+TT      353.5 ps   169.8 ps  87.2 ps         291.5 ps             183.8 to 213.5 ps     154.1 to 322.6 ps
+FF      313.3 ps   158.7 ps  86.7 ps         250.7 ps             154.6 to 180.7 ps     131.9 to 288.6 ps
 ======  =========  ========  ==============  ===================  ====================  ===================
 
-The limits are 350 ps and 80 ps: the slice misses insertion at SS and skew at every corner. The
+The limits are 350 ps and 80 ps: the slice misses insertion at SS and TT and skew at every
+corner. The
 tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
 clock pins are the early end of the skew. The sign-off run's reference for the port budgets is
-its own mean clock arrival, 320.2 ps at SS, 252.6 ps at TT and 218.3 ps at FF (release 1.2's run), which is lower
-than the clock report's mean register arrival; the difference has not been traced. The last column is the
+its own mean clock arrival over the port registers, 343.9 ps at SS, 269.9 ps at TT and 232.5 ps
+at FF, which is lower than the clock report's mean register arrival; the difference has not
+been traced. The last column is the
 spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
 models leave out the driving cell that the constraints put on the ``clk`` pin, which the clock
 report and the sign-off run count, and they take register clock pins only, so their figures are
 lower than the clock report's.
 
 ``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
-average 133.1 ps after the pin at SS, 100.0 ps at TT and 83.5 ps at FF (sign-off run).
+average 119.2 ps after the pin at SS, 90.1 ps at TT and 75.7 ps at FF (sign-off run).
 
 Port budgets
 ------------
@@ -162,7 +162,10 @@ The budgets are the external input and output delays that the sign-off run held 
 They count from the mean clock arrival at the slice's registers, not from the ``clk`` pin, so
 they assume that the chip clocks the registers on the other side of each link at that same time.
 Balance the chip's tree to the slice's insertion delay above, and the budgets apply as given. The
-port registers of ``clk`` lie within 28.2 ps of that mean (limit 50 ps, sign-off run).
+port registers of ``clk`` lie up to 53.9 ps from that mean at SS, 54.2 ps at TT and 56.2 ps at FF,
+against the 50 ps that the sign-off run allows. The late ones are the L2 request registers on
+the north edge (``u_fill_evict.l2_req_data[62]`` at 397.9 ps at SS), so allow for their later
+launch on the L2 request link.
 
 =======  ==============================================  ========  ==================  =========
 Edge     Ports                                           Clock     Input and output    Minimum
@@ -207,8 +210,11 @@ at TT, +0.2 ps at FF), and its worst setup at SS (+6.0 ps). At TT and FF they re
 which moves the register at the mean arrival; with the driving cell kept, the FF session read
 +173.7 ps. The three models that the corrected sessions wrote equal those of release 1.2 byte for
 byte, since the arcs do not depend on the port budgets.
-The register files have a typical view only, derated by 10%, so every arc through them is an
-estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
+On the mended build the sessions read setup +6.1 ps and hold +23.0 ps at SS, setup +115.9 and
+hold +17.3 ps at TT, and setup +171.9 and hold +2.9 ps at FF, against the sign-off run's +6.1,
++23.0, +113.9, +17.3, +170.5 and +2.87 ps.
+The register files have a typical view only, with their delays and their setup and hold checks
+derated by 10%, so every arc through them is an estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
 shift modes, time the netlist with the SPEF and the SDC of that mode.
 
 Resets
@@ -239,15 +245,17 @@ reset alone does.
 What the sign-off run covered
 -----------------------------
 
-The release build's sign-off run ran every check of the ``signoff`` command on the routed
-database and ended in SIGNOFF PASS (28 checks pass): setup and hold in ``func``, ``mbist`` and
-``shift`` at SS, TT and FF, slew and capacitance, routing, DRC, LVS, IR drop, power, the clock
-tree's pin slew and port skew, the netlist's equivalence with the synthesised netlist and with the
-RTL (with ``scan_en`` at 0), the gate-level bench, crossings, the power grid, placement, the
-constraints and the hand-off views' comparison. Hold at FF closes with 0.19 ps to spare at a
-bank macro's write data input, and setup at SS with 6.0 ps. The project's own checks add one
-miss, the clock report above (insertion at SS, skew at every corner). The sign-off
-run does not cover the following, and you must allow for them:
+The mended build's sign-off run ran every check of the ``signoff`` command on the routed
+database and ended in SIGNOFF FAIL on one check: the clock tree's port register skew (above).
+The other 27 checks pass: setup and hold in ``func``, ``mbist`` and ``shift`` at SS, TT and FF
+with the register files' checks derated, slew and capacitance, routing, DRC, LVS, IR drop,
+power, the clock tree's pin slew, the netlist's equivalence with the synthesised netlist and
+with the RTL (with ``scan_en`` at 0), the gate-level bench, crossings, the power grid,
+placement, the constraints and the hand-off views' comparison. Hold at FF closes with 2.87 ps
+to spare on a scoreboard path, and setup at SS with 6.1 ps. The project's own checks add two
+misses, the clock report above (insertion at SS and TT, skew at every corner) and the starting
+utilization (55.40% against 54% within one point). The sign-off run does not cover the
+following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS
   took them as their LEF pins, and you must merge their layout at the chip.
@@ -256,16 +264,15 @@ run does not cover the following, and you must allow for them:
   to the cells' pins and extracted no device.
 * The timing models are not compared with the layout. No capture mode of scan is timed, and no
   test pattern set comes with the slice.
-* The ``rebuilt`` check compares the four committed views with those just built; the release
-  build's own views are the committed ones. At 10 threads the flow has repeated exactly since
-  release 1.4, so a new build of that commit is expected to pass the check, but no such build
-  has been run yet.
+* The ``rebuilt`` check compares the four committed views with those just built; the mended
+  build's own views are the committed ones. At 10 threads the flow repeated exactly on release
+  1.4, but no second build of the mended design has been run.
 
 Scan test
 ---------
 
 The slice has 16 scan chains of SDFH flops, from ``scan_in[n]`` to ``scan_out[n]`` on the south
-edge, 918 to 919 flops each (14,694 in all). ``rop_slice_test_map.txt`` lists every chain's flops
+edge, 922 to 923 flops each (14,758 in all). ``rop_slice_test_map.txt`` lists every chain's flops
 in shift order by instance name, position 1 next to ``scan_in``, with its lockup latches. The SRAM
 macros are not in the chains. BIST covers them, and their capture flops are scanned.
 
@@ -275,7 +282,7 @@ at 1, which selects every flop's scan input and opens every clock gate. Hold ``r
 tester may change ``scan_in`` up to 2.0 ns after an edge, and ``scan_out`` is valid from 2.0 ns
 before the next edge.
 
-Chain 0 holds 805 flops on ``clk`` and 113 on ``ring_clk``. It passes from ``clk`` flops to
+Chain 0 holds 809 flops on ``clk`` and 113 on ``ring_clk``. It passes from ``clk`` flops to
 ``ring_clk`` flops through ``scan_lockup_0`` and back through ``scan_lockup_1``. Each latch is
 transparent while the clock of the flop before it is low, which gives the crossing half a shift
 period of hold margin against the difference between the two trees. The other 15 chains hold
@@ -287,7 +294,7 @@ inverted at every flop it leaves. In a chain of *L* flops, a value that you appl
 position *k* reaches ``scan_out`` after *L* - *k* further shifts, inverted *L* - *k* + 1 times.
 A chain of odd length therefore delivers at ``scan_out`` the complement of what entered
 ``scan_in``. Every flop stores the value of its RTL register, so the map's instance names
-give the register bits directly. The project's shift simulation flushed all 16 chains of the release
+give the register bits directly. The project's shift simulation flushed all 16 chains of the mended
 build's netlist, 2,074 bits, with no mismatch and no unknown value.
 
 Register ring

@@ -958,10 +958,10 @@ total                           310 ps of 350 ps       planned
 ==============================  =====================  =================
 Skew at every corner            Budget                 Source
 ==============================  =====================  =================
-SRAM clock advance              45 ps                  ninth pass
+SRAM clock advance              55 to 85 ps            mended build
 across flops, gated included    50 ps                  planned
 margin                          10 ps                  planned
-total                           105 ps of 80 ps        over the limit
+total                           115 to 145 ps of 80    over the limit
 ==============================  =====================  =================
 
 Counted over flops and SRAM clock pins together, as the requirement counts skew, the advance
@@ -970,13 +970,17 @@ the hold at those pins rests on the advance alone. The project's pending row for
 insertion and skew carries this.
 
 Each macro's clock pins (25 fF each) hang on a BUFx24 of their own, at the pins' middle. Its
-input comes from a tap of the free-running tree chosen so that the macro is clocked about 45 ps
-at SS before the earliest flop that launches into its inputs (30 ps left four macros up to 6.3 ps
-short of SRAM input hold at FF once routed, while every macro input kept at least 547 ps of setup
-slack at SS; ninth pass record). Where the tap lies
-over 10 um away, the branch starts with a repeater beside the tap's driver and has one more for
-about every 40 um, so that the upper nets see one input and no long wire. The choice is measured
-and corrected up to four times. The advance is needed for SRAM input hold, because no hold buffer
+input comes from a tap of the free-running tree chosen so that the macro is clocked 55 to 85 ps
+at SS before the earliest flop that launches into its inputs. The macros' setup and hold checks
+are derated by 10%, to 55 ps, since their view is typical only. An advance of 45 ps closed
+release 1.4 with 0.19 ps on the underated 50 ps check, and 30 ps had left four macros up to
+6.3 ps short once routed, while every macro input kept at least 470 ps of setup slack at SS.
+Where the tap lies over 10 um away, the branch starts with a repeater beside the tap's driver,
+so that the upper nets see one input and no long wire, and has between one repeater every 64 um
+and four more than one every 40 um. The tap and repeater count whose predicted arrival comes
+nearest 15 ps before the target are chosen, a prediction within 4 ps of the target counting as
+later, because a late macro loses input hold that nothing else can mend. The choice is measured
+and corrected up to six times. The advance is needed for SRAM input hold, because no hold buffer
 may stand on a collar net. Hanging the buffers one level above the register leaves instead put
 some macros 74 ps (FF) after their collar flops, which sit behind the write gates' shallower
 branches.
@@ -998,22 +1002,22 @@ SDFHx1 clock to QN (RVT, 10 ps clock slew, 1.44 fF)          37 ps
 OAI22x1 collar (RVT, 10 ps slew, 1.44 fF), 7.8 to 12.1 ps    8 ps
 data arrival                                                 45 ps
 arrival with 5% early derate                                 42.8 ps
-macro hold (Liberty) + hold uncertainty, 50 + 8              58 ps
-slack with equal clock arrival                               -15.2 ps
+macro hold (Liberty, derated by 10%) + uncertainty, 55 + 8   63 ps
+slack with equal clock arrival                               -20.2 ps
 late derate of the uncommon leaf clock path, about           -3 ps
-slack before the advance                                     about -18 ps
-SRAM clock advance                                           +15 ps
-planned slack                                                about -3 ps
+slack before the advance                                     about -23 ps
+SRAM clock advance, at least                                 +55 ps
+planned slack, at least                                      about +32 ps
 ===========================================================  ==========
 
 The collar is an OAI22x1 with every input complemented, since each flop drives only the
 complement of the bit it stores and the collar must take it without a second cell. It is about
 9 ps faster than the AO22x1 of the first plan (17.1 to 21.8 ps at the same point), so the
-planned advance leaves SRAM input hold about 3 ps short, and hold repair adds one buffer at
-each SRAM input unless the advance grows to about 20 ps.
+first plan's advance of 15 ps left SRAM input hold about 3 ps short on the underated check.
 
 The collar's real load is the 5 fF macro pin plus wire, which makes the collar slower than the
 figure above, so the table is the worst case. Collar flops and collar cells stay RVT, because
-faster cells lose hold margin. The advance costs 15 ps of setup at the SRAM inputs, which have
-most of a cycle, and gives 15 ps to the 218 ps read path into the capture flops. The flow's own
+faster cells lose hold margin. The advance costs 55 to 85 ps of setup at the SRAM inputs, which
+have most of a cycle, and takes as much from the hold of the read path into the capture flops,
+which starts with the macro's 218 ps clock to output. The flow's own
 script measures insertion delay and skew over every sink, SRAM clock pins included.

@@ -563,7 +563,39 @@ of their own.
      - 0 router violations after 9 iterations (1 h 26 min in the router, 36.8 GB); DRC and LVS pass
      - byte-identical to release 1.2's build from ``4_0_tree.odb`` to ``6_final.odb`` and in its four views; first run SIGNOFF FAIL on ``rebuilt`` alone (release 1.3's models were committed); second run SIGNOFF PASS, 28 checks pass; own checks: only the clock report fails (382.8 ps, skew 147.9 ps at SS); 715 ECO swaps; 1,061 hold buffers
 
-Records: ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+   * - derated register file checks with a 60 ps SRAM clock advance on release 1.4's RTL, from synthesis through both global routes (scratch build, 10 threads) (``mended_build.rst``)
+     - global route
+     - -66.1 at global route (release 1.4: -48.9)
+     - -0.84 (-0.16)
+     - -7.6
+     - 0
+     - not routed
+     - tree stage: 12 of 21 SRAM groups outside their window, bank 0 up to 24 ps late; worst SRAM input hold +6.6 ps at FF on the estimate with the derated check
+   * - release 1.4's flow and constraints to the tree stage (4 threads), SRAM input hold read with the derated check (``mended_build.rst``)
+     - tree
+     - 
+     - 
+     - -13.0 at FF on the estimate (bank 5 low), derated check
+     - 
+     - not routed
+     - 9 of 21 SRAM groups outside their window
+   * - SRAM branch builder with a repeater count choice, on the 60 ps trial's ``3_place.odb``: 60 ps advance, then 55 ps with a 30 ps window and six rounds (4 threads) (``mended_build.rst``)
+     - tree
+     - 
+     - 
+     - +31.0 at FF on the estimate (bank 7 high), derated check
+     - 
+     - not routed
+     - 7, then 0 of 21 SRAM groups outside their window; every flop about 10 ps later, with 14 branches on the register tree's root net
+   * - mended build: f3e5742 from an empty folder (10 threads), the ECO stage again with the rounds of 0c92562, ``make signoff THREADS=10`` on a clean clone of 15d48da (views) over the build (``mended_build.rst``)
+     - sign-off run and own checks
+     - +6.1 (extracted, sign-off run); -51.5 at global route, -109.9 before the ECO (-6.2 after its first run)
+     - 0
+     - +2.87 at FF (every mode)
+     - 0
+     - 0 router violations after 8 iterations (1 h 15 min in the router, 37.6 GB); DRC and LVS pass
+     - SIGNOFF FAIL on ``clocks`` alone (port register skew 56.2 ps at FF against 50); own checks: starting utilization 55.40% and the clock report (435.6 ps, skew 195.6 ps at SS) fail; 87,676 cells after synthesis; 1,242 ECO swaps; 1,593 hold buffers
+Records: ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

@@ -10,36 +10,35 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice of release 1.4 (`make picture` on the release run's final database): data macros in
-the north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in
-blue, lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in
-white. Cells that the flow added (clock, repair and hold buffers) are grey.
+Routed slice of the mended build (`make picture` on its final database): data macros in the
+north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in blue,
+lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in white.
+Cells that the flow added (clock, repair and hold buffers) are grey.
 
-## Release 1.4
+## Current build
 
-Release 1.4 is commit 696dfe5 (branch `release-1.4`). One `make signoff THREADS=10` on a clean
-clone of 508c86d, with an empty build folder, built every stage to GDS, the hand-off views, the
-sign-off run, the hand-off read-back and the own checks in 3 h 21 min (`runs/release_1_4.rst`).
-The placement stage now mirrors cells with the flow's own step, in an order that the database
-fixes, because OpenROAD's `optimize_mirroring` orders its nets by memory address and had turned
-single flops differently in builds of one input. From the clock tree on, this build came out byte
-for byte equal to release 1.2's build, routing included, and its timing models equal release 1.2's.
-Its first sign-off run ended in SIGNOFF FAIL on the models' comparison alone, because the
-committed models were release 1.3's. The build's models were committed as 696dfe5, and the
-sign-off command, run again on the same build from a clean clone of 696dfe5, ends in
-**SIGNOFF PASS** in `func`, `mbist` and `shift`: 28 checks pass, setup and hold at every corner,
-slew, clock-pin slew, routing, DRC, LVS, IR drop, both equivalence checks, the gate-level bench,
-the hand-off views' comparison and the bench, coverage and mutant checks among them. Every own
-check passes except the clock report (382.8 ps of insertion at SS, and 147.9 ps of skew with the
-SRAM clock pins, which the flow clocks early for their input hold), which stays open in
-`signoff/pending`, so the block is not signed off. A `make signoff` of 696dfe5 from an empty
-build, which should pass in one run, has not been run yet. The hand-off views come from this
-build (`doc/integration.rst`).
+The design now carries three mends of release 1.4's (`runs/mended_build.rst`). The scoreboard
+wakes the quads of a chain at one sample one at a time, so one sample takes a quad every 14
+cycles and other positions go on, where a chain of 30 quads had taken up to 118 cycles a quad.
+No link takes a transfer on the edge that resets the logic behind it. The register files'
+setup and hold checks are derated by 10% like their delays, and the SRAM clock branches were
+rebuilt so that SRAM input hold closes on the derated checks. The design was built from an empty
+folder at 10 threads, and `make signoff THREADS=10` ran on commit 15d48da over that build after
+the hand-off views were committed. The sign-off run ends in **SIGNOFF FAIL** on one check,
+`clocks`: the L2 request registers on the north edge are clocked up to 56.2 ps from the mean of
+the port registers, against 50 ps. The other 27 checks pass, setup (+6.1 ps) and hold (+2.87 ps)
+at every corner of `func`, `mbist` and `shift` among them. Of the own checks, the starting
+utilization (55.40% against 54% within one point) and the clock report (435.6 ps of insertion
+and 195.6 ps of skew at SS) fail. The block is not signed off. Release 1.4 (commit 696dfe5,
+branch `release-1.4`, `runs/release_1_4.rst`) is the last release that passes sign-off, with the
+three faults that these mends remove. The hand-off views come from the mended build
+(`doc/integration.rst`).
 
 ## Targets and results
 
-Figures are the release run's (release 1.4, commit 696dfe5) unless a row names another run; records are in
-`runs/`. The register files have a typical view only, derated by 10%, so every timing figure that
+Figures are the mended build's (sign-off run of 15d48da, `runs/mended_build.rst`) unless a row
+names another run; records are in `runs/`. The register files have a typical view only, with
+their delays and their setup and hold checks derated by 10%, so every timing figure that
 involves them is an estimate.
 
 | target | limit | measured | run |
@@ -49,30 +48,30 @@ involves them is an estimate.
 | BIST of all 21 macros | at most 40,000 cycles | 2,253, the order port closed from edge *c* to *c* + 2,252 | interface specification, Flush and BIST (the sign-off bench's `bist_cycles` starts its count four edges after the port closes) |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
-| cells | about 50,000, ceiling 100,000 | 85,522 after synthesis (81,432 without buffers and ties; the `size` check passes), 81,744 at the floorplan with the synthesis buffers out; 96,709 standard cells routed, fill, decap and taps aside, 1,061 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 54.66% at the floorplan, 60.18% routed without fill | `check-utilization` |
-| setup at SS, func and mbist | WNS 0 | +6.0 ps (`u_scoreboard.s1_match[42]` into `s1_new_flag`); outputs +12.9 ps | sign-off `slack` |
-| hold at FF, every mode | WNS 0 | +0.19 ps in func and shift (bank 2's `wdata_in[28]`), +1.8 ps in mbist; +35.0 ps at SS | sign-off `slack` |
-| slew and capacitance | 320 ps at SS | no pin over, worst 319.1 ps; no capacitance miss | sign-off `electrical` |
+| cells | about 50,000, ceiling 100,000 | 87,676 after synthesis (83,310 without buffers and ties; the `size` check passes), 83,622 at the floorplan with the synthesis buffers out; 98,912 standard cells routed, fill, decap and taps aside, 1,593 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.40% at the floorplan, over the point allowed (release 1.4: 54.66%), 61.05% routed without fill | `check-utilization` (fails) |
+| setup at SS, func and mbist | WNS 0 | +6.1 ps (`u_quad_in.read_pointer[0]` into `u_scoreboard.s1_place[9]`); outputs +44.2 ps | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +2.87 ps in every mode (`u_scoreboard.s1_data[104]` into `stage_data[104]`), with the register files' checks derated; +23.0 ps at SS | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | no pin over, worst 319.4 ps; no capacitance miss | sign-off `electrical` |
 | placement estimate against the route | within 30 ps | on release 1.1's final netlist the estimate is 6.7 ps harsher than the extraction on average over the 100 worst endpoints (21.8 ps harsher to 34.8 ps kinder); 73.0 ps kinder on the third pass | `make correlate`, `runs/tenth_pass.rst` |
-| hold buffers | fewer than 2,000 routed | 1,061 | `make hold-classes` on the final database |
-| clock insertion | at most 350 ps | 382.8 ps at SS, 307.6 at TT, 271.5 at FF | `make clock-report`, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | 147.9 ps at SS, 126.1 at TT, 118.0 at FF (flops alone 68.8, 61.3 and 61.7 ps) | `make clock-report` |
-| clock-pin slew | 60 ps at TT | 49.8 ps, none over | sign-off `clocks` |
+| hold buffers | fewer than 2,000 routed | 1,593 (release 1.4: 1,061) | `make hold-classes` on the final database |
+| clock insertion | at most 350 ps | 435.6 ps at SS, 353.5 at TT, 313.3 at FF | `make clock-report`, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | 195.6 ps at SS, 169.8 at TT, 158.7 at FF (flops alone 91.3, 87.2 and 86.7 ps) | `make clock-report` |
+| clock-pin slew | 60 ps at TT | 48.7 ps, none over; port register skew 53.9, 54.2 and 56.2 ps at SS, TT and FF against 50 (fails) | sign-off `clocks` |
 | static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
-| power | (reported) | 201.8 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
-| SLVT share | at most 32% | 2.77% of the cells (4.50% of the area) | `check-slvt` |
+| power | (reported) | 200.9 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.50% of the cells (4.37% of the area) | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
 | port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database |
-| scan chains | 16, within 2% | 16 chains of 918 to 919 flops (0.11%), 2 lockup latches | `check-chains` |
+| scan chains | 16, within 2% | 16 chains of 922 to 923 flops (0.11%), 2 lockup latches | `check-chains` |
 | scan shift | every chain flushes | all 16 chains, 2,074 bits with no mismatch and no X | `scan-sim` |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
-| routing | no violation | 0 router violations after 9 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
-| coverage | 90% of lines and branches | 100% of lines (1,419), 99.82% of branches (541 of 542) | sign-off `coverage` |
+| routing | no violation | 0 router violations after 8 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% of lines (1,435) and of branches (550) | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in `runs/bench.rst`) | sign-off `mutants` |
-| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,690 of 14,704 registers' next states proved; the other 14, all in the scoreboard's stage 1 (`s1_found`, `s1_holds`, `s1_new_flag`, `s1_pending`, ten bits of `s1_place`), were undecided by the proof and rest on 64 random runs of 20,000 cycles (release 1.1: one undecided) | sign-off `equiv`, `rtl` |
-| run time | `make signoff` within 5 hours | 3 h 21 min for one `make signoff` from an empty build: 2 h 26 min to the final database and GDS, views 9 min, sign-off run 28 min, hand-off and own checks 19 min (detailed routing 1 h 31 min, 36.8 GB at most, with CI beside it for part of it) | `runs/release_1_4.rst` |
-| sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, in the second run on the build, once its timing models were committed; the first, on 8531182, failed on the views' comparison alone | release run |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,768 of 14,769 registers' next states proved; the other, `u_scoreboard.s1_found`, was undecided by the proof and rests on 64 random runs of 20,000 cycles (release 1.4: 14 undecided) | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | not run as one `make signoff`: 1 h 59 min from an empty folder to the routed database, 10 min for the ECO stage's second run, the final database, GDS and views, and 44 min for `make signoff` over the build (sign-off run about 27 min); detailed routing 1 h 21 min, 37.6 GB | `runs/mended_build.rst` |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` fails on the port register skew | sign-off run of 15d48da |
 
 ## Closed and open
 
@@ -83,43 +82,57 @@ mode constraints; the flow from synthesis to GDS, with scan stitching, clock tre
 and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, read back and
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
-plants a fault and expects it caught. On release 1.4 the sign-off passes, and so do the hold
-buffer count, collar depth, port registers, chains, scan shift, reset simulation, utilization,
-SLVT share and the run time.
+plants a fault and expects it caught. On the mended build the hold buffer count, collar depth,
+port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated
+checks pass.
 
 Open (`signoff/pending`):
 
-- The clock tree: 382.8 ps of insertion at SS against 350, and 147.9 ps of skew with the SRAM
-  clock pins (68.8 ps over flops alone) against 80. The SRAM clock pins come ahead of their
-  flops by design, because no buffer may stand on a collar net and SRAM input hold rests on the
-  advance alone. The tree builder's H-tree puts six or seven levels of buffers above the taps
-  (`runs/clock_insertion_study.rst`), and at global route the flops' mean already stands at
-  351 ps, so balancing that tree cannot meet 350 ps. Five changes to it missed
-  (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`). The plan's own H-tree, on branch
-  `own-htree` and not in the flow, takes the latest flop on the global route's guides from 402.4
-  to 372.9 ps, but skew stays at 134.1 ps and setup at the end of global route is 16.5 ps worse;
-  it has not been routed.
+- Port register skew, sign-off `clocks`: on the mended build the north edge's L2 request
+  registers, behind the fill unit's split request clock gates, are clocked up to 56.2 ps from the
+  mean of the 1,276 port registers (limit 50 ps; release 1.4 read 28.5 ps). On the tree stage's
+  estimate they already stand 25 to 35 ps after the mean of all flops. The rebuilt SRAM branches
+  hang 12 of 21 macros on the root net of the register tree (one in release 1.4's flow), which
+  delays every flop, but why the north branch comes later still is not found yet
+  (`runs/mended_build.rst`).
+- Starting utilization: 55.40% against 54% within one point, because the mends add 2,154 cells.
+  The wake's own coverage compare (816 of them) can use the stage-1 conflict vector instead.
+- The clock tree: 435.6 ps of insertion at SS against 350, and 195.6 ps of skew with the SRAM
+  clock pins (91.3 ps over flops alone) against 80 (release 1.4: 382.8, 147.9 and 68.8 ps). The
+  SRAM clock pins come ahead of their flops by design, because no buffer may stand on a collar
+  net and SRAM input hold rests on the advance alone. The tree builder's H-tree puts six or seven
+  levels of buffers above the taps (`runs/clock_insertion_study.rst`), and at global route the
+  flops' mean already stood at 351 ps in that study, so balancing that tree cannot meet 350 ps. Five
+  changes to it missed (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`). The plan's own
+  H-tree, on branch `own-htree` and not in the flow, takes the latest flop on the global route's
+  guides from 402.4 to 372.9 ps, but skew stays at 134.1 ps and setup at the end of global route
+  is 16.5 ps worse; it has not been routed.
 - The ECO stage that adds cells and routes them again (`ECO=1`) now runs to its end, but on
   release 1.2's routing it left setup at -64.1 ps and hold at -4.9 ps, since it repairs slew and
-  hold only. The release uses the default ECO stage, which changes threshold flavours and needs
-  no routing.
-- The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage 1
-  were undecided by the proof and rest on random cycles (one on release 1.1).
-- Hold at FF closes with 0.19 ps to spare on a bank macro's write data input, so any later change
-  to the routed design must be checked there first.
+  hold only. The builds use the default ECO stage, which changes threshold flavours and needs no
+  routing.
+- The sign-off run's comparison with the RTL passes, but one register of the scoreboard's stage
+  1 (`s1_found`) was undecided by the proof and rests on random cycles (14 on release 1.4).
+- Hold at FF closes with 2.87 ps to spare on a scoreboard path, with the register files' checks
+  derated, so any later change to the routed design must be checked there first.
 - One `make signoff` from an empty build that passes without committing its models has not been
-  run. The build of 508c86d repeated release 1.2's from the tree on, byte for byte, and its models
-  are the committed ones, so a build of 696dfe5 is expected to pass in one run.
+  run. The mended build ran from an empty folder, but its ECO stage was run again after a flow
+  change and its views were committed before `make signoff`.
 - The flow's stages read the constraints before any wire parasitics, so the port budgets'
   reference register is chosen on pin loads alone, 5.8 ps off the mean on the placement estimate
-  at SS (`runs/release_1_4.rst`). The sign-off run and the timing models read the extraction
-  first.
+  at SS on release 1.4 (`runs/release_1_4.rst`). The sign-off run and the timing models read the
+  extraction first.
+- The new bench runs `parked_chain` and `reset_links` run in `make bench-extra` only, since the
+  sign-off list is full at twelve and `reset_links` reads the core's internal reset, so the
+  sign-off's bench, mutants and coverage do not see them (`runs/bench.rst`). The pipeline model
+  checks the narrower wake with two table entries, which never give a quad two blockers, so the
+  choice of the nearest blocker is not checked there (`models/README.rst`).
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
   mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`. A third round of
-  timing steps on branch `sb-round3` (9fb1c89, not in the release) brings every unit path to
+  timing steps on branch `sb-round3` (9fb1c89, not merged, and made before the mends) brings every unit path to
   746.6 ps or less on the same estimate (record in that branch's `runs/scoreboard_timing.rst`).
   Taken through the tree and both global routes, its slice reads -39.9 ps but TNS -1.62 ns,
-  against -48.9 ps and -0.16 ns on this RTL, because its worst paths now cross from the issue and
+  against -48.9 ps and -0.16 ns on release 1.4's RTL, because its worst paths now cross from the issue and
   tag units into the scoreboard (`u_issue.schedule_token` to `u_scoreboard.head_stop_ahead`),
   which the unit estimate does not see. It is not merged. Branch `sb3-bench` adds the bench case
   that kills its one surviving scoreboard mutant (29), which brings that branch to 30 of 30 and
@@ -199,7 +212,9 @@ reached SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.2 takes the synthesis b
 floorplan, which brings the starting utilization within its target (`runs/release_1_2.rst`).
 Release 1.3 is the first built by one `make signoff` from an empty build (`runs/release_1_3.rst`).
 Release 1.4 mirrors cells with the flow's own step, which repeats, and its build equals release
-1.2's from the clock tree on (`runs/release_1_4.rst`).
+1.2's from the clock tree on (`runs/release_1_4.rst`). The mended build carries the scoreboard's narrower wake,
+the link readys' early reset and the register files' derated checks, with SRAM clock branches
+rebuilt for them, and fails sign-off on the port register skew alone (`runs/mended_build.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
