@@ -132,8 +132,23 @@ over every flop, where release 1.4's flow had them at the mean (349.8 against 34
 SRAM branch change alone, on another build's placement, moved every flop about 10 ps later and
 left those port flops at the mean (373.9 against 372.1 ps). The branch builder now prefers the
 earliest taps: 12 of the 21 SRAM branches hang on the root net that drives ``clkbuf_0_clk`` (one
-in release 1.4's flow, 14 in the branch change's trial), which delays every flop behind it. Why
-this build's north branch comes later still is not found yet.
+in release 1.4's flow, 14 in the branch change's trial), which delays every flop behind it by
+about 10 ps.
+
+The north port registers are late before the SRAM branches are hung. The tree stage, run again
+on this build's ``3_place.odb`` with the arrivals printed between its steps (4 threads, scratch
+copy), reads at SS on the estimate, before the gate delay rounds::
+
+    diag before_gate_delays: all flops mean 339.5
+    diag before_gate_delays: u_fill_evict.u_request_data_gate_clone_6 clk 344.9 flops 381.8 driver clkbuf_leaf_34_clk BUFx16f_ASAP7_75t_SL
+    diag before_gate_delays: u_fill_evict.u_request_data_gate_clone_2 clk 350.7 flops 380.6 driver clkbuf_leaf_32_clk BUFx16f_ASAP7_75t_SL
+    diag before_gate_delays: u_fill_evict.u_request_data_gate_clone_11 clk 336.9 flops 366.1 driver clkbuf_leaf_35_clk BUFx16f_ASAP7_75t_SL
+
+The tree builder clocks each gate copy like a flop, so the gate's flops come a gate's delay
+later, and the step that moves a gate one level up the tree took 4 of 745 gates. These gates'
+upper buffer (``clkbuf_4_5__f_clk``) lies 49 to 88 um away, beyond that step's 25 um reach. In
+release 1.4's flow the same gates came early and took delay buffers (453 gates changed, against
+47 here).
 
 Own checks
 ----------

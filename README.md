@@ -91,10 +91,11 @@ Open (`signoff/pending`):
 - Port register skew, sign-off `clocks`: on the mended build the north edge's L2 request
   registers, behind the fill unit's split request clock gates, are clocked up to 56.2 ps from the
   mean of the 1,276 port registers (limit 50 ps; release 1.4 read 28.5 ps). On the tree stage's
-  estimate they already stand 25 to 35 ps after the mean of all flops. The rebuilt SRAM branches
-  hang 12 of 21 macros on the root net of the register tree (one in release 1.4's flow), which
-  delays every flop, but why the north branch comes later still is not found yet
-  (`runs/mended_build.rst`).
+  estimate they already stand 25 to 35 ps after the mean of all flops, before the SRAM branches
+  are hung. The tree builder clocks their gate copies like flops, and the step that moves a late
+  gate one level up skips them, since their upper buffer lies 49 to 88 um away, beyond its 25 um
+  reach (`runs/mended_build.rst`). The rebuilt SRAM branches also hang 12 of 21 macros on the
+  register tree's root net (one in release 1.4's flow), which delays every flop by about 10 ps.
 - Starting utilization: 55.40% against 54% within one point, because the mends add 2,154 cells.
   The wake's own coverage compare (816 of them) can use the stage-1 conflict vector instead.
 - The clock tree: 435.6 ps of insertion at SS against 350, and 195.6 ps of skew with the SRAM
