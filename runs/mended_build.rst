@@ -194,8 +194,9 @@ Open
 * Port register skew (sign-off ``clocks``): the north edge's L2 request flops come up to 54 ps
   after the mean at SS. The tree stage must be read for the cause and mended, and the design
   built again from the tree.
-* Starting utilization 55.40%: the wake's own coverage compare can give way to the stage-1
-  conflict vector, which needs a new synthesis and build. Whether that alone brings the
-  utilization within a point is not known.
+* Starting utilization 55.40%: branch ``wake-conflict`` (08a7599) lets the wake use the stage-1
+  conflict bits in place of its own coverage compare. Its synthesis counts 86,924 cells and its
+  floorplan reads 55.1%, still over the point. The sign-off bench and ``make bench-extra`` pass
+  on it; its mutants were not run and it was not built further.
 * The clock report misses further than release 1.4's, 435.6 ps of insertion at SS.
 * No run from an empty build has passed sign-off in one go with these mends.

@@ -97,7 +97,9 @@ Open (`signoff/pending`):
   reach (`runs/mended_build.rst`). The rebuilt SRAM branches also hang 12 of 21 macros on the
   register tree's root net (one in release 1.4's flow), which delays every flop by about 10 ps.
 - Starting utilization: 55.40% against 54% within one point, because the mends add 2,154 cells.
-  The wake's own coverage compare (816 of them) can use the stage-1 conflict vector instead.
+  Branch `wake-conflict` (08a7599, not merged) lets the wake use the stage-1 conflict bits in
+  place of its own coverage compare: 86,924 cells and 55.1% at the floorplan, still over the
+  point, with the sign-off bench and `make bench-extra` passing; its mutants were not run.
 - The clock tree: 435.6 ps of insertion at SS against 350, and 195.6 ps of skew with the SRAM
   clock pins (91.3 ps over flops alone) against 80 (release 1.4: 382.8, 147.9 and 68.8 ps). The
   SRAM clock pins come ahead of their flops by design, because no buffer may stand on a collar
