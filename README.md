@@ -23,10 +23,11 @@ cycles and other positions go on, where a chain of 30 quads had taken up to 118 
 No link takes a transfer on the edge that resets the logic behind it. The register files'
 setup and hold checks are derated by 10% like their delays, and the SRAM clock branches were
 rebuilt so that SRAM input hold closes on the derated checks. The design was built from an empty
-folder at 10 threads, and `make signoff THREADS=10` ran on commit 15d48da over that build after
-the hand-off views were committed. The sign-off run ends in **SIGNOFF FAIL** on one check,
-`clocks`: the L2 request registers on the north edge are clocked up to 56.2 ps from the mean of
-the port registers, against 50 ps. The other 27 checks pass, setup (+6.1 ps) and hold (+2.87 ps)
+folder at 10 threads, its ECO stage was run again once it had more setup rounds (0c92562), and
+`make signoff THREADS=10` ran on commit 15d48da over that build after the hand-off views were
+committed. The sign-off run ends in **SIGNOFF FAIL** on one check, `clocks`: the L2 request
+registers on the north edge are clocked up to 56.2 ps from the mean of the port registers,
+against 50 ps. That miss is now listed in `signoff/pending`. The other 27 checks pass, setup (+6.1 ps) and hold (+2.87 ps)
 at every corner of `func`, `mbist` and `shift` among them. Of the own checks, the starting
 utilization (55.40% against 54% within one point) and the clock report (435.6 ps of insertion
 and 195.6 ps of skew at SS) fail. The block is not signed off. Release 1.4 (commit 696dfe5,
