@@ -190,6 +190,58 @@ dict for {name entry} $gated_loads {
   }
 }
 
+# Move each buffer below the roots to the middle of its loads where that brings its farthest load
+# over 20 um nearer. The tree builder left the level-4 buffer of the north-west quarter 35 to
+# 83 um from its ten leaf buffers, beside the macros that cover its place in the tree, and those
+# leaves came 30 to 40 ps after the others at SS.
+proc farthest_load {net x y} {
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  return $farthest
+}
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[[$inst findITerm A] getNet] getName] eq "clk"} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set before [farthest_load $output_net $buffer_x $buffer_y]
+  set after [farthest_load $output_net $x $y]
+  if {$before - $after > 20 * $dbu} {
+    puts [format "cts: %s moved from (%.1f, %.1f) to the middle of its %d loads at (%.1f, %.1f), farthest load %.1f um, was %.1f um" \
+      [$inst getName] [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] $count \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($after) / $dbu}] [expr {double($before) / $dbu}]]
+    $inst setLocation $x $y
+    incr moved_buffers
+  }
+}
+puts "cts: $moved_buffers tree buffers moved to the middle of their loads"
+
 estimate_parasitics -placement
 
 # Buffer the clock port beside its pin, so that the port's driver sees one small input rather than
