@@ -7,10 +7,10 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-Every figure on this page comes from the mended build, a build of commit f3e5742 from an empty
-folder with the ECO stage of 0c92562, whose views were committed as 15d48da and whose sign-off
-run ended in SIGNOFF FAIL on the port register skew alone (27 checks pass; record
-``runs/mended_build.rst``). The views are that build's. The slice is not signed off. Its clock
+Every figure on this page comes from the current build, which ran the stages of commit 2063f88
+from the clock tree on, over the placement of the mended build (``runs/mended_build.rst``). Its
+views were committed as 4406b48, and the sign-off run of 5a7a47b over it ended in SIGNOFF PASS
+(28 checks; record ``runs/port_skew_mend.rst``). The views are that build's. The slice's clock
 tree misses the specification's insertion delay and skew (below), and those figures are the ones
 to plan the chip's clock around.
 
@@ -70,9 +70,9 @@ read-back failing on a truncated abstract, timing model and GDS.
      - sign-off run
      - 0.4 MB each
 
-The first four are committed in ``handoff/views``, as the mended build made them. The others
-stay in ``build/handoff`` and are never committed. In the mended build the small views took
-about 7 min before the sign-off run, at ten threads.
+The first four are committed in ``handoff/views``, as the current build made them. The others
+stay in ``build/handoff`` and are never committed. In the current build the small views took
+about 6 min before the sign-off run, at ten threads.
 
 The sign-off run extracts the layout once, with OpenROAD's extractor and the kit's one set of RC
 rules, and times SS, TT and FF on that one SPEF, so the three SPEF files are the same. The timing
@@ -110,7 +110,7 @@ The supply pins are the M9 straps of the block's mesh: 11 of VDD and 11 of VSS, 
 the full height of the die. The VSS straps are centred at x = 7.456 + 21.6k um and the VDD straps
 at x = 9.456 + 21.6k um (k = 0 to 10). Connect them on M9, or from the layer above through V9.
 
-The sign-off run put the slice's power at 200.9 mW at TT on the sustained workload, 166.1 mW of
+The sign-off run put the slice's power at 200.5 mW at TT on the sustained workload, 166.0 mW of
 it in the macros. The static IR drop inside the slice, with ideal supplies on every M9 strap, is
 1.52% (10.6 mV) on VDD at the hold macro ``u_hold_buffer.g_macro[2]`` (167.2, 80.9 um) and 1.50%
 (10.5 mV) on VSS at ``u_hold_buffer.g_macro[0]`` (167.2, 63.4 um). The specification allows 2%
@@ -128,23 +128,23 @@ southwest corner. The slice's own tree carries the clock from the pin to every f
 clock pin.
 
 The project's clock report measured insertion delay and skew over every sink, flops and SRAM
-clock pins together, on the mended build's routed database with extracted parasitics
+clock pins together, on the current build's routed database with extracted parasitics
 (``make clock-report`` on ``6_final.odb``):
 
 ======  =========  ========  ==============  ===================  ====================  ===================
 Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
                              alone           arrival                                    tree path
 ======  =========  ========  ==============  ===================  ====================  ===================
-SS      435.6 ps   195.6 ps  91.3 ps         372.2 ps             240.0 to 277.5 ps     196.3 to 392.2 ps
-TT      353.5 ps   169.8 ps  87.2 ps         291.5 ps             183.8 to 213.5 ps     154.1 to 322.6 ps
-FF      313.3 ps   158.7 ps  86.7 ps         250.7 ps             154.6 to 180.7 ps     131.9 to 288.6 ps
+SS      435.6 ps   192.8 ps  88.8 ps         372.5 ps             242.8 to 279.0 ps     198.2 to 392.2 ps
+TT      351.1 ps   166.7 ps  82.7 ps         290.8 ps             184.4 to 213.0 ps     154.3 to 320.2 ps
+FF      309.3 ps   154.8 ps  80.9 ps         249.2 ps             154.5 to 179.3 ps     131.6 to 284.8 ps
 ======  =========  ========  ==============  ===================  ====================  ===================
 
 The limits are 350 ps and 80 ps: the slice misses insertion at SS and TT and skew at every
 corner. The
 tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
 clock pins are the early end of the skew. The sign-off run's reference for the port budgets is
-its own mean clock arrival over the port registers, 343.9 ps at SS, 269.9 ps at TT and 232.5 ps
+its own mean clock arrival over the port registers, 344.2 ps at SS, 269.2 ps at TT and 231.0 ps
 at FF, which is lower than the clock report's mean register arrival; the difference has not
 been traced. The last column is the
 spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
@@ -153,7 +153,7 @@ report and the sign-off run count, and they take register clock pins only, so th
 lower than the clock report's.
 
 ``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
-average 119.2 ps after the pin at SS, 90.1 ps at TT and 75.7 ps at FF (sign-off run).
+average 117.4 ps after the pin at SS, 88.8 ps at TT and 74.5 ps at FF (sign-off run).
 
 Port budgets
 ------------
@@ -162,10 +162,8 @@ The budgets are the external input and output delays that the sign-off run held 
 They count from the mean clock arrival at the slice's registers, not from the ``clk`` pin, so
 they assume that the chip clocks the registers on the other side of each link at that same time.
 Balance the chip's tree to the slice's insertion delay above, and the budgets apply as given. The
-port registers of ``clk`` lie up to 53.9 ps from that mean at SS, 54.2 ps at TT and 56.2 ps at FF,
-against the 50 ps that the sign-off run allows. The late ones are the L2 request registers on
-the north edge (``u_fill_evict.l2_req_data[62]`` at 397.9 ps at SS), so allow for their later
-launch on the L2 request link.
+port registers of ``clk`` lie within 17.5 ps of that mean at SS, 14.9 ps at TT and 13.4 ps at FF,
+against the 50 ps that the sign-off run allows.
 
 =======  ==============================================  ========  ==================  =========
 Edge     Ports                                           Clock     Input and output    Minimum
@@ -210,9 +208,9 @@ at TT, +0.2 ps at FF), and its worst setup at SS (+6.0 ps). At TT and FF they re
 which moves the register at the mean arrival; with the driving cell kept, the FF session read
 +173.7 ps. The three models that the corrected sessions wrote equal those of release 1.2 byte for
 byte, since the arcs do not depend on the port budgets.
-On the mended build the sessions read setup +6.1 ps and hold +23.0 ps at SS, setup +115.9 and
-hold +17.3 ps at TT, and setup +171.9 and hold +2.9 ps at FF, against the sign-off run's +6.1,
-+23.0, +113.9, +17.3, +170.5 and +2.87 ps.
+On the current build the sessions read setup +7.8 ps and hold +40.0 ps at SS, setup +114.7 and
+hold +20.6 ps at TT, and setup +165.8 and hold +6.2 ps at FF, against the sign-off run's +7.8,
++40.0, +112.7, +18.5, +164.4 and +5.80 ps.
 The register files have a typical view only, with their delays and their setup and hold checks
 derated by 10%, so every arc through them is an estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
 shift modes, time the netlist with the SPEF and the SDC of that mode.
@@ -245,17 +243,17 @@ reset alone does.
 What the sign-off run covered
 -----------------------------
 
-The mended build's sign-off run ran every check of the ``signoff`` command on the routed
-database and ended in SIGNOFF FAIL on one check: the clock tree's port register skew (above).
-The other 27 checks pass: setup and hold in ``func``, ``mbist`` and ``shift`` at SS, TT and FF
-with the register files' checks derated, slew and capacitance, routing, DRC, LVS, IR drop,
-power, the clock tree's pin slew, the netlist's equivalence with the synthesised netlist and
-with the RTL (with ``scan_en`` at 0), the gate-level bench, crossings, the power grid,
-placement, the constraints and the hand-off views' comparison. Hold at FF closes with 2.87 ps
-to spare on a scoreboard path, and setup at SS with 6.1 ps. The project's own checks add two
-misses, the clock report above (insertion at SS and TT, skew at every corner) and the starting
-utilization (55.40% against 54% within one point). The sign-off run does not cover the
-following, and you must allow for them:
+The current build's sign-off run ran every check of the ``signoff`` command on the routed
+database and ended in SIGNOFF PASS, 28 checks: setup and hold in ``func``, ``mbist`` and
+``shift`` at SS, TT and FF with the register files' checks derated, slew and capacitance,
+routing, DRC, LVS, IR drop, power, the clock tree's pin slew and port register skew, the
+netlist's equivalence with the synthesised netlist and with the RTL (with ``scan_en`` at 0), the
+gate-level bench, crossings, the power grid, placement, the constraints and the hand-off views'
+comparison. Hold at FF closes with 5.80 ps to spare on a quad input register, and setup at SS
+with 7.8 ps on a scoreboard path. The project's own checks add two misses, the clock report
+above (insertion at SS and TT, skew at every corner) and the starting utilization (55.40%
+against 54% within one point). The sign-off run does not cover the following, and you must
+allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS
   took them as their LEF pins, and you must merge their layout at the chip.
@@ -264,9 +262,10 @@ following, and you must allow for them:
   to the cells' pins and extracted no device.
 * The timing models are not compared with the layout. No capture mode of scan is timed, and no
   test pattern set comes with the slice.
-* The ``rebuilt`` check compares the four committed views with those just built; the mended
+* The ``rebuilt`` check compares the four committed views with those just built; the current
   build's own views are the committed ones. At 10 threads the flow repeated exactly on release
-  1.4, but no second build of the mended design has been run.
+  1.4, but no second build of the mended design has been run, and this build ran from the tree
+  on a kept folder rather than from an empty one.
 
 Scan test
 ---------
@@ -294,7 +293,7 @@ inverted at every flop it leaves. In a chain of *L* flops, a value that you appl
 position *k* reaches ``scan_out`` after *L* - *k* further shifts, inverted *L* - *k* + 1 times.
 A chain of odd length therefore delivers at ``scan_out`` the complement of what entered
 ``scan_in``. Every flop stores the value of its RTL register, so the map's instance names
-give the register bits directly. The project's shift simulation flushed all 16 chains of the mended
+give the register bits directly. The project's shift simulation flushed all 16 chains of the current
 build's netlist, 2,074 bits, with no mismatch and no unknown value.
 
 Register ring

@@ -990,9 +990,10 @@ of at most 16 sinks from its middle. The tree builder sees the gates without the
 clocks each gate like a flop, and the gate drives its 16 sinks itself. With the loads in place it
 built two buffer levels below every gate, clocked the gates up to 125 ps before the flops that
 launch their enables, and padded the free branch with delay buffers to match. After the tree a
-gate moves one level up where that brings its flops nearer the free flops' mean arrival, and a
-gate whose flops still come over 12 ps early gets one SLVT delay buffer for about every 16 ps at
-its clock pin. The gates are clustered four to a leaf within 30 um and the registers twelve to a
+buffer that stands far from its loads, where the macros cover its place in the H-tree, moves to
+their middle when that brings its farthest load over 20 um nearer. A gate then moves one level
+up where that brings its flops nearer the free flops' mean arrival, and a gate whose flops still
+come over 12 ps early gets one SLVT delay buffer for about every 16 ps at its clock pin. The gates are clustered four to a leaf within 30 um and the registers twelve to a
 leaf within 35 um.
 
 ===========================================================  ==========

@@ -595,7 +595,32 @@ of their own.
      - 0
      - 0 router violations after 8 iterations (1 h 15 min in the router, 37.6 GB); DRC and LVS pass
      - SIGNOFF FAIL on ``clocks`` alone (port register skew 56.2 ps at FF against 50); own checks: starting utilization 55.40% and the clock report (435.6 ps, skew 195.6 ps at SS) fail; 87,676 cells after synthesis; 1,242 ECO swaps; 1,593 hold buffers
-Records: ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+   * - tree stage trials on the mended build's ``3_place.odb`` (4 threads, scratch): gate reach from any pin of the upper net (``t3``), with one SRAM branch to a tap net (``t2``), tree buffers moved to the middle of their loads (``t4``), with three SRAM branches to a tap net (``t5``), buffers moved where the farthest load comes over 20 um nearer (``t6``) (``port_skew_mend.rst``)
+     - tree
+     - 
+     - 
+     - ``t4`` +27.6, ``t6`` +24.5 at FF on the estimate, SRAM inputs, derated check
+     - 
+     - not routed
+     - L2 request address flops at 423.4, 405.7, 379.3, 370.6 and 373.1 ps at SS against 404.1 ps in the mended build's flow; ``t2`` and ``t5`` left 13 and 3 SRAM groups outside their windows; ``t6`` entered the flow (2063f88)
+   * - port skew mend: 2063f88 from the tree on the mended build's kept folder (10 threads), ``make signoff THREADS=10`` on clean clones of 4406b48 (views) and 5a7a47b (pending row out) over the build (``port_skew_mend.rst``)
+     - sign-off run and own checks
+     - +7.8 (extracted, sign-off run); -25.1 at global route, -66.7 before the ECO
+     - 0
+     - +5.80 at FF (every mode)
+     - 0
+     - 0 router violations after 9 iterations (1 h 0 min in the router, 37.3 GB); DRC and LVS pass
+     - SIGNOFF PASS, 28 checks (the run of 4406b48 failed only on the port skew's pending row, with nothing left under it); port register skew 17.5 ps at SS; own checks: starting utilization 55.40% and the clock report (435.6 ps, skew 192.8 ps at SS) fail; 918 ECO swaps; 1,055 hold buffers
+   * - branch ``wake-conflict`` (610ca71: the wake's overlap from the stage-1 conflict bits, one nearest-blocker search, pick rotations from the last pick's index) from synthesis to the second global route (4 threads, scratch) (``port_skew_mend.rst``)
+     - global route
+     - -48.3 at global route (mended build: -51.5)
+     - -0.69 (-0.66)
+     - +10.1
+     - 0
+     - not routed
+     - 86,196 cells after synthesis, 54.78% at the floorplan (``check-utilization`` passes); setup -120.2 after placement, -124.7 after the tree repair; 11 tree buffers moved to the middle of their loads
+
+Records: ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

@@ -8,16 +8,16 @@ rop_slice,bench_token_advance_cycles,43
 rop_slice,bench_token_advance_cycles_double_advance,80
 rop_slice,bench_window_end_ns,8224.5
 rop_slice,bench_window_start_ns,4960.5
-rop_slice,cell_area_um2,14264.7
+rop_slice,cell_area_um2,14208.6
 rop_slice,core_area_um2,31539.5
 rop_slice,die_area_um2,33510.2
 rop_slice,excepted_endpoints,664
 rop_slice,exceptions,16
-rop_slice,hold_slack_ns,0.00287
+rop_slice,hold_slack_ns,0.005804
 rop_slice,max_delays_ns,4
 rop_slice,period_ns,1
-rop_slice,power_mw,200.894
-rop_slice,setup_slack_ns,0.0061
+rop_slice,power_mw,200.467
+rop_slice,setup_slack_ns,0.007819
 rop_slice,synth_cells,87676
 rop_slice,timed_endpoints,98575
-rop_slice,wire_length_um,984213
+rop_slice,wire_length_um,977357

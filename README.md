@@ -10,35 +10,34 @@ OpenROAD Tcl flow under make.
 
 ![Routed rop_slice](runs/img/routed.png)
 
-Routed slice of the mended build (`make picture` on its final database): data macros in the
+Routed slice of the current build (`make picture` on its final database): data macros in the
 north and south rows, the hold and tag macros in the east, the scoreboard in red, banks in blue,
 lanes in light green, crossbar in green, slot unit in cyan, fill and evict datapath in white.
 Cells that the flow added (clock, repair and hold buffers) are grey.
 
 ## Current build
 
-The design now carries three mends of release 1.4's (`runs/mended_build.rst`). The scoreboard
+The design carries three mends of release 1.4's (`runs/mended_build.rst`). The scoreboard
 wakes the quads of a chain at one sample one at a time, so one sample takes a quad every 14
 cycles and other positions go on, where a chain of 30 quads had taken up to 118 cycles a quad.
 No link takes a transfer on the edge that resets the logic behind it. The register files'
 setup and hold checks are derated by 10% like their delays, and the SRAM clock branches were
-rebuilt so that SRAM input hold closes on the derated checks. The design was built from an empty
-folder at 10 threads, its ECO stage was run again once it had more setup rounds (0c92562), and
-`make signoff THREADS=10` ran on commit 15d48da over that build after the hand-off views were
-committed. The sign-off run ends in **SIGNOFF FAIL** on one check, `clocks`: the L2 request
-registers on the north edge are clocked up to 56.2 ps from the mean of the port registers,
-against 50 ps. That miss is now listed in `signoff/pending`. The other 27 checks pass, setup (+6.1 ps) and hold (+2.87 ps)
-at every corner of `func`, `mbist` and `shift` among them. Of the own checks, the starting
-utilization (55.40% against 54% within one point) and the clock report (435.6 ps of insertion
-and 195.6 ps of skew at SS) fail. The block is not signed off. Release 1.4 (commit 696dfe5,
-branch `release-1.4`, `runs/release_1_4.rst`) is the last release that passes sign-off, with the
-three faults that these mends remove. The hand-off views come from the mended build
-(`doc/integration.rst`).
+rebuilt so that SRAM input hold closes on the derated checks. The first build of the mends
+failed sign-off on the port register skew, because one buffer of the tree stood up to 80 um from
+its leaves. The tree stage now moves such a buffer to the middle of its loads (2063f88,
+`runs/port_skew_mend.rst`), and the design was built again from the tree on the first build's
+placement at 10 threads. `make signoff THREADS=10` on commit 5a7a47b over that build ends in
+**SIGNOFF PASS**, 28 checks, with setup +7.8 ps and hold +5.80 ps at every corner of `func`,
+`mbist` and `shift` and the port register skew at 17.5 ps. Of the own checks, the starting
+utilization (55.40% against 54% within one point) and the clock report (435.6 ps of insertion and
+192.8 ps of skew at SS) fail, and both are listed in `signoff/pending`. The hand-off views come
+from this build (`doc/integration.rst`). Release 1.4 (commit 696dfe5, `runs/release_1_4.rst`)
+is the last release before the mends.
 
 ## Targets and results
 
-Figures are the mended build's (sign-off run of 15d48da, `runs/mended_build.rst`) unless a row
-names another run; records are in `runs/`. The register files have a typical view only, with
+Figures are the current build's (sign-off run of 5a7a47b, `runs/port_skew_mend.rst`) unless a
+row names another run; records are in `runs/`. The register files have a typical view only, with
 their delays and their setup and hold checks derated by 10%, so every timing figure that
 involves them is an estimate.
 
@@ -49,30 +48,30 @@ involves them is an estimate.
 | BIST of all 21 macros | at most 40,000 cycles | 2,253, the order port closed from edge *c* to *c* + 2,252 | interface specification, Flush and BIST (the sign-off bench's `bist_cycles` starts its count four edges after the port closes) |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2 (82,905 cells at 2 lanes, 99,220 at 4, 116,306 at 6, in the lane study) | `runs/synthesis_units.rst` |
-| cells | about 50,000, ceiling 100,000 | 87,676 after synthesis (83,310 without buffers and ties; the `size` check passes), 83,622 at the floorplan with the synthesis buffers out; 98,912 standard cells routed, fill, decap and taps aside, 1,593 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.40% at the floorplan, over the point allowed (release 1.4: 54.66%), 61.05% routed without fill | `check-utilization` (fails) |
-| setup at SS, func and mbist | WNS 0 | +6.1 ps (`u_quad_in.read_pointer[0]` into `u_scoreboard.s1_place[9]`); outputs +44.2 ps | sign-off `slack` |
-| hold at FF, every mode | WNS 0 | +2.87 ps in every mode (`u_scoreboard.s1_data[104]` into `stage_data[104]`), with the register files' checks derated; +23.0 ps at SS | sign-off `slack` |
-| slew and capacitance | 320 ps at SS | no pin over, worst 319.4 ps; no capacitance miss | sign-off `electrical` |
+| cells | about 50,000, ceiling 100,000 | 87,676 after synthesis (83,310 without buffers and ties; the `size` check passes), 83,622 at the floorplan with the synthesis buffers out; 98,352 standard cells routed, fill, decap and taps aside, 1,055 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.40% at the floorplan, over the point allowed (release 1.4: 54.66%), 60.87% routed without fill | `check-utilization` (fails) |
+| setup at SS, func and mbist | WNS 0 | +7.8 ps (`u_scoreboard.s1_match[62]` into `u_scoreboard.partner_reserved`); outputs +31.4 ps | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +5.80 ps in every mode (`quad_data[180]` into `u_quad_in.entry[0][180]`), with the register files' checks derated; +40.0 ps at SS (bank 4's read data) | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | no pin over, worst 319.5 ps; no capacitance miss | sign-off `electrical` |
 | placement estimate against the route | within 30 ps | on release 1.1's final netlist the estimate is 6.7 ps harsher than the extraction on average over the 100 worst endpoints (21.8 ps harsher to 34.8 ps kinder); 73.0 ps kinder on the third pass | `make correlate`, `runs/tenth_pass.rst` |
-| hold buffers | fewer than 2,000 routed | 1,593 (release 1.4: 1,061) | `make hold-classes` on the final database |
-| clock insertion | at most 350 ps | 435.6 ps at SS, 353.5 at TT, 313.3 at FF | `make clock-report`, extracted parasitics |
-| clock skew, flops and SRAM pins | at most 80 ps | 195.6 ps at SS, 169.8 at TT, 158.7 at FF (flops alone 91.3, 87.2 and 86.7 ps) | `make clock-report` |
-| clock-pin slew | 60 ps at TT | 48.7 ps, none over; port register skew 53.9, 54.2 and 56.2 ps at SS, TT and FF against 50 (fails) | sign-off `clocks` |
+| hold buffers | fewer than 2,000 routed | 1,055 (first mended build: 1,593; release 1.4: 1,061) | `make hold-classes` on the final database |
+| clock insertion | at most 350 ps | 435.6 ps at SS, 351.1 at TT, 309.3 at FF | `make clock-report`, extracted parasitics |
+| clock skew, flops and SRAM pins | at most 80 ps | 192.8 ps at SS, 166.7 at TT, 154.8 at FF (flops alone 88.8, 82.7 and 80.9 ps) | `make clock-report` |
+| clock-pin slew | 60 ps at TT | 48.6 ps, none over; port register skew 17.5, 14.9 and 13.4 ps at SS, TT and FF against 50 (first mended build: 56.2 ps at FF) | sign-off `clocks` |
 | static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
-| power | (reported) | 200.9 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
-| SLVT share | at most 32% | 2.50% of the cells (4.37% of the area) | `check-slvt` |
+| power | (reported) | 200.5 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.39% of the cells (4.30% of the area) | `check-slvt` |
 | collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
 | port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database |
 | scan chains | 16, within 2% | 16 chains of 922 to 923 flops (0.11%), 2 lockup latches | `check-chains` |
 | scan shift | every chain flushes | all 16 chains, 2,074 bits with no mismatch and no X | `scan-sim` |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
-| routing | no violation | 0 router violations after 8 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| routing | no violation | 0 router violations after 9 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% of lines (1,435) and of branches (550) | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in `runs/bench.rst`) | sign-off `mutants` |
-| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,768 of 14,769 registers' next states proved; the other, `u_scoreboard.s1_found`, was undecided by the proof and rests on 64 random runs of 20,000 cycles (release 1.4: 14 undecided) | sign-off `equiv`, `rtl` |
-| run time | `make signoff` within 5 hours | not run as one `make signoff`: 1 h 59 min from an empty folder to the routed database, 10 min for the ECO stage's second run, the final database, GDS and views, and 44 min for `make signoff` over the build (sign-off run about 27 min); detailed routing 1 h 21 min, 37.6 GB | `runs/mended_build.rst` |
-| sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` fails on the port register skew | sign-off run of 15d48da |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,755 of 14,769 registers' next states proved; the other 14, all in the scoreboard's stage 1 (`s1_found`, `s1_holds`, `s1_new_flag`, `s1_pending` and ten bits of `s1_place`), were undecided by the proof and rest on 64 random runs of 20,000 cycles with no difference (first mended build: 1 undecided, release 1.4: 14) | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | not run as one `make signoff`: the first mended build took 1 h 59 min from an empty folder to the routed database (`runs/mended_build.rst`); this build took 1 h 39 min from the tree to the views (detailed routing 1 h 5 min at 37.3 GB), and 30 min for `make signoff` over the build (sign-off run 18 min) | `runs/port_skew_mend.rst` |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off run of 5a7a47b |
 
 ## Closed and open
 
@@ -83,45 +82,45 @@ mode constraints; the flow from synthesis to GDS, with scan stitching, clock tre
 and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, read back and
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
-plants a fault and expects it caught. On the mended build the hold buffer count, collar depth,
-port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated
-checks pass.
+plants a fault and expects it caught. On the current build the sign-off run passes, and so do the hold buffer count,
+collar depth, port registers, chains, scan shift, reset simulation, SLVT share and the register
+files' derated checks.
 
 Open (`signoff/pending`):
 
-- Port register skew, sign-off `clocks`: on the mended build the north edge's L2 request
-  registers, behind the fill unit's split request clock gates, are clocked up to 56.2 ps from the
-  mean of the 1,276 port registers (limit 50 ps; release 1.4 read 28.5 ps). On the tree stage's
-  estimate they already stand 25 to 35 ps after the mean of all flops, before the SRAM branches
-  are hung. The tree builder clocks their gate copies like flops, and the step that moves a late
-  gate one level up skips them, since their upper buffer lies 49 to 88 um away, beyond its 25 um
-  reach (`runs/mended_build.rst`). The rebuilt SRAM branches also hang 12 of 21 macros on the
-  register tree's root net (one in release 1.4's flow), which delays every flop by about 10 ps.
 - Starting utilization: 55.40% against 54% within one point, because the mends add 2,154 cells.
-  Branch `wake-conflict` (08a7599, not merged) lets the wake use the stage-1 conflict bits in
-  place of its own coverage compare: 86,924 cells and 55.1% at the floorplan, still over the
-  point, with the sign-off bench and `make bench-extra` passing; its mutants were not run.
-- The clock tree: 435.6 ps of insertion at SS against 350, and 195.6 ps of skew with the SRAM
-  clock pins (91.3 ps over flops alone) against 80 (release 1.4: 382.8, 147.9 and 68.8 ps). The
+  Branch `wake-conflict` (610ca71, not merged) lets the wake use the stage-1 conflict bits in
+  place of its own coverage compare, keeps one nearest-blocker search, and derives the pick
+  rotations from the last pick's index. It reads 86,196 cells and 54.78% at the floorplan, where
+  `check-utilization` passes, and the sign-off bench, `make bench-extra`, the mutants (30 of 30,
+  19 of 20) and coverage pass on it. Taken to the second global route at 4 threads it reads
+  -48.3 ps, TNS -0.69 ns and hold +10.1 ps, against the first mended build's -51.5 ps, -0.66 ns
+  and +4.2 ps. It has not been routed or signed off (`runs/port_skew_mend.rst`).
+- The clock tree: 435.6 ps of insertion at SS against 350, and 192.8 ps of skew with the SRAM
+  clock pins (88.8 ps over flops alone) against 80 (release 1.4: 382.8, 147.9 and 68.8 ps). The
   SRAM clock pins come ahead of their flops by design, because no buffer may stand on a collar
-  net and SRAM input hold rests on the advance alone. The tree builder's H-tree puts six or seven
-  levels of buffers above the taps (`runs/clock_insertion_study.rst`), and at global route the
-  flops' mean already stood at 351 ps in that study, so balancing that tree cannot meet 350 ps. Five
-  changes to it missed (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`). The plan's own
-  H-tree, on branch `own-htree` and not in the flow, takes the latest flop on the global route's
-  guides from 402.4 to 372.9 ps, but skew stays at 134.1 ps and setup at the end of global route
-  is 16.5 ps worse; it has not been routed.
+  net and SRAM input hold rests on the advance alone. The SRAM branches hang 12 of 21 macros on
+  the net that drives the tree's first buffer, which takes every flop about 29 ps later, and
+  limiting the branches on a tap net left SRAM groups late on their targets
+  (`runs/port_skew_mend.rst`). The tree builder's H-tree puts six or seven levels of buffers above
+  the taps (`runs/clock_insertion_study.rst`), and at global route the flops' mean already stood
+  at 351 ps in that study, so balancing that tree cannot meet 350 ps. Five changes to it missed
+  (`runs/clock_insertion_study.rst`, `runs/tenth_pass.rst`). The plan's own H-tree (commit
+  d469f23, on a trial branch that the repository no longer holds) took the latest flop on the
+  global route's guides from 402.4 to 372.9 ps, but skew stayed at 134.1 ps and setup at the end
+  of global route was 16.5 ps worse; it was not routed.
 - The ECO stage that adds cells and routes them again (`ECO=1`) now runs to its end, but on
   release 1.2's routing it left setup at -64.1 ps and hold at -4.9 ps, since it repairs slew and
   hold only. The builds use the default ECO stage, which changes threshold flavours and needs no
   routing.
-- The sign-off run's comparison with the RTL passes, but one register of the scoreboard's stage
-  1 (`s1_found`) was undecided by the proof and rests on random cycles (14 on release 1.4).
-- Hold at FF closes with 2.87 ps to spare on a scoreboard path, with the register files' checks
-  derated, so any later change to the routed design must be checked there first.
+- The sign-off run's comparison with the RTL passes, but 14 registers of the scoreboard's stage
+  1 were undecided by the proof and rest on random cycles (one on the first mended build, 14 on
+  release 1.4).
+- Hold at FF closes with 5.80 ps to spare, with the register files' checks derated, so any later
+  change to the routed design must be checked there first.
 - One `make signoff` from an empty build that passes without committing its models has not been
-  run. The mended build ran from an empty folder, but its ECO stage was run again after a flow
-  change and its views were committed before `make signoff`.
+  run with the mends. The current build reran the stages from the tree on a kept build of the
+  first mended build, and its views were committed before `make signoff`.
 - The flow's stages read the constraints before any wire parasitics, so the port budgets'
   reference register is chosen on pin loads alone, 5.8 ps off the mean on the placement estimate
   at SS on release 1.4 (`runs/release_1_4.rst`). The sign-off run and the timing models read the
@@ -133,14 +132,12 @@ Open (`signoff/pending`):
   choice of the nearest blocker is not checked there (`models/README.rst`).
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
   mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`. A third round of
-  timing steps on branch `sb-round3` (9fb1c89, not merged, and made before the mends) brings every unit path to
-  746.6 ps or less on the same estimate (record in that branch's `runs/scoreboard_timing.rst`).
-  Taken through the tree and both global routes, its slice reads -39.9 ps but TNS -1.62 ns,
-  against -48.9 ps and -0.16 ns on release 1.4's RTL, because its worst paths now cross from the issue and
-  tag units into the scoreboard (`u_issue.schedule_token` to `u_scoreboard.head_stop_ahead`),
-  which the unit estimate does not see. It is not merged. Branch `sb3-bench` adds the bench case
-  that kills its one surviving scoreboard mutant (29), which brings that branch to 30 of 30 and
-  19 of 20 (`runs/bench.rst` there).
+  timing steps (commit 9fb1c89, made before the mends, on a trial branch that the repository no
+  longer holds) brought every unit path to 746.6 ps or less on the same estimate. Taken through
+  the tree and both global routes, its slice read -39.9 ps but TNS -1.62 ns, against -48.9 ps and
+  -0.16 ns on release 1.4's RTL, because its worst paths crossed from the issue and tag units into
+  the scoreboard (`u_issue.schedule_token` to `u_scoreboard.head_stop_ahead`), which the unit
+  estimate does not see (`runs/runs.rst`). It was not merged.
 
 ## How the design got here
 
@@ -218,7 +215,9 @@ Release 1.3 is the first built by one `make signoff` from an empty build (`runs/
 Release 1.4 mirrors cells with the flow's own step, which repeats, and its build equals release
 1.2's from the clock tree on (`runs/release_1_4.rst`). The mended build carries the scoreboard's narrower wake,
 the link readys' early reset and the register files' derated checks, with SRAM clock branches
-rebuilt for them, and fails sign-off on the port register skew alone (`runs/mended_build.rst`).
+rebuilt for them, and failed sign-off on the port register skew alone (`runs/mended_build.rst`).
+The tree stage now moves a tree buffer that stands far from its loads to their middle, and the
+build from the tree with that change passes sign-off (`runs/port_skew_mend.rst`).
 
 RTL freeze: the RTL of commit 489fb31 is frozen. From here on an RTL change needs a reason from
 a report, a review row or a failing test. Since the freeze, finding M1 of the review table (a
