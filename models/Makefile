@@ -10,7 +10,7 @@ export RUMUR_OPTIONS = --pack-state off --set-capacity 268435456
 MESSAGES = messages.m
 PIPELINE = pipeline.m
 
-.PHONY: all messages messages-two-sets messages-three-slots messages-three-lines pipeline pipeline-held-entry counterexamples clean
+.PHONY: all messages messages-two-sets messages-three-slots messages-three-lines pipeline pipeline-held-entry pipeline-three-entries counterexamples clean
 
 all: messages messages-two-sets messages-three-slots messages-three-lines pipeline pipeline-held-entry
 
@@ -36,6 +36,16 @@ pipeline:
 # A token held before table entry stands in for a token held by its sequence alias
 pipeline-held-entry:
 	$(CHECK) $(PIPELINE) pipeline_held_entry stuttering pass PINNED_SET_TOKEN_ENTERS=false
+
+# A third table entry gives a parked quad two older blockers, and a wait on the lowest entry in
+# place of the nearest must stop on its error. Both runs are kept out of all, since the first
+# takes about 14 minutes, and pack their states to stay within a 6 GB address space.
+pipeline-three-entries: export RUMUR_OPTIONS = --pack-state on --set-capacity 1073741824
+pipeline-three-entries: export TIME_LIMIT = 3600
+pipeline-three-entries: export MEMORY_LIMIT = 6291456
+pipeline-three-entries:
+	$(CHECK) $(PIPELINE) pipeline_three_entries stuttering pass TABLE_ENTRIES=3
+	$(CHECK) $(PIPELINE) pipeline_three_entries_lowest_wait stuttering "a parked quad is woken while a nearer blocker holds it" TABLE_ENTRIES=3 WAIT_ON_NEAREST=false
 
 # Each rule switched off must give its counterexample, searched on one thread so that the trace
 # repeats; three of them take more than 300 s on one thread and run on three

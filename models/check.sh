@@ -28,9 +28,16 @@ echo "$name: generating verifier ($*)"
 rumur --threads "${THREADS:-4}" --deadlock-detection "$deadlock" $RUMUR_OPTIONS "$source" -o "$build/$name.c" || exit 1
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 1
 
-echo "$name: checking, at most 300 s"
+# Limit time and, when MEMORY_LIMIT gives kilobytes, address space
+limit=${TIME_LIMIT:-300}
+echo "$name: checking, at most $limit s${MEMORY_LIMIT:+ and $MEMORY_LIMIT kB}"
 start=$(date +%s)
-timeout 300 "$build/$name" > "$log" 2>&1
+(
+  if [ -n "$MEMORY_LIMIT" ]; then
+    ulimit -v "$MEMORY_LIMIT" || exit 1
+  fi
+  exec timeout "$limit" "$build/$name"
+) > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -E 'states, .* rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')

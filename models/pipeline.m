@@ -33,6 +33,7 @@ const
   WAIT_GONE_WAKES: true;
   ARRIVAL_WAKES_UNWRITTEN_WAIT: true;
   KILL_WAKES_WAITERS: true;
+  WAIT_ON_NEAREST: true;
   FILL_YIELDS_TO_SLOTS: true;
   FILL_DONE_BYPASS: true;
   BIST_REQUIRES_CLEAN: true;
@@ -355,7 +356,7 @@ begin
   return token[k].resident & !blocked(k);
 end;
 
--- youngest of the older tokens that block a quad
+-- youngest of the older tokens that block a quad, or the one in the lowest table entry
 function nearest_blocker(k: primitive_t): primitive0_t;
 var nearest: primitive0_t;
 begin
@@ -364,12 +365,26 @@ begin
     if blocks(j, k) then
       if nearest = 0 then
         nearest := j;
-      elsif older(nearest, j) then
+      elsif WAIT_ON_NEAREST & older(nearest, j) then
+        nearest := j;
+      elsif !WAIT_ON_NEAREST & token[j].entry < token[nearest].entry then
         nearest := j;
       endif;
     endif;
   endfor;
   return nearest;
+end;
+
+-- whether a token younger than the one that a quad waits on still blocks it, with tokens numbered
+-- in acceptance order
+function nearer_blocker(k: primitive_t; w: primitive_t): boolean;
+begin
+  for j: primitive_t do
+    if j > w & blocks(j, k) then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- whether an arriving quad of the given coverage shares no covered sample with a parked quad
@@ -655,6 +670,7 @@ var arrival_coverage: coverage_t;
 var arrival_killed: boolean;
 var wait_gone: boolean;
 var wait_new: primitive0_t;
+var woken: boolean;
 begin
   -- State seen by this edge's logic
   for p: line_t do
@@ -1028,13 +1044,20 @@ begin
         token[j].recheck := true;
       endif;
       if !isundefined(token[j].waits_on) then
+        woken := false;
         if token[j].waits_on = retired_now then
-          token[j].recheck := true;
+          woken := true;
         endif;
         if token[j].waits_on = arrival & (KILL_WAKES_WAITERS | !arrival_killed) then
           if apart(j, arrival_coverage) then
-            token[j].recheck := true;
+            woken := true;
           endif;
+        endif;
+        if woken then
+          if nearer_blocker(j, token[j].waits_on) then
+            error "a parked quad is woken while a nearer blocker holds it";
+          endif;
+          token[j].recheck := true;
         endif;
       endif;
     endif;
@@ -1400,6 +1423,27 @@ cover "a parked quad waits for its recheck"
 
 cover "a parked quad waits on its nearest blocker"
   exists k: primitive_t do quad_is(k, Q_PARKED) & !isundefined(token[k].waits_on) end;
+
+-- Two or more blockers need a third table entry
+cover "a parked quad waits on the nearer of two blockers"
+  TABLE_ENTRIES < 3
+  | exists k: primitive_t do
+      quad_is(k, Q_PARKED) & !isundefined(token[k].waits_on)
+      & exists j: primitive_t do
+          blocks(j, k) & j != token[k].waits_on
+          & is_live(token[k].waits_on) & older(j, token[k].waits_on)
+        end
+    end;
+
+cover "a woken quad holds back a quad that waits on its token"
+  TABLE_ENTRIES < 3
+  | exists j: primitive_t do
+      exists k: primitive_t do
+        quad_is(j, Q_PARKED) & token[j].recheck
+        & quad_is(k, Q_PARKED) & !token[k].recheck
+        & !isundefined(token[k].waits_on) & token[k].waits_on = j
+      end
+    end;
 
 cover "a blocker is gone before the wait is written"
   wait_write != 0 & !is_live(wait_write_nearest);
