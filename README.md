@@ -128,8 +128,9 @@ Open (`signoff/pending`):
 - The new bench runs `parked_chain` and `reset_links` run in `make bench-extra` only, since the
   sign-off list is full at twelve and `reset_links` reads the core's internal reset, so the
   sign-off's bench, mutants and coverage do not see them (`runs/bench.rst`). The pipeline model
-  checks the narrower wake with two table entries, which never give a quad two blockers, so the
-  choice of the nearest blocker is not checked there (`models/README.rst`).
+  checks the choice of the nearest blocker only in its three-entry run (`make -C models
+  pipeline-three-entries`, about 14 minutes, outside `make model`), where a wait on the lowest
+  entry stops on the model's wake check rather than on a deadlock (`models/README.rst`).
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
   mutant 107 (`s1_resolving`) survives with an argument in `runs/bench.rst`. A third round of
   timing steps (commit 9fb1c89, made before the mends, on a trial branch that the repository no
@@ -276,7 +277,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make synth-units` | synthesis with the unit hierarchy kept, and a table of cells, flops and area per unit set against the flat netlist |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
-| `make model` | the Murphi models (about 17 minutes on four threads and up to 3 GB, outside CI) |
+| `make model` | the Murphi models (about 17 minutes on four threads and up to 3 GB, outside CI); `make -C models pipeline-three-entries` adds the pipeline model with three table entries (about 14 minutes, 1.2 GB) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Set `THREADS` to pin the thread count of the OpenROAD steps. At 10 threads, the release builds' count, every stage has repeated exactly since the placement's mirroring step was replaced (`runs/release_1_4.rst`). The timing models are compared with the committed ones by the sign-off run, so a build at another count may fail that comparison.
