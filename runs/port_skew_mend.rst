@@ -183,13 +183,21 @@ On the last, the sign-off bench (16 of 16), ``make bench-extra`` (20 of 20, with
 the mutants (30 of 30 and 19 of 20, survivor 107 as before), coverage (100% of lines and
 branches) and ``make model`` pass. Taken from synthesis to the second global route at 4 threads
 (scratch), it reads setup -48.3 ps, TNS -0.69 ns, hold +10.1 ps and no overflow, against the
-mended build's -51.5 ps, -0.66 ns and +4.2 ps. The tree stage moved 11 buffers there. It has not
-been routed or signed off, so the utilization miss stays listed.
+mended build's -51.5 ps, -0.66 ns and +4.2 ps. The tree stage moved 11 buffers there. Routed from
+there at 10 threads, it had 0 violations after 8 iterations (router 1 h 0 min, 36.9 GB), and the
+ECO stage read::
+
+    eco_vt: before: setup -91.4 ps (261 endpoints below 0, -5466.6 ps in all), hold -5.3 ps (5 endpoints below 0), 27 slew pins
+    eco_vt: 1140 swaps: {SL to L} 6 {L to R} 3 {L to SL} 413 {R to L} 718
+    eco_vt: after: setup 5.4 ps (0 endpoints below 0, 0.0 ps in all), hold -1.9 ps (2 endpoints below 0), 0 slew pins
+
+Two hold endpoints stay below 0 at FF on the ECO stage's extraction, and they were not read. The
+run mixes thread counts and has not been signed off, so the utilization miss stays listed.
 
 Open
 ----
 
-* Starting utilization: 55.40% on the signed-off RTL; branch ``wake-conflict`` must be built and
-  signed off.
+* Starting utilization: 55.40% on the signed-off RTL. Branch ``wake-conflict`` must be built from
+  an empty folder and signed off, and its routed trial's two hold misses at FF (-1.9 ps) read.
 * The clock report misses insertion and skew (``signoff/pending``).
 * No run from an empty build has passed sign-off in one go with the mends.

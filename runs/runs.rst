@@ -611,14 +611,14 @@ of their own.
      - 0
      - 0 router violations after 9 iterations (1 h 0 min in the router, 37.3 GB); DRC and LVS pass
      - SIGNOFF PASS, 28 checks (the run of 4406b48 failed only on the port skew's pending row, with nothing left under it); port register skew 17.5 ps at SS; own checks: starting utilization 55.40% and the clock report (435.6 ps, skew 192.8 ps at SS) fail; 918 ECO swaps; 1,055 hold buffers
-   * - branch ``wake-conflict`` (610ca71: the wake's overlap from the stage-1 conflict bits, one nearest-blocker search, pick rotations from the last pick's index) from synthesis to the second global route (4 threads, scratch) (``port_skew_mend.rst``)
-     - global route
-     - -48.3 at global route (mended build: -51.5)
-     - -0.69 (-0.66)
-     - +10.1
+   * - branch ``wake-conflict`` (610ca71: the wake's overlap from the stage-1 conflict bits, one nearest-blocker search, pick rotations from the last pick's index) from synthesis to the second global route (4 threads), then detailed routing and the ECO stage (10 threads), scratch (``port_skew_mend.rst``)
+     - ECO stage
+     - +5.4 after the ECO on its extraction; -48.3 at global route (mended build: -51.5), -91.4 before the ECO
+     - -0.69 at global route (-0.66)
+     - -1.9 at FF after the ECO, 2 endpoints (-5.3 before it, 5 endpoints)
      - 0
-     - not routed
-     - 86,196 cells after synthesis, 54.78% at the floorplan (``check-utilization`` passes); setup -120.2 after placement, -124.7 after the tree repair; 11 tree buffers moved to the middle of their loads
+     - 0 router violations after 8 iterations (1 h 0 min in the router, 36.9 GB)
+     - 86,196 cells after synthesis, 54.78% at the floorplan (``check-utilization`` passes); setup -120.2 after placement, -124.7 after the tree repair; 11 tree buffers moved to the middle of their loads; 1,140 ECO swaps; not signed off
 
 Records: ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL

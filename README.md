@@ -95,7 +95,9 @@ Open (`signoff/pending`):
   `check-utilization` passes, and the sign-off bench, `make bench-extra`, the mutants (30 of 30,
   19 of 20) and coverage pass on it. Taken to the second global route at 4 threads it reads
   -48.3 ps, TNS -0.69 ns and hold +10.1 ps, against the first mended build's -51.5 ps, -0.66 ns
-  and +4.2 ps. It has not been routed or signed off (`runs/port_skew_mend.rst`).
+  and +4.2 ps. Routed from there at 10 threads as a trial, it ends the ECO stage at +5.4 ps of
+  setup and -1.9 ps of hold at FF on two endpoints. It has not been signed off
+  (`runs/port_skew_mend.rst`).
 - The clock tree: 435.6 ps of insertion at SS against 350, and 192.8 ps of skew with the SRAM
   clock pins (88.8 ps over flops alone) against 80 (release 1.4: 382.8, 147.9 and 68.8 ps). The
   SRAM clock pins come ahead of their flops by design, because no buffer may stand on a collar
