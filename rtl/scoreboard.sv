@@ -1159,7 +1159,6 @@ module scoreboard
   logic [63:0] wake_arrival;
   logic [63:0] arrival_waiters;
   logic [63:0] arrival_pending;
-  logic [63:0] arrival_overlap;
   logic [63:0] wake_retire;
   logic [63:0] wake_replay;
   logic [63:0] wake_gone;
@@ -1187,13 +1186,13 @@ module scoreboard
       fill_vector[i]     = fill_done_valid && live[i] && (entry_set[i] == fill_done_set);
       wake_retire[i]     = retire_valid && parked[i] && (entry_wait[i] == retire_token);
       arrival_waiters[i] = parked[i] && (entry_wait[i] == match_index);
-      arrival_overlap[i] = ((entry_coverage[i] & s1_coverage) != 16'd0);
     end
   end
 
   // An arrival wakes a quad that waits on its token, or one whose wait entry is not yet written
   // and that is blocked by its token, unless the arriving quad shares a sample with it and so
-  // still blocks it until its retirement.
+  // still blocks it until its retirement. The waiting quads are at the arriving quad's position
+  // and have arrived, so their stage-1 conflict bits are that overlap.
   assign arrival_pending = ((wait_request && ((wait_blockers & s1_match) != 64'd0))
                             ? decode_index(wait_entry) : 64'd0)
                            | ((wait_write && ((wait_write_choice & s1_match) != 64'd0))
@@ -1207,7 +1206,7 @@ module scoreboard
   assign decide_vector = holding;
   assign pick_vector   = pick_load ? pick_choice : 64'd0;
   assign abort_vector  = (update_abort ? update_vector : 64'd0) | (read_abort ? decode_index(pick_index) : 64'd0);
-  assign wake_arrival  = new_decided ? ((arrival_waiters | arrival_pending) & ~arrival_overlap) : 64'd0;
+  assign wake_arrival  = new_decided ? ((arrival_waiters | arrival_pending) & ~s1_conflict) : 64'd0;
   assign wake_replay   = (lookup_state == LINE_RESIDENT) ? replay_vector : 64'd0;
   assign wake_gone     = wait_gone ? decode_index(wait_write_entry) : 64'd0;
   assign wake_pair     = (pair_keep || pair_move) ? ((s1_same & parked) | pair_vector) : 64'd0;
