@@ -1039,8 +1039,12 @@ module scoreboard
   logic        wait_request;
   logic [5:0]  wait_entry;
   logic [63:0] wait_blockers;
+  logic [7:0]  wait_group_below;
+  logic [7:0]  wait_group;
+  logic [7:0]  wait_column_below;
   logic [63:0] wait_below;
   logic [63:0] wait_below_blockers;
+  logic [63:0] wait_side;
   logic [63:0] wait_choice;
   logic        wait_write;
   logic [5:0]  wait_write_entry;
@@ -1049,12 +1053,20 @@ module scoreboard
   logic        wait_gone;
   logic [63:0] retire_vector;
 
+  // entries below the token, from its registered place
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      wait_below[i] = wait_group_below[i / 8] | (wait_group[i / 8] & wait_column_below[i % 8]);
+    end
+  end
+
   // Blockers below the token's entry are younger than those above it, which exist only when
-  // the table wraps.
+  // the table wraps. One search serves both sides: it takes the blockers below the entry when
+  // there are any.
   assign retire_vector       = retire_valid ? decode_index(retire_token) : 64'd0;
   assign wait_below_blockers = wait_blockers & wait_below;
-  assign wait_choice         = (wait_below_blockers != 64'd0) ? highest_one(wait_below_blockers)
-                                                              : highest_one(wait_blockers);
+  assign wait_side           = (wait_below_blockers != 64'd0) ? wait_below_blockers : wait_blockers;
+  assign wait_choice         = highest_one(wait_side);
   assign wait_index          = encode_one_hot(wait_write_choice);
   assign wait_gone           = wait_write && ((wait_write_choice & live & ~retire_vector) == 64'd0);
 
@@ -1069,7 +1081,9 @@ module scoreboard
     end
     wait_entry        <= match_index;
     wait_blockers     <= blockers;
-    wait_below        <= below_index;
+    wait_group_below  <= group_below;
+    wait_group        <= s1_place[15:8];
+    wait_column_below <= column_below;
     wait_write_entry  <= wait_entry;
     wait_write_choice <= wait_choice;
   end
@@ -1192,9 +1206,11 @@ module scoreboard
   // An arrival wakes a quad that waits on its token, or one whose wait entry is not yet written
   // and that is blocked by its token, unless the arriving quad shares a sample with it and so
   // still blocks it until its retirement. The waiting quads are at the arriving quad's position
-  // and have arrived, so their stage-1 conflict bits are that overlap.
+  // and have arrived, so their stage-1 conflict bits are that overlap. A quad is parked or
+  // re-decided with one matched token, so the outcome register's vector is the one-hot of
+  // wait_entry.
   assign arrival_pending = ((wait_request && ((wait_blockers & s1_match) != 64'd0))
-                            ? decode_index(wait_entry) : 64'd0)
+                            ? update_vector : 64'd0)
                            | ((wait_write && ((wait_write_choice & s1_match) != 64'd0))
                               ? decode_index(wait_write_entry) : 64'd0);
 
@@ -1447,6 +1463,8 @@ module scoreboard
         else $error("scoreboard: stage-2 hold flag out of step with the stage state");
       assert (reserved_count <= 6'(SLOTS))
         else $error("scoreboard: more than %0d hold-slot reservations", SLOTS);
+      assert (!still_blocked || $onehot(s1_match))
+        else $error("scoreboard: blocked quad without exactly one matched token");
       assert (!count_over(parked & ~reserved)[0])
         else $error("scoreboard: two parked quads without a reservation use the spare hold slot");
     end
