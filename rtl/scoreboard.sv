@@ -241,6 +241,7 @@ module scoreboard
   assign pick_allowed = !pick_valid && !read_valid && !(s1_valid && s1_redecide)
                         && !(rel_valid && rel_from_hold) && !s1_resolving && !s1_retrying;
   assign pick_load    = pick_allowed && (candidates != 64'd0);
+  assign pick_rotate  = above_index(pick_index);
   assign pick_choice  = pick_from(candidates, pick_rotate);
 
   // The replay requests are registered, since a replay may wait a cycle. A token whose quad
@@ -256,19 +257,20 @@ module scoreboard
   end
 
   assign replay_pick    = !replay_busy && (replay_request != 64'd0) && !pick_load;
+  assign replay_rotate  = above_index(replay_index);
   assign replay_choice  = pick_from(replay_request, replay_rotate);
 
   // The one-hot picks are registered, so the read port below starts from flops. A pick
   // register is zero in every cycle in which it holds no pick, and an empty request vector
-  // picks nothing, so the zero tests only steer the valid bits.
+  // picks nothing, so the zero tests only steer the valid bits. Each search starts above the
+  // index of the last pick, which is held until the next one is read. The index resets to 63,
+  // whose empty rotation picks the lowest request as a full one would.
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid      <= 1'b0;
       pick_select     <= 64'd0;
-      pick_rotate     <= {64{1'b1}};
       replay_reading  <= 1'b0;
       replay_select   <= 64'd0;
-      replay_rotate   <= {64{1'b1}};
       candidates_seen <= 1'b0;
     end
     else begin
@@ -277,24 +279,21 @@ module scoreboard
       replay_reading  <= replay_pick;
       replay_select   <= (!replay_busy && !pick_load) ? replay_choice : 64'd0;
       candidates_seen <= (candidates != 64'd0);
-      if (read_valid) begin
-        pick_rotate <= above_index(pick_index);
-      end
-      if (replay_valid) begin
-        replay_rotate <= above_index(replay_index);
-      end
     end
   end
 
   // Read stage: table read port driven by the registered pick
 
   logic [63:0] read_select;
+  logic [5:0]  read_index;
   logic [11:0] read_qx;
   logic [11:0] read_qy;
   logic [15:0] read_coverage;
   logic [4:0]  read_slot;
 
+  // The pick registers are never both set, so one encoder serves both indices.
   assign read_select = pick_select | replay_select;
+  assign read_index  = encode_one_hot(read_select);
 
   // One OR reduction per read bit keeps the 64-way select a balanced tree.
   logic [44:0] read_column [64];
@@ -334,8 +333,13 @@ module scoreboard
     else begin
       read_valid <= pick_valid;
     end
+    if (rst) begin
+      pick_index <= 6'd63;
+    end
+    else if (pick_valid) begin
+      pick_index <= read_index;
+    end
     if (pick_valid) begin
-      pick_index    <= encode_one_hot(pick_select);
       pick_qx       <= read_qx;
       pick_qy       <= read_qy;
       pick_coverage <= read_coverage;
@@ -1157,8 +1161,13 @@ module scoreboard
       end
     end
 
+    if (rst) begin
+      replay_index <= 6'd63;
+    end
+    else if (replay_reading) begin
+      replay_index <= read_index;
+    end
     if (replay_reading) begin
-      replay_index <= encode_one_hot(replay_select);
       replay_qx    <= read_qx;
       replay_qy    <= read_qy;
     end
@@ -1463,6 +1472,8 @@ module scoreboard
         else $error("scoreboard: stage-2 hold flag out of step with the stage state");
       assert (reserved_count <= 6'(SLOTS))
         else $error("scoreboard: more than %0d hold-slot reservations", SLOTS);
+      assert (!((pick_select != 64'd0) && (replay_select != 64'd0)))
+        else $error("scoreboard: parked quad and replay picked on one edge");
       assert (!still_blocked || $onehot(s1_match))
         else $error("scoreboard: blocked quad without exactly one matched token");
       assert (!count_over(parked & ~reserved)[0])
