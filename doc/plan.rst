@@ -201,9 +201,9 @@ Pick
    read stage, no re-decision is in stage 1, no release from the hold buffer waits in the
    release register, and stage 1 is neither resolving an alias nor waiting for a token. The
    last of these conditions also keeps a quad released from the hold buffer from being picked
-   again before its parked bit clears on the update edge. The search starts above the previous
-   pick, and the rotation register loads from the picked index one edge after the read. The
-   pick clears the token's recheck bit.
+   again before its parked bit clears on the update edge. The search starts above the index of
+   the previous pick, which the read stage holds until the next pick. The index is 63 after a
+   reset, so the first search starts at entry 0. The pick clears the token's recheck bit.
 
 Read
    The registered one-hot pick selects the entry's position, coverage and hold slot (45 bits)
