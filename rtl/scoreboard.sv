@@ -241,6 +241,7 @@ module scoreboard
   assign pick_allowed = !pick_valid && !read_valid && !(s1_valid && s1_redecide)
                         && !(rel_valid && rel_from_hold) && !s1_resolving && !s1_retrying;
   assign pick_load    = pick_allowed && (candidates != 64'd0);
+  assign pick_rotate  = above_index(pick_index);
   assign pick_choice  = pick_from(candidates, pick_rotate);
 
   // The replay requests are registered, since a replay may wait a cycle. A token whose quad
@@ -256,19 +257,20 @@ module scoreboard
   end
 
   assign replay_pick    = !replay_busy && (replay_request != 64'd0) && !pick_load;
+  assign replay_rotate  = above_index(replay_index);
   assign replay_choice  = pick_from(replay_request, replay_rotate);
 
   // The one-hot picks are registered, so the read port below starts from flops. A pick
   // register is zero in every cycle in which it holds no pick, and an empty request vector
-  // picks nothing, so the zero tests only steer the valid bits.
+  // picks nothing, so the zero tests only steer the valid bits. Each search starts above the
+  // index of the last pick, which is held until the next one is read. The index resets to 63,
+  // whose empty rotation picks the lowest request as a full one would.
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid      <= 1'b0;
       pick_select     <= 64'd0;
-      pick_rotate     <= {64{1'b1}};
       replay_reading  <= 1'b0;
       replay_select   <= 64'd0;
-      replay_rotate   <= {64{1'b1}};
       candidates_seen <= 1'b0;
     end
     else begin
@@ -277,24 +279,21 @@ module scoreboard
       replay_reading  <= replay_pick;
       replay_select   <= (!replay_busy && !pick_load) ? replay_choice : 64'd0;
       candidates_seen <= (candidates != 64'd0);
-      if (read_valid) begin
-        pick_rotate <= above_index(pick_index);
-      end
-      if (replay_valid) begin
-        replay_rotate <= above_index(replay_index);
-      end
     end
   end
 
   // Read stage: table read port driven by the registered pick
 
   logic [63:0] read_select;
+  logic [5:0]  read_index;
   logic [11:0] read_qx;
   logic [11:0] read_qy;
   logic [15:0] read_coverage;
   logic [4:0]  read_slot;
 
+  // The pick registers are never both set, so one encoder serves both indices.
   assign read_select = pick_select | replay_select;
+  assign read_index  = encode_one_hot(read_select);
 
   // One OR reduction per read bit keeps the 64-way select a balanced tree.
   logic [44:0] read_column [64];
@@ -334,8 +333,13 @@ module scoreboard
     else begin
       read_valid <= pick_valid;
     end
+    if (rst) begin
+      pick_index <= 6'd63;
+    end
+    else if (pick_valid) begin
+      pick_index <= read_index;
+    end
     if (pick_valid) begin
-      pick_index    <= encode_one_hot(pick_select);
       pick_qx       <= read_qx;
       pick_qy       <= read_qy;
       pick_coverage <= read_coverage;
@@ -1039,8 +1043,12 @@ module scoreboard
   logic        wait_request;
   logic [5:0]  wait_entry;
   logic [63:0] wait_blockers;
+  logic [7:0]  wait_group_below;
+  logic [7:0]  wait_group;
+  logic [7:0]  wait_column_below;
   logic [63:0] wait_below;
   logic [63:0] wait_below_blockers;
+  logic [63:0] wait_side;
   logic [63:0] wait_choice;
   logic        wait_write;
   logic [5:0]  wait_write_entry;
@@ -1049,12 +1057,20 @@ module scoreboard
   logic        wait_gone;
   logic [63:0] retire_vector;
 
+  // entries below the token, from its registered place
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      wait_below[i] = wait_group_below[i / 8] | (wait_group[i / 8] & wait_column_below[i % 8]);
+    end
+  end
+
   // Blockers below the token's entry are younger than those above it, which exist only when
-  // the table wraps.
+  // the table wraps. One search serves both sides: it takes the blockers below the entry when
+  // there are any.
   assign retire_vector       = retire_valid ? decode_index(retire_token) : 64'd0;
   assign wait_below_blockers = wait_blockers & wait_below;
-  assign wait_choice         = (wait_below_blockers != 64'd0) ? highest_one(wait_below_blockers)
-                                                              : highest_one(wait_blockers);
+  assign wait_side           = (wait_below_blockers != 64'd0) ? wait_below_blockers : wait_blockers;
+  assign wait_choice         = highest_one(wait_side);
   assign wait_index          = encode_one_hot(wait_write_choice);
   assign wait_gone           = wait_write && ((wait_write_choice & live & ~retire_vector) == 64'd0);
 
@@ -1069,7 +1085,9 @@ module scoreboard
     end
     wait_entry        <= match_index;
     wait_blockers     <= blockers;
-    wait_below        <= below_index;
+    wait_group_below  <= group_below;
+    wait_group        <= s1_place[15:8];
+    wait_column_below <= column_below;
     wait_write_entry  <= wait_entry;
     wait_write_choice <= wait_choice;
   end
@@ -1143,8 +1161,13 @@ module scoreboard
       end
     end
 
+    if (rst) begin
+      replay_index <= 6'd63;
+    end
+    else if (replay_reading) begin
+      replay_index <= read_index;
+    end
     if (replay_reading) begin
-      replay_index <= encode_one_hot(replay_select);
       replay_qx    <= read_qx;
       replay_qy    <= read_qy;
     end
@@ -1159,7 +1182,6 @@ module scoreboard
   logic [63:0] wake_arrival;
   logic [63:0] arrival_waiters;
   logic [63:0] arrival_pending;
-  logic [63:0] arrival_overlap;
   logic [63:0] wake_retire;
   logic [63:0] wake_replay;
   logic [63:0] wake_gone;
@@ -1187,15 +1209,17 @@ module scoreboard
       fill_vector[i]     = fill_done_valid && live[i] && (entry_set[i] == fill_done_set);
       wake_retire[i]     = retire_valid && parked[i] && (entry_wait[i] == retire_token);
       arrival_waiters[i] = parked[i] && (entry_wait[i] == match_index);
-      arrival_overlap[i] = ((entry_coverage[i] & s1_coverage) != 16'd0);
     end
   end
 
   // An arrival wakes a quad that waits on its token, or one whose wait entry is not yet written
   // and that is blocked by its token, unless the arriving quad shares a sample with it and so
-  // still blocks it until its retirement.
+  // still blocks it until its retirement. The waiting quads are at the arriving quad's position
+  // and have arrived, so their stage-1 conflict bits are that overlap. A quad is parked or
+  // re-decided with one matched token, so the outcome register's vector is the one-hot of
+  // wait_entry.
   assign arrival_pending = ((wait_request && ((wait_blockers & s1_match) != 64'd0))
-                            ? decode_index(wait_entry) : 64'd0)
+                            ? update_vector : 64'd0)
                            | ((wait_write && ((wait_write_choice & s1_match) != 64'd0))
                               ? decode_index(wait_write_entry) : 64'd0);
 
@@ -1207,7 +1231,7 @@ module scoreboard
   assign decide_vector = holding;
   assign pick_vector   = pick_load ? pick_choice : 64'd0;
   assign abort_vector  = (update_abort ? update_vector : 64'd0) | (read_abort ? decode_index(pick_index) : 64'd0);
-  assign wake_arrival  = new_decided ? ((arrival_waiters | arrival_pending) & ~arrival_overlap) : 64'd0;
+  assign wake_arrival  = new_decided ? ((arrival_waiters | arrival_pending) & ~s1_conflict) : 64'd0;
   assign wake_replay   = (lookup_state == LINE_RESIDENT) ? replay_vector : 64'd0;
   assign wake_gone     = wait_gone ? decode_index(wait_write_entry) : 64'd0;
   assign wake_pair     = (pair_keep || pair_move) ? ((s1_same & parked) | pair_vector) : 64'd0;
@@ -1448,6 +1472,10 @@ module scoreboard
         else $error("scoreboard: stage-2 hold flag out of step with the stage state");
       assert (reserved_count <= 6'(SLOTS))
         else $error("scoreboard: more than %0d hold-slot reservations", SLOTS);
+      assert (!((pick_select != 64'd0) && (replay_select != 64'd0)))
+        else $error("scoreboard: parked quad and replay picked on one edge");
+      assert (!still_blocked || $onehot(s1_match))
+        else $error("scoreboard: blocked quad without exactly one matched token");
       assert (!count_over(parked & ~reserved)[0])
         else $error("scoreboard: two parked quads without a reservation use the spare hold slot");
     end
