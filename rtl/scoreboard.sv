@@ -212,7 +212,6 @@ module scoreboard
 
   logic [63:0] update_vector;
   logic [63:0] candidates;
-  logic        candidates_seen;
   logic        pick_allowed;
   logic        pick_load;
   logic [63:0] pick_choice;
@@ -271,14 +270,12 @@ module scoreboard
       pick_select     <= 64'd0;
       replay_reading  <= 1'b0;
       replay_select   <= 64'd0;
-      candidates_seen <= 1'b0;
     end
     else begin
       pick_valid      <= pick_load;
       pick_select     <= pick_allowed ? pick_choice : 64'd0;
       replay_reading  <= replay_pick;
       replay_select   <= (!replay_busy && !pick_load) ? replay_choice : 64'd0;
-      candidates_seen <= (candidates != 64'd0);
     end
   end
 
@@ -361,6 +358,7 @@ module scoreboard
   logic         s1_load_read;
   logic         read_abort;
   logic         new_blocked;
+  logic         pick_refused;
   logic         tokens_in_flight;
   logic         spare_in_use;
 
@@ -440,14 +438,28 @@ module scoreboard
     end
   end
 
-  // Parked quads are decided ahead of new quads, so that a stream of arrivals cannot hold
-  // them back. A quad behind an ambiguous quad waits until that one is parked, so that it
-  // sees the pair.
-  assign new_blocked  = pick_valid || read_valid || candidates_seen || (s1_valid && s1_ambiguous)
+  // New quads are decided as they arrive, and wait at the head only while a pick is read, or
+  // once a waiting pick has been refused for new-quad work. A quad behind an ambiguous quad
+  // waits until that one is parked, so that it sees the pair.
+  assign new_blocked  = pick_valid || read_valid || pick_refused || (s1_valid && s1_ambiguous)
                         || spare_in_use;
   assign s1_load_read = read_valid && s1_free;
   assign s1_load_new  = quad_head_valid && !new_blocked && s1_free;
   assign read_abort   = read_valid && !s1_load_read;
+
+  // Hold new quads from a refused pick to the next pick. A pick is refused by new-quad work
+  // while stage 2 resolves an alias or waits for a token, and a read is aborted while stage 2
+  // still holds a new quad, and a stream of arrivals could otherwise repeat either for ever.
+  // A re-decision in flight does not hold them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_refused <= 1'b0;
+    end
+    else begin
+      pick_refused <= (pick_refused && !pick_load) || read_abort
+                      || ((candidates != 64'd0) && (s1_resolving || s1_retrying));
+    end
+  end
 
   assign quad_head_pop = s1_load_new;
 
@@ -1452,6 +1464,22 @@ module scoreboard
 `ifndef SYNTHESIS
   // Checks
 
+  // Count the cycles that a parked quad due for a re-decision waits with no pick. The bound
+  // covers one re-decision in flight and one new quad in stage 2, each behind a busy release
+  // register.
+  localparam int PICK_WAIT_LIMIT = 64;
+
+  int pick_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || pick_load || (candidates == 64'd0)) begin
+      pick_wait <= 0;
+    end
+    else begin
+      pick_wait <= pick_wait + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(enter && (occupancy == 7'(ENTRIES))))
@@ -1478,6 +1506,9 @@ module scoreboard
         else $error("scoreboard: blocked quad without exactly one matched token");
       assert (!count_over(parked & ~reserved)[0])
         else $error("scoreboard: two parked quads without a reservation use the spare hold slot");
+      assert (pick_wait < PICK_WAIT_LIMIT)
+        else $error("scoreboard: a parked quad due for a re-decision waited %0d cycles for a pick",
+                    pick_wait);
     end
   end
 `endif
