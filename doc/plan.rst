@@ -153,6 +153,12 @@ no covered sample with it. Otherwise the quad is parked. It always has a hold sl
 credit rule below reserves one for every token that might need it. A quad with no covered sample
 retires its token in the decision, with no slot and no write.
 
+A quad whose token is in the table, at a position where nothing is parked, is decided as it
+arrives. Apart from alias pairs, new quads are held at the head only while a re-decision is
+picked and read, and from a pick that new-quad work refused until the next pick. Parked quads
+are therefore re-decided while new quads keep arriving, and new quads are decided in the edges
+between re-decisions.
+
 A parked quad waits on its nearest older blocker, and is decided again when that blocker
 retires or its quad arrives, or when its line becomes resident. The quads of a chain at one
 sample therefore wake one at a time, each behind the quad ahead of it. One re-decision runs at a
@@ -221,11 +227,22 @@ Stage 1
    registers. No operand select then lies in front of the compares, whose inputs come straight
    from flops. The read registers' bank has no sequence compare, since a parked quad's match is
    its own entry. The head is popped on the edge on which stage 1 takes it, whether or not a
-   token matches. New quads are held at the head while a pick is in the pick or read stage,
-   while a candidate existed on the previous edge, so that parked quads are decided first,
-   while an ambiguous quad waits to park, and while the spare hold slot is in use (see Alias
-   pairs and missing tokens). Stage 1 loads only on an edge on which stage 2 completes its
-   quad.
+   token matches. Stage 1 loads only on an edge on which stage 2 completes its quad. New quads
+   are held at the head in these cases:
+
+   * while a pick is in the pick or read stage, so that stage 1 is free for the re-decision
+   * while an ambiguous quad waits to park, and while the spare hold slot is in use (see Alias
+     pairs and missing tokens)
+   * from a refused pick to the next pick (``pick_refused``)
+
+   A pick is refused when a candidate waits while stage 2 resolves an alias or waits for a
+   token, and when a re-decision is aborted because stage 1 still holds a new quad on its read
+   edge. A stream of new quads could repeat either case without end, so the hold lets stage 2
+   drain and the next pick through. A re-decision in flight, or a release from the hold buffer
+   that waits for ``rel_ready``, does not hold new quads, because each ends on its own. While
+   re-decisions follow each other, new quads can load stage 1 on three of every five edges. An
+   RTL assertion checks that a candidate never waits 64 cycles without a pick, and the rotating
+   search then reaches every candidate in turn.
 
 Stage 2
    Stage 2 forms from the stage-1 registers and the current table: whether a token matched,
@@ -300,11 +317,11 @@ stage 2, so it is right after an alias resolution too.
 
 A re-decision whose quad can be released while the release register is full is aborted, and
 its recheck bit is set again on the update edge. A re-decision that finds stage 1 occupied when
-it leaves the read stage is aborted the same way. A parked quad waits on its nearest older
-blocker, the youngest of the older entries that block it, which is chosen one edge after the
-decision and written to the entry one edge later. If that blocker has retired by the write edge,
-the quad is woken on it, and if the quad of any of its blockers arrives before the write, the
-quad is woken then. A retirement or an arrival wakes only the quads that wait on its token.
+it leaves the read stage is aborted the same way, and new quads are held until the next pick. A
+parked quad waits on its nearest older blocker, the youngest of the older entries that block it,
+which is chosen one edge after the decision and written to the entry one edge later. If that
+blocker has retired by the write edge, the quad is woken on it, and if the quad of any of its
+blockers arrives before the write, the quad is woken then. A retirement or an arrival wakes only the quads that wait on its token.
 
 Alias pairs and missing tokens
    A quad can match several tokens only while a token marked as an alias is live, so stage 1
@@ -403,6 +420,15 @@ release-to-write limit the bound would be 16 cycles. The recursion of each sampl
 of the others, so the slice still reaches one quad per cycle when no sample is covered twice
 within 14 consecutive releases. The same formula bounds the token loop (see Token and hold-slot
 accounting).
+
+The re-decisions of all samples share one path. One runs at a time, and the next pick
+loads five edges after a pick whose quad is released (the release register holds the quad for
+one edge) and four after one whose quad stays parked. The parked quads of the whole slice are
+therefore released at most once every five cycles, shared among all parked chains. With *m*
+chains at different samples, each releases one quad every max(14, 5 *m*) cycles at best: one or
+two chains keep the 14-cycle bound, three get one quad every 15 cycles, four every 20 and eight
+every 40. Quads at positions where nothing is parked are decided in the edges between the
+re-decisions.
 
 A younger quad that reaches stage 1 only after the older quad has retired is not held in this
 loop, because it is decided on arrival. Stage 2 reads ``live`` in the cycle after the
