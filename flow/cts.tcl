@@ -296,6 +296,28 @@ for {set index $repeaters} {$index >= 1} {incr index -1} {
 }
 puts [format "cts: trunk of %.1f um from the port buffer to %d roots at (%.1f, %.1f), %d repeaters" \
   $trunk_length $root_count $root_x $root_y $repeaters]
+
+# Make every buffer between the port and the tree's roots a BUFx16f SLVT. The tree builder's repair
+# leaves an LVT BUFx10 ahead of the two roots, 60 um from them.
+set trunk_swaps 0
+for {set net [[$port_buffer findITerm Y] getNet]} {$net ne "NULL"} {} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    break
+  }
+  set buffer [lindex $loads 0]
+  if {[[$buffer getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+    $buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+    incr trunk_swaps
+  }
+  set net [[$buffer findITerm Y] getNet]
+}
+puts "cts: $trunk_swaps trunk buffers made BUFx16f SLVT"
 detailed_placement
 
 # Rising clock arrival at a pin, in ps
@@ -401,6 +423,68 @@ while {$changed} {
 }
 puts [format "cts: free flops at %.1f ps on average, %d of %d gates moved up a level, %d buffers left without loads removed" \
   $free_mean [llength $gate_moves] [dict size $gated_loads] $removed_buffers]
+
+# Split each tree buffer whose loads see over 60 ps of clock slew at SS into two copies, each at the
+# middle of the loads on its side. The level-4 buffer of 15 leaves and 5 gates on the scoreboard's
+# east side read 92 ps of slew on the estimate and 180 ps once routed, and its flops came 37 ps
+# after every other flop.
+estimate_parasitics -placement
+report_worst_slack -max
+set split_slew 60.0
+set splits {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set worst_slew 0.0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {[llength $loads] >= 4 && $worst_slew > $split_slew} {
+    lappend splits [list $inst $loads $worst_slew]
+  }
+}
+foreach split $splits {
+  lassign $split inst loads worst_slew
+  set places {}
+  foreach iterm $loads {
+    lappend places [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+  set half [expr {[llength $places] / 2}]
+  set name [$inst getName]
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach place [lrange $places $half end] {
+    [lindex $place 0] disconnect
+    [lindex $place 0] connect $copy_net
+  }
+  foreach buffer [list $inst $copy] side [list [lrange $places 0 $half-1] [lrange $places $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 1}]] / [llength $side]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 2}]] / [llength $side]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "cts: %s split, %d loads at up to %.1f ps of slew" $name [llength $loads] $worst_slew]
+}
+puts "cts: [llength $splits] tree buffers split"
+detailed_placement
 
 # Delay each gate whose flops come over 12 ps before the free flops' mean with SLVT buffers beside
 # its clock pin, one for about every 16 ps, and correct the count once by the measured delay. On the

@@ -160,6 +160,7 @@ proc sram_predict {tap_time length hops} {
 # arrival measured in the last.
 set sram_advance 55.0
 set sram_window 30.0
+set sram_margin 5.0
 set repeater_reach 40.0
 set sram_targets [dict create]
 set sram_places [dict create]
@@ -194,10 +195,35 @@ dict for {group iterms} $sram_groups {
     $launch_time [dict get $sram_targets $group]]
 }
 
+# Give the branches a trunk buffer of their own beside the driver of the tree's roots, and keep them
+# off the nets from the port to the roots. Hung on the roots' net, 14 branches took every flop
+# about 29 ps later.
+set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
+set root_driver [[$root_net getFirstOutput] getInst]
+set trunk_nets {}
+for {set net $root_net} {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {} {
+  lappend trunk_nets $net
+  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+}
+set sram_trunk [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clock_sram_trunk]
+[$sram_trunk findITerm A] connect [[$root_driver findITerm A] getNet]
+set sram_trunk_net [odb::dbNet_create $block clock_sram_trunk_net]
+$sram_trunk_net setSigType CLOCK
+[$sram_trunk findITerm Y] connect $sram_trunk_net
+$sram_trunk setLocation {*}[$root_driver getLocation]
+$sram_trunk setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+puts "cts: SRAM trunk beside [$root_driver getName], [llength $trunk_nets] nets from the port to the roots left out"
+
 set rebuild [dict keys $sram_groups]
-for {set round 1} {$round <= 6 && [llength $rebuild]} {incr round} {
+for {set round 1} {$round <= 8 && [llength $rebuild]} {incr round} {
   set taps {}
-  foreach net [free_clock_nets] {
+  foreach net [concat [free_clock_nets] [list $sram_trunk_net]] {
+    if {$net in $trunk_nets} {
+      continue
+    }
     set driver [[$net getFirstOutput] getInst]
     lappend taps [list $net [clock_arrival [$driver getName] Y] {*}[$driver getLocation]]
   }
@@ -212,7 +238,7 @@ for {set round 1} {$round <= 6 && [llength $rebuild]} {incr round} {
       set length [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
       foreach hops [sram_hop_options $length $repeater_reach] {
         set time [expr {[sram_predict $tap_time $length $hops] + $offset}]
-        set error [expr {abs($time - ($target - 15.0)) + max(0.0, $time - ($target - 4.0)) * 2.0
+        set error [expr {abs($time - ($target - 15.0)) + max(0.0, $time - ($target - $sram_margin - 4.0)) * 2.0
                          + max(0.0, $length - 2 * $repeater_reach) * 0.2}]
         if {$error < $best_error} {
           set best $net
@@ -239,10 +265,10 @@ for {set round 1} {$round <= 6 && [llength $rebuild]} {incr round} {
     set time [sram_arrival $iterms]
     set target [dict get $sram_targets $group]
     puts [format "cts: round %d, group %s clocked at %.1f ps, target %.1f ps" $round $group $time $target]
-    if {$time > $target || $time < $target - $sram_window} {
+    if {$time > $target - $sram_margin || $time < $target - $sram_window} {
       dict set sram_offsets $group [expr {$time - [dict get $sram_predictions $group]}]
       lappend rebuild $group
     }
   }
 }
-puts "cts: [llength $rebuild] SRAM groups left later than their targets or over $sram_window ps before them"
+puts "cts: [llength $rebuild] SRAM groups left within $sram_margin ps of their targets or over $sram_window ps before them"
