@@ -15,6 +15,9 @@ LANES   ?= 2
 THREADS ?= 4
 BUILD   ?= build/flow
 
+# Scripts that every flow stage sources
+FLOW_LOAD := flow/load.tcl flow/wire_rc.tcl
+
 # Design sources, from design.json once it exists
 ifneq ($(wildcard design.json),)
 json = $(shell python3 -c 'import json, sys; v = json.load(open("design.json")).get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)')
@@ -110,24 +113,24 @@ $(UNITS_BUILD)/reports/synth_units.txt: $(UNITS_BUILD)/1_synth.v $(BUILD)/1_synt
 	python3 scripts/unit_table.py $(UNITS_BUILD)/1_synth.v $(BUILD)/1_synth.v $(SYNTH_TOP) | tee $@
 
 # Floorplan: scan flops, outline, macros, pins, taps
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.tcl flow/load.tcl
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(FLOORPLAN_SETTINGS) flow/floorplan.tcl $(FLOW_LOAD)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 # Power grid
-$(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/grid.tcl flow/load.tcl
+$(BUILD)/2_2_grid.odb: $(BUILD)/2_1_floorplan.odb flow/grid.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/2_2_grid.log
 
 # Global placement
-$(BUILD)/3_1_global.odb: $(BUILD)/2_2_grid.odb $(PLACE_SETTINGS) flow/global.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_2_grid.odb $(PLACE_SETTINGS) flow/global.tcl flow/collars.tcl flow/port_registers.tcl $(FLOW_LOAD) $(SDC_FLOW)
 	$(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
 # Scan chains, stitched in placement order
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb flow/scan.tcl flow/load.tcl
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb flow/scan.tcl flow/hilbert.tcl flow/clusters.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/3_2_scan.log
 
 # Repair and detailed placement
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/mirror.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/mirror.tcl flow/collars.tcl $(FLOW_LOAD) $(SDC_FLOW)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # Timing of each mode at a placed stage
@@ -149,28 +152,28 @@ HOLD_CORNERS := ss ff
 ECO_CORNERS := ss tt ff
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export RCX_RULES
-$(BUILD)/4_0_tree.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/4_0_tree.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clusters.tcl flow/sram_clock.tcl flow/hilbert.tcl flow/restitch.tcl $(FLOW_LOAD) $(SDC_FLOW)
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_0_tree.log
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/4_0_tree.odb flow/cts_repair.tcl flow/load.tcl $(SDC_FLOW)
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_0_tree.odb flow/cts_repair.tcl $(FLOW_LOAD) $(SDC_FLOW)
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 # Hold repair of the shift mode
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl flow/load.tcl $(SDC_SHIFT)
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_shift.tcl $(FLOW_LOAD) $(SDC_SHIFT)
 	CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/4_2_cts_shift.log
 
 # Global routing and repair on its parasitics
 GRT_SETUP_MOVES ?= 150
 GRT_SETTINGS := $(call settings,grt,GRT_SETUP_MOVES=$(GRT_SETUP_MOVES))
-$(BUILD)/5_0_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/grt_layers.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+$(BUILD)/5_0_grt.odb: $(BUILD)/4_cts.odb $(GRT_SETTINGS) flow/global_route.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_FLOW) $(SDC_SHIFT_PORTS)
 	CORNERS="$(ECO_CORNERS)" GRT_SETUP_MOVES=$(GRT_SETUP_MOVES) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_0_grt.log
 
 # Global routing of the repaired design, in a session of its own
-$(BUILD)/5_1_grt.odb: $(BUILD)/5_0_grt.odb flow/global_route_final.tcl flow/grt_layers.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_0_grt.odb flow/global_route_final.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_FLOW) $(SDC_SHIFT_PORTS)
 	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/global_route_final.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # Fill and detailed routing
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl flow/load.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl $(FLOW_LOAD)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # ECO on the routed database. ECO=0, the default, swaps threshold flavours on the extracted routing
@@ -180,21 +183,21 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl fl
 # only, so setup stays open there (runs/release_1_3.rst).
 ECO ?= 0
 ifeq ($(ECO),0)
-$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_2_route.odb flow/eco_vt.tcl flow/load.tcl $(SDC_FUNC) $(SDC_FLOW)
+$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_2_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
 	CORNERS="ss ff" $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_3_vt.log
-$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_3_vt_swaps.txt flow/eco_vt_apply.tcl flow/load.tcl
+$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_3_vt_swaps.txt flow/eco_vt_apply.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/eco_vt_apply.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 else
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/load.tcl $(SDC_FLOW) $(SDC_SHIFT_PORTS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_FLOW) $(SDC_SHIFT_PORTS)
 	CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # Detailed routing after the ECO, in a session without the timer
-$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_route.tcl flow/load.tcl
+$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_route.tcl $(FLOW_LOAD)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 endif
 
 # Final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl flow/load.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so
