@@ -7,12 +7,12 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-Every figure on this page comes from the current build, which ran the stages of commit 2063f88
-from the clock tree on, over the placement of the mended build (``runs/mended_build.rst``). Its
-views were committed as 4406b48, and the sign-off run of 5a7a47b over it ended in SIGNOFF PASS
-(28 checks; record ``runs/port_skew_mend.rst``). The views are that build's. The slice's clock
-tree misses the specification's insertion delay and skew (below), and those figures are the ones
-to plan the chip's clock around.
+The views, and every measured figure on this page, come from the current build. It ran the
+stages of commit 2063f88 from the clock tree on, over a placement of the same RTL kept from an
+earlier build. Its views are committed as 4406b48, and its sign-off run is that of commit
+5a7a47b. The slice is not signed off (see What the sign-off run covered). The Clock section
+describes the tree as the flow of this commit builds it, and the README gives the measured clock
+figures.
 
 Views
 -----
@@ -71,8 +71,8 @@ read-back failing on a truncated abstract, timing model and GDS.
      - 0.4 MB each
 
 The first four are committed in ``handoff/views``, as the current build made them. The others
-stay in ``build/handoff`` and are never committed. In the current build the small views took
-about 6 min before the sign-off run, at ten threads.
+stay in ``build/handoff`` and are never committed. The small views take about 6 min at ten
+threads.
 
 The sign-off run extracts the layout once, with OpenROAD's extractor and the kit's one set of RC
 rules, and times SS, TT and FF on that one SPEF, so the three SPEF files are the same. The timing
@@ -127,30 +127,21 @@ and ``rst_n`` beside it at y = 39.756 um. Drive ``clk`` from the chip's spine ta
 southwest corner. The slice's own tree carries the clock from the pin to every flop and SRAM
 clock pin.
 
-The project's clock report measured insertion delay and skew over every sink, flops and SRAM
-clock pins together, on the current build's routed database with extracted parasitics
-(``make clock-report`` on ``6_final.odb``):
+The tree starts with a port buffer 4 um from the pin and a trunk of repeaters to two roots near
+the middle of the die, one for the registers and one for the clock gates. Each SRAM macro hangs on
+a branch of its own, from the free-running tree below the roots or from an SRAM trunk buffer
+beside the roots' driver. The branch clocks the macro 60 to 85 ps at SS ahead of the flops that launch
+into its inputs, for the macros' input hold, so the SRAM clock pins are the early end of the skew.
+The color blend slice specification describes the tree in its Clock tree section.
 
-======  =========  ========  ==============  ===================  ====================  ===================
-Corner  Insertion  Skew      Skew of flops   Mean register        SRAM clock pins       Model's clock
-                             alone           arrival                                    tree path
-======  =========  ========  ==============  ===================  ====================  ===================
-SS      435.6 ps   192.8 ps  88.8 ps         372.5 ps             242.8 to 279.0 ps     198.2 to 392.2 ps
-TT      351.1 ps   166.7 ps  82.7 ps         290.8 ps             184.4 to 213.0 ps     154.3 to 320.2 ps
-FF      309.3 ps   154.8 ps  80.9 ps         249.2 ps             154.5 to 179.3 ps     131.6 to 284.8 ps
-======  =========  ========  ==============  ===================  ====================  ===================
-
-The limits are 350 ps and 80 ps: the slice misses insertion at SS and TT and skew at every
-corner. The
-tree clocks each SRAM macro ahead of its launch flops, for the macros' input hold, so the SRAM
-clock pins are the early end of the skew. The sign-off run's reference for the port budgets is
-its own mean clock arrival over the port registers, 344.2 ps at SS, 269.2 ps at TT and 231.0 ps
-at FF, which is lower than the clock report's mean register arrival; the difference has not
-been traced. The last column is the
-spread of register clock arrivals, rising edge, that each timing model states for ``clk``. The
-models leave out the driving cell that the constraints put on the ``clk`` pin, which the clock
-report and the sign-off run count, and they take register clock pins only, so their figures are
-lower than the clock report's.
+``make clock-report`` measures insertion delay and skew over every sink, flops and SRAM clock pins
+together, on the routed database with extracted parasitics. The README gives the figures of the
+current build against the specification's 350 ps and 80 ps, and those are the figures to plan the
+chip's clock around. The sign-off run's reference for the port budgets is its own mean clock
+arrival over the port registers. Each timing model states in its header the spread of register
+clock arrivals, rising edge, for ``clk``. The models leave out the driving cell that the
+constraints put on the ``clk`` pin, which the clock report and the sign-off run count, and they
+take register clock pins only, so their figures are lower than the clock report's.
 
 ``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
 average 117.4 ps after the pin at SS, 88.8 ps at TT and 74.5 ps at FF (sign-off run).
@@ -161,9 +152,9 @@ Port budgets
 The budgets are the external input and output delays that the sign-off run held the slice to.
 They count from the mean clock arrival at the slice's registers, not from the ``clk`` pin, so
 they assume that the chip clocks the registers on the other side of each link at that same time.
-Balance the chip's tree to the slice's insertion delay above, and the budgets apply as given. The
-port registers of ``clk`` lie within 17.5 ps of that mean at SS, 14.9 ps at TT and 13.4 ps at FF,
-against the 50 ps that the sign-off run allows.
+Balance the chip's tree to the slice's insertion delay, and the budgets apply as given. The
+sign-off run holds the port registers of ``clk`` within 50 ps of that mean, and the README gives
+the measured figure.
 
 =======  ==============================================  ========  ==================  =========
 Edge     Ports                                           Clock     Input and output    Minimum
@@ -197,23 +188,17 @@ output arc counts from the clock pin and contains the slice's own insertion dela
 model's header states. The header also lists the port budgets above. ``write_timing_model``
 lists VDD and VSS as input pins with no arc, so a netlist for timing can leave them open.
 
-The sessions that write the models read the sign-off extraction before the constraints, because
-the port budgets count from the register at the mean clock arrival as the constraints are read.
-Read the other way round, the constraints picked a register 20.5 ps early, and the sessions of
-release 1.2 read an output (``l2_req_addr[20]``) at -7.6 ps against the sign-off run's +12.9 ps.
-On release 1.2's database, with the extraction read first, the sessions read the sign-off run's
-worst hold of the functional mode to the tenth of a ps at every corner (+36.4 ps at SS, +17.7 ps
-at TT, +0.2 ps at FF), and its worst setup at SS (+6.0 ps). At TT and FF they read +121.1 and
-+175.1 ps against +119.1 and +173.7 ps, because they leave the driving cell off the clock ports,
-which moves the register at the mean arrival; with the driving cell kept, the FF session read
-+173.7 ps. The three models that the corrected sessions wrote equal those of release 1.2 byte for
-byte, since the arcs do not depend on the port budgets.
-On the current build the sessions read setup +7.8 ps and hold +40.0 ps at SS, setup +114.7 and
-hold +20.6 ps at TT, and setup +165.8 and hold +6.2 ps at FF, against the sign-off run's +7.8,
-+40.0, +112.7, +18.5, +164.4 and +5.80 ps.
-The register files have a typical view only, with their delays and their setup and hold checks
-derated by 10%, so every arc through them is an estimate, and the sign-off run does not compare the models with the layout. For the BIST and scan
-shift modes, time the netlist with the SPEF and the SDC of that mode.
+The sessions that write the models read the sign-off extraction before the constraints, because the
+port budgets count from the register at the mean clock arrival as the constraints are read, and
+without wire parasitics that register is chosen on pin loads alone. The order moves only the
+budgets' reference, not the arcs. On the current build the sessions read setup +7.8 ps and hold
++40.0 ps at SS, setup +114.7 and hold +20.6 ps at TT, and setup +165.8 and hold +6.2 ps at FF,
+against the sign-off run's +7.8, +40.0, +112.7, +18.5, +164.4 and +5.80 ps. The sessions leave the
+driving cell off the clock ports, which moves the register at the mean arrival, so their figures
+at TT and FF differ from the sign-off run's. The register files have a typical view only, with
+their delays and their setup and hold checks derated by 10%, so every arc through them is an
+estimate. For the BIST and scan shift modes, time the netlist with the SPEF and the SDC of that
+mode.
 
 Resets
 ------
@@ -251,9 +236,9 @@ netlist's equivalence with the synthesised netlist and with the RTL (with ``scan
 gate-level bench, crossings, the power grid, placement, the constraints and the hand-off views'
 comparison. Hold at FF closes with 5.80 ps to spare on a quad input register, and setup at SS
 with 7.8 ps on a scoreboard path. The project's own checks add two misses, the clock report
-above (insertion at SS and TT, skew at every corner) and the starting utilization (55.40%
-against 54% within one point). The sign-off run does not cover the following, and you must
-allow for them:
+(see the README) and the starting utilization (55.40% against 54% within one point). The slice
+is not signed off, because the current build is not one ``make signoff`` from a clean checkout
+and an empty build. The sign-off run does not cover the following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS
   took them as their LEF pins, and you must merge their layout at the chip.
@@ -262,10 +247,9 @@ allow for them:
   to the cells' pins and extracted no device.
 * The timing models are not compared with the layout. No capture mode of scan is timed, and no
   test pattern set comes with the slice.
-* The ``rebuilt`` check compares the four committed views with those just built; the current
-  build's own views are the committed ones. At 10 threads the flow repeated exactly on release
-  1.4, but no second build of the mended design has been run, and this build ran from the tree
-  on a kept folder rather than from an empty one.
+* The ``rebuilt`` check compares the four committed views with those just built. The current
+  build's own views are the committed ones, and no second build of its design has been run, so
+  the check has not compared the views of two builds.
 
 Scan test
 ---------
@@ -293,8 +277,8 @@ inverted at every flop it leaves. In a chain of *L* flops, a value that you appl
 position *k* reaches ``scan_out`` after *L* - *k* further shifts, inverted *L* - *k* + 1 times.
 A chain of odd length therefore delivers at ``scan_out`` the complement of what entered
 ``scan_in``. Every flop stores the value of its RTL register, so the map's instance names
-give the register bits directly. The project's shift simulation flushed all 16 chains of the current
-build's netlist, 2,074 bits, with no mismatch and no unknown value.
+give the register bits directly. The project's shift simulation flushes all 16 chains of the
+current build's netlist, 2,074 bits, with no mismatch and no unknown value.
 
 Register ring
 -------------

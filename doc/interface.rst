@@ -317,7 +317,7 @@ and, for a read answered 2, the two data flits carry the register value. Answers
   core reset.
 
 The table gives the ring edges for a packet whose header is sampled on ``ring_clk`` edge *H*, at
-the nominal clocks. The figures were measured on the ring units' own bench at five phases of
+the nominal clocks. The figures come from the ring units' own bench at five phases of
 ``ring_clk``, except where marked derived.
 
 =======================================================  ======================================

@@ -721,7 +721,7 @@ Resets
 
 No register has an asynchronous reset, because the kit's scan flops have none. Each reset is
 synchronized in its own domain by ``sync_reset`` (two flops, on assertion and on release) and
-then acts synchronously. The core reset passes one more flop, so that the link handshakes are
+then acts synchronously. The core reset passes a third flop, so that the link handshakes are
 cleared one edge ahead of the logic behind them.
 
 Core reset (``rst_n``)
@@ -812,12 +812,13 @@ shift ``test_mode`` holds both resets inactive.
 Planned size
 ------------
 
-The slice was first estimated at about 50,000 standard cells. Synthesis of the frozen RTL (commit
-489fb31) at two lanes gives 82,905 cells and 10,990 um2 of cells at SS, and this is the planned
-size. The table gives each unit from a synthesis that keeps the hierarchy (``make synth-units``).
-A unit mapped alone gains buffers and inverters on its ports that flat synthesis folds into the
-neighbouring logic, so they are left out and the units add up to the flat netlist. A bank includes
-its two SRAM wrappers with their collars, and the hold buffer and the tag unit include theirs.
+The requirements estimate the slice at about 50,000 standard cells. Synthesis of the frozen RTL
+(commit 489fb31) at two lanes gives 82,905 cells and 10,990 um2 of cells at SS, and this is the
+planned size. The table gives each unit from a synthesis that keeps the hierarchy
+(``make synth-units``). A unit mapped alone gains buffers and inverters on its ports that flat
+synthesis folds into the neighbouring logic, so they are left out and the units add up to the
+flat netlist. A bank includes its two SRAM wrappers with their collars, and the hold buffer and
+the tag unit include theirs.
 
 ==================  =========  ========  ========  ===========
 Unit                Instances  Cells     Flops     Area (um2)
@@ -857,8 +858,8 @@ The scoreboard's 64-entry token table is the largest item. Its per-entry compare
 updates take about 14,200 cells, its 64-way read port with the rotating picks about 7,900, and
 its fields 4,224 flops. The rest of the slice comes to 45,456 cells. The delay-driven logic map,
 which the 1.0 GHz clock needs, adds 18,176 cells to the 64,729 of an area-driven map. Unit by
-unit, it adds 10,514 cells to the scoreboard and 4,604 to the two lanes. The record of the unit
-synthesis (``runs/synthesis_units.rst``) gives the causes in full.
+unit, it adds 10,514 cells to the scoreboard and 4,604 to the two lanes. The run record Cells by
+unit and the planned size gives the causes in full.
 
 The lane count is set by the requirement to come nearest 50,000 cells with 2 to 6 lanes. A lane
 adds 7,700 to 8,600 cells, about 7,000 in the lane itself and the rest in the crossbar and the
@@ -911,12 +912,12 @@ leaves a band of 140.40 - 2 x 33.6 = 73.2 um between the rows for the lanes, the
 The east strip, 224.640 - 122.88 = 101.76 um wide, holds the quad and order inputs, the tag unit,
 the scoreboard, the hold macros and the tag macro. The four hold macros form two facing pairs
 across 14 um channels, one pair above the other around the middle of the strip, and the tag macro
-sits 24 um below them, so that the clock tree's net to the strip's east half passes between them
-(at 14 um, global routing took it round the tag macro; seventh pass record). The ring station and the BIST engine sit at the south-east of the band,
-beside their pins. The die is 2.16 um larger than the core at the north and south edges, to keep
-the core's straps clear of the pins, and 3.456 um at the east and west edges, so that the die
-keeps the 1.6:1 aspect. The floorplan check script holds the placed design to the channel
-widths, the orientations, the flush edges and the pin sides.
+sits 24 um below them, so that global routing takes the clock tree's net to the strip's east half
+between them and not round the tag macro. The ring station and the BIST engine sit at the
+south-east of the band, beside their pins. The die is 2.16 um larger than the core at the north and
+south edges, to keep the core's straps clear of the pins, and 3.456 um at the east and west edges,
+so that the die keeps the 1.6:1 aspect. The floorplan check script holds the placed design to the
+channel widths, the orientations, the flush edges and the pin sides.
 
 =====================  =================================================  ======  ======
 Edge                   Ports and span                                     Pins    Layer
@@ -936,24 +937,24 @@ straps stand at 5.4 um: at 21.6 um a small macro's M7 straps could miss every M8
 core's M7 straps met M8 only every 21.6 um. The macros draw 16 x 3 + 5 x 1 = 53 mW for the IR
 analysis, and static IR drop must stay within 2% (14 mV) on VDD and on VSS.
 
-The grid was chosen on the second pass's routed design, with the sign-off IR analysis's own
-sources and cell powers and only the grid rebuilt (third pass record):
+The M7 and M8 pitches are chosen on one routed design of the slice, with the sign-off IR
+analysis's own sources and cell powers and only the grid rebuilt:
 
 =========================  =========================  ==========================
 M7 core / M8 pitch         worst cell drop            worst macro drop
 =========================  =========================  ==========================
-21.6 / 21.6 um (before)    24.0 mV VDD, 23.1 mV VSS   54.6 mV VSS, tag macro
+21.6 / 21.6 um             24.0 mV VDD, 23.1 mV VSS   54.6 mV VSS, tag macro
 10.8 / 10.8 um             10.8 mV, 10.8 mV           15.9 mV VSS, hold macro
 5.4 / 5.4 um               8.1 mV, 7.9 mV             10.3 mV VSS, hold macro
 21.6 / 5.4 um (chosen)     9.0 mV, 8.7 mV             10.7 mV VSS, hold macro
 =========================  =========================  ==========================
 
-The third pass, routed with that grid, read 2.21% on VSS and 1.83% on VDD in its sign-off run,
-both at the west side of the bank 6 channel. With M5 straps at 5.4 um the macro halo removes the
-strap nearest one side of most bank channels, and the channel's cells then draw their current
-along the rails for up to 5.2 um. With the M5 straps at 2.7 um, the same analysis on that pass's
-routing read 1.51% on VDD and 1.48% on VSS, with the worst point at a hold macro (fourth pass
-record). This leaves the 0.2 points of margin that the slice keeps on each net.
+The M5 straps stand at 2.7 um because the macro halo removes the strap nearest one side of most
+bank channels. With straps at 5.4 um the channel's cells draw their current along the rails for
+up to 5.2 um, and a routed design with the chosen M7 and M8 pitches reads 2.21% on VSS and 1.83%
+on VDD at the west side of the bank 6 channel. With straps at 2.7 um the same routing reads 1.51%
+on VDD and 1.48% on VSS, with the worst point at a hold macro. This leaves the 0.2 points of
+margin that the slice keeps on each net.
 
 Every port register stands within 20 um of its pin, in the nearer bank channel where the macros
 lie under the pin, and every collar cell with its flop stands beside its SRAM pin. The nets
@@ -963,20 +964,24 @@ them, and loads that do not belong to the pin's path hang behind a buffer of the
 Clock tree
 ----------
 
-``clk`` enters on the west edge just above the south row of banks. A trunk with double width and
-spacing on M6 and M7 runs from the pin to the middle of the die (about 130 um). An H-tree of large
-buffers drives about 16 taps, and the taps near the macro rows sit in the bank channels. The tree
-builder works below the taps. Clock buffers and clock gates are SLVT. The first plan had LVT,
-because with RVT the farthest sinks, about 300 um of wire from the pin, come to about 390 ps.
-The routed LVT tree of the first full pass came to 488 ps at SS, and on placement estimates the
-same tree in SLVT took 78 ps off the latest sink and halved the skew. The tree has about 1,100
-cells, about 1% of the design, against the 32% allowed for SLVT.
+``clk`` enters on the west edge just above the south row of banks. A port buffer (BUFx12f) stands
+4 um from the pin, so that the port's driver sees one small input and no long wire. From it a trunk
+runs along the die's width and then up to the roots of the tree near the middle of the die, with a
+BUFx16f repeater about every 70 um. From the roots the tree builder grows two trees, one for the
+clock gates and their copies, four to a leaf within 30 um, and one for the free-running registers,
+twelve to a leaf within 35 um, with their levels balanced. The trunk and the upper levels of the
+tree are routed with double width and spacing, and every clock net routes on M4 to M7.
+
+Clock buffers and clock gates (ICGx4) are SLVT, because the farthest sinks lie about 300 um of wire
+from the pin. With RVT they come to about 390 ps, and a routed LVT tree comes to 488 ps at SS. On
+placement estimates the same tree in SLVT takes 78 ps off the latest sink and halves the skew. The
+tree has about 1,100 cells, about 1% of the design, against the 32% allowed for SLVT.
 
 ==============================  =====================  =================
 Insertion delay at SS           Budget                 Source
 ==============================  =====================  =================
-trunk                           100 ps                 planned
-H-tree                          100 ps                 planned
+trunk, pin to the roots         100 ps                 planned
+tree, roots to the leaves       100 ps                 planned
 leaves                          110 ps                 planned
 total                           310 ps of 350 ps       planned
 ==============================  =====================  =================
@@ -984,43 +989,66 @@ total                           310 ps of 350 ps       planned
 ==============================  =====================  =================
 Skew at every corner            Budget                 Source
 ==============================  =====================  =================
-SRAM clock advance              55 to 85 ps            mended build
+SRAM clock advance              60 to 85 ps            branch window
 across flops, gated included    50 ps                  planned
 margin                          10 ps                  planned
-total                           115 to 145 ps of 80    over the limit
+total                           120 to 145 ps of 80    over the limit
 ==============================  =====================  =================
 
 Counted over flops and SRAM clock pins together, as the requirement counts skew, the advance
-that SRAM input hold needs takes the budget past 80 ps: no buffer may stand on a collar net, so
-the hold at those pins rests on the advance alone. The project's pending row for clock
-insertion and skew carries this.
+that SRAM input hold needs takes the budget past 80 ps. No buffer may stand on a collar net, so
+the hold at those pins rests on the advance alone. The project's pending row for clock insertion
+and skew carries this.
 
-Each macro's clock pins (25 fF each) hang on a BUFx24 of their own, at the pins' middle. Its
-input comes from a tap of the free-running tree chosen so that the macro is clocked 55 to 85 ps
-at SS before the earliest flop that launches into its inputs. The macros' setup and hold checks
-are derated by 10%, to 55 ps, since their view is typical only. An advance of 45 ps closed
-release 1.4 with 0.19 ps on the underated 50 ps check, and 30 ps had left four macros up to
-6.3 ps short once routed, while every macro input kept at least 470 ps of setup slack at SS.
-Where the tap lies over 10 um away, the branch starts with a repeater beside the tap's driver,
-so that the upper nets see one input and no long wire, and has between one repeater every 64 um
-and four more than one every 40 um. The tap and repeater count whose predicted arrival comes
-nearest 15 ps before the target are chosen, a prediction within 4 ps of the target counting as
-later, because a late macro loses input hold that nothing else can mend. The choice is measured
-and corrected up to six times. The advance is needed for SRAM input hold, because no hold buffer
-may stand on a collar net. Hanging the buffers one level above the register leaves instead put
-some macros 74 ps (FF) after their collar flops, which sit behind the write gates' shallower
-branches.
+The tree stage builds the tree in these steps:
 
-Clock gates with more than 16 sinks are split into copies that each drive one placement cluster
-of at most 16 sinks from its middle. The tree builder sees the gates without their loads, so it
-clocks each gate like a flop, and the gate drives its 16 sinks itself. With the loads in place it
-built two buffer levels below every gate, clocked the gates up to 125 ps before the flops that
-launch their enables, and padded the free branch with delay buffers to match. After the tree a
-buffer that stands far from its loads, where the macros cover its place in the H-tree, moves to
-their middle when that brings its farthest load over 20 um nearer. A gate then moves one level
-up where that brings its flops nearer the free flops' mean arrival, and a gate whose flops still
-come over 12 ps early gets one SLVT delay buffer for about every 16 ps at its clock pin. The gates are clustered four to a leaf within 30 um and the registers twelve to a
-leaf within 35 um.
+1. The SRAM clock pins are taken off ``clk``, because the tree builder would give them a tree of
+   their own, clocked well before the flops. They are hung on the finished tree (see SRAM
+   branches below).
+2. Clock gates with more than 16 sinks, or with sinks spread over more than 40 um, are split into
+   copies that each drive one placement cluster of at most 16 sinks from its middle.
+3. The gates' loads are taken off while the tree is built, so the tree builder clocks each gate
+   like a flop and the gate drives its 16 sinks itself. With the loads in place the tree builder
+   would build two buffer levels below every gate, clock the gates up to 125 ps before the flops
+   that launch their enables, and pad the free branch with delay buffers to match.
+4. Each tree buffer below the roots moves to the middle of its loads where that brings its
+   farthest load over 20 um nearer. The macros cover the place of some buffers in the tree, and
+   the tree builder leaves those buffers far from their loads.
+5. The port buffer and the trunk repeaters are placed, and every buffer after the port buffer up
+   to the roots, the tree builder's own wire repair buffer included, is made a BUFx16f.
+6. A gate moves one level up the tree where that brings its flops nearer the free flops' mean
+   arrival, provided that it lies within 25 um of the upper buffer. A gate farther away would give
+   that buffer a long net and its sinks too much clock slew.
+7. Each tree buffer with four or more loads whose loads see over 60 ps of clock slew at SS is split
+   in two across the longer side of its loads, and each copy stands at the middle of its half.
+8. A gate whose flops come over 12 ps before the free flops' mean gets one SLVT delay buffer
+   (BUFx4) for about every 16 ps at its clock pin, at most three. A second round corrects the count
+   by the measured delay.
+9. Each of the tree builder's delay buffers that puts a sink later than the latest sink without
+   one is taken out, the one nearest the sink first, where every sink below it stays within 60 ps
+   of the latest.
+10. The SRAM branches are hung, and the scan chains are stitched again so that neighbours on a
+    chain share a clock leaf and their links need no hold buffers.
+
+SRAM branches
+   Each macro's clock pins (25 fF each) hang on a BUFx24 of their own, at the pins' middle. The
+   macros' setup and hold checks are derated by 10%, to 55 ps, because their view is typical
+   only, and a macro's target is 55 ps at SS before the earliest flop that launches into its
+   inputs. Each branch must come between 5 ps and 30 ps before its target, which is the 60 to 85 ps
+   advance of the skew budget. A branch hangs on a net of the free-running tree below the roots,
+   or on the net of the SRAM trunk buffer (``clock_sram_trunk``, a BUFx16f), which stands beside
+   the driver of the two roots and shares that driver's input. No branch hangs on a net between
+   the port and the roots, because every load there makes every flop later. Where the tap lies
+   over 10 um away, the branch starts with a BUFx16f repeater beside the tap's driver, so that the
+   tap sees one input and no long wire, and has between one repeater every 64 um and four more
+   than one every 40 um. The tap and repeater count whose predicted arrival comes nearest 15 ps
+   before the target are chosen. A prediction less than 9 ps before the target counts against a
+   choice, because a late macro loses input hold that nothing else can mend, and so does a tap
+   more than 80 um away. Every branch is then measured on the placement estimate, and a branch
+   outside its window is built again with its prediction corrected by the measured arrival, in up
+   to eight rounds. The branches start from taps of the free-running tree and not one level above
+   the register leaves, because the collar flops sit behind the write gates' shallower branches
+   and a macro hung above the leaves can come up to 74 ps (FF) after them.
 
 ===========================================================  ==========
 SRAM input hold at FF                                        Value
@@ -1033,18 +1061,18 @@ macro hold (Liberty, derated by 10%) + uncertainty, 55 + 8   63 ps
 slack with equal clock arrival                               -20.2 ps
 late derate of the uncommon leaf clock path, about           -3 ps
 slack before the advance                                     about -23 ps
-SRAM clock advance, at least                                 +55 ps
-planned slack, at least                                      about +32 ps
+SRAM clock advance, at least                                 +60 ps
+planned slack, at least                                      about +37 ps
 ===========================================================  ==========
 
 The collar is an OAI22x1 with every input complemented, since each flop drives only the
 complement of the bit it stores and the collar must take it without a second cell. It is about
-9 ps faster than the AO22x1 of the first plan (17.1 to 21.8 ps at the same point), so the
-first plan's advance of 15 ps left SRAM input hold about 3 ps short on the underated check.
+9 ps faster than an AO22x1 (17.1 to 21.8 ps at the same point).
 
 The collar's real load is the 5 fF macro pin plus wire, which makes the collar slower than the
 figure above, so the table is the worst case. Collar flops and collar cells stay RVT, because
-faster cells lose hold margin. The advance costs 55 to 85 ps of setup at the SRAM inputs, which
+faster cells lose hold margin. The advance costs 60 to 85 ps of setup at the SRAM inputs, which
 have most of a cycle, and takes as much from the hold of the read path into the capture flops,
-which starts with the macro's 218 ps clock to output. The flow's own
-script measures insertion delay and skew over every sink, SRAM clock pins included.
+which starts with the macro's 218 ps clock to output. The project's own clock report
+(``make clock-report``) measures insertion delay and skew over every sink, SRAM clock pins
+included, and the README gives the figures of the current build.
