@@ -30,7 +30,7 @@ ci-verify:
 EXTRA_RUNS := alias_order:21 alias_early:22 alias_slots:23 fill_wake:24 token_entry:25 \
 	spacing:26 alias_state:28 fill_lookup:29 pinning:30 reuse:32 head_pass:33 credits:34 \
 	redecision:35 stale_quad:37 reset_edge:38 reset_redecision:39 alias_ready:40 alias:41 \
-	parked_chain:42 reset_links:43
+	parked_chain:42 reset_links:43 chain_traffic:44
 EXTRA_DIR := build/bench-extra
 
 bench-extra:

@@ -59,7 +59,8 @@ import rop_model as model
 # quad pins the set, the second is killed, and its line [118:97] must not be filled if the
 # kill comes by the replay's read edge. RUN [135:128] chain of parked quads: the batch's first
 # [135:128] tokens share a position and a sample, the rest of its first 64 fill the table, and
-# the same number again wait for the chain to retire.
+# the same number again wait for the chain to retire. RUN [143:136] chains and [151:144] quads
+# a chain: several such chains, whose tokens come first by rank, and others up to 64 tokens.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -1298,6 +1299,7 @@ OLDER_STATE = 3
 YOUNGER_STATE = 0
 TOKEN_TABLE = 64
 RESETS_IN_TRAFFIC = 48
+CHAIN_SHAPES = [(1, 12), (4, 8), (8, 4)]
 
 
 def review_scene(name, seed, title, **settings):
@@ -1963,6 +1965,66 @@ def parked_chain(folder):
     scene.save(folder)
 
 
+def chain_traffic(folder):
+    """Several chains of parked quads, each at one sample of its own line, with other quads behind.
+
+    The chains' tokens come first, by rank (the oldest token of every chain, then the second of
+    every chain), and the tokens of other resident positions fill the table. The chains' quads
+    arrive one an edge, youngest first and the positions in turn, so the oldest quads come last
+    and the last is taken on edge a. The other quads follow from a + 11, one an edge. As many
+    tokens again wait at the order port, one for each table entry that a chain's retirement
+    frees, and their quads follow them closely.
+    """
+    scene = review_scene("chain_traffic", 1323, "chains of parked quads and traffic",
+                         latency=20, advance=20)
+    region = scene.region_positions(0, 0, 16, 16)
+    scene.warm(line_positions(0, 0, 64, width=8))
+    for chains, depth in CHAIN_SHAPES:
+        scene.mark("%d chains of %d quads" % (chains, depth))
+        positions = region[:]
+        scene.rng.shuffle(positions)
+
+        # one chain position in each of its own lines
+        heads = []
+        for qx, qy in positions:
+            if model.line_address(qx, qy) not in [model.line_address(x, y) for x, y in heads]:
+                heads.append((qx, qy))
+            if len(heads) == chains:
+                break
+        for head in heads:
+            positions.remove(head)
+        samples = [1 << scene.rng.randrange(16) for _ in heads]
+
+        # chain tokens by rank, then the others up to a full table
+        chain = [[None] * depth for _ in heads]
+        for rank in range(depth):
+            for index, (qx, qy) in enumerate(heads):
+                chain[index][rank] = ordered_item(scene, qx, qy, samples[index],
+                                                  scene.rng.randrange(8),
+                                                  seq=scene.next_sequence(), delay=1, exact=True)
+        other_count = TOKEN_TABLE - chains * depth
+        others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
+                               scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                               exact=True)
+                  for other_x, other_y in positions[:other_count]]
+
+        # chain quads youngest first, positions in turn, then the others from a + 11
+        arrival = [chain[index][rank] for rank in reversed(range(depth))
+                   for index in range(chains)]
+        for earlier, later in zip(arrival, arrival[1:]):
+            follow(scene, later, earlier)
+        follow(scene, others[0], arrival[-1], 11)
+        for earlier, later in zip(others, others[1:]):
+            follow(scene, later, earlier)
+
+        for waiting_x, waiting_y in positions[other_count:other_count + chains * depth]:
+            scene.item(waiting_x, waiting_y, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                       seq=scene.next_sequence(), delay=4, exact=True)
+        run_with(scene, 0, (chains << 136) | (depth << 144))
+    scene.flush()
+    scene.save(folder)
+
+
 def reset_links(folder):
     """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
 
@@ -2072,6 +2134,7 @@ SCENES.update({
     "stale_quad": stale_quad,
     "reset_edge": reset_edge,
     "parked_chain": parked_chain,
+    "chain_traffic": chain_traffic,
     "reset_links": reset_links,
     "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,

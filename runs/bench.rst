@@ -529,6 +529,11 @@ The record of 5060969 for the two alias runs that pass now::
      - B2
      - 0.10
      - pass (failed on 5060969, see Findings)
+   * - ``chain_traffic``
+     - none
+     - 0.13
+     - fails on 610ca71: the 16 other quads take 152 edges at 4 x 8 and 128 at 8 x 4, against
+       32 (see Several parked chains)
 
 The times are for one run on one core of the shared machine, without the build. On 5060969 the
 same results came with five other seeds for every run. Each new check (the spacing figure and bound,
@@ -627,6 +632,54 @@ changes nothing in a simulation without delays, so a fall inside the setup and h
 edge is not covered. Lines written before a reset are left out of the final comparison, so a
 write-back beat taken before a reset is not checked against the image.
 
+Several parked chains
+---------------------
+
+``+test=chain_traffic`` (seed 44) runs *m* chains of *k* parked quads at once, with 1 x 12,
+4 x 8 and 8 x 4. All 64 sets hold a resident line. Each chain is a position in a line of its
+own with *k* tokens, and every quad of the chain covers the same single sample. Tokens at other
+resident positions, one each, fill the table to 64 (32 of them at 4 x 8 and 8 x 4, so 28 and 24
+hold slots are reserved), and *m k* more tokens wait at the order port. The chains' tokens lead
+the table by rank, the oldest token of every chain first, so each entry that the head passes
+lets the next waiting token in, three edges after that chain's retirement at the earliest. The
+chains' quads arrive one an edge, youngest first and the chains in turn, so the oldest quads
+come last and the last is taken on edge *a*. The other quads follow one an edge from *a* + 11,
+and each waiting token's quad four cycles after its token.
+
+The run fails unless all of the following hold, besides the final L2 image:
+
+* The first 16 other quads are taken within 32 edges from *a* + 11. Such a quad needs no
+  re-decision, so new quads must get at least every other decision while re-decisions are due.
+* The token for the head entry is taken 15 edges after its quad, as for a quad released on
+  arrival, and the token for every chain's oldest entry within 20 edges. A quad that parked on
+  arrival would retire six edges later at the least.
+* The head chain's first parked quad retires before the last of the other quads is taken, so
+  parked quads are decided while new quads keep arriving.
+* Every waiting token is taken, so every chain completes.
+
+A chain's rate is read from the tokens taken for its entries, from its second entry to its last.
+Each such token also waits for the entries ahead of it, so the figure is an upper bound. On
+610ca71 (scoreboard of ``wake-conflict``) the run fails::
+
+    bench-extra: +test=chain_traffic +seed=44: BENCH FAIL: 2 checks failed, the first at 5258.5 ns:
+      chains 4 x 8: the 16 other quads took 152 edges from a + 11, more than 32
+    ERROR bench at 5673.5 ns: chains 8 x 4: the 16 other quads took 128 edges from a + 11, more than 32
+
+==========  ==========================  =======================  ==========================
+Chains      16 other quads from a + 11  Cycles a parked quad     Last other quad taken
+==========  ==========================  =======================  ==========================
+1 x 12      18 edges                    14.0                     *a* + 70
+4 x 8       152 edges                   20.0 in every chain      *a* + 178
+8 x 4       128 edges                   40.0 in every chain      *a* + 154
+==========  ==========================  =======================  ==========================
+
+The tokens for the oldest entries are taken 15 or 16 edges after their quads, and 20 for the
+last chain at 8 x 4, which the credit for tokens in flight holds back. No pixel is wrong. At
+``LANES`` = 6, in a copy with the RTL's default and the testbench's lane count set to 6 and the
+scene written with ``--lanes 6``, the run gives the same figures. In a copy whose scoreboard
+leaves ``candidates_seen`` out of ``new_blocked``, the run passes with 18, 25 and 26 edges and
+the same chain rates. The run takes about 0.13 s.
+
 Failing runs
 ------------
 
@@ -635,7 +688,9 @@ the same, none of the 18 runs of ``make bench-extra`` fails (``8417290`` changes
 progress labels of the ``hold`` and ``cache`` scenes, which those runs do not use). The runs
 that failed on this branch before are ``+test=alias`` on ``bf4f633`` (RTL of 5060969, B2) and
 ``+test=spacing`` on ``1636053`` (its own 14-cycle figure, before the interface gave 11), both
-in Scoreboard review runs. Mutant 107 survives.
+in Scoreboard review runs. Mutant 107 survives. On ``610ca71`` with the testbench of
+``chain_traffic``, 20 of the 21 runs of ``make bench-extra`` pass and ``chain_traffic`` fails
+(see Several parked chains).
 
 Not run
 -------

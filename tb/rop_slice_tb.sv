@@ -1027,7 +1027,7 @@ module rop_slice_tb;
 
     // scoreboard review batches run on their own
     if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0
-        || records[run_record][135:128] != 0) begin
+        || records[run_record][135:128] != 0 || records[run_record][143:136] != 0) begin
       review_batch(run_record, flags, first_token, last_token, first_quad, last_quad);
       return;
     end
@@ -2230,6 +2230,156 @@ module rop_slice_tb;
     end
   endtask
 
+  // Several chains of parked quads, each at one sample of its own line, with the token table
+  // full. The chains' tokens lead the table by rank, so the head passes the entries of one rank
+  // chain by chain, and each entry that it passes lets one waiting token in, three edges after
+  // the retirement at the earliest. The other quads are offered from a + 11.
+  localparam int TRAFFIC_OTHERS = 16;
+  localparam int TRAFFIC_OTHERS_START = 11;
+
+  // Allow the 16 other quads two edges each. A quad at a position with nothing parked needs no
+  // re-decision, so while re-decisions are due the head must still get every other decision.
+  localparam int TRAFFIC_OTHERS_EDGES = 2 * TRAFFIC_OTHERS;
+
+  // A quad parked on arrival is woken when its wait entry is written and goes through pick,
+  // read, stage 1 and decision, so its slot loads six edges later than on arrival. The credit
+  // can delay the tokens behind the head entry by a few edges, which stay below that.
+  localparam int PARKED_EXTRA = 6;
+
+  task automatic traffic_batch(input int first_token, input int last_token, input int first_quad,
+                               input int last_quad, input int chains, input int depth);
+    longint limit;
+    longint oldest;
+    longint arrival;
+    longint taken;
+    longint last_other;
+    longint redecided;
+    int chain_quads;
+    int waiting_first;
+    int other_first;
+    int other_count;
+    int span;
+    int quad;
+    int previous;
+    string shape;
+    string edges;
+    string rates;
+    real rate;
+    chain_quads = chains * depth;
+    other_first = first_quad + chain_quads;
+    other_count = TOKENS - chain_quads;
+    waiting_first = first_token + TOKENS;
+    shape = $sformatf("%0d x %0d", chains, depth);
+    hold_quads(first_quad, last_quad);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+
+    // fill the token table with every quad held
+    limit = u_link.cycle + 5000;
+    while (u_link.token_next - first_token < TOKENS) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chains %s: the token table took only %0d tokens", shape,
+                       u_link.token_next - first_token));
+      end
+    end
+    cycles(40);
+    if (u_link.token_next - first_token != TOKENS) begin
+      error($sformatf("chains %s: %0d tokens taken with every quad held, the table has %0d",
+                      shape, u_link.token_next - first_token, TOKENS));
+    end
+    for (int index = first_quad; index < last_quad; index++) begin
+      u_link.quad_release[index] = 1'b1;
+    end
+
+    // chain quads, youngest first and the chains in turn
+    wait_accepted(first_quad + chains - 1, oldest);
+    previous = -1;
+    for (int rank = depth - 1; rank >= 0; rank--) begin
+      for (int chain = 0; chain < chains; chain++) begin
+        quad = first_quad + rank * chains + chain;
+        if (previous >= 0 && u_link.quad_accept[quad] <= u_link.quad_accept[previous]) begin
+          error($sformatf("chains %s: quad %0d of chain %0d was not taken after the younger quad before it",
+                          shape, rank, chain));
+        end
+        previous = quad;
+      end
+    end
+    $display("[%0.1f ns] %s: chains %s: quads taken youngest first from edge %0d, the last oldest on edge %0d (a)",
+             $realtime, test, shape, u_link.quad_accept[first_quad + chain_quads - 1], oldest);
+
+    // other quads from a + 11
+    limit = u_link.cycle + 4000;
+    while (u_link.quad_accept[other_first + TRAFFIC_OTHERS - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chains %s: the other quads were not taken", shape));
+      end
+    end
+    span = int'(u_link.quad_accept[other_first + TRAFFIC_OTHERS - 1]
+                - (oldest + TRAFFIC_OTHERS_START)) + 1;
+    $display("[%0.1f ns] %s: chains %s: %0d other quads taken in %0d edges from a + %0d",
+             $realtime, test, shape, TRAFFIC_OTHERS, span, TRAFFIC_OTHERS_START);
+    if (span > TRAFFIC_OTHERS_EDGES) begin
+      error($sformatf("chains %s: the %0d other quads took %0d edges from a + %0d, more than %0d",
+                      shape, TRAFFIC_OTHERS, span, TRAFFIC_OTHERS_START, TRAFFIC_OTHERS_EDGES));
+    end
+
+    // one waiting token for each entry that the chains free
+    limit = u_link.cycle + 200 * chain_quads + 2000;
+    while (u_link.token_accept[waiting_first + chain_quads - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("chains %s: the waiting tokens were not taken, so a chain did not complete",
+                       shape));
+      end
+    end
+
+    // oldest quads released on arrival
+    for (int chain = 0; chain < chains; chain++) begin
+      arrival = u_link.quad_accept[first_quad + chain];
+      taken = u_link.token_accept[waiting_first + chain];
+      $display("[%0.1f ns] %s: chains %s: oldest quad of chain %0d taken on a - %0d, the token for its entry on arrival + %0d",
+               $realtime, test, shape, chain, oldest - arrival, taken - arrival);
+      if (chain == 0 && taken - arrival != CHAIN_FIRST_TOKEN) begin
+        error($sformatf("chains %s: the token for the head entry taken on arrival + %0d of its quad, expected + %0d",
+                        shape, taken - arrival, CHAIN_FIRST_TOKEN));
+      end
+      if (taken - arrival >= CHAIN_FIRST_TOKEN + PARKED_EXTRA) begin
+        error($sformatf("chains %s: the token for the oldest entry of chain %0d taken on arrival + %0d of its quad, as late as a quad that parked",
+                        shape, chain, taken - arrival));
+      end
+    end
+
+    // Parked quads must still be decided while new quads keep coming, so the head chain's
+    // first parked quad must retire before the last of the other quads is taken.
+    wait_accepted(other_first + other_count - 1, last_other);
+    redecided = u_link.token_accept[waiting_first + chains];
+    $display("[%0.1f ns] %s: chains %s: last of the %0d other quads taken on a + %0d, the token for the first parked quad's entry on a + %0d",
+             $realtime, test, shape, other_count, last_other - oldest, redecided - oldest);
+    if (redecided >= last_other) begin
+      error($sformatf("chains %s: no chain quad retired after a re-decision while the %0d other quads were taken (last on a + %0d)",
+                      shape, other_count, last_other - oldest));
+    end
+
+    // cycles a parked quad of each chain, from the tokens taken for its entries
+    rates = "";
+    for (int chain = 0; chain < chains; chain++) begin
+      edges = "";
+      for (int rank = 0; rank < depth; rank++) begin
+        taken = u_link.token_accept[waiting_first + rank * chains + chain];
+        edges = {edges, $sformatf(" %0d", taken - oldest)};
+      end
+      taken = u_link.token_accept[waiting_first + (depth - 1) * chains + chain]
+            - u_link.token_accept[waiting_first + chains + chain];
+      rate = depth > 2 ? real'(taken) / real'(depth - 2) : 0.0;
+      rates = {rates, $sformatf(" %0.1f", rate)};
+      $display("[%0.1f ns] %s: chains %s: chain %0d, tokens for its entries on a +%s, %0.1f cycles a parked quad",
+               $realtime, test, shape, chain, edges, rate);
+    end
+    $display("[%0.1f ns] %s: chains %s: %0d other quads in %0d edges, cycles a parked quad of each chain%s",
+             $realtime, test, shape, TRAFFIC_OTHERS, span, rates);
+  endtask
+
   task automatic review_batch(input int run_record, input int flags, input int first_token,
                               input int last_token, input int first_quad, input int last_quad);
     longint start;
@@ -2239,7 +2389,11 @@ module rop_slice_tb;
                        records[run_record][79:72]);
       return;
     end
-    if (records[run_record][135:128] != 0) begin
+    if (records[run_record][143:136] != 0) begin
+      traffic_batch(first_token, last_token, first_quad, last_quad, records[run_record][143:136],
+                    records[run_record][151:144]);
+    end
+    else if (records[run_record][135:128] != 0) begin
       chain_batch(first_token, last_token, first_quad, last_quad, records[run_record][135:128]);
     end
     else if ((flags & RUN_SPACING) != 0) begin
@@ -2368,7 +2522,7 @@ module rop_slice_tb;
       end
       "alias_order", "alias_early", "alias_slots", "alias_state", "alias_ready", "token_entry",
       "spacing", "pinning", "reuse", "head_pass", "redecision", "stale_quad", "reset_edge",
-      "reset_redecision", "parked_chain": play(test);
+      "reset_redecision", "parked_chain", "chain_traffic": play(test);
       "reset_links": begin
         play(test);
         check_links_resets();

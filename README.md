@@ -126,9 +126,11 @@ Open (`signoff/pending`):
   reference register is chosen on pin loads alone, 5.8 ps off the mean on the placement estimate
   at SS on release 1.4 (`runs/release_1_4.rst`). The sign-off run and the timing models read the
   extraction first.
-- The new bench runs `parked_chain` and `reset_links` run in `make bench-extra` only, since the
-  sign-off list is full at twelve and `reset_links` reads the core's internal reset, so the
-  sign-off's bench, mutants and coverage do not see them (`runs/bench.rst`). The pipeline model
+- The new bench runs `parked_chain`, `reset_links` and `chain_traffic` run in `make bench-extra`
+  only, since the sign-off list is full at twelve and `reset_links` reads the core's internal
+  reset, so the sign-off's bench, mutants and coverage do not see them (`runs/bench.rst`).
+  `chain_traffic` fails on this RTL: with four or more chains of parked quads, the quads of
+  other positions wait 128 to 152 edges against 32. The pipeline model
   checks the narrower wake with two table entries, which never give a quad two blockers, so the
   choice of the nearest blocker is not checked there (`models/README.rst`).
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
