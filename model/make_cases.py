@@ -2029,8 +2029,9 @@ def reset_links(folder):
     """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
 
     Each batch streams fresh lines through eight sets, eight quads a line, so that fills start at
-    once and write-backs of dirty victims from the ninth line on. The bench resets the core at a
-    random edge and phase of the batch, while every sender keeps offering.
+    once and write-backs of dirty victims from the ninth line on. The bench resets the core while
+    every sender keeps offering, at a random phase of an edge that it places in turn at a count of
+    accepted quads, inside a fill response, at a count again and inside a write-back.
     """
     scene = review_scene("reset_links", 1322, "core resets, every link busy", latency=16,
                          request_ready=90, response_valid=90, advance=16)

@@ -412,18 +412,47 @@ module rop_slice_tb;
   int links_busy [LINKS];
   int links_failed;
 
+  // Of every four resets, one falls inside a write-back and one inside a fill response, each
+  // with at least two beats to come, and two at a count of accepted quads. A point counted in
+  // quads alone seldom meets the L2 request link busy, because a fill request is a single beat
+  // and write-backs start only in the second half of a batch.
+  localparam int LINKS_PLACES = 4;
+  localparam int LINKS_IN_RESPONSE = 1;
+  localparam int LINKS_IN_WRITE_BACK = 3;
+
   task automatic wait_links_point();
     longint limit;
     int target;
-    target = 4 + u_link.next_random() % ((u_link.quad_last - u_link.quad_first) * 3 / 4);
+    int victims;
     limit = u_link.cycle + 20000;
-    while (u_link.batch_quads_accepted < target) begin
-      @(posedge clk);
-      if (u_link.cycle > limit) begin
-        fail($sformatf("the batch did not reach %0d accepted quads for the reset", target));
+    target = 1 + u_link.next_random() % 5;
+    if (links_resets % LINKS_PLACES == LINKS_IN_WRITE_BACK) begin
+      victims = u_l2.victims_complete + u_link.next_random() % 4;
+      while (!(u_l2.writing && u_l2.victims_complete >= victims && u_l2.write_beat == target)) begin
+        @(posedge clk);
+        if (u_link.cycle > limit) begin
+          fail($sformatf("no write-back reached beat %0d for the reset", target));
+        end
       end
     end
-    repeat (u_link.next_random() % 8) @(posedge clk);
+    else if (links_resets % LINKS_PLACES == LINKS_IN_RESPONSE) begin
+      while (!(u_l2.fill_line.size() > 0 && u_l2.response_beat == target)) begin
+        @(posedge clk);
+        if (u_link.cycle > limit) begin
+          fail($sformatf("no fill response reached beat %0d for the reset", target));
+        end
+      end
+    end
+    else begin
+      target = 4 + u_link.next_random() % ((u_link.quad_last - u_link.quad_first) * 3 / 4);
+      while (u_link.batch_quads_accepted < target) begin
+        @(posedge clk);
+        if (u_link.cycle > limit) begin
+          fail($sformatf("the batch did not reach %0d accepted quads for the reset", target));
+        end
+      end
+      repeat (u_link.next_random() % 8) @(posedge clk);
+    end
     u_l2.reset_lag = 2 + u_link.next_random() % 4;
   endtask
 
