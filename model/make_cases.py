@@ -991,6 +991,13 @@ def hold(folder):
         scene.run()
     scene.sequence = (scene.sequence + 256) & 0x1FFF
 
+    # A chain of parked quads at one sample, with the token table full, drains at the rate of
+    # the same-sample loop, and the quads of other positions that follow its oldest quad are
+    # decided as they arrive.
+    scene.config(latency=20, advance=20)
+    scene.warm(line_positions(0, 32, 64, width=8))
+    chain_batch(scene, scene.region_positions(0, 32, 16, 16), 16)
+
     scene.mark("flush")
     scene.flush()
     scene.save(folder)
@@ -1940,29 +1947,38 @@ def parked_chain(folder):
     region = scene.region_positions(0, 0, 16, 16)
     scene.warm(line_positions(0, 0, 64, width=8))
     for length in (4, 16, 30):
-        scene.mark("chain of %d at one sample" % length)
-        positions = region[:]
-        scene.rng.shuffle(positions)
-        qx, qy = positions.pop()
-        sample_bit = 1 << scene.rng.randrange(16)
-        chain = [ordered_item(scene, qx, qy, sample_bit, scene.rng.randrange(8),
-                              seq=scene.next_sequence(), delay=1, exact=True)
-                 for _ in range(length)]
-        others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
-                               scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
-                               exact=True)
-                  for other_x, other_y in positions[:TOKEN_TABLE - length]]
-        for index in range(length - 1):
-            follow(scene, chain[index], chain[index + 1])
-        follow(scene, others[0], chain[0], 3)
-        for index in range(1, len(others)):
-            follow(scene, others[index], others[index - 1])
-        for waiting_x, waiting_y in positions[TOKEN_TABLE - length:TOKEN_TABLE]:
-            scene.item(waiting_x, waiting_y, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
-                       seq=scene.next_sequence(), delay=20, exact=True)
-        run_with(scene, 0, length << 128)
+        chain_batch(scene, region, length)
     scene.flush()
     scene.save(folder)
+
+
+def chain_batch(scene, region, length):
+    """One chain of parked quads at one sample, with the token table full.
+
+    Every position of the region must be resident, and the region must hold at least 64 + length
+    positions.
+    """
+    scene.mark("chain of %d at one sample" % length)
+    positions = region[:]
+    scene.rng.shuffle(positions)
+    qx, qy = positions.pop()
+    sample_bit = 1 << scene.rng.randrange(16)
+    chain = [ordered_item(scene, qx, qy, sample_bit, scene.rng.randrange(8),
+                          seq=scene.next_sequence(), delay=1, exact=True)
+             for _ in range(length)]
+    others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
+                           scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                           exact=True)
+              for other_x, other_y in positions[:TOKEN_TABLE - length]]
+    for index in range(length - 1):
+        follow(scene, chain[index], chain[index + 1])
+    follow(scene, others[0], chain[0], 3)
+    for index in range(1, len(others)):
+        follow(scene, others[index], others[index - 1])
+    for waiting_x, waiting_y in positions[TOKEN_TABLE - length:TOKEN_TABLE]:
+        scene.item(waiting_x, waiting_y, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                   seq=scene.next_sequence(), delay=20, exact=True)
+    run_with(scene, 0, length << 128)
 
 
 def chain_traffic(folder):
