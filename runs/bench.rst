@@ -42,7 +42,9 @@ together, unless the table says otherwise.
      - Hold buffer and credit, quads waiting for fills, parked quads of one sample decided
        again while the older quad is live (each sample, the older token at every table
        entry), and all 32 hold slots taken by 30 parked quads and an alias pair that uses the
-       spare slot.
+       spare slot. A chain of 16 parked quads at one sample with the token table full, which
+       must free one table entry every 14 cycles while 16 quads of other positions are taken
+       (see Parked chain in the sign-off list).
    * - ``control``
      - Register map, ring packets, refusals. Power-up with ``ring_rst_n`` alone while the core
        keeps its start state, then ``rst_n`` alone with a write for the slice arriving in it.
@@ -62,19 +64,20 @@ together, unless the table says otherwise.
 A thirteenth case, ``+test=alias``, is not in the run list, which holds the twelve runs
 allowed. It runs in ``make bench-extra`` with the scoreboard review runs (see Findings).
 
-The last ``make bench`` on this branch (``8417290``, with the scoreboard RTL of ``2050ef9``
-merged), run as ``signoff run signoff/rop_slice.toml --only lock,design,bench -j 3``::
+The last ``make bench`` on this branch (``3331dbe``, with the scoreboard mend of ``120b87e``),
+which runs ``signoff run signoff/rop_slice.toml --only lock,design,bench``::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 41 s
+    PASS  bench        16 of 16 items passed, 39 s
     figures: bench_max_release_to_write_cycles=9 bench_samples_per_lane_cycle=1
              bench_same_sample_loop_cycles=15 bench_bist_cycles=2249
 
-The twelve runs simulated for 6.4 s together, the longest being ``order`` (1.5 s). The rest of
-the 41 s is the Verilator build. The same command passed with the same figures on ``c13d00a``
-(scoreboard of ``53a4782``), ``59e8546`` and ``a7a1eba`` (scoreboard of ``c8cfdd1``), in 46 to
-55 s as the machine's load varied.
+The twelve runs simulated for 6.7 s together, the longest being ``order`` (1.5 s) and ``hold``
+taking 0.70 s. The rest of the 39 s is the Verilator build. The same command passed with the same
+figures on ``8417290`` (scoreboard of ``2050ef9``, 6.4 s of simulation), ``c13d00a`` (scoreboard
+of ``53a4782``), ``59e8546`` and ``a7a1eba`` (scoreboard of ``c8cfdd1``), in 41 to 55 s as the
+machine's load varied.
 
 Parked release
 ^^^^^^^^^^^^^^
@@ -185,7 +188,8 @@ Mutants and coverage
 
 The draw of mutants follows the text of the RTL, so it changed with the rebuilt scoreboard and
 with each scoreboard commit after it. ``make mutants THREADS=3`` (``signoff run --only
-mutants,coverage -j 3``, 6 to 8 minutes) ran seven times on this branch. The rows of c8cfdd1 and
+mutants,coverage -j 3``, 6 to 8 minutes) ran seven times on this branch, and ``make mutants
+THREADS=4`` once more on ``3331dbe``. The rows of c8cfdd1 and
 2050ef9 are runs on branch ``sb-fix``, with the scenes as they were before this work.
 
 ==========  ===========================  ==========  ==========  ====================================
@@ -200,6 +204,7 @@ c8cfdd1     c8cfdd1, scenes of 683f07e   28 of 30    16 of 20    12, 27; 91, 93,
 a7a1eba     c8cfdd1, scenes below        30 of 30    19 of 20    107
 0fc6cbb     2050ef9, scenes below        30 of 30    19 of 20    107
 8417290     2050ef9, scenes below        30 of 30    19 of 20    107
+3331dbe     mended, scenes below         30 of 30    19 of 20    107
 ==========  ===========================  ==========  ==========  ====================================
 
 The numbers are those of each run's own draw (one control mutant of each was proved equivalent
@@ -218,6 +223,17 @@ as on ``0fc6cbb``.
 The branch not reached is one arm of the flush walk's start condition (``tag.sv:381``). On
 ``a7a1eba`` it was 100% of 1,402 lines and 99.81% of 532 branches, and on ``c13d00a`` 100% of
 1,368 lines and 99.81% of 533 branches, each with the same survivor.
+
+On ``3331dbe`` (the scoreboard mend of ``120b87e``), ``make mutants THREADS=4`` took 4 min 7 s,
+with coverage at 100% of lines (1,447) and of branches (556). Mutant 28 of that draw, which the
+scenes of ``120b87e`` left alive, is caught by ``hold`` (see Parked chain in the sign-off list)::
+
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 244 s
+      all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+      control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+      survivor 107 (control): rtl/scoreboard.sv:209: 'resolve_state != RESOLVE_IDLE' stuck at 0
+        in 's1_valid && (resolve_state != RESOLVE_IDLE)', in the logic of u_scoreboard.s1_resolving
 
 The survivors of ``1636053`` and ``59e8546`` and the scenes added for them (``c13d00a`` and
 ``a7a1eba``). A draw stays the same while the RTL does, so the numbers of 1636053 hold on
@@ -565,9 +581,10 @@ three more for the one re-decision in their span, whose pick and read stages hol
 the head (Scoreboard pipeline, Stage 1).
 
 ``+test=reset_links`` resets the core 48 times at random edges and phases of batches that stream
-fresh lines through eight sets, so that fills and write-backs are in flight. The senders keep
-offering for six edges after ``rst_n`` falls, and the L2 model resets two to five edges after
-it, as an L2 end with a synchronizer of its own would. ``tb/core_reset_probe.sv``, which
+fresh lines through eight sets, so that fills and write-backs are in flight. One reset of every
+four falls inside a write-back and one inside a fill response (see Resets inside L2 transfers).
+The senders keep offering for six edges after ``rst_n`` falls, and the L2 model resets two to
+five edges after it, as an L2 end with a synchronizer of its own would. ``tb/core_reset_probe.sv``, which
 ``make bench-extra`` binds into the slice, passes the core's synchronized reset
 (``u_core_reset.reset``) to the testbench on every edge. A transfer on the quad, order, L2
 request or L2 response link on an edge on which that reset is high fails the run, in every run
@@ -680,6 +697,94 @@ scene written with ``--lanes 6``, the run gives the same figures. In a copy whos
 leaves ``candidates_seen`` out of ``new_blocked``, the run passes with 18, 25 and 26 edges and
 the same chain rates. The run takes about 0.13 s.
 
+With the scoreboard mend merged (``120b87e``) the run passes, with 18, 25 and 26 edges for the
+16 other quads and the same chain rates (14.0, 20.0 and 40.0 cycles a parked quad).
+
+Resets inside L2 transfers
+--------------------------
+
+Since the scoreboard mend, new quads no longer wait at the head while re-decisions are due, so
+the batches of ``reset_links`` run with other timing. On ``120b87e`` the run failed its own
+floor, with no transfer in reset and a matching final L2 image::
+
+    bench-extra: +test=reset_links +seed=43: BENCH FAIL: 1 checks failed, the first at 20835.1 ns:
+      the L2 request link was busy after the fall in 5 and offered on the first edge in reset in
+      35 of 48 resets, fewer than 8
+
+Its resets fell at a random count of accepted quads (4 to 99 of the batch's 128) and 0 to 7
+edges after it. A fill request is a single beat, and the eight write-backs of a batch start only
+when its ninth line is allocated, in the second half of the batch. Such a point therefore
+seldom lands in the two or three edges between the fall of ``rst_n`` and the core's reset that
+carry a request beat.
+
+The bench now places the resets in turn: at a count of accepted quads, inside a fill response,
+at a count again, and inside a write-back. A reset inside a transfer waits for beat 1 to 5 of it
+(for a write-back, of one of the next four), so at least two beats are still to come when
+``rst_n`` falls at a random phase of the next cycle. Twelve resets fall inside a write-back, and
+the L2 model takes a request beat in 90% of cycles, so nearly every one of them finds the request
+link busy. The floor stays at 8 of 48 for every link, which leaves room for the cycles in which
+the L2 model or the slice is not ready. The run's other checks are unchanged.
+
+Each cell gives the resets with a transfer after the fall and those with the sender offering on
+the first edge in reset, on the RTL of ``120b87e``:
+
+======  ==================  ==================  ==================  ==================
+Seed    quad                order               L2 response         L2 request
+======  ==================  ==================  ==================  ==================
+43      37, 17 / 35, 22     36, 48 / 36, 48     25, 20 / 29, 20     5, 35 / 18, 35
+44      36, 28 / 37, 25     38, 48 / 42, 48     27, 19 / 26, 13     10, 33 / 18, 34
+45      36, 19 / 37, 20     38, 48 / 37, 48     27, 17 / 24, 15     8, 32 / 20, 34
+46      41, 21 / 36, 26     43, 48 / 38, 48     23, 15 / 24, 13     8, 29 / 16, 33
+47      35, 21 / 36, 27     37, 48 / 41, 48     20, 13 / 28, 16     6, 28 / 16, 33
+48      34, 23 / 36, 26     31, 48 / 40, 48     26, 15 / 29, 15     14, 35 / 16, 38
+49      33, 24 / 34, 27     37, 48 / 42, 48     31, 17 / 23, 16     5, 33 / 15, 35
+50      36, 27 / 38, 26     41, 48 / 33, 48     28, 18 / 28, 16     11, 37 / 16, 35
+======  ==================  ==================  ==================  ==================
+
+The first pair of each cell is the placement by quad count alone, the second the placement in
+turn. Before, seeds 43, 47 and 49 fail on the request link. After, every seed passes, and no count
+is below 13. Only seed 43 is in ``make bench-extra``. The run takes about 0.5 s.
+
+Parked chain in the sign-off list
+---------------------------------
+
+Mutant 28 of the current draw (``scoreboard.sv:1087``, ``wait_gone`` stuck at 1) survived the
+sign-off bench after the scoreboard mend. It wakes a parked quad on the edge on which its wait
+entry is written, two edges after the decision that parked it, so every parked quad is decided
+again, parks again and is woken again until its blocker retires. No outcome changes. Before the
+mend any due re-decision held new quads at the head, so the extra ones slowed new quads too. Now
+only the rates of parked chains and of the quads that arrive meanwhile show the mutant. The
+sign-off's mutated bench (``+signoff_mutant=28``) fails ``parked_chain`` and ``chain_traffic`` of
+``make bench-extra`` (``chain of 4: the 16 other quads took 27 edges from a + 3, more than 19`` and
+``chains 1 x 12: the token for the head entry taken on arrival + 19 of its quad, expected + 15``),
+but those runs are outside the sign-off list.
+
+The ``hold`` run now ends with the batch of ``parked_chain`` at a length of 16, on 64 warmed lines
+of its own. The figures that it checks come from the specification (Ordering rule, Scoreboard
+pipeline and Same-sample loop). The oldest quad is released on arrival on *a* and retires on
+*a* + 12, so the table takes the first waiting token on *a* + 15. Each later quad of the chain
+loads its first slot on *w* + 5 after the retirement on *w*, and the loop of one sample is 14
+cycles, so each later waiting token must come 14 cycles after the one before. The 16 quads of
+other positions that follow from *a* + 3 need no re-decision, and the one re-decision in their
+span holds the head for its pick and read, so they must be taken within 19 edges.
+
+==========================================  ===============================  =====================
+Run                                         16 other quads, first token      Waiting tokens apart
+==========================================  ===============================  =====================
+``hold``, RTL of ``120b87e``                18 edges, *a* + 15               14 (15 times)
+``hold``, the same with mutant 28           30 edges, *a* + 19               63, 61, 57 ... 13, 11
+==========================================  ===============================  =====================
+
+With the mutant the run fails on all three checks::
+
+    ERROR bench at 39919.5 ns: chain of 16: the 16 other quads took 30 edges from a + 3, more than 19
+    ERROR bench at 40461.5 ns: chain of 16: first waiting token taken on a + 19, expected a + 15
+    ERROR bench at 40461.5 ns: chain of 16: 15 of 15 waiting tokens not taken 14 cycles after the
+      one before, spacings 63 61 57 53 49 45 41 37 33 29 25 21 17 13 11
+
+The mutated bench of the sign-off run (``+signoff_mutant=28``), given the scenes of ``120b87e``,
+passes all twelve runs. The ``hold`` run takes 0.77 s in place of 0.69 s.
+
 Failing runs
 ------------
 
@@ -690,7 +795,8 @@ that failed on this branch before are ``+test=alias`` on ``bf4f633`` (RTL of 506
 ``+test=spacing`` on ``1636053`` (its own 14-cycle figure, before the interface gave 11), both
 in Scoreboard review runs. Mutant 107 survives. On ``610ca71`` with the testbench of
 ``chain_traffic``, 20 of the 21 runs of ``make bench-extra`` pass and ``chain_traffic`` fails
-(see Several parked chains).
+(see Several parked chains). On ``120b87e`` ``reset_links`` fails its own floor on the L2 request
+link (see Resets inside L2 transfers), and from ``73d5092`` all 21 runs pass.
 
 Not run
 -------

@@ -127,10 +127,13 @@ Open (`signoff/pending`):
   reference register is chosen on pin loads alone, 5.8 ps off the mean on the placement estimate
   at SS on release 1.4 (`runs/release_1_4.rst`). The sign-off run and the timing models read the
   extraction first.
-- The new bench runs `parked_chain` and `reset_links` run in `make bench-extra` only, since the
-  sign-off list is full at twelve and `reset_links` reads the core's internal reset, so the
-  sign-off's bench, mutants and coverage do not see them (`runs/bench.rst`). The pipeline model
-  checks the choice of the nearest blocker only in its three-entry run (`make -C models
+- The bench runs `parked_chain`, `chain_traffic` and `reset_links` run in `make bench-extra`
+  only, since the sign-off list is full at twelve and `reset_links` reads the core's internal
+  reset, so the sign-off's bench, mutants and coverage do not see them. One chain of
+  `parked_chain` (16 quads, one every 14 cycles) also ends the sign-off run `hold`, so the
+  mutants see a parked chain's rate, and `reset_links` places one reset in four inside a
+  write-back and one inside a fill response (`runs/bench.rst`). The pipeline model checks the
+  choice of the nearest blocker only in its three-entry run (`make -C models
   pipeline-three-entries`, about 14 minutes, outside `make model`), where a wait on the lowest
   entry stops on the model's wake check rather than on a deadlock (`models/README.rst`).
 - The scoreboard's unit paths reach 858.5 ps against about 750 (`runs/scoreboard_timing.rst`), and
