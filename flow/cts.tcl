@@ -425,65 +425,82 @@ puts [format "cts: free flops at %.1f ps on average, %d of %d gates moved up a l
   $free_mean [llength $gate_moves] [dict size $gated_loads] $removed_buffers]
 
 # Split each tree buffer whose loads see over 60 ps of clock slew at SS into two copies, each at the
-# middle of the loads on its side. The level-4 buffer of 15 leaves and 5 gates on the scoreboard's
-# east side read 92 ps of slew on the estimate and 180 ps once routed, and its flops came 37 ps
-# after every other flop.
-estimate_parasitics -placement
-report_worst_slack -max
+# middle of the loads on its side, and repeat for the buffers above, which each split gives one load
+# more. A level-4 buffer of 15 leaves and 5 gates read 92 ps of slew on the estimate and 180 ps once
+# routed, and its flops came 37 ps after the rest. Split once, the copies took the slew of a
+# level-2 net from 45 to 94 ps.
 set split_slew 60.0
-set splits {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output_net [[$inst findITerm Y] getNet]
-  if {$output_net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  set worst_slew 0.0
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+set split_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set splits {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set worst_slew 0.0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {[llength $loads] >= 3 && $worst_slew > $split_slew} {
+      lappend splits [list $inst $loads $worst_slew]
     }
   }
-  if {[llength $loads] >= 4 && $worst_slew > $split_slew} {
-    lappend splits [list $inst $loads $worst_slew]
+  foreach split $splits {
+    lassign $split inst loads worst_slew
+    set places {}
+    foreach iterm $loads {
+      lappend places [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set places [lsort -integer -index $axis $places]
+    set half [expr {[llength $places] / 2}]
+    set name [$inst getName]
+    set copy_name ${name}_split
+    if {[$block findInst $copy_name] ne "NULL"} {
+      set copy_name ${name}_split$pass
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net_name [[[$inst findITerm Y] getNet] getName]_split
+    if {[$block findNet $copy_net_name] ne "NULL"} {
+      set copy_net_name ${copy_net_name}$pass
+    }
+    set copy_net [odb::dbNet_create $block $copy_net_name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach place [lrange $places $half end] {
+      [lindex $place 0] disconnect
+      [lindex $place 0] connect $copy_net
+    }
+    foreach buffer [list $inst $copy] side [list [lrange $places 0 $half-1] [lrange $places $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 1}]] / [llength $side]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 2}]] / [llength $side]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "cts: %s split, %d loads at up to %.1f ps of slew" $name [llength $loads] $worst_slew]
   }
+  incr split_count [llength $splits]
+  if {![llength $splits]} {
+    break
+  }
+  detailed_placement
 }
-foreach split $splits {
-  lassign $split inst loads worst_slew
-  set places {}
-  foreach iterm $loads {
-    lappend places [list $iterm {*}[[$iterm getInst] getLocation]]
-  }
-  set xs [lmap place $places {lindex $place 1}]
-  set ys [lmap place $places {lindex $place 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set places [lsort -integer -index $axis $places]
-  set half [expr {[llength $places] / 2}]
-  set name [$inst getName]
-  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  foreach place [lrange $places $half end] {
-    [lindex $place 0] disconnect
-    [lindex $place 0] connect $copy_net
-  }
-  foreach buffer [list $inst $copy] side [list [lrange $places 0 $half-1] [lrange $places $half end]] {
-    set x [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 1}]] / [llength $side]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap place $side {lindex $place 2}]] / [llength $side]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  puts [format "cts: %s split, %d loads at up to %.1f ps of slew" $name [llength $loads] $worst_slew]
-}
-puts "cts: [llength $splits] tree buffers split"
+puts "cts: $split_count tree buffers split"
 detailed_placement
 
 # Delay each gate whose flops come over 12 ps before the free flops' mean with SLVT buffers beside
