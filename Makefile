@@ -178,9 +178,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl $(
 
 # ECO on the routed database. ECO=0, the default, swaps threshold flavours on the extracted routing
 # (flow/eco_vt.tcl): the kit draws the three flavours of a cell alike, so the routing stands. ECO=1
-# runs the repair stage that adds and resizes cells, and routes the design again on its guides: on
-# release 1.2's routing that took 1 h 21 min and 37.7 GB at 10 threads, but it repairs slew and hold
-# only, so setup stays open there (runs/release_1_3.rst).
+# runs the repair stage that adds and resizes cells, and routes the design again on its guides. It
+# repairs slew and hold only.
 ECO ?= 0
 ifeq ($(ECO),0)
 $(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_2_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
