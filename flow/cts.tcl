@@ -428,7 +428,8 @@ puts [format "cts: free flops at %.1f ps on average, %d of %d gates moved up a l
 # middle of the loads on its side, and repeat for the buffers above, which each split gives one load
 # more. A level-4 buffer of 15 leaves and 5 gates read 92 ps of slew on the estimate and 180 ps once
 # routed, and its flops came 37 ps after the rest. Split once, the copies took the slew of a
-# level-2 net from 45 to 94 ps.
+# level-2 net from 45 to 94 ps. The root and level-1 buffers stay whole: their nets span half the
+# core, and a level-1 copy placed between its loads was reached by a wire of 64 ps once routed.
 set split_slew 60.0
 set split_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -436,7 +437,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_worst_slack -max
   set splits {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]
+        || [regexp {^clkbuf_(0|1|regs_0)_} [$inst getName]]} {
       continue
     }
     set output_net [[$inst findITerm Y] getNet]

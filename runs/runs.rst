@@ -619,8 +619,32 @@ of their own.
      - 0
      - 0 router violations after 8 iterations (1 h 0 min in the router, 36.9 GB)
      - 86,196 cells after synthesis, 54.78% at the floorplan (``check-utilization`` passes); setup -120.2 after placement, -124.7 after the tree repair; 11 tree buffers moved to the middle of their loads; 1,140 ECO swaps; not signed off
+   * - tree stage trials on branch ``wake-conflict``'s ``3_place.odb`` (4 threads, scratch): SRAM branches on a trunk buffer of their own (``c1``), with tree buffers over 60 ps of load slew split once (``c2``), with the trunk in SLVT (``c3``), split over 50 ps (``c4``), with SRAM branches at least 5 ps before their targets (``c5``) (``rebuild.rst``)
+     - tree
+     - 
+     - 
+     - +17.0, +15.1, +13.6, +15.3 and +17.9 at FF on the estimate, SRAM inputs, derated check (+30.3 in the flow of 2063f88)
+     - 
+     - not routed
+     - latest flop 388.4, 372.8, 361.4, 363.6 and 359.6 ps at SS on the estimate against 408.5 ps; flop mean 348.8 to 336.0 ps against 370.0 ps
+   * - split rules taken to the second global route on the same placement (4 threads, scratch): one pass (``c5``), one split to a parent of at most four loads (``v1``), three passes (``v2``), no split (``v3``) (``rebuild.rst``)
+     - second global route
+     - -50.1, -28.9, -52.7, -40.5
+     - -3.43, -1.16, -1.31, -0.05
+     - +9.3, +8.4, +10.1, +10.0
+     - 0
+     - not routed
+     - clock report on the global route's estimate at SS: insertion 414.1, 431.9, 400.7 and 414.5 ps, skew 179.1, 200.0, 169.0 and 179.2 ps, against 432.3 and 188.4 ps in the flow of 2063f88; ``v2`` entered the flow (0b160e8)
+   * - build ``f1`` of 193d0da (one split pass) from an empty folder (10 threads), stopped in detailed routing (``rebuild.rst``)
+     - second global route
+     - -38.0
+     - -5.54
+     - -4.8
+     - 0
+     - not routed
+     - two level-2 clock nets each took the four copies of their split loads, and their loads read up to 327 ps of slew at SS on the global route's estimate (94 ps on the placement's)
 
-Records: ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``rebuild.rst`` (new quads decided as they arrive while parked chains wait, the clock tree stage's SRAM trunk and buffer splits, and the build from an empty folder), ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank
