@@ -78,7 +78,7 @@ once. Taken to the second global route, that doubled the load of some level-2 ne
 then read 327 ps on the global route's estimate (94 ps on the placement's). A build started with
 one pass (``f1``) was stopped in detailed routing for that reason. The second table compares
 rules for the split on the second global route, with the clock report on its estimate, which
-for the flow of 2063f88 read within 4 ps of the routed build's insertion.
+for the flow of 2063f88 read 432.3 ps against 435.6 ps routed and extracted on the mended RTL.
 
 ======================================  ===========  ===========  ========  =======  ======
 Split rule, second global route          Flops        SRAM pins    Skew      Setup    Hold
@@ -96,6 +96,22 @@ no split, trunk and margin (``v3``)     312.4-414.5  235.4-273.6  179.2     -40.
 level-4 buffer still reads about 80 ps from its output to its leaves on the global route's
 estimate, against about 40 ps on the placement's, so the gate delay buffers chosen on the
 placement estimate come late there.
+
+The build of 0b160e8 from an empty folder (``f2``, 10 threads, 1 h 47 min to the views) read
+-10.4 ps of setup, -0.03 ns of TNS and +10.1 ps of hold at the second global route, and 405.7
+and 173.7 ps on the clock report's global route estimate. Once routed and extracted, its clock
+report read 436.4 ps of insertion and 209.6 ps of skew at SS. The third split pass had split
+both level-1 buffers. One copy stood between its two loads, 35 um apart, and was reached by
+64.1 ps of wire at 193.8 ps of slew, and the root's own net read 47.8 ps::
+
+    jump clkbuf_0_clk                       7 loads out 134.3 wire 47.8 slew 148.5
+    jump clkbuf_1_0_0_clk_split             2 loads out 211.9 wire 64.1 slew 193.8
+    jump clkbuf_2_1_0_clk                   4 loads out 314.1 wire 20.2 slew 69.4
+
+The fill unit's buffer entries behind it came 118 ps after the bank read data flops that feed
+them at FF, and after the ECO stage 171 endpoints still missed hold by up to 17.7 ps. The split
+now leaves the root and level-1 buffers whole (8b5c721), and the design was built again from an
+empty folder.
 
 Build
 -----

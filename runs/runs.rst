@@ -643,6 +643,14 @@ of their own.
      - 0
      - not routed
      - two level-2 clock nets each took the four copies of their split loads, and their loads read up to 327 ps of slew at SS on the global route's estimate (94 ps on the placement's)
+   * - build ``f2`` of 0b160e8 (three split passes) from an empty folder to the views (10 threads, 1 h 47 min), not signed off (``rebuild.rst``)
+     - views
+     - +6.8 after the ECO on its extraction; -10.4 at the second global route, -70.0 before the ECO
+     - -0.03 at the second global route
+     - -17.7 at FF after the ECO, 171 endpoints (bank read data into the fill buffer entries)
+     - 0
+     - 0 router violations (55 min in the router, 36.8 GB)
+     - clock report on the extraction at SS: insertion 436.4 ps, skew 209.6 ps, SRAM pins from 226.8 ps; a level-1 split copy reached by 64.1 ps of wire at 193.8 ps of slew; 807 ECO swaps
 
 Records: ``rebuild.rst`` (new quads decided as they arrive while parked chains wait, the clock tree stage's SRAM trunk and buffer splits, and the build from an empty folder), ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
