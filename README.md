@@ -94,7 +94,6 @@ Open (`signoff/pending` holds the first two with their figures):
   missed the limits, and the runs table lists their records.
 - Starting utilization misses its point on the current build (outline row above). FIGURE?
   The RTL of this commit, in which the scoreboard's wake takes its coverage overlap from the stage-1 conflict bits and new quads are decided as they arrive, synthesizes to 86,141 cells and reads 54.78% at the floorplan, where `check-utilization` passes, but no build of it has reached sign-off. FIGURE?
-- `reset_links` (`make bench-extra`) fails its own coverage floor on the RTL of this commit: the L2 request link is busy after the fall of `rst_n` in 5 of the 48 resets, against at least 8. No link transfers in reset, and the final L2 image is equal. FIGURE?
 - The block is not signed off, because the current build is not one `make signoff` from a clean checkout and an empty build, and its views were committed before the sign-off run. FIGURE?
 - The ECO stage that adds cells and routes the design again (`ECO=1`) repairs slew and hold only,
   so the builds use the threshold-flavour ECO (`ECO=0`), which needs no routing.
@@ -105,15 +104,17 @@ Open (`signoff/pending` holds the first two with their figures):
   sign-off run and the timing models read the extraction first.
 - The bench runs `parked_chain`, `chain_traffic` and `reset_links` run in `make bench-extra`
   only, since the sign-off list is full at twelve and `reset_links` reads the core's internal
-  reset, so the sign-off's bench, mutants and coverage do not see them (run record Testbench,
-  coverage and mutants). The pipeline model checks the choice of the nearest blocker only in its
-  three-entry run (`make -C models pipeline-three-entries`, about 14 minutes, outside
-  `make model`), where a wait on the lowest entry stops on the model's wake check rather than on a
-  deadlock (Ordering models, Pipeline model).
+  reset, so the sign-off's bench, mutants and coverage do not see them. One chain of
+  `parked_chain` (16 quads, one every 14 cycles) also ends the sign-off run `hold`, so the
+  mutants see a parked chain's rate, and `reset_links` places one reset in four inside a
+  write-back and one inside a fill response (run record Testbench, coverage and mutants). The
+  pipeline model checks the choice of the nearest blocker only in its three-entry run
+  (`make -C models pipeline-three-entries`, about 14 minutes, outside `make model`), where a
+  wait on the lowest entry stops on the model's wake check rather than on a deadlock (Ordering
+  models, Pipeline model).
 - The scoreboard's worst unit path is estimated at 858.5 ps against about 750 (run record
   Scoreboard timing). Mutant 107 (`s1_resolving`) survives, with an argument in the run record
   Testbench, coverage and mutants.
-  On the RTL of this commit mutant 28 (`wait_gone` stuck at 1) survives as well, because the extra re-decisions that it causes do not hold new quads at the head. FIGURE?
 
 ## Layout of the repository
 
