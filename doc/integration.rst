@@ -7,10 +7,9 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-The views, and every measured figure on this page, come from the current build. It ran the
-stages of commit 2063f88 from the clock tree on, over a placement of the same RTL kept from an
-earlier build. Its views are committed as 4406b48, and its sign-off run is that of commit
-5a7a47b. The slice is not signed off (see What the sign-off run covered). The Clock section
+The views, and every measured figure on this page, come from the current build, commit 8b5c721
+built from an empty folder. Its views are committed as 09634ea, and its sign-off run is that of
+commit 09634ea. The slice is not signed off (see What the sign-off run covered). The Clock section
 describes the tree as the flow of this commit builds it, and the README gives the measured clock
 figures.
 
@@ -56,11 +55,11 @@ read-back failing on a truncated abstract, timing model and GDS.
    * - ``rop_slice.v``
      - netlist without taps, fill and decap
      - the flow's finishing stage
-     - 13.1 MB
+     - 13.2 MB
    * - ``rop_slice_physical.v``
      - netlist of every cell, with supply pins
      - ``handoff/netlist.tcl``
-     - 23.6 MB
+     - 23.8 MB
    * - ``spef/rop_slice_SS.spef``, ``_TT``, ``_FF``
      - parasitics that the sign-off run extracted
      - sign-off run
@@ -110,7 +109,7 @@ The supply pins are the M9 straps of the block's mesh: 11 of VDD and 11 of VSS, 
 the full height of the die. The VSS straps are centred at x = 7.456 + 21.6k um and the VDD straps
 at x = 9.456 + 21.6k um (k = 0 to 10). Connect them on M9, or from the layer above through V9.
 
-The sign-off run put the slice's power at 200.5 mW at TT on the sustained workload, 166.0 mW of
+The sign-off run put the slice's power at 200.8 mW at TT on the sustained workload, 166.0 mW of
 it in the macros. The static IR drop inside the slice, with ideal supplies on every M9 strap, is
 1.52% (10.6 mV) on VDD at the hold macro ``u_hold_buffer.g_macro[2]`` (167.2, 80.9 um) and 1.50%
 (10.5 mV) on VSS at ``u_hold_buffer.g_macro[0]`` (167.2, 63.4 um). The specification allows 2%
@@ -144,7 +143,7 @@ constraints put on the ``clk`` pin, which the clock report and the sign-off run 
 take register clock pins only, so their figures are lower than the clock report's.
 
 ``ring_clk`` enters on the south edge at (128.316, 0.200) um on M5. Its port registers see it on
-average 117.4 ps after the pin at SS, 88.8 ps at TT and 74.5 ps at FF (sign-off run).
+average 126.9 ps after the pin at SS, 94.7 ps at TT and 78.6 ps at FF (sign-off run).
 
 Port budgets
 ------------
@@ -191,11 +190,8 @@ lists VDD and VSS as input pins with no arc, so a netlist for timing can leave t
 The sessions that write the models read the sign-off extraction before the constraints, because the
 port budgets count from the register at the mean clock arrival as the constraints are read, and
 without wire parasitics that register is chosen on pin loads alone. The order moves only the
-budgets' reference, not the arcs. On the current build the sessions read setup +7.8 ps and hold
-+40.0 ps at SS, setup +114.7 and hold +20.6 ps at TT, and setup +165.8 and hold +6.2 ps at FF,
-against the sign-off run's +7.8, +40.0, +112.7, +18.5, +164.4 and +5.80 ps. The sessions leave the
-driving cell off the clock ports, which moves the register at the mean arrival, so their figures
-at TT and FF differ from the sign-off run's. The register files have a typical view only, with
+budgets' reference, not the arcs. The sessions leave the driving cell off the clock ports, which
+moves the register at the mean arrival, so their slacks can differ from the sign-off run's. The register files have a typical view only, with
 their delays and their setup and hold checks derated by 10%, so every arc through them is an
 estimate. For the BIST and scan shift modes, time the netlist with the SPEF and the SDC of that
 mode.
@@ -234,11 +230,12 @@ database and ended in SIGNOFF PASS, 28 checks: setup and hold in ``func``, ``mbi
 routing, DRC, LVS, IR drop, power, the clock tree's pin slew and port register skew, the
 netlist's equivalence with the synthesised netlist and with the RTL (with ``scan_en`` at 0), the
 gate-level bench, crossings, the power grid, placement, the constraints and the hand-off views'
-comparison. Hold at FF closes with 5.80 ps to spare on a quad input register, and setup at SS
-with 7.8 ps on a scoreboard path. The project's own checks add two misses, the clock report
-(see the README) and the starting utilization (55.40% against 54% within one point). The slice
-is not signed off, because the current build is not one ``make signoff`` from a clean checkout
-and an empty build. The sign-off run does not cover the following, and you must allow for them:
+comparison. It ended in SIGNOFF FAIL on one check: hold in ``shift`` at FF misses by 6.3 ps on
+one endpoint, from ``scan_in[14]`` to a scan input behind a scoreboard entry gate, and the
+README lists it as open. In ``func`` and
+``mbist`` hold at FF closes with 0.1 ps to spare on a quad input register, and setup at SS with
+10.5 ps on a scoreboard path. The project's own checks add one miss, the clock report (see the
+README). The slice is not signed off. The sign-off run does not cover the following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS
   took them as their LEF pins, and you must merge their layout at the chip.
@@ -255,7 +252,7 @@ Scan test
 ---------
 
 The slice has 16 scan chains of SDFH flops, from ``scan_in[n]`` to ``scan_out[n]`` on the south
-edge, 922 to 923 flops each (14,758 in all). ``rop_slice_test_map.txt`` lists every chain's flops
+edge, 911 to 912 flops each (14,589 in all). ``rop_slice_test_map.txt`` lists every chain's flops
 in shift order by instance name, position 1 next to ``scan_in``, with its lockup latches. The SRAM
 macros are not in the chains. BIST covers them, and their capture flops are scanned.
 
@@ -278,7 +275,7 @@ position *k* reaches ``scan_out`` after *L* - *k* further shifts, inverted *L* -
 A chain of odd length therefore delivers at ``scan_out`` the complement of what entered
 ``scan_in``. Every flop stores the value of its RTL register, so the map's instance names
 give the register bits directly. The project's shift simulation flushes all 16 chains of the
-current build's netlist, 2,074 bits, with no mismatch and no unknown value.
+current build's netlist, 2,067 bits, with no mismatch and no unknown value.
 
 Register ring
 -------------

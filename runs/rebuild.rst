@@ -116,9 +116,56 @@ empty folder.
 Build
 -----
 
-BUILD FIGURES
+The build of 8b5c721 from an empty folder (``make build/flow/6_final.gds handoff-views
+THREADS=10``) took 1 h 39 min to the views. Its tree stage split 21 buffers in two passes and
+added 342 gate delay buffers, and every SRAM group came 5 to 30 ps before its target. The second
+global route read -57.0 ps of setup and -11.2 ns of TNS, nearly all on input paths whose budget
+counts from a reference register that the stage chose on unannotated wires, and +9.9 ps of hold.
+The router took 56 min at 37.1 GB and left no violation after five iterations. The ECO stage
+started at -80.2 ps of setup (278 endpoints) and -1.6 ps of hold at FF, and ended at +10.5 and
++0.1 ps with 1,268 swaps. The views were committed as 09634ea, and ``make signoff THREADS=10`` ran
+on a clean checkout of it over the build, with no stage run again.
+
+==========================  ==================  ==================  ==================
+Figure                      port skew mend      build ``f2``        this build
+                            build               (0b160e8)           (8b5c721)
+==========================  ==================  ==================  ==================
+starting utilization        55.40% (fails)      54.78%              54.78%
+clock insertion, SS         435.6 ps            436.4 ps            402.2 ps
+skew with SRAM pins, SS     192.8 ps            209.6 ps            174.4 ps
+flop skew, SS               88.8 ps             not read            82.6 ps
+clock insertion, TT         351.1 ps            not read            326.6 ps
+skew with SRAM pins, TT     166.7 ps            not read            147.4 ps
+clock insertion, FF         309.3 ps            not read            289.1 ps
+port register skew, SS      17.5 ps             not signed off      26.0 ps
+setup, SS                   +7.8 ps             +6.8 ps (ECO)       +10.5 ps
+hold, FF, func              +5.80 ps            -17.7 ps (ECO)      +0.1 ps
+hold, FF, shift             +5.80 ps            not signed off      -6.3 ps (fails)
+hold buffers                1,055               not read            1,032
+==========================  ==================  ==================  ==================
+
+The sign-off run ends in SIGNOFF FAIL: 27 checks pass, and ``slack`` fails on one endpoint::
+
+    fail hold/shift/FF: -0.006299 ns (at least 0), scan_in[14] to u_scoreboard.g_entry[21].qx[9]$_DFF_P_/SI; 1 of 32640 endpoints miss, by 0.006299 ns in all
+
+The capture flop sits behind the entry gate of a scoreboard entry, whose branch comes 59 ps after
+the port budgets' reference register at FF. The routed ECO stage times ``func`` alone. A
+shift-mode session in OpenROAD would not have seen the path either: with ``scan_en`` held at 1,
+OpenSTA passes no clock edge through a clock gate, so the flops behind the gates are untimed
+unless the gates' own test enables are set to 0 in that session, as ``flow/report.tcl`` does.
+Of the project's own checks, only the clock report fails (the starting utilization passes at
+54.78%).
 
 What was not done
 -----------------
 
-NOT DONE
+- The shift-mode hold miss is not mended in this build. A stage that puts hold delay cells on the
+  failing endpoints of the routed design in shift mode and routes them was started on a copy of
+  the build, but had not finished when this record was written.
+- Clock insertion at SS and skew at every corner still miss their limits, and neither reaches the
+  382.8 and 147.9 ps at SS of the build before the mends.
+- The flow's repair stages choose the port budgets' reference register on unannotated wires, so
+  their input and output budgets lie up to 42 ps off the sign-off run's; only the ECO stage reads
+  the extraction first.
+- ``chain_traffic`` was run at LANES = 2 in the bench; LANES = 6 was run only in a scratch copy of
+  the testbench on the RTL before the mend.

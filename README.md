@@ -17,52 +17,55 @@ Cells that the flow added (clock, repair and hold buffers) are grey.
 
 ## Current build
 
-The current build ran the stages of commit 2063f88 from the clock tree on, over a placement of the same RTL kept from an earlier build, at 10 threads, and its hand-off views are committed in 4406b48. FIGURE?
-`make signoff THREADS=10` on commit 5a7a47b over that build ends in **SIGNOFF PASS**, 28 checks, in `func`, `mbist` and `shift`, and its figures are in the table below. FIGURE?
-Of the project's own checks, the starting utilization and the clock report fail, and both are listed in `signoff/pending`. FIGURE?
-The block is not signed off (see Closed and open).
-The scoreboard RTL and the clock tree stage of this commit differ from that build's, and no build of them has finished, so every line that gives a figure of that build is marked at its end with FIGURE?
+The current build is commit 8b5c721, built from an empty folder at 10 threads
+(`make build/flow/6_final.gds handoff-views THREADS=10`, 1 h 39 min, detailed routing 56 min at
+37.1 GB), with its hand-off views committed in 09634ea. `make signoff THREADS=10` on a clean
+checkout of 09634ea over that build ends in **SIGNOFF FAIL**: 27 checks pass and `slack` fails on
+one endpoint, hold in `shift` at FF, 6.3 ps short (`scan_in[14]` into the scan input of
+`u_scoreboard.g_entry[21].qx[9]`). The flow's routed ECO stage times `func` alone, so it never saw
+that path. Of the project's own checks, the clock report fails and is listed in
+`signoff/pending`, and the others pass. The block is not signed off.
 
 The run records in `runs/` give the cause, the fix and the figures of every run that decided
 something, and the runs table (`runs/runs.rst`) lists every run with its record.
 
 ## Targets and results
 
-Figures are the current build's (sign-off run of 5a7a47b) unless a row names another run. The
+Figures are the current build's (sign-off run of 09634ea) unless a row names another run. The
 register files have a typical view only, with their delays and their setup and hold checks
 derated by 10%, so every timing figure that involves them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | sign-off `bench` (`+test=workload`) | FIGURE?
-| release-to-write per sample slot | at most 11 cycles | 9 | sign-off `bench` | FIGURE?
+| throughput, sustained workload | 1 sample per lane per cycle | 1.0000 | sign-off `bench` (`+test=workload`) |
+| release-to-write per sample slot | at most 11 cycles | 9 | sign-off `bench` |
 | BIST of all 21 macros | at most 40,000 cycles | 2,253, the order port closed from edge *c* to *c* + 2,252 | interface specification, Flush and BIST (the sign-off bench's `bist_cycles` starts its count four edges after the port closes) |
-| BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) | FIGURE?
+| BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2, the allowed count nearest 50,000 cells (specification, Planned size) | `make synth-units` |
-| cells | about 50,000, ceiling 100,000 | 87,676 after synthesis (83,310 without buffers and ties; the `size` check passes), 83,622 at the floorplan with the synthesis buffers out; 98,352 standard cells routed, fill, decap and taps aside, 1,055 of them hold buffers | sign-off `size`, `check-utilization`, `make hold-classes` | FIGURE?
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 55.40% at the floorplan, over the point allowed; 60.87% routed without fill | `check-utilization` (fails) | FIGURE?
-| setup at SS, func and mbist | WNS 0 | +7.8 ps (`u_scoreboard.s1_match[62]` into `u_scoreboard.partner_reserved`); outputs +31.4 ps | sign-off `slack` | FIGURE?
-| hold at FF, every mode | WNS 0 | +5.80 ps in every mode (`quad_data[180]` into `u_quad_in.entry[0][180]`), with the register files' checks derated; +40.0 ps at SS (bank 4's read data) | sign-off `slack` | FIGURE?
-| slew and capacitance | 320 ps at SS | no pin over, worst 319.5 ps; no capacitance miss | sign-off `electrical` | FIGURE?
+| cells | about 50,000, ceiling 100,000 | 86,141 after synthesis (81,959 without buffers and ties; the `size` check passes); 97,565 standard cells placed and routed, fill, decap and taps aside, 1,032 of them hold buffers | sign-off `size`, `placement`, `make hold-classes` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 54.78% at the floorplan; 60.89% routed without fill | `check-utilization`, sign-off `placement` |
+| setup at SS, func and mbist | WNS 0 | +10.5 ps (`u_scoreboard.s1_match[53]` into `u_scoreboard.move_coverage[7]`); outputs +17.5 ps (`order_ready`) | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +0.1 ps in `func` and `mbist` (`u_quad_in.entry[1][41]` into `u_scoreboard.s1_data[41]`), with the register files' checks derated; **-6.3 ps in `shift`** on one endpoint (`scan_in[14]` into `u_scoreboard.g_entry[21].qx[9]`, scan input); +32.4 ps at SS | sign-off `slack` (fails) |
+| slew and capacitance | 320 ps at SS | no pin over, worst 317 ps; no capacitance miss | sign-off `electrical` |
 | placement estimate against the route | within 30 ps | not measured on this build | `make correlate` |
-| hold buffers | fewer than 2,000 routed | 1,055 | `make hold-classes` on the final database | FIGURE?
-| clock insertion | at most 350 ps | 435.6 ps at SS, 351.1 at TT, 309.3 at FF | `make clock-report`, extracted parasitics | FIGURE?
-| clock skew, flops and SRAM pins | at most 80 ps | 192.8 ps at SS, 166.7 at TT, 154.8 at FF (flops alone 88.8, 82.7 and 80.9 ps) | `make clock-report` | FIGURE?
-| clock-pin slew | 60 ps at TT | 48.6 ps, none over; port register skew 17.5, 14.9 and 13.4 ps at SS, TT and FF against 50 | sign-off `clocks` | FIGURE?
-| static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` | FIGURE?
-| power | (reported) | 200.5 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` | FIGURE?
-| SLVT share | at most 32% | 2.39% of the cells (4.30% of the area) | `check-slvt` | FIGURE?
-| collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` | FIGURE?
-| port registers | within about 20 um of their pins | 558, farthest 19.1 um | `check-floorplan` on the final database | FIGURE?
-| scan chains | 16, within 2% | 16 chains of 922 to 923 flops (0.11%), 2 lockup latches | `check-chains` | FIGURE?
-| scan shift | every chain flushes | all 16 chains, 2,074 bits with no mismatch and no X | `scan-sim` | FIGURE?
-| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` | FIGURE?
-| routing | no violation | 0 router violations after 9 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` | FIGURE?
-| coverage | 90% of lines and branches | 100% of lines (1,435) and of branches (550) | sign-off `coverage` | FIGURE?
-| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in the run record Testbench, coverage and mutants) | sign-off `mutants` | FIGURE?
-| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) every output, clock, reset and macro input and 14,755 of 14,769 registers' next states proved; the other 14, all in the scoreboard's stage 1 (`s1_found`, `s1_holds`, `s1_new_flag`, `s1_pending` and ten bits of `s1_place`), are undecided by the proof and rest on 64 random runs of 20,000 cycles with no difference | sign-off `equiv`, `rtl` | FIGURE?
-| run time | `make signoff` within 5 hours | not measured as one `make signoff`: 1 h 39 min from the clock tree to the views (detailed routing 1 h 5 min at 37.3 GB), and 30 min for `make signoff` over the build (sign-off run 18 min) | runs table | FIGURE?
-| sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off run of 5a7a47b | FIGURE?
+| hold buffers | fewer than 2,000 routed | 1,032 | `make hold-classes` on the final database |
+| clock insertion | at most 350 ps | 402.2 ps at SS, 326.6 at TT, 289.1 at FF | `make clock-report`, extracted parasitics (fails) |
+| clock skew, flops and SRAM pins | at most 80 ps | 174.4 ps at SS, 147.4 at TT, 134.4 at FF (flops alone 82.6 ps at SS, 319.6 to 402.2 ps; SRAM clock pins 227.8 to 260.8 ps) | `make clock-report` (fails) |
+| clock-pin slew | 60 ps at TT | 38.0 ps, none over; port register skew 26.0, 25.2 and 25.3 ps at SS, TT and FF against 50 | sign-off `clocks` |
+| static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
+| power | (reported) | 200.8 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.80% of the cells (4.59% of the area) | `check-slvt` |
+| collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
+| port registers | within about 20 um of their pins | 558, farthest 19.8 um | `check-floorplan` on the final database |
+| scan chains | 16, within 2% | 16 chains of 911 to 912 flops (0.11%), 2 lockup latches | `check-chains` |
+| scan shift | every chain flushes | all 16 chains, 2,067 bits with no mismatch and no X | `scan-sim` |
+| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
+| routing | no violation | 0 router violations after 5 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% of lines (1,447) and of branches (556) | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in the run record Testbench, coverage and mutants) | sign-off `mutants` |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) all but 1 of 46,876 compare points proved, the other (`u_scoreboard.s1_found`) resting on 20,000 random cycles with no difference | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | 1 h 39 min from an empty folder to the views (detailed routing 56 min at 37.1 GB), and 35 min for `make signoff` over the build (sign-off run 17 min) | runs table |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` fails on the one hold endpoint in `shift` at FF | sign-off run of 09634ea |
 
 ## Closed and open
 
@@ -74,7 +77,7 @@ and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, re
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
 plants a fault and expects it caught.
-On the current build the sign-off run passes, and so do the hold buffer count, collar depth, port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated checks. FIGURE?
+On the current build every sign-off check but `slack` passes, and so do the starting utilization, hold buffer count, collar depth, port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated checks.
 New quads at positions where nothing is parked are decided as they arrive while parked chains
 wait for their re-decisions, and `chain_traffic` (seed 44, `make bench-extra`), which runs
 several chains of parked quads with other quads behind them, passes on the RTL of this commit.
@@ -84,21 +87,25 @@ reason from a report, a review row or a failing test.
 
 Open (`signoff/pending` holds the first two with their figures):
 
-- Clock insertion and skew miss their limits at every corner but insertion at FF (clock rows above). FIGURE?
-  In the current build 12 of the 21 SRAM branches hang on the net that drives the tree's first buffer, which makes every flop about 29 ps later. FIGURE?
-  The tree stage of this commit keeps the SRAM branches off the nets from the port to the roots
-  (specification, Clock tree). The skew over flops and SRAM clock pins together stays over 80 ps
-  by design, because no buffer may stand on a collar net and SRAM input hold rests on the SRAM
-  clock advance alone. The tree builder puts six or seven levels of buffers between the roots and
-  the leaf buffers. Five changes to the tree stage and an H-tree of the plan's own design have
-  missed the limits, and the runs table lists their records.
-- Starting utilization misses its point on the current build (outline row above). FIGURE?
-  The RTL of this commit, in which the scoreboard's wake takes its coverage overlap from the stage-1 conflict bits and new quads are decided as they arrive, synthesizes to 86,141 cells and reads 54.78% at the floorplan, where `check-utilization` passes, but no build of it has reached sign-off. FIGURE?
-- The block is not signed off, because the current build is not one `make signoff` from a clean checkout and an empty build, and its views were committed before the sign-off run. FIGURE?
+- Hold in `shift` at FF misses by 6.3 ps on one endpoint, from `scan_in[14]` to a scan input
+  behind a scoreboard entry gate (hold row above). The routed ECO stage times the functional
+  mode only, and OpenROAD passes no clock edge through a clock gate whose test enable is held at 1,
+  so flops behind the gates are untimed in a shift-mode session unless the gates' own test
+  enables are set to 0.
+- Clock insertion and skew miss their limits at SS, and skew at TT and FF (clock rows above). The
+  skew over flops and SRAM clock pins together stays over 80 ps by design, because no buffer may
+  stand on a collar net and SRAM input hold rests on the SRAM clock advance alone. The tree stage
+  keeps the SRAM branches on a trunk buffer of their own and splits tree buffers over 60 ps of
+  load slew (specification, Clock tree). It balances on the placement estimate, which reads about
+  half the routed delay of the level-4 nets with many loads, so the gated branches that it pads
+  come late once routed. Five changes to the tree stage, an H-tree of the plan's own design and
+  the trials of the run record Parked chains, clock tree and rebuild have missed the limits.
 - The ECO stage that adds cells and routes the design again (`ECO=1`) repairs slew and hold only,
   so the builds use the threshold-flavour ECO (`ECO=0`), which needs no routing.
-- The sign-off run's comparison with the RTL passes, but some registers of the scoreboard's stage 1 are undecided by the proof and rest on random cycles (netlist row above). FIGURE?
-- Hold at FF closes with a few ps to spare (hold row above), with the register files' checks derated, so any later change to the routed design must be checked there first. FIGURE?
+- The sign-off run's comparison with the RTL passes, but one register of the scoreboard's stage 1
+  is undecided by the proof and rests on random cycles (netlist row above).
+- Hold at FF in `func` closes with 0.1 ps to spare (hold row above), with the register files'
+  checks derated, so any later change to the routed design must be checked there first.
 - The flow's stages read the constraints before any wire parasitics, so the port budgets'
   reference register is chosen on pin loads alone and lies off the mean clock arrival. The
   sign-off run and the timing models read the extraction first.
