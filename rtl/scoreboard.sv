@@ -447,16 +447,18 @@ module scoreboard
   assign s1_load_new  = quad_head_valid && !new_blocked && s1_free;
   assign read_abort   = read_valid && !s1_load_read;
 
-  // Hold new quads from a refused pick to the next pick. A pick is refused by new-quad work
-  // while stage 2 resolves an alias or waits for a token, and a read is aborted while stage 2
-  // still holds a new quad, and a stream of arrivals could otherwise repeat either for ever.
-  // A re-decision in flight does not hold them.
+  // Hold new quads from a refused pick to the next pick, or until no candidate is left. A pick
+  // is refused by new-quad work while stage 2 resolves an alias or waits for a token, and a
+  // read is aborted while stage 2 still holds a new quad, and a stream of arrivals could
+  // otherwise repeat either for ever. A re-decision in flight does not hold them. The refused
+  // candidates can leave without a pick, for example a quad woken on its own pick edge and then
+  // released by that re-decision, and the hold then ends, since no pick can come.
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_refused <= 1'b0;
     end
     else begin
-      pick_refused <= (pick_refused && !pick_load) || read_abort
+      pick_refused <= (pick_refused && !pick_load && (candidates != 64'd0)) || read_abort
                       || ((candidates != 64'd0) && (s1_resolving || s1_retrying));
     end
   end
@@ -1480,6 +1482,22 @@ module scoreboard
     end
   end
 
+  // Count the cycles that a quad at the head waits while stage 1 is free and no alias pair or
+  // spare slot holds it. Such a wait ends with the next pick and its read.
+  localparam int HEAD_WAIT_LIMIT = PICK_WAIT_LIMIT + 8;
+
+  int head_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || !quad_head_valid || !s1_free || s1_load_new || spare_in_use
+        || (s1_valid && s1_ambiguous)) begin
+      head_wait <= 0;
+    end
+    else begin
+      head_wait <= head_wait + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(enter && (occupancy == 7'(ENTRIES))))
@@ -1509,6 +1527,8 @@ module scoreboard
       assert (pick_wait < PICK_WAIT_LIMIT)
         else $error("scoreboard: a parked quad due for a re-decision waited %0d cycles for a pick",
                     pick_wait);
+      assert (head_wait < HEAD_WAIT_LIMIT)
+        else $error("scoreboard: a quad at the head waited %0d cycles with stage 1 free", head_wait);
     end
   end
 `endif
