@@ -154,10 +154,10 @@ credit rule below reserves one for every token that might need it. A quad with n
 retires its token in the decision, with no slot and no write.
 
 A quad whose token is in the table, at a position where nothing is parked, is decided as it
-arrives. Apart from alias pairs, new quads are held at the head only while a re-decision is
-picked and read, and from a pick that new-quad work refused until the next pick. Parked quads
-are therefore re-decided while new quads keep arriving, and new quads are decided in the edges
-between re-decisions.
+arrives. Apart from alias pairs, new quads are held at the head only while a re-decision is picked
+and read, and from a pick that new-quad work refused until the next pick or until no parked quad is
+due for a re-decision. Parked quads are therefore re-decided while new quads keep arriving, and new
+quads are decided in the edges between re-decisions.
 
 A parked quad waits on its nearest older blocker, and is decided again when that blocker
 retires or its quad arrives, or when its line becomes resident. The quads of a chain at one
@@ -233,16 +233,19 @@ Stage 1
    * while a pick is in the pick or read stage, so that stage 1 is free for the re-decision
    * while an ambiguous quad waits to park, and while the spare hold slot is in use (see Alias
      pairs and missing tokens)
-   * from a refused pick to the next pick (``pick_refused``)
+   * from a refused pick to the next pick, or until no candidate is left (``pick_refused``)
 
-   A pick is refused when a candidate waits while stage 2 resolves an alias or waits for a
-   token, and when a re-decision is aborted because stage 1 still holds a new quad on its read
-   edge. A stream of new quads could repeat either case without end, so the hold lets stage 2
-   drain and the next pick through. A re-decision in flight, or a release from the hold buffer
-   that waits for ``rel_ready``, does not hold new quads, because each ends on its own. While
-   re-decisions follow each other, new quads can load stage 1 on three of every five edges. An
-   RTL assertion checks that a candidate never waits 64 cycles without a pick, and the rotating
-   search then reaches every candidate in turn.
+   A pick is refused when a candidate waits while stage 2 resolves an alias or waits for a token, and
+   when a re-decision is aborted because stage 1 still holds a new quad on its read edge. A stream
+   of new quads could repeat either case without end, so the hold lets stage 2 drain and the next
+   pick through. The candidates that a refused pick waited for can leave without a pick, for
+   example a quad woken on its own pick edge and released by that re-decision, and the hold then
+   ends one edge later, since no pick can come. A re-decision in flight, or a release from the hold
+   buffer that waits for ``rel_ready``, does not hold new quads, because each ends on its own.
+   While re-decisions follow each other, new quads can load stage 1 on three of every five edges.
+   An RTL assertion checks that a candidate never waits 64 cycles without a pick, and the rotating
+   search then reaches every candidate in turn. Another checks that a quad at the head never waits
+   72 cycles while stage 1 is free and no alias pair or spare slot holds it.
 
 Stage 2
    Stage 2 forms from the stage-1 registers and the current table: whether a token matched,
@@ -309,7 +312,9 @@ stage 2, so it is right after an alias resolution too.
      - set by a wake (retirement or arrival of the awaited blocker, fill done, replay result,
        a blocker that is gone or arrives before the wait write, alias pairing) and by an
        aborted re-decision on the update edge. Cleared by the pick and on every edge while its new
-       quad is in stage 2. A wake on the same edge wins.
+       quad is in stage 2. A wake on the same edge wins, so a quad woken on its own pick edge
+       stays a candidate through its re-decision. A released quad is no longer parked, and so
+       no candidate.
    * - ``alias_mark``
      - set one edge after table entry of an alias, cleared when the token is claimed
    * - ``ambiguous``
