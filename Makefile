@@ -195,8 +195,18 @@ $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_rout
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 endif
 
+# Hold delay cells for the shift mode at FF, on the routed design after the flavour swaps. The
+# repair stages before routing time that mode on estimates alone. The extraction runs in a session
+# of its own, and only the nets that the cells change are routed again.
+$(BUILD)/5_5_hold.spef: $(BUILD)/5_4_eco_route.odb flow/eco_hold_spef.tcl $(FLOW_LOAD)
+	$(OPENROAD) flow/eco_hold_spef.tcl 2>&1 | tee $(LOGS)/5_5_hold_spef.log
+$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
+	CORNERS=ff HOLD_SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_5_eco_hold.log
+$(BUILD)/5_6_hold_route.odb: $(BUILD)/5_5_eco_hold.odb $(ROUTE_SETTINGS) flow/eco_hold_route.tcl $(FLOW_LOAD)
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_6_hold_route.log
+
 # Final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl $(FLOW_LOAD)
+$(BUILD)/6_final.odb: $(BUILD)/5_6_hold_route.odb flow/finish.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so

@@ -1,0 +1,194 @@
+# Hold delay cells on the routed design, shift mode
+source flow/load.tcl
+read_stage 5_4_eco_route
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the extracted parasitics for each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_5_hold.spef
+}
+
+# Read the constraints after the parasitics, since the port budgets count from the clock arrivals
+# on the extracted routing
+set ::clock_tree_built 1
+read_constraints $::env(HOLD_SDC)
+
+# Let the clock through the clock gates. OpenSTA passes no edge through a gate whose test enable
+# is held at 1, which would leave the flops behind it untimed, and the sign-off run times them.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+
+# Paths that end below a slack, one for each endpoint
+proc failing_paths {kind limit} {
+  return [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
+}
+
+# Worst slack and the count below zero, from the paths themselves, in ps
+proc summary {when} {
+  set worst inf
+  set count 0
+  foreach path [failing_paths min 0.0] {
+    incr count
+  }
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  puts [format "eco_hold: %s: hold %.1f ps, %d endpoints below 0" $when $worst $count]
+}
+
+summary before
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_5_hold_before.rpt
+
+# Choose the endpoints below the margin. A delay cell goes on a scan input, or on a data input
+# whose path starts at a port. A flop's data input from another flop is left, since a cell there
+# would cost functional setup, which this session does not time. The functional mode times that
+# path with the scan enable low, and the flavour stage holds it at FF. No cell goes on an SRAM
+# input, a collar net or a clock net.
+set hold_margin 3.0
+set endpoints {}
+set left {}
+foreach path [failing_paths min $hold_margin] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [format %.1f [expr {[$path slack] * 1e12}]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set barred [expr {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]}]
+  if {!$barred} {
+    set net [$iterm getNet]
+    set barred [expr {[$net getSigType] eq "CLOCK"}]
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set barred 1
+      }
+    }
+  }
+  set from_port [[get_property $path startpoint] is_top_level_port]
+  if {$barred || !([string match */SI $name] || $from_port)} {
+    lappend left "$name $slack"
+    continue
+  }
+  lappend endpoints $name
+}
+puts "eco_hold: [llength $endpoints] endpoints take a delay cell, [llength $left] are left"
+foreach entry $left {
+  puts "eco_hold: left $entry"
+}
+
+# Stop here when nothing needs a cell, so that the routing stands as it was
+if {![llength $endpoints]} {
+  write_stage 5_5_eco_hold
+  return
+}
+
+# Start the incremental global route ahead of the edits, so that it sees the new nets
+source flow/grt_layers.tcl
+global_route -start_incremental
+remove_fillers
+
+# Note every cell before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Insert the smallest delay cell beside each endpoint
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+set inserted {}
+foreach name $endpoints {
+  set pin [get_pins $name]
+  set hold_start [get_property $pin slack_min]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_eco -net_name hold_eco_net
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  lappend inserted [list [[[$net getFirstOutput] getInst] getName] [$net getName] $name 0 $hold_start]
+}
+
+# Annotate the changed nets. A net edit drops the extracted network of the driver's net, so the
+# SPEF is read again, and each driver keeps its extracted wire, in which only the delay cell's
+# input pin has no node. The new nets get a wire load from their length, at the signal
+# capacitance per micron of the placement estimates.
+proc annotate_new_nets {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::build/5_5_hold.spef
+  }
+  set wire_capacitance 0.21995
+  foreach entry $::inserted {
+    lassign $entry cell_name net_name name
+    lassign [[$::block findInst $cell_name] getLocation] cell_x cell_y
+    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] load_x load_y
+    set length [expr {double(abs($cell_x - $load_x) + abs($cell_y - $load_y)) / $::dbu}]
+    set_load [expr {$length * $wire_capacitance}] [get_nets $net_name]
+  }
+}
+annotate_new_nets
+
+# Step each cell up while its endpoint is short of the margin
+set sized {}
+foreach entry $inserted {
+  lassign $entry cell_name net_name name size hold_start
+  set pin [get_pins $name]
+  while {[get_property $pin slack_min] < $hold_margin && $size < [llength $delay_cells] - 1} {
+    incr size
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
+  }
+  lappend sized [list $cell_name $net_name $name $size]
+  puts [format "eco_hold: %s %s: hold %.1f to %.1f ps" $name [lindex $delay_cells $size] \
+    $hold_start [get_property $pin slack_min]]
+}
+set inserted $sized
+
+# Legalize only the new cells, with every other cell locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+filler_placement [flow_fillers]
+
+# Take the wires off each net whose pins changed, and route those nets globally
+set touched [dict create]
+foreach entry $inserted {
+  lassign $entry cell_name
+  foreach iterm [[$block findInst $cell_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_hold.rpt
+global_connect
+puts "eco_hold: [dict size $touched] nets to route again"
+
+# Count the cells by type, and list them
+annotate_new_nets
+set counts [dict create]
+set file [open $build/reports/5_5_hold_cells.txt w]
+foreach entry $inserted {
+  lassign $entry cell_name net_name name size
+  dict incr counts [lindex $delay_cells $size]
+  puts $file "$cell_name [lindex $delay_cells $size] $name"
+}
+close $file
+puts "eco_hold: [llength $inserted] delay cells: $counts"
+
+summary after
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_5_hold_after.rpt
+
+write_stage 5_5_eco_hold
