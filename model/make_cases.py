@@ -61,6 +61,8 @@ import rop_model as model
 # [135:128] tokens share a position and a sample, the rest of its first 64 fill the table, and
 # the same number again wait for the chain to retire. RUN [143:136] chains and [151:144] quads
 # a chain: several such chains, whose tokens come first by rank, and others up to 64 tokens.
+# RUN [159:152] refused pick: the third token's acceptance edge relative to a (the edge that
+# takes the batch's second quad) + 8, [167:160] the edge of its quad relative to a.
 #   FF    END
 #
 # RUN flags: 1 release-to-write probe, 2 throughput window, 4 first token in the first cycle
@@ -2041,6 +2043,55 @@ def chain_traffic(folder):
     scene.save(folder)
 
 
+REFUSED_CASES = [(-1, 2), (0, 2), (0, 3)]
+REFUSED_OTHERS = 16
+REFUSED_OTHERS_START = 5
+REFUSED_TOKEN_GAP = 24
+
+
+def refused_pick(folder):
+    """A killed quad retires the blocker of a younger quad at its position while a third quad
+    waits in stage 2 for its token, beside quads at other positions.
+
+    T1 and T2 share a position, T2 one primitive younger, and 16 tokens of other resident
+    positions follow them into the table. T3, at another resident position, is taken on a - 1
+    or a. The quad of T2, which covers one sample, is taken on a, the quad of T1, with no
+    covered sample, on a + 1 and the quad of T3 on a + 2 or a + 3. The other quads are offered
+    one an edge from a + 5.
+    """
+    scene = review_scene("refused_pick", 1324, "refused pick, candidate gone",
+                         latency=20, advance=20)
+    region = scene.region_positions(0, 0, 16, 16)
+    scene.warm(line_positions(0, 0, 64, width=8))
+    for token_edge, quad_edge in REFUSED_CASES:
+        scene.mark("T3 on a %+d, Q3 on a + %d" % (token_edge, quad_edge))
+        positions = region[:]
+        scene.rng.shuffle(positions)
+        qx, qy = positions.pop()
+        killed = ordered_item(scene, qx, qy, 0, scene.rng.randrange(8),
+                              seq=scene.next_sequence(), delay=1, exact=True)
+        parked = ordered_item(scene, qx, qy, 1 << scene.rng.randrange(16), scene.rng.randrange(8),
+                              seq=scene.next_sequence(), delay=1, exact=True)
+        others = [ordered_item(scene, other_x, other_y, 1 << scene.rng.randrange(16),
+                               scene.rng.randrange(8), seq=scene.next_sequence(), delay=1,
+                               exact=True)
+                  for other_x, other_y in positions[:REFUSED_OTHERS]]
+        third_x, third_y = positions[REFUSED_OTHERS]
+        third = ordered_item(scene, third_x, third_y, 1 << scene.rng.randrange(16),
+                             scene.rng.randrange(8), seq=scene.next_sequence(),
+                             gap=REFUSED_TOKEN_GAP, delay=1, exact=True)
+
+        # the bench releases the quad of T2 on a, and the rest follow it
+        follow(scene, killed, parked)
+        follow(scene, third, killed, quad_edge - 1)
+        follow(scene, others[0], third, REFUSED_OTHERS_START - quad_edge)
+        for earlier, later in zip(others, others[1:]):
+            follow(scene, later, earlier)
+        run_with(scene, 0, ((token_edge + 8) << 152) | (quad_edge << 160))
+    scene.flush()
+    scene.save(folder)
+
+
 def reset_links(folder):
     """Core resets at random edges of streaming traffic, with fills and write-backs in flight.
 
@@ -2152,6 +2203,7 @@ SCENES.update({
     "reset_edge": reset_edge,
     "parked_chain": parked_chain,
     "chain_traffic": chain_traffic,
+    "refused_pick": refused_pick,
     "reset_links": reset_links,
     "reset_redecision": reset_redecision,
     "alias_ready": alias_ready,
