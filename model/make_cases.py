@@ -2064,7 +2064,8 @@ def refused_pick(folder):
     region = scene.region_positions(0, 0, 16, 16)
     scene.warm(line_positions(0, 0, 64, width=8))
     for token_edge, quad_edge in REFUSED_CASES:
-        scene.mark("T3 on a %+d, Q3 on a + %d" % (token_edge, quad_edge))
+        scene.mark("T3 on a %s %d, Q3 on a + %d" % ("-" if token_edge < 0 else "+",
+                                                     abs(token_edge), quad_edge))
         positions = region[:]
         scene.rng.shuffle(positions)
         qx, qy = positions.pop()
