@@ -25,12 +25,13 @@ ci-verify:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 
 # Bench runs beyond the twelve of the sign-off list, on the same testbench and scenes. The build
-# binds tb/core_reset_probe.sv into the slice, which a sign-off bench may not do, so that every
-# run here also checks the links against the core's synchronized reset.
+# binds tb/core_reset_probe.sv and tb/release_probe.sv into the slice, which a sign-off bench may
+# not do, so that every run here also checks the links against the core's synchronized reset,
+# and a run can follow single quads through the release and retire ports.
 EXTRA_RUNS := alias_order:21 alias_early:22 alias_slots:23 fill_wake:24 token_entry:25 \
 	spacing:26 alias_state:28 fill_lookup:29 pinning:30 reuse:32 head_pass:33 credits:34 \
 	redecision:35 stale_quad:37 reset_edge:38 reset_redecision:39 alias_ready:40 alias:41 \
-	parked_chain:42 reset_links:43 chain_traffic:44
+	parked_chain:42 reset_links:43 chain_traffic:44 refused_pick:45
 EXTRA_DIR := build/bench-extra
 
 bench-extra:
@@ -42,7 +43,7 @@ bench-extra:
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(EXTRA_DIR)/obj --top-module rop_slice_tb \
 	  -o bench -Itb/macros -Itb -Irtl \
 	  $$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-	  tb/core_reset_probe.sv \
+	  tb/core_reset_probe.sv tb/release_probe.sv \
 	  > $(EXTRA_DIR)/build.log 2>&1 || { tail -20 $(EXTRA_DIR)/build.log; exit 1; }
 	@failed=0; \
 	for run in $(EXTRA_RUNS); do \

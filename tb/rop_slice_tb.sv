@@ -1056,7 +1056,8 @@ module rop_slice_tb;
 
     // scoreboard review batches run on their own
     if ((flags & (RUN_SPACING | RUN_CREDIT | RUN_RESET_EDGE)) != 0
-        || records[run_record][135:128] != 0 || records[run_record][143:136] != 0) begin
+        || records[run_record][135:128] != 0 || records[run_record][143:136] != 0
+        || records[run_record][159:152] != 0) begin
       review_batch(run_record, flags, first_token, last_token, first_quad, last_quad);
       return;
     end
@@ -2409,6 +2410,227 @@ module rop_slice_tb;
              $realtime, test, shape, TRAFFIC_OTHERS, span, rates);
   endtask
 
+  // Releases and retirements inside the slice, from the probe that the runs outside the
+  // sign-off list bind into it, kept while a batch watches them
+  typedef struct {
+    longint      edge_number;
+    logic [23:0] position;
+    logic [15:0] coverage;
+    logic [5:0]  token;
+  } slice_event_t;
+
+  bit           release_probe_bound;
+  bit           release_watch;
+  slice_event_t release_notes [$];
+  slice_event_t retire_notes [$];
+
+  function automatic void release_probe_edge(input logic released, input logic [23:0] position,
+                                             input logic [15:0] coverage,
+                                             input logic [5:0] token, input logic retired,
+                                             input logic [5:0] retired_token);
+    release_probe_bound = 1'b1;
+    if (!release_watch || !rst_n) begin
+      return;
+    end
+    if (released) begin
+      release_notes.push_back('{u_link.cycle + 1, position, coverage, token});
+    end
+    if (retired) begin
+      retire_notes.push_back('{u_link.cycle + 1, '0, '0, retired_token});
+    end
+  endfunction
+
+  // Find the first release of a quad after an edge, and the retirement of its token after that
+  function automatic void find_release(input int quad, input longint after,
+                                       output longint released, output longint written);
+    logic [5:0] token;
+    released = -1;
+    written = -1;
+    foreach (release_notes[index]) begin
+      if (release_notes[index].edge_number > after
+          && release_notes[index].position == u_link.quad_word[quad][167:144]
+          && release_notes[index].coverage == u_link.quad_word[quad][143:128]) begin
+        released = release_notes[index].edge_number;
+        token = release_notes[index].token;
+        break;
+      end
+    end
+    if (released < 0) begin
+      return;
+    end
+    foreach (retire_notes[index]) begin
+      if (retire_notes[index].edge_number > released && retire_notes[index].token == token) begin
+        written = retire_notes[index].edge_number;
+        break;
+      end
+    end
+  endfunction
+
+  // Refused pick beside new quads. T1 and T2 share position X, T2 one primitive younger, and 16
+  // tokens at other resident positions are in the table. T3 at position Y is taken on a - 1 or
+  // a, Q2 (one covered sample) on a, Q1 (no covered sample) on a + 1 and Q3 on a + 2 or a + 3,
+  // and the other quads are offered one an edge from a + 5. Q2 parks behind T1, which Q1
+  // retires in its decision on w = a + 3, so Q2 leaves on the parked path, from w + 5. Its pick
+  // cannot load while Q3 waits in stage 2 for T3, so no later edge is checked.
+  localparam int REFUSED_OTHERS = 16;
+  localparam int REFUSED_OTHERS_START = 5;
+  localparam int REFUSED_BLOCKER_RETIRE = 1 + ACCEPT_TO_DECISION;
+
+  // Nothing is parked at the other quads' positions, so each is decided as it reaches the
+  // head, one an edge. The re-decision of Q2 is the only one in their span. Q2 is woken again
+  // on its own pick edge p and stays a candidate until the update edge p + 4 of that
+  // re-decision, and a pick is refused meanwhile while Q3 waits in stage 2 for T3. New quads
+  // are held while the pick and read stages are busy and then until one edge after Q2 leaves
+  // the candidates, so they cannot enter stage 1 on p + 1 to p + 5, five edges.
+  localparam int REFUSED_HOLD_EDGES = 5;
+  localparam int REFUSED_OTHERS_EDGES = REFUSED_OTHERS + REFUSED_HOLD_EDGES;
+
+  // The run gives up on the other quads 300 edges after a, so a slice that stops ends the run
+  // with a failure instead of at the watchdog.
+  localparam int REFUSED_LIMIT = 300;
+
+  task automatic refused_pick_batch(input int first_token, input int last_token,
+                                    input int first_quad, input int last_quad,
+                                    input int token_edge, input int quad_edge);
+    longint limit;
+    longint a;
+    longint low_from;
+    longint last_taken;
+    longint released;
+    longint written;
+    longint third_released;
+    longint third_written;
+    int killed;
+    int parked;
+    int third;
+    int third_token;
+    int other_first;
+    int other_last;
+    int taken;
+    int span;
+    string shape;
+    killed = first_quad;
+    parked = first_quad + 1;
+    other_first = first_quad + 2;
+    other_last = other_first + REFUSED_OTHERS - 1;
+    third = other_last + 1;
+    third_token = first_token + 2 + REFUSED_OTHERS;
+    shape = $sformatf("T3 on a %s %0d, Q3 on a + %0d", token_edge < 0 ? "-" : "+",
+                      token_edge < 0 ? -token_edge : token_edge, quad_edge);
+    release_notes.delete();
+    retire_notes.delete();
+    release_watch = 1'b1;
+    hold_quads(first_quad, last_quad);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+
+    // take every token ahead of T3
+    limit = u_link.cycle + 2000;
+    while (u_link.token_accept[third_token - 1] < 0) begin
+      @(posedge clk);
+      if (u_link.cycle > limit) begin
+        fail($sformatf("%s: only %0d of the %0d tokens ahead of T3 were taken", shape,
+                       u_link.token_next - first_token, third_token - first_token));
+      end
+    end
+
+    // place a from the edge on which T3 is due, and offer Q2 on it
+    a = u_link.token_accept[third_token - 1] + u_link.token_gap[third_token] + 1 - token_edge;
+    for (int quad = first_quad; quad < last_quad; quad++) begin
+      if (quad != parked) begin
+        u_link.quad_release[quad] = 1'b1;
+      end
+    end
+    release_quad_at(parked, a);
+    $display("[%0.1f ns] %s: %s: %0d tokens in the table, Q2 offered for edge %0d (a)", $realtime,
+             test, shape, third_token - first_token, a);
+
+    // check that the links carried the case
+    while (u_link.cycle < a + quad_edge + 1) begin
+      @(posedge clk);
+    end
+    if (u_link.token_accept[third_token] != a + token_edge || u_link.quad_accept[parked] != a
+        || u_link.quad_accept[killed] != a + 1 || u_link.quad_accept[third] != a + quad_edge) begin
+      error($sformatf("%s: the links did not carry the case: T3 on a + %0d, Q2 on a + %0d, Q1 on a + %0d, Q3 on a + %0d (-1 - a where not taken)",
+                      shape, u_link.token_accept[third_token] - a, u_link.quad_accept[parked] - a,
+                      u_link.quad_accept[killed] - a, u_link.quad_accept[third] - a));
+    end
+    else begin
+      $display("[%0.1f ns] %s: %s: T3, Q2, Q1 and Q3 taken as the case needs, the other quads offered from a + %0d",
+               $realtime, test, shape, REFUSED_OTHERS_START);
+    end
+
+    // other quads, with a time-out for a slice that stops
+    low_from = -1;
+    while (u_link.quad_accept[other_last] < 0) begin
+      @(posedge clk);
+      if (quad_ready) begin
+        low_from = -1;
+      end
+      else if (low_from < 0) begin
+        low_from = u_link.cycle;
+      end
+      if (u_link.cycle > a + REFUSED_LIMIT) begin
+        taken = 0;
+        last_taken = -1;
+        for (int quad = other_first; quad <= other_last; quad++) begin
+          if (u_link.quad_accept[quad] >= 0) begin
+            taken++;
+            if (u_link.quad_accept[quad] > last_taken) begin
+              last_taken = u_link.quad_accept[quad];
+            end
+          end
+        end
+        fail($sformatf("%s: the slice stopped taking quads: %0d of the %0d other quads taken by a + %0d, the last on a + %0d, quad_ready low since a + %0d",
+                       shape, taken, REFUSED_OTHERS, REFUSED_LIMIT, last_taken - a,
+                       low_from - a));
+      end
+    end
+    span = int'(u_link.quad_accept[other_last] - (a + REFUSED_OTHERS_START)) + 1;
+    $display("[%0.1f ns] %s: %s: %0d other quads taken in %0d edges from a + %0d, the first on a + %0d",
+             $realtime, test, shape, REFUSED_OTHERS, span, REFUSED_OTHERS_START,
+             u_link.quad_accept[other_first] - a);
+    if (span > REFUSED_OTHERS_EDGES) begin
+      error($sformatf("%s: the %0d other quads took %0d edges from a + %0d, more than %0d",
+                      shape, REFUSED_OTHERS, span, REFUSED_OTHERS_START, REFUSED_OTHERS_EDGES));
+    end
+
+    // Q2 and Q3 released and written
+    if (!release_probe_bound) begin
+      error("no release probe is bound into the slice; build the bench with tb/release_probe.sv");
+      release_watch = 1'b0;
+      return;
+    end
+    limit = u_link.cycle + REFUSED_LIMIT;
+    do begin
+      @(posedge clk);
+      find_release(parked, a, released, written);
+      find_release(third, a, third_released, third_written);
+    end while ((written < 0 || third_written < 0) && u_link.cycle < limit);
+    $display("[%0.1f ns] %s: %s: Q2 released on a + %0d and written on a + %0d", $realtime, test,
+             shape, released - a, written - a);
+    if (released < 0 || written < 0) begin
+      error($sformatf("%s: Q2 was %s by a + %0d", shape, released < 0 ? "not released"
+                      : "released but not written", u_link.cycle - a));
+    end
+    else begin
+      if (released < a + REFUSED_BLOCKER_RETIRE + PARKED_RELEASE) begin
+        error($sformatf("%s: Q2 released on a + %0d, before the parked path from the retirement of T1 on a + %0d allows",
+                        shape, released - a, REFUSED_BLOCKER_RETIRE));
+      end
+      note_release_to_write(int'(written - released), "Q2");
+    end
+    $display("[%0.1f ns] %s: %s: Q3 released on a + %0d and written on a + %0d", $realtime, test,
+             shape, third_released - a, third_written - a);
+    if (third_released < 0 || third_written < 0) begin
+      error($sformatf("%s: Q3 was %s by a + %0d", shape, third_released < 0 ? "not released"
+                      : "released but not written", u_link.cycle - a));
+    end
+    else begin
+      note_release_to_write(int'(third_written - third_released), "Q3");
+    end
+    release_watch = 1'b0;
+  endtask
+
   task automatic review_batch(input int run_record, input int flags, input int first_token,
                               input int last_token, input int first_quad, input int last_quad);
     longint start;
@@ -2418,7 +2640,11 @@ module rop_slice_tb;
                        records[run_record][79:72]);
       return;
     end
-    if (records[run_record][143:136] != 0) begin
+    if (records[run_record][159:152] != 0) begin
+      refused_pick_batch(first_token, last_token, first_quad, last_quad,
+                         int'(records[run_record][159:152]) - 8, records[run_record][167:160]);
+    end
+    else if (records[run_record][143:136] != 0) begin
       traffic_batch(first_token, last_token, first_quad, last_quad, records[run_record][143:136],
                     records[run_record][151:144]);
     end
@@ -2551,7 +2777,7 @@ module rop_slice_tb;
       end
       "alias_order", "alias_early", "alias_slots", "alias_state", "alias_ready", "token_entry",
       "spacing", "pinning", "reuse", "head_pass", "redecision", "stale_quad", "reset_edge",
-      "reset_redecision", "parked_chain", "chain_traffic": play(test);
+      "reset_redecision", "parked_chain", "chain_traffic", "refused_pick": play(test);
       "reset_links": begin
         play(test);
         check_links_resets();
