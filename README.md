@@ -122,6 +122,11 @@ Open (`signoff/pending` holds the first two with their figures):
 - The scoreboard's worst unit path is estimated at 858.5 ps against about 750 (run record
   Scoreboard timing). Mutant 107 (`s1_resolving`) survives, with an argument in the run record
   Testbench, coverage and mutants.
+- The bench run `refused_pick` (seed 45, `make bench-extra`) fails on the RTL of this commit. A
+  quad woken again on its own pick edge stays a candidate until its re-decision releases it, a
+  pick refused meanwhile then holds new quads until a pick that never comes, and `quad_ready`
+  stays low until a reset (run record Testbench, coverage and mutants, Refused pick beside new
+  quads).
 
 ## Layout of the repository
 
@@ -164,7 +169,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make clock-levels` | the clock path of the latest and earliest sinks level by level, and the delay per level over all sinks (`LEVELS_DB`, `LEVELS_SPEF`) |
 | `make synth-units` | synthesis with the unit hierarchy kept, and a table of cells, flops and area per unit set against the flat netlist |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
-| `make bench-extra` | the testbench runs outside the sign-off list, with the core's internal reset bound in for `reset_links` |
+| `make bench-extra` | the testbench runs outside the sign-off list, with the core's internal reset bound in for `reset_links` and the release and retire ports for `refused_pick` |
 | `make place-reports` | synthesis, floorplan, grid and placement, with timing of every mode |
 | `make model` | the Murphi models (about 17 minutes on four threads and up to 3 GB, outside CI); `make -C models pipeline-three-entries` adds the pipeline model with three table entries (about 14 minutes, 1.2 GB) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
