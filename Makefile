@@ -195,12 +195,15 @@ $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_rout
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 endif
 
-# Hold delay cells for the shift mode at FF, on the routed design after the flavour swaps. The
-# repair stages before routing time that mode on estimates alone. The extraction runs in a session
-# of its own, and only the nets that the cells change are routed again.
+# Hold delay cells for the shift mode at FF, and buffers for the nets that the flavour swaps leave
+# over the slew limit at SS, on the routed design. The repair stages before routing time the shift
+# mode on estimates alone. The extraction runs in a session of its own, and only the nets that the
+# new cells change, and the nets of the cells beside them, are routed again.
 $(BUILD)/5_5_hold.spef: $(BUILD)/5_4_eco_route.odb flow/eco_hold_spef.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/eco_hold_spef.tcl 2>&1 | tee $(LOGS)/5_5_hold_spef.log
-$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
+$(BUILD)/5_5_slew.txt: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef flow/eco_slew.tcl $(FLOW_LOAD) $(SDC_FUNC)
+	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_5_slew.log
+$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef $(BUILD)/5_5_slew.txt flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
 	CORNERS=ff HOLD_SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_5_eco_hold.log
 $(BUILD)/5_6_hold_route.odb: $(BUILD)/5_5_eco_hold.odb $(ROUTE_SETTINGS) flow/eco_hold_route.tcl $(FLOW_LOAD)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_6_hold_route.log

@@ -74,8 +74,20 @@ foreach entry $left {
   puts "eco_hold: left $entry"
 }
 
+# Read the nets that miss the slew limit at SS, each with its driver and the loads that a buffer
+# takes (flow/eco_slew.tcl)
+set slew_nets {}
+set file [open $build/5_5_slew.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne ""} {
+    lappend slew_nets [split $line { }]
+  }
+}
+close $file
+puts "eco_hold: [llength $slew_nets] nets over the slew limit at SS take a buffer"
+
 # Stop here when nothing needs a cell, so that the routing stands as it was
-if {![llength $endpoints]} {
+if {![llength $endpoints] && ![llength $slew_nets]} {
   write_stage 5_5_eco_hold
   return
 }
@@ -104,6 +116,20 @@ foreach name $endpoints {
     -buffer_name hold_eco -net_name hold_eco_net
   set net [[sta::sta_to_db_pin $pin] getNet]
   lappend inserted [list [[[$net getFirstOutput] getInst] getName] [$net getName] $name 0 $hold_start]
+}
+
+# Insert a buffer beside the driver of each net over the slew limit, for its far loads
+set buffers {}
+foreach entry $slew_nets {
+  set loads [lassign $entry driver_name]
+  set driver [get_pins $driver_name]
+  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_eco -net_name slew_eco_net
+  set net [[sta::sta_to_db_pin [lindex [get_pins $loads] 0]] getNet]
+  lappend buffers [[[$net getFirstOutput] getInst] getName]
+  puts "eco_hold: buffer [lindex $buffers end] takes [llength $loads] loads of $driver_name"
 }
 
 # Annotate the changed nets. A net edit drops the extracted network of the driver's net, so the
@@ -155,10 +181,34 @@ foreach inst $locked {
 check_placement -verbose
 filler_placement [flow_fillers]
 
-# Take the wires off each net whose pins changed, and route those nets globally
+# Take the wires off each net whose pins changed, and off the nets of the cells beside each new
+# cell, and route those nets globally. A routed neighbour's pin can lose its access point to a new
+# cell, and the detailed router then stops (DRT-1231) unless that net is routed again too.
+set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
+set neighbours [dict create]
+foreach cell_name $new_cells {
+  set box [[$block findInst $cell_name] getBBox]
+  set x_low [expr {[$box xMin] - 2 * $dbu}]
+  set x_high [expr {[$box xMax] + 2 * $dbu}]
+  set y_low [expr {[$box yMin] - $dbu / 2}]
+  set y_high [expr {[$box yMax] + $dbu / 2}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] > $x_low && [$other xMin] < $x_high && [$other yMax] > $y_low && [$other yMin] < $y_high} {
+      dict set neighbours [$inst getName] 1
+    }
+  }
+}
 set touched [dict create]
-foreach entry $inserted {
-  lassign $entry cell_name
+foreach cell_name [dict keys $neighbours] {
+  foreach iterm [[$block findInst $cell_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach cell_name $new_cells {
   foreach iterm [[$block findInst $cell_name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -166,6 +216,8 @@ foreach entry $inserted {
     }
   }
 }
+puts "eco_hold: [llength $new_cells] new cells, [dict size $neighbours] cells beside them or among them"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -186,7 +238,7 @@ foreach entry $inserted {
   puts $file "$cell_name [lindex $delay_cells $size] $name"
 }
 close $file
-puts "eco_hold: [llength $inserted] delay cells: $counts"
+puts "eco_hold: [llength $inserted] delay cells: $counts, [llength $buffers] slew buffers"
 
 summary after
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_5_hold_after.rpt
