@@ -95,7 +95,6 @@ if {![llength $endpoints] && ![llength $slew_nets]} {
 # Start the incremental global route ahead of the edits, so that it sees the new nets
 source flow/grt_layers.tcl
 global_route -start_incremental
-remove_fillers
 
 # Note every cell before the edits
 set before [dict create]
@@ -166,6 +165,30 @@ foreach entry $inserted {
 }
 set inserted $sized
 
+# Take out the fill around each new cell only. Fill placed anew over the whole core put decap
+# cells beside flops whose scan enable pins then had no access point for the detailed router
+# (DRT-1231), since the fill differs from the one that the route stage placed.
+set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
+set removed 0
+foreach cell_name $new_cells {
+  lassign [[$block findInst $cell_name] getLocation] x y
+  set x_low [expr {$x - 3 * $dbu}]
+  set x_high [expr {$x + 3 * $dbu}]
+  set y_low [expr {$y - $dbu}]
+  set y_high [expr {$y + $dbu}]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "eco_hold: $removed fill cells taken out around [llength $new_cells] new cells"
+
 # Legalize only the new cells, with every other cell locked where it stands
 set locked {}
 foreach inst [$block getInsts] {
@@ -184,7 +207,6 @@ filler_placement [flow_fillers]
 # Take the wires off each net whose pins changed, and off the nets of the cells beside each new
 # cell, and route those nets globally. A routed neighbour's pin can lose its access point to a new
 # cell, and the detailed router then stops (DRT-1231) unless that net is routed again too.
-set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
 set neighbours [dict create]
 foreach cell_name $new_cells {
   set box [[$block findInst $cell_name] getBBox]
