@@ -123,7 +123,7 @@ foreach entry $slew_nets {
   set loads [lassign $entry driver_name]
   set driver [get_pins $driver_name]
   lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name slew_eco -net_name slew_eco_net
   set net [[sta::sta_to_db_pin [lindex [get_pins $loads] 0]] getNet]
@@ -165,17 +165,18 @@ foreach entry $inserted {
 }
 set inserted $sized
 
-# Take out the fill around each new cell only. Fill placed anew over the whole core put decap
-# cells beside flops whose scan enable pins then had no access point for the detailed router
-# (DRT-1231), since the fill differs from the one that the route stage placed.
+# Take out the fill around each new cell only, 4 um to each side and 1.2 um up and down. Fill
+# placed anew over the whole core differs from the route stage's, since the flavour swaps came
+# between, and a flop far from every new cell then had no access point at its scan enable pin for
+# the detailed router (DRT-1231).
 set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
 set removed 0
 foreach cell_name $new_cells {
   lassign [[$block findInst $cell_name] getLocation] x y
-  set x_low [expr {$x - 3 * $dbu}]
-  set x_high [expr {$x + 3 * $dbu}]
-  set y_low [expr {$y - $dbu}]
-  set y_high [expr {$y + $dbu}]
+  set x_low [expr {$x - 4 * $dbu}]
+  set x_high [expr {$x + 4 * $dbu}]
+  set y_low [expr {$y - 1.2 * $dbu}]
+  set y_high [expr {$y + 1.2 * $dbu}]
   foreach inst [$block getInsts] {
     if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
       continue
@@ -205,15 +206,16 @@ check_placement -verbose
 filler_placement [flow_fillers]
 
 # Take the wires off each net whose pins changed, and off the nets of the cells beside each new
-# cell, and route those nets globally. A routed neighbour's pin can lose its access point to a new
-# cell, and the detailed router then stops (DRT-1231) unless that net is routed again too.
+# cell, over the same window as the fill, and route those nets globally. A routed neighbour's pin
+# can lose its access point to a new cell or to the new fill, and the detailed router then stops
+# (DRT-1231) unless that net is routed again too.
 set neighbours [dict create]
 foreach cell_name $new_cells {
   set box [[$block findInst $cell_name] getBBox]
-  set x_low [expr {[$box xMin] - 2 * $dbu}]
-  set x_high [expr {[$box xMax] + 2 * $dbu}]
-  set y_low [expr {[$box yMin] - $dbu / 2}]
-  set y_high [expr {[$box yMax] + $dbu / 2}]
+  set x_low [expr {[$box xMin] - 4 * $dbu}]
+  set x_high [expr {[$box xMax] + 4 * $dbu}]
+  set y_low [expr {[$box yMin] - 1.2 * $dbu}]
+  set y_high [expr {[$box yMax] + 1.2 * $dbu}]
   foreach inst [$block getInsts] {
     set other [$inst getBBox]
     if {[$other xMax] > $x_low && [$other xMin] < $x_high && [$other yMax] > $y_low && [$other yMin] < $y_high} {
