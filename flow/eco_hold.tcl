@@ -165,28 +165,57 @@ foreach entry $inserted {
 }
 set inserted $sized
 
-# Take out the fill around each new cell only, 4 um to each side and 1.2 um up and down. Fill
-# placed anew over the whole core differs from the route stage's, since the flavour swaps came
-# between, and a flop far from every new cell then had no access point at its scan enable pin for
-# the detailed router (DRT-1231).
+# Take out the fill around each new cell only, in a window that starts 4 um to each side and 1.2 um
+# up and down and grows until its fill is four times the cell's width. Fill placed anew over the
+# whole core differs from the route stage's, since the flavour swaps came between, and a flop far
+# from every new cell then had no access point at its scan enable pin for the detailed router
+# (DRT-1231). A fixed window found no site for a buffer beside a port register at the core's top
+# edge (DPL-0036).
 set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
+set fill {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend fill [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_window {window x_min y_min x_max y_max} {
+  lassign $window x_low y_low x_high y_high
+  return [expr {$x_max > $x_low && $x_min < $x_high && $y_max > $y_low && $y_min < $y_high}]
+}
+set windows {}
 set removed 0
 foreach cell_name $new_cells {
-  lassign [[$block findInst $cell_name] getLocation] x y
-  set x_low [expr {$x - 4 * $dbu}]
-  set x_high [expr {$x + 4 * $dbu}]
-  set y_low [expr {$y - 1.2 * $dbu}]
-  set y_high [expr {$y + 1.2 * $dbu}]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-      continue
+  set inst [$block findInst $cell_name]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  for {set scale 1} {$scale <= 8} {incr scale} {
+    set window [list [expr {$x - 4 * $scale * $dbu}] [expr {$y - 1.2 * $scale * $dbu}] \
+      [expr {$x + 4 * $scale * $dbu}] [expr {$y + 1.2 * $scale * $dbu}]]
+    set room 0
+    foreach entry $fill {
+      lassign $entry fill_inst x_min y_min x_max y_max
+      if {[in_window $window $x_min $y_min $x_max $y_max]} {
+        incr room [expr {$x_max - $x_min}]
+      }
     }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-      odb::dbInst_destroy $inst
-      incr removed
+    if {$room >= 4 * $width} {
+      break
     }
   }
+  lappend windows $window
+  set kept {}
+  foreach entry $fill {
+    lassign $entry fill_inst x_min y_min x_max y_max
+    if {[in_window $window $x_min $y_min $x_max $y_max]} {
+      odb::dbInst_destroy $fill_inst
+      incr removed
+    } else {
+      lappend kept $entry
+    }
+  }
+  set fill $kept
+  puts [format "eco_hold: %s: fill taken out over %.1f by %.1f um" $cell_name [expr {8.0 * $scale}] [expr {2.4 * $scale}]]
 }
 puts "eco_hold: $removed fill cells taken out around [llength $new_cells] new cells"
 
@@ -205,21 +234,17 @@ foreach inst $locked {
 check_placement -verbose
 filler_placement [flow_fillers]
 
-# Take the wires off each net whose pins changed, and off the nets of the cells beside each new
-# cell, over the same window as the fill, and route those nets globally. A routed neighbour's pin
-# can lose its access point to a new cell or to the new fill, and the detailed router then stops
-# (DRT-1231) unless that net is routed again too.
+# Take the wires off each net whose pins changed, and off the nets of the cells in the fill
+# windows, and route those nets globally. A routed neighbour's pin can lose its access point to a
+# new cell or to the new fill, and the detailed router then stops (DRT-1231) unless that net is
+# routed again too.
 set neighbours [dict create]
-foreach cell_name $new_cells {
-  set box [[$block findInst $cell_name] getBBox]
-  set x_low [expr {[$box xMin] - 4 * $dbu}]
-  set x_high [expr {[$box xMax] + 4 * $dbu}]
-  set y_low [expr {[$box yMin] - 1.2 * $dbu}]
-  set y_high [expr {[$box yMax] + 1.2 * $dbu}]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] > $x_low && [$other xMin] < $x_high && [$other yMax] > $y_low && [$other yMin] < $y_high} {
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach window $windows {
+    if {[in_window $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       dict set neighbours [$inst getName] 1
+      break
     }
   }
 }
