@@ -165,59 +165,77 @@ foreach entry $inserted {
 }
 set inserted $sized
 
-# Take out the fill around each new cell only, in a window that starts 4 um to each side and 1.2 um
-# up and down and grows until its fill is four times the cell's width. Fill placed anew over the
-# whole core differs from the route stage's, since the flavour swaps came between, and a flop far
-# from every new cell then had no access point at its scan enable pin for the detailed router
-# (DRT-1231). A fixed window found no site for a buffer beside a port register at the core's top
-# edge (DPL-0036).
+# Move each new cell onto the nearest run of fill cells in one row that is wide enough for it, and
+# take out that run's fill alone. Fill placed anew over the whole core differs from the route
+# stage's, since the flavour swaps came between, and a flop far from every new cell then had no
+# access point at its scan enable pin for the detailed router (DRT-1231). Windows of fill around
+# the cells held gaps of a few sites only, and left no site for a buffer beside a port register
+# (DPL-0036).
 set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
 set fill {}
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend fill [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend fill [list [$box yMin] [$box xMin] [$box xMax] $inst]
   }
 }
-proc in_window {window x_min y_min x_max y_max} {
-  lassign $window x_low y_low x_high y_high
-  return [expr {$x_max > $x_low && $x_min < $x_high && $y_max > $y_low && $y_min < $y_high}]
+set runs {}
+set run {}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $fill]] {
+  lassign $entry y x_min x_max inst
+  if {[llength $run] && [lindex $run 0] == $y && [lindex $run 2] == $x_min} {
+    lset run 2 $x_max
+    lset run 3 [concat [lindex $run 3] [list $inst]]
+  } else {
+    if {[llength $run]} {
+      lappend runs $run
+    }
+    set run [list $y $x_min $x_max [list $inst]]
+  }
 }
+lappend runs $run
+puts "eco_hold: [llength $fill] fill cells in [llength $runs] runs"
+
 set windows {}
 set removed 0
 foreach cell_name $new_cells {
   set inst [$block findInst $cell_name]
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  for {set scale 1} {$scale <= 8} {incr scale} {
-    set window [list [expr {$x - 4 * $scale * $dbu}] [expr {$y - 1.2 * $scale * $dbu}] \
-      [expr {$x + 4 * $scale * $dbu}] [expr {$y + 1.2 * $scale * $dbu}]]
-    set room 0
-    foreach entry $fill {
-      lassign $entry fill_inst x_min y_min x_max y_max
-      if {[in_window $window $x_min $y_min $x_max $y_max]} {
-        incr room [expr {$x_max - $x_min}]
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach run $runs {
+    lassign $run run_y run_low run_high
+    if {$run_high - $run_low >= $width} {
+      set distance [expr {abs($run_y - $y) + max(0, $run_low - $x, $x + $width - $run_high)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
       }
     }
-    if {$room >= 4 * $width} {
-      break
-    }
+    incr index
   }
-  lappend windows $window
-  set kept {}
-  foreach entry $fill {
-    lassign $entry fill_inst x_min y_min x_max y_max
-    if {[in_window $window $x_min $y_min $x_max $y_max]} {
-      odb::dbInst_destroy $fill_inst
-      incr removed
-    } else {
-      lappend kept $entry
-    }
+  if {$best < 0} {
+    error "eco_hold: no run of fill is wide enough for $cell_name"
   }
-  set fill $kept
-  puts [format "eco_hold: %s: fill taken out over %.1f by %.1f um" $cell_name [expr {8.0 * $scale}] [expr {2.4 * $scale}]]
+  lassign [lindex $runs $best] run_y run_low run_high run_cells
+  set runs [lreplace $runs $best $best]
+  foreach fill_inst $run_cells {
+    odb::dbInst_destroy $fill_inst
+    incr removed
+  }
+  $inst setLocation $run_low $run_y
+  set row_height [[$inst getMaster] getHeight]
+  lappend windows [list [expr {$run_low - $dbu}] [expr {$run_y - $row_height}] [expr {$run_high + $dbu}] [expr {$run_y + 2 * $row_height}]]
+  puts [format "eco_hold: %s moved %.1f um onto a run of fill %.2f um wide" $cell_name \
+    [expr {double($best_distance) / $dbu}] [expr {double($run_high - $run_low) / $dbu}]]
 }
-puts "eco_hold: $removed fill cells taken out around [llength $new_cells] new cells"
+puts "eco_hold: $removed fill cells taken out for [llength $new_cells] new cells"
+proc in_window {window x_min y_min x_max y_max} {
+  lassign $window x_low y_low x_high y_high
+  return [expr {$x_max > $x_low && $x_min < $x_high && $y_max > $y_low && $y_min < $y_high}]
+}
 
 # Legalize only the new cells, with every other cell locked where it stands
 set locked {}
@@ -234,10 +252,10 @@ foreach inst $locked {
 check_placement -verbose
 filler_placement [flow_fillers]
 
-# Take the wires off each net whose pins changed, and off the nets of the cells in the fill
-# windows, and route those nets globally. A routed neighbour's pin can lose its access point to a
-# new cell or to the new fill, and the detailed router then stops (DRT-1231) unless that net is
-# routed again too.
+# Take the wires off each net whose pins changed, and off the nets of the cells beside the runs of
+# fill that the new cells took, and route those nets globally. A routed neighbour's pin can lose
+# its access point to a new cell or to the new fill, and the detailed router then stops
+# (DRT-1231) unless that net is routed again too.
 set neighbours [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
