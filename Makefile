@@ -182,9 +182,25 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_SETTINGS) flow/route.tcl $(
 # repairs slew and hold only.
 ECO ?= 0
 ifeq ($(ECO),0)
-$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_2_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
+
+# Hold delay cells for the shift mode at FF, and buffers for the nets over the slew limit at SS, on
+# the routed design ahead of the flavour swaps. The repair stages before routing time the shift
+# mode on estimates alone. The extraction runs in a session of its own, and only the nets that the
+# new cells change, and the nets of the cells beside them, are routed again. After the swaps, the
+# router found no access point at a scan enable pin far from every new cell (DRT-1231), so the
+# stage comes first.
+$(BUILD)/5_3_hold.spef: $(BUILD)/5_2_route.odb flow/eco_hold_spef.tcl $(FLOW_LOAD)
+	$(OPENROAD) flow/eco_hold_spef.tcl 2>&1 | tee $(LOGS)/5_3_hold_spef.log
+$(BUILD)/5_3_slew.txt: $(BUILD)/5_2_route.odb $(BUILD)/5_3_hold.spef flow/eco_slew.tcl $(FLOW_LOAD) $(SDC_FUNC)
+	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_3_slew.log
+$(BUILD)/5_3_eco_hold.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_3_hold.spef $(BUILD)/5_3_slew.txt flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
+	CORNERS=ff HOLD_SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_eco_hold.log
+$(BUILD)/5_3_hold_route.odb: $(BUILD)/5_3_eco_hold.odb $(ROUTE_SETTINGS) flow/eco_hold_route.tcl $(FLOW_LOAD)
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_3_hold_route.log
+
+$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_3_hold_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
 	CORNERS="ss ff" $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_3_vt.log
-$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_3_vt_swaps.txt flow/eco_vt_apply.tcl $(FLOW_LOAD)
+$(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_hold_route.odb $(BUILD)/5_3_vt_swaps.txt flow/eco_vt_apply.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/eco_vt_apply.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 else
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ROUTE_SETTINGS) flow/eco.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_FLOW) $(SDC_SHIFT_PORTS)
@@ -195,21 +211,8 @@ $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_eco.odb $(ROUTE_SETTINGS) flow/eco_rout
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 endif
 
-# Hold delay cells for the shift mode at FF, and buffers for the nets that the flavour swaps leave
-# over the slew limit at SS, on the routed design. The repair stages before routing time the shift
-# mode on estimates alone. The extraction runs in a session of its own, and only the nets that the
-# new cells change, and the nets of the cells beside them, are routed again.
-$(BUILD)/5_5_hold.spef: $(BUILD)/5_4_eco_route.odb flow/eco_hold_spef.tcl $(FLOW_LOAD)
-	$(OPENROAD) flow/eco_hold_spef.tcl 2>&1 | tee $(LOGS)/5_5_hold_spef.log
-$(BUILD)/5_5_slew.txt: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef flow/eco_slew.tcl $(FLOW_LOAD) $(SDC_FUNC)
-	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_5_slew.log
-$(BUILD)/5_5_eco_hold.odb: $(BUILD)/5_4_eco_route.odb $(BUILD)/5_5_hold.spef $(BUILD)/5_5_slew.txt flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
-	CORNERS=ff HOLD_SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_5_eco_hold.log
-$(BUILD)/5_6_hold_route.odb: $(BUILD)/5_5_eco_hold.odb $(ROUTE_SETTINGS) flow/eco_hold_route.tcl $(FLOW_LOAD)
-	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_6_hold_route.log
-
 # Final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/5_6_hold_route.odb flow/finish.tcl $(FLOW_LOAD)
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_route.odb flow/finish.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, from the DEF and the kit's cell layouts. The register files have no layout in the kit, so

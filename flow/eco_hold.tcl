@@ -1,12 +1,12 @@
 # Hold delay cells on the routed design, shift mode
 source flow/load.tcl
-read_stage 5_4_eco_route
+read_stage 5_2_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted parasitics for each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_5_hold.spef
+  read_spef -corner $corner $build/5_3_hold.spef
 }
 
 # Read the constraints after the parasitics, since the port budgets count from the clock arrivals
@@ -37,14 +37,14 @@ proc summary {when} {
 }
 
 summary before
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_5_hold_before.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_3_hold_before.rpt
 
 # Choose the endpoints below the margin. A delay cell goes on a scan input, or on a data input
 # whose path starts at a port. A flop's data input from another flop is left, since a cell there
 # would cost functional setup, which this session does not time. The functional mode times that
 # path with the scan enable low, and the flavour stage holds it at FF. No cell goes on an SRAM
 # input, a collar net or a clock net.
-set hold_margin 3.0
+set hold_margin 5.0
 set endpoints {}
 set left {}
 foreach path [failing_paths min $hold_margin] {
@@ -77,7 +77,7 @@ foreach entry $left {
 # Read the nets that miss the slew limit at SS, each with its driver and the loads that a buffer
 # takes (flow/eco_slew.tcl)
 set slew_nets {}
-set file [open $build/5_5_slew.txt]
+set file [open $build/5_3_slew.txt]
 foreach line [split [read $file] \n] {
   if {[string trim $line] ne ""} {
     lappend slew_nets [split $line { }]
@@ -88,7 +88,7 @@ puts "eco_hold: [llength $slew_nets] nets over the slew limit at SS take a buffe
 
 # Stop here when nothing needs a cell, so that the routing stands as it was
 if {![llength $endpoints] && ![llength $slew_nets]} {
-  write_stage 5_5_eco_hold
+  write_stage 5_3_eco_hold
   return
 }
 
@@ -137,7 +137,7 @@ foreach entry $slew_nets {
 # capacitance per micron of the placement estimates.
 proc annotate_new_nets {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::build/5_5_hold.spef
+    read_spef -corner $corner $::build/5_3_hold.spef
   }
   set wire_capacitance 0.21995
   foreach entry $::inserted {
@@ -165,12 +165,10 @@ foreach entry $inserted {
 }
 set inserted $sized
 
-# Move each new cell onto the nearest run of fill cells in one row that is wide enough for it, and
-# take out that run's fill alone. Fill placed anew over the whole core differs from the route
-# stage's, since the flavour swaps came between, and a flop far from every new cell then had no
-# access point at its scan enable pin for the detailed router (DRT-1231). Windows of fill around
-# the cells held gaps of a few sites only, and left no site for a buffer beside a port register
-# (DPL-0036).
+# Move each new cell onto the nearest gap in the fill that is wide enough for it, and take out
+# that gap's fill alone, so that the rest stays as the route stage placed it. Windows of fill
+# around the cells held gaps of a few sites only, and left no site for a buffer beside a port
+# register (DPL-0036).
 set new_cells [concat [lmap entry $inserted {lindex $entry 0}] $buffers]
 set fill {}
 foreach inst [$block getInsts] {
@@ -298,7 +296,7 @@ puts "eco_hold: [dict size $touched] nets to route again"
 # Count the cells by type, and list them
 annotate_new_nets
 set counts [dict create]
-set file [open $build/reports/5_5_hold_cells.txt w]
+set file [open $build/reports/5_3_hold_cells.txt w]
 foreach entry $inserted {
   lassign $entry cell_name net_name name size
   dict incr counts [lindex $delay_cells $size]
@@ -308,6 +306,6 @@ close $file
 puts "eco_hold: [llength $inserted] delay cells: $counts, [llength $buffers] slew buffers"
 
 summary after
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_5_hold_after.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/5_3_hold_after.rpt
 
-write_stage 5_5_eco_hold
+write_stage 5_3_eco_hold

@@ -1,9 +1,9 @@
 # Slew misses of the routed design at SS, for buffers in the hold ECO
 source flow/load.tcl
-read_stage 5_4_eco_route
+read_stage 5_2_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_spef $build/5_5_hold.spef
+read_spef $build/5_3_hold.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -20,7 +20,7 @@ foreach line [split $text \n] {
 # For each net, the loads more than 10 um from the driver, or every load when none is that far.
 # The buffer that the hold ECO places beside the driver takes them.
 set far_limit 10.0
-set file [open $build/5_5_slew.txt w]
+set file [open $build/5_3_slew.txt w]
 foreach net_name [dict keys $nets] {
   set net [get_nets $net_name]
   set driver [get_pins -of_objects $net -filter "direction == output"]

@@ -12,7 +12,7 @@
 # clock cells, collar cells and the hold delay cells keep their flavour on setup paths; a flop
 # that drives a slew miss may move.
 source flow/load.tcl
-read_stage 5_2_route
+read_stage 5_3_hold_route
 set block [ord::get_db_block]
 set db [ord::get_db]
 

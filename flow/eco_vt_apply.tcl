@@ -1,6 +1,6 @@
 # The threshold-flavour swaps of flow/eco_vt.tcl, applied to the routed database as it was routed
 source flow/load.tcl
-read_stage 5_2_route
+read_stage 5_3_hold_route
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -29,5 +29,5 @@ foreach line [split [read $file] \n] {
   incr swaps
 }
 close $file
-puts "eco_vt_apply: $swaps swaps applied to 5_2_route.odb"
+puts "eco_vt_apply: $swaps swaps applied to 5_3_hold_route.odb"
 write_stage 5_4_eco_route

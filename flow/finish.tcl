@@ -1,6 +1,6 @@
 # Final database, netlist and DEF
 source flow/load.tcl
-read_stage 5_6_hold_route
+read_stage 5_4_eco_route
 
 # Stop on anything left unrouted
 if {![design_is_routed]} {
