@@ -195,8 +195,16 @@ $(BUILD)/5_3_slew.txt: $(BUILD)/5_2_route.odb $(BUILD)/5_3_hold.spef flow/eco_sl
 	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_3_slew.log
 $(BUILD)/5_3_eco_hold.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_3_hold.spef $(BUILD)/5_3_slew.txt flow/eco_hold.tcl flow/grt_layers.tcl $(FLOW_LOAD) $(SDC_SHIFT)
 	CORNERS=ff HOLD_SDC=$(SDC_SHIFT) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_eco_hold.log
+# Each attempt routes in a session of its own, after taking the wiring off the nets of the pins that
+# the attempts before it found without an access point.
 $(BUILD)/5_3_hold_route.odb: $(BUILD)/5_3_eco_hold.odb $(ROUTE_SETTINGS) flow/eco_hold_route.tcl $(FLOW_LOAD)
-	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_3_hold_route.log
+	rm -f $@ $(BUILD)/5_3_hold_access.txt
+	for attempt in 1 2 3; do \
+	  ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/eco_hold_route.tcl 2>&1 | tee $(LOGS)/5_3_hold_route.log; \
+	  cp $(LOGS)/5_3_hold_route.log $(LOGS)/5_3_hold_route_$$attempt.log; \
+	  test -f $@ && break; \
+	done; \
+	test -f $@
 
 $(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_3_hold_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
 	CORNERS="ss ff" $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_3_vt.log

@@ -3,12 +3,34 @@ source flow/load.tcl
 read_stage 5_3_eco_hold
 set block [ord::get_db_block]
 
-# Route the open nets. The router keeps the wiring of every other net, but it can stop on a routed
-# pin that it finds without an access point (DRT-1231), as it did on a scan enable pin far from
-# every new cell. Take the wiring off each such pin's net, route it globally, and route again.
-set log $build/logs/5_3_hold_route.log
-set attempt 1
-while {![design_is_routed]} {
+# Take the wiring off the nets of the routed pins that an earlier attempt found without an access
+# point (DRT-1231), as it did at a scan enable pin far from every new cell, and route those nets
+# globally. A second detailed_route in the session that stopped kept the first one's state and
+# ended with 1,112 violations after 40 iterations, so each attempt is a session of its own.
+set access_file $build/5_3_hold_access.txt
+set nets {}
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  set nets [lsort -unique [split [string trim [read $file]] \n]]
+  close $file
+}
+if {[llength $nets]} {
+  source flow/grt_layers.tcl
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_hold_route.rpt
+  puts "hold route: wiring taken off [join $nets {, }]"
+}
+
+# Route the open nets; the router keeps the wiring of every other net
+if {[design_is_routed]} {
+  puts "hold route: no open nets, the routing stands"
+} else {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set code [catch {
     detailed_route \
@@ -17,34 +39,25 @@ while {![design_is_routed]} {
       -droute_end_iter $::env(ROUTE_END_ITER) \
       -verbose 1
   } message]
-  if {!$code} {
-    puts "hold route: [detailed_route_num_drvs] violations after detailed routing"
-    break
-  }
 
-  # Read the pins from the log, and stop on any other error
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set nets [dict create]
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      dict set nets [$net getName] $net
+  # Note the nets of the pins without an access point for the next attempt, and stop
+  if {$code} {
+    set file [open $build/logs/5_3_hold_route.log]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+      lappend found [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     }
+    set file [open $access_file a]
+    foreach net $found {
+      puts $file [$net getName]
+    }
+    close $file
+    error "hold route: $message, [llength $found] nets noted for the next attempt"
   }
-  if {$attempt >= 4 || ![dict size $nets]} {
-    error "hold route: $message"
-  }
-  puts "hold route: attempt $attempt stopped, wiring taken off [join [dict keys $nets] {, }]"
-  source flow/grt_layers.tcl
-  global_route -start_incremental
-  foreach net [dict values $nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_hold_route.rpt
-  incr attempt
+  puts "hold route: [detailed_route_num_drvs] violations after detailed routing"
 }
 
 write_stage 5_3_hold_route
