@@ -109,9 +109,10 @@ Open (`signoff/pending` holds the first two with their figures):
 - The flow's stages read the constraints before any wire parasitics, so the port budgets'
   reference register is chosen on pin loads alone and lies off the mean clock arrival. The
   sign-off run and the timing models read the extraction first.
-- The bench runs `parked_chain`, `chain_traffic` and `reset_links` run in `make bench-extra`
-  only, since the sign-off list is full at twelve and `reset_links` reads the core's internal
-  reset, so the sign-off's bench, mutants and coverage do not see them. One chain of
+- The bench runs `parked_chain`, `chain_traffic`, `reset_links` and `refused_pick` run in
+  `make bench-extra` only, since the sign-off list is full at twelve and `reset_links` and
+  `refused_pick` read the slice's internal signals, so the sign-off's bench, mutants and coverage
+  do not see them. One chain of
   `parked_chain` (16 quads, one every 14 cycles) also ends the sign-off run `hold`, so the
   mutants see a parked chain's rate, and `reset_links` places one reset in four inside a
   write-back and one inside a fill response (run record Testbench, coverage and mutants). The
@@ -122,12 +123,6 @@ Open (`signoff/pending` holds the first two with their figures):
 - The scoreboard's worst unit path is estimated at 858.5 ps against about 750 (run record
   Scoreboard timing). Mutant 107 (`s1_resolving`) survives, with an argument in the run record
   Testbench, coverage and mutants.
-- The bench run `refused_pick` (seed 45, `make bench-extra`) fails on the RTL of this commit. A
-  quad woken again on its own pick edge stays a candidate until its re-decision releases it, a
-  pick refused meanwhile then holds new quads until a pick that never comes, and `quad_ready`
-  stays low until a reset (run record Testbench, coverage and mutants, Refused pick beside new
-  quads).
-
 ## Layout of the repository
 
 | path | content |
@@ -179,7 +174,15 @@ sign-off run compares the timing models with the committed ones, so a build at a
 fail that comparison. `ROUTE_END_ITER` (40 by default) bounds detailed routing's iterations, so
 that a run ends, and a violation left at the end fails the sign-off's routing check.
 
-`ECO=0`, the default, runs the threshold-flavour ECO on the routed database (`flow/eco_vt.tcl`,
+`ECO=0`, the default, first runs the hold ECO on the routed database (`flow/eco_hold.tcl`,
+`5_3_eco_hold` and `5_3_hold_route`). On the parasitics that the sign-off run extracts, it puts a
+delay cell on each scan input, and on each data input whose path starts at a port, that is below
+5 ps of hold in `shift` at FF, with the clock gates' test enables at 0 so that the flops behind
+them are timed. It also buffers each net over the slew limit at SS (`flow/eco_slew.tcl`). Each
+new cell goes into the nearest gap in the fill, and the changed nets and those of the cells
+around them are routed again. A pin that the router finds without an access point (DRT-1231) has
+its net's wiring taken off and routed again, and on the current build that made the router route
+the whole design once more. Then the threshold-flavour ECO runs (`flow/eco_vt.tcl`,
 `5_4_eco_route`): on the parasitics that the sign-off run extracts, the cells of each path below
 5 ps of setup slack at SS and the drivers of pins over the slew limit move one flavour faster
 (RVT to LVT, LVT to SLVT), and a swap that leaves a cell under 5 ps of hold at FF is taken back.
