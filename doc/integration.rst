@@ -7,9 +7,10 @@ GPU places 32 copies. This page, with the views that ``make handoff`` builds, is
 place, connect, time and test the slice. How the slice works is in the color blend slice
 specification, and what it does at its ports and registers is in the interface specification.
 
-The views, and every measured figure on this page, come from the current build, commit 8b5c721
-built from an empty folder. Its views are committed as 09634ea, and its sign-off run is that of
-commit 09634ea. The slice is not signed off (see What the sign-off run covered). The Clock section
+The views come from the current build, the RTL of 669f957 built from an empty folder with the
+flow of ec6c548. Its views are committed as 1b58694, and its sign-off run is that of commit
+ec6c548, which fails on clock-pin slew at TT. The slice is not signed off. Figures elsewhere on
+this page that the README does not restate come from the build of 8b5c721. The Clock section
 describes the tree as the flow of this commit builds it, and the README gives the measured clock
 figures.
 
@@ -225,16 +226,14 @@ What the sign-off run covered
 -----------------------------
 
 The current build's sign-off run ran every check of the ``signoff`` command on the routed
-database and ended in SIGNOFF PASS, 28 checks: setup and hold in ``func``, ``mbist`` and
+database. 27 checks passed: setup and hold in ``func``, ``mbist`` and
 ``shift`` at SS, TT and FF with the register files' checks derated, slew and capacitance,
 routing, DRC, LVS, IR drop, power, the clock tree's pin slew and port register skew, the
 netlist's equivalence with the synthesised netlist and with the RTL (with ``scan_en`` at 0), the
 gate-level bench, crossings, the power grid, placement, the constraints and the hand-off views'
-comparison. It ended in SIGNOFF FAIL on one check: hold in ``shift`` at FF misses by 6.3 ps on
-one endpoint, from ``scan_in[14]`` to a scan input behind a scoreboard entry gate, and the
-README lists it as open. In ``func`` and
-``mbist`` hold at FF closes with 0.1 ps to spare on a quad input register, and setup at SS with
-10.5 ps on a scoreboard path. The project's own checks add one miss, the clock report (see the
+comparison. It ended in SIGNOFF FAIL on one check, the clock tree's pin slew at TT (76.9 ps on 9
+pins against 60), which the README lists as open. Hold at FF closes with 2.0 ps to spare in every
+mode, and setup at SS with 9.1 ps. The project's own checks add one miss, the clock report (see the
 README). The slice is not signed off. The sign-off run does not cover the following, and you must allow for them:
 
 * The register files have no layout in the kit. They are empty cells in the GDS, DRC and LVS

@@ -77,3 +77,48 @@ placed 13 delay cells and 12 slew buffers (after: +1.8 ps on its estimate of the
 first two routing attempts stopped on DRT-1231 at the scan enable pins of two scan enable tree
 nets (``scan_enable_tree_0_184_net``, ``scan_enable_tree_0_607_net``), and the third routed with
 those two nets' wiring taken off.
+
+Build and sign-off
+------------------
+
+The RTL of 669f957 was built from an empty folder to the route at 10 threads (1 h 34 min). The
+second global route read -40.3 ps of setup and -2.38 ns of TNS, and the router left 0 violations
+after 9 iterations (56 min 46 s, 37.1 GB). The hold ECO, mended as above, then ran once from the
+route on the flow of ec6c548. The flavour ECO read -75.5 ps of setup before it and +9.6 ps after
+1,816 swaps, with +2.0 ps of hold at FF. The views were committed as 1b58694, and
+``make signoff THREADS=10`` ran on a clean checkout of ec6c548 over the build with no stage run
+again. A first sign-off run, stopped once its ``slack`` check had read, failed only on the stale
+pending row of the shift-mode hold, which was then taken out.
+
+==========================  ==================  ==================
+Figure                      build of 8b5c721    this build
+==========================  ==================  ==================
+cells after synthesis       86,141              86,195
+starting utilization        54.78%              54.75%
+setup, SS                   +10.5 ps            +9.1 ps
+hold, FF, func and mbist    +0.1 ps             +2.0 ps
+hold, FF, shift             -6.3 ps (fails)     +2.0 ps
+clock-pin slew, TT          38.0 ps             76.9 ps (fails)
+port register skew          26.0 ps             46.8 ps
+clock insertion, SS         402.2 ps            448.8 ps
+skew with SRAM pins, SS     174.4 ps            216.1 ps
+hold buffers                1,032               1,493
+==========================  ==================  ==================
+
+The sign-off run ends in SIGNOFF FAIL: 27 checks pass, and ``clocks`` fails::
+
+    fail slew/func/TT: 76.901 ps (at most 60), u_scoreboard.g_entry[6].qx[5]$_DFF_P_/CLK; 9 of 14591 pins over
+
+The net is the output of an entry gate clone (``u_scoreboard.g_entry[6].u_enter_gate_clone_1``,
+17 loads). It is a clock net, so the hold ECO did not take its wiring off, but the third routing
+attempt worked over the whole die. Whether the tree of this placement or that routing made the
+slew was not read.
+
+What was not done
+-----------------
+
+- The clock-pin slew miss is not mended, and its cause is not read.
+- Clock insertion and skew are worse than on the build of 8b5c721, whose figures stay the best.
+- The README rows marked as the build of 8b5c721 were not copied from this build's own checks,
+  which passed.
+- ``refused_pick`` was run at LANES = 6 only in scratch copies.

@@ -17,21 +17,23 @@ Cells that the flow added (clock, repair and hold buffers) are grey.
 
 ## Current build
 
-The current build is commit 8b5c721, built from an empty folder at 10 threads
-(`make build/flow/6_final.gds handoff-views THREADS=10`, 1 h 39 min, detailed routing 56 min at
-37.1 GB), with its hand-off views committed in 09634ea. `make signoff THREADS=10` on a clean
-checkout of 09634ea over that build ends in **SIGNOFF FAIL**: 27 checks pass and `slack` fails on
-one endpoint, hold in `shift` at FF, 6.3 ps short (`scan_in[14]` into the scan input of
-`u_scoreboard.g_entry[21].qx[9]`). The flow's routed ECO stage times `func` alone, so it never saw
-that path. Of the project's own checks, the clock report fails and is listed in
-`signoff/pending`, and the others pass. The block is not signed off.
+The current build is the RTL of 669f957 (the refused-pick mend) built from an empty folder at
+10 threads through detailed routing (1 h 34 min, detailed routing 56 min 46 s at 37.1 GB), then
+the routed hold ECO and the flavour ECO as the flow of ec6c548 runs them (about 65 min of stage
+time, of which the hold ECO's three routing attempts took 9, 15 and 29 min). Its hand-off views
+are committed in 1b58694. `make signoff THREADS=10` on a clean checkout of ec6c548 over that build
+ends in **SIGNOFF FAIL**: 27 checks pass, among them `slack` in `func`, `mbist` and `shift` at
+every corner, and `clocks` fails on clock-pin slew at TT, 76.9 ps against 60 on 9 of 14,591 pins
+(`u_scoreboard.g_entry[6].qx[5]` behind an entry gate clone), whose cause has not been read. Of the
+project's own checks, the clock report fails (pending), and the others pass. The block is not
+signed off.
 
 The run records in `runs/` give the cause, the fix and the figures of every run that decided
 something, and the runs table (`runs/runs.rst`) lists every run with its record.
 
 ## Targets and results
 
-Figures are the current build's (sign-off run of 09634ea) unless a row names another run. The
+Figures are the current build's (sign-off run of ec6c548) unless a row names another run. Rows that this build's run did not measure again keep the figures of the build of 8b5c721 and say so. The
 register files have a typical view only, with their delays and their setup and hold checks
 derated by 10%, so every timing figure that involves them is an estimate.
 
@@ -42,30 +44,30 @@ derated by 10%, so every timing figure that involves them is an estimate.
 | BIST of all 21 macros | at most 40,000 cycles | 2,253, the order port closed from edge *c* to *c* + 2,252 | interface specification, Flush and BIST (the sign-off bench's `bist_cycles` starts its count four edges after the port closes) |
 | BIST pass bit per macro | each macro reported | 21 bits read over the ring; planted faults reported | `+test=bist`, `+test=faults` (sign-off `gatesim` runs both on both netlists) |
 | lanes | 2 to 6, nearest 50,000 cells | 2, the allowed count nearest 50,000 cells (specification, Planned size) | `make synth-units` |
-| cells | about 50,000, ceiling 100,000 | 86,141 after synthesis (81,959 without buffers and ties; the `size` check passes); 97,565 standard cells placed and routed, fill, decap and taps aside, 1,032 of them hold buffers | sign-off `size`, `placement`, `make hold-classes` |
-| outline | 1.6:1 at 54% | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um, 1.6000 both; 54.78% at the floorplan; 60.89% routed without fill | `check-utilization`, sign-off `placement` |
-| setup at SS, func and mbist | WNS 0 | +10.5 ps (`u_scoreboard.s1_match[53]` into `u_scoreboard.move_coverage[7]`); outputs +17.5 ps (`order_ready`) | sign-off `slack` |
-| hold at FF, every mode | WNS 0 | +0.1 ps in `func` and `mbist` (`u_quad_in.entry[1][41]` into `u_scoreboard.s1_data[41]`), with the register files' checks derated; **-6.3 ps in `shift`** on one endpoint (`scan_in[14]` into `u_scoreboard.g_entry[21].qx[9]`, scan input); +32.4 ps at SS | sign-off `slack` (fails) |
-| slew and capacitance | 320 ps at SS | no pin over, worst 317 ps; no capacitance miss | sign-off `electrical` |
+| cells | about 50,000, ceiling 100,000 | 86,195 after synthesis (81,970 logic cells; the `size` check passes); 97,760 standard cells placed and routed | sign-off `size`, `placement` |
+| outline | 1.6:1 at 54% | die 231.552 x 144.720 um, core 224.640 x 140.400 um, 1.6000 both; 54.75% at the floorplan; 60.95% routed without fill | `check-utilization`, sign-off `placement` |
+| setup at SS, func and mbist | WNS 0 | +9.1 ps | sign-off `slack` |
+| hold at FF, every mode | WNS 0 | +2.0 ps in `func`, `mbist` and `shift`, with the register files' checks derated; +36.1 ps at SS | sign-off `slack` |
+| slew and capacitance | 320 ps at SS | no pin over, worst 317 ps; no capacitance miss (build of 8b5c721; this build's check passed, figure not copied) | sign-off `electrical` |
 | placement estimate against the route | within 30 ps | not measured on this build | `make correlate` |
-| hold buffers | fewer than 2,000 routed | 1,032 | `make hold-classes` on the final database |
-| clock insertion | at most 350 ps | 402.2 ps at SS, 326.6 at TT, 289.1 at FF | `make clock-report`, extracted parasitics (fails) |
-| clock skew, flops and SRAM pins | at most 80 ps | 174.4 ps at SS, 147.4 at TT, 134.4 at FF (flops alone 82.6 ps at SS, 319.6 to 402.2 ps; SRAM clock pins 227.8 to 260.8 ps) | `make clock-report` (fails) |
-| clock-pin slew | 60 ps at TT | 38.0 ps, none over; port register skew 26.0, 25.2 and 25.3 ps at SS, TT and FF against 50 | sign-off `clocks` |
-| static IR drop | 2% | 1.52% on VDD (10.6 mV), 1.50% on VSS (10.5 mV), at the hold macros | sign-off `ir` |
-| power | (reported) | 200.8 mW at TT on the sustained workload, 166.0 mW of it in the macros' Liberty and stated figures | sign-off `power` |
-| SLVT share | at most 32% | 2.80% of the cells (4.59% of the area) | `check-slvt` |
-| collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter | `check-collars` |
-| port registers | within about 20 um of their pins | 558, farthest 19.8 um | `check-floorplan` on the final database |
-| scan chains | 16, within 2% | 16 chains of 911 to 912 flops (0.11%), 2 lockup latches | `check-chains` |
-| scan shift | every chain flushes | all 16 chains, 2,067 bits with no mismatch and no X | `scan-sim` |
-| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset | `reset-sim` |
-| routing | no violation | 0 router violations after 5 iterations; DRC (on the 72 of 360 windows that the command draws) and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| hold buffers | fewer than 2,000 routed | 1,493, and 13 delay cells of the hold ECO | `make hold-classes` on the final database |
+| clock insertion | at most 350 ps | 448.8 ps at SS, 377.2 at TT, 342.1 at FF | `make clock-report`, extracted parasitics (fails) |
+| clock skew, flops and SRAM pins | at most 80 ps | 216.1 ps at SS, 191.6 at TT, 181.4 at FF (flops alone 129.0 ps at SS, 319.9 to 448.8 ps) | `make clock-report` (fails) |
+| clock-pin slew | 60 ps at TT | **76.9 ps**, 9 of 14,591 pins over; port register skew 46.8 ps against 50 | sign-off `clocks` (fails) |
+| static IR drop | 2% | 1.51% (10.6 mV) | sign-off `ir` |
+| power | (reported) | 200.3 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
+| SLVT share | at most 32% | 2.82% of the cells (4.65% of the area) | `check-slvt` |
+| collar depth | at most one cell at every SRAM pin | 3,992 data pins, at most one cell, no buffer or inverter (build of 8b5c721; this build's check passed, figure not copied) | `check-collars` |
+| port registers | within about 20 um of their pins | 558, farthest 19.8 um (build of 8b5c721; this build's check passed, figure not copied) | `check-floorplan` on the final database |
+| scan chains | 16, within 2% | 16 chains of 911 to 912 flops (0.11%), 2 lockup latches (build of 8b5c721; this build's check passed, figure not copied) | `check-chains` |
+| scan shift | every chain flushes | all 16 chains, 2,067 bits with no mismatch and no X (build of 8b5c721; this build's check passed, figure not copied) | `scan-sim` |
+| reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset (build of 8b5c721; this build's check passed, figure not copied) | `reset-sim` |
+| routing | no violation | 0 router violations after 9 iterations, and 0 after the hold ECO's third attempt; DRC (on 72 of 360 windows) and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% of lines (1,447) and of branches (556) | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor 107, argued in the run record Testbench, coverage and mutants) | sign-off `mutants` |
-| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) all but 1 of 46,876 compare points proved, the other (`u_scoreboard.s1_found`) resting on 20,000 random cycles with no difference | sign-off `equiv`, `rtl` |
-| run time | `make signoff` within 5 hours | 1 h 39 min from an empty folder to the views (detailed routing 56 min at 37.1 GB), and 35 min for `make signoff` over the build (sign-off run 17 min) | runs table |
-| sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` fails on the one hold endpoint in `shift` at FF | sign-off run of 09634ea |
+| mutants | 85% of all, 70% of control | 100% of all, 95% of control (survivor 107, argued in the run record Testbench, coverage and mutants) | sign-off `mutants` |
+| netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) all but 1 of 46,876 compare points proved, the other (`u_scoreboard.s1_found`) resting on 20,000 random cycles with no difference (build of 8b5c721; this build's check passed, figure not copied) | sign-off `equiv`, `rtl` |
+| run time | `make signoff` within 5 hours | 1 h 39 min from an empty folder to the views (detailed routing 56 min at 37.1 GB), and 35 min for `make signoff` over the build (sign-off run 17 min) (build of 8b5c721; this build's check passed, figure not copied) | runs table |
+| sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `clocks` fails on clock-pin slew at TT | sign-off run of ec6c548 |
 
 ## Closed and open
 
@@ -87,11 +89,9 @@ reason from a report, a review row or a failing test.
 
 Open (`signoff/pending` holds the first two with their figures):
 
-- Hold in `shift` at FF misses by 6.3 ps on one endpoint, from `scan_in[14]` to a scan input
-  behind a scoreboard entry gate (hold row above). The routed ECO stage times the functional
-  mode only, and OpenROAD passes no clock edge through a clock gate whose test enable is held at 1,
-  so flops behind the gates are untimed in a shift-mode session unless the gates' own test
-  enables are set to 0.
+- Clock-pin slew at TT is 76.9 ps on 9 of 14,591 pins, against 60 (clock-pin slew row). The
+  cause has not been read. The build of 8b5c721 read 38.0 ps on the same flow before the ECO
+  stages, so the tree of this placement or the hold ECO's routing is the place to look.
 - Clock insertion and skew miss their limits at SS, and skew at TT and FF (clock rows above). The
   skew over flops and SRAM clock pins together stays over 80 ps by design, because no buffer may
   stand on a collar net and SRAM input hold rests on the SRAM clock advance alone. The tree stage
@@ -104,8 +104,11 @@ Open (`signoff/pending` holds the first two with their figures):
   so the builds use the threshold-flavour ECO (`ECO=0`), which needs no routing.
 - The sign-off run's comparison with the RTL passes, but one register of the scoreboard's stage 1
   is undecided by the proof and rests on random cycles (netlist row above).
-- Hold at FF in `func` closes with 0.1 ps to spare (hold row above), with the register files'
-  checks derated, so any later change to the routed design must be checked there first.
+- Hold at FF closes with 2.0 ps to spare in every mode (hold row above), with the register
+  files' checks derated, so any later change to the routed design must be checked there first.
+- The hold ECO's detailed routing stops on DRT-1231 at scan enable pins that it finds without an
+  access point, far from every new cell, and each such stop costs an attempt of about 9 to 15 min.
+  Its third attempt on this build routed with 0 violations.
 - The flow's stages read the constraints before any wire parasitics, so the port budgets'
   reference register is chosen on pin loads alone and lies off the mean clock arrival. The
   sign-off run and the timing models read the extraction first.
