@@ -165,7 +165,9 @@ another.
        after a quiet period of eight cycles and is refused if a token arrived meanwhile.
      - ``+test=reset`` (first token in the first cycle after reset), ``order_ready`` and
        ``quad_ready`` edges after every core reset of every run from a random start,
-       ``+test=control`` (tokens during a flush), ``+test=bist`` (BIST with tokens waiting, a
+       ``+test=control`` (tokens during a flush, and a token at 0.5 ns steps around a flush
+       command with its quad 600 cycles later, which must be written back by the flush before
+       ``order_ready`` rises), ``+test=bist`` (BIST with tokens waiting, a
        token at 0.5 ns steps around the start), message model
    * - S4
      - A killed quad retired the last token of a line whose fill was in flight, unpinning the

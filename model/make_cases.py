@@ -46,6 +46,9 @@ import rop_model as model
 #   14    RACE    BIST start with the next batch's token offered [15:0] tenths of a ns after
 #                 the header is taken, [16] last of a sweep, [52:32] expected BIST_RESULT.
 #                 The outcome is checked against the edges of the interface, not predicted.
+#   15    FLUSH RACE  flush command with the next batch's single token offered [15:0] tenths of a
+#                 ns after the header is taken, [16] last of a sweep. The outcome is checked
+#                 against the edges of the interface, not predicted.
 #   20    RESET AT  core reset for the next RUN, rst_n first sampled low [31:16] - 256 edges
 #                 after the acceptance of [63:32], a token if [8] is set, else a quad
 #
@@ -70,7 +73,7 @@ import rop_model as model
 # while the batch's tokens are live, 16 the window must reach the least throughput.
 
 STATE, TOKEN, QUAD, RUN, FLUSH, BIST, INIT, DATA, FILL, VICTIM, FINAL, MARK, CONFIG, RESET, \
-    READ, WRITE, SWEEP, LOOSE, RING, RACE = range(1, 21)
+    READ, WRITE, SWEEP, LOOSE, RING, RACE, FLUSH_RACE = range(1, 22)
 END = 0xFF
 
 RUN_PROBE = 1
@@ -276,6 +279,19 @@ class Scene:
         payload = delay_tenths | (int(last) << 16) | (model.BIST_ALL_PASS << 32)
         self.records.append(record(RACE, payload))
         self.item(qx, qy, 0xFFFF, self.rng.randrange(8), seq=self.next_sequence())
+        self.run()
+        self.write(model.ERROR_CLEAR, 0x200)
+        self.flush()
+
+    def flush_race(self, delay_tenths, last, qx, qy, quad_delay):
+        """Flush command on an empty cache against one token at a cold line, whose quad comes
+        quad_delay cycles after the token. Whichever way the command goes, the line is written
+        back once, with the quad blended: by this flush if the token is served before it, else
+        by the flush that ends the step."""
+        assert self.slice.empty() and not self.slice.resident(qx, qy)
+        self.records.append(record(FLUSH_RACE, delay_tenths | (int(last) << 16)))
+        self.item(qx, qy, 0xFFFF, self.rng.randrange(8), seq=self.next_sequence(),
+                  delay=quad_delay)
         self.run()
         self.write(model.ERROR_CLEAR, 0x200)
         self.flush()
@@ -1056,6 +1072,14 @@ def control(folder):
 
     scene.mark("flush")
     scene.flush()
+
+    # a token offered at 0.5 ns steps around the edge on which the core takes a flush command,
+    # its quad 600 cycles later
+    scene.mark("token against flush command")
+    delays = list(range(95, 165, 5))
+    for step, delay in enumerate(delays):
+        scene.flush_race(delay, step == len(delays) - 1, 40 + 3 * step, 20 + step % 4, 600)
+    scene.status()
     scene.save(folder)
 
 

@@ -66,6 +66,7 @@ module rop_slice_tb;
   localparam logic [7:0] KIND_LOOSE = 8'h12;
   localparam logic [7:0] KIND_RING_RESET = 8'h13;
   localparam logic [7:0] KIND_RACE = 8'h14;
+  localparam logic [7:0] KIND_FLUSH_RACE = 8'h15;
   localparam logic [7:0] KIND_RESET_AT = 8'h20;
   localparam logic [7:0] KIND_END = 8'hff;
 
@@ -1408,6 +1409,145 @@ module rop_slice_tb;
     end
   endtask
 
+  // Flush command with a token offered near it (interface specification, Flush and BIST). The
+  // core takes the write on edge c - 1, checks STATUS bit 4 as it stands on that edge, and the
+  // order port closes on c, which the link driver sees low on c + 1. The token's quad comes a
+  // set number of cycles after the token, later than a walk of every set takes. A token taken
+  // on c - 2 to c is served by the flush: order_ready may rise again only after its quad has
+  // been taken and its line written back with the quad blended. A token taken earlier makes
+  // the command refused, and one taken later waits for the flush end. Any other pairing of the
+  // token's edge and the port's closing is a fault.
+  int flush_race_outcomes [3];
+
+  function automatic int victims_through_flush(input int index, input int victims_so_far);
+    int count;
+    count = victims_so_far;
+    for (int next = index + 1; next < record_count; next++) begin
+      if (records[next][263:256] == KIND_FLUSH) begin
+        break;
+      end
+      if (records[next][263:256] == KIND_VICTIM) begin
+        count++;
+        next += 8;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic flush_race(input logic [263:0] entry, input int next_run,
+                            input int victims_before, input int victims_after);
+    int first_token;
+    int last_token;
+    int first_quad;
+    int last_quad;
+    int packet;
+    int outcome;
+    int missing_at_open;
+    longint fall_before;
+    longint closed;
+    longint opened;
+    longint token_edge;
+    longint quad_edge;
+    longint limit;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    real delay;
+    string label;
+    delay = real'(entry[15:0]) / 10.0;
+    read_status(status_before);
+    batch_range_before(next_run, first_token, last_token, first_quad, last_quad);
+    fall_before = u_link.order_ready_fall_edge;
+    if (victims_after - victims_before != 1 || last_token - first_token != 1
+        || last_quad - first_quad != 1) begin
+      fail($sformatf("flush race record with %0d tokens, %0d quads and %0d predicted write-backs; one each is needed",
+                     last_token - first_token, last_quad - first_quad,
+                     victims_after - victims_before));
+    end
+
+    // the header is driven on the next ring edge and taken on the one after
+    @(negedge ring_clk);
+    packet = u_ring.queue_packet(2'd1, 0, COMMAND, 32'h2, 0);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(delay);
+    u_link.start_batch(first_token, last_token, first_quad, last_quad, 0, 0);
+    batch_started_early = 1'b1;
+    u_ring.wait_packet(packet);
+    if (u_ring.packet_answer[packet] != 2'd2) begin
+      error($sformatf("the flush command write was answered %0d", u_ring.packet_answer[packet]));
+    end
+
+    // closing of the order port, and its opening again
+    limit = u_link.cycle + 60;
+    while (u_link.order_ready_fall_edge == fall_before && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    closed = u_link.order_ready_fall_edge == fall_before ? -1 : u_link.order_ready_fall_edge;
+    opened = -1;
+    missing_at_open = -1;
+    if (closed >= 0) begin
+      limit = u_link.cycle + u_link.quad_delay[first_quad] + 3000;
+      while (!(u_link.order_ready_rise_edge > closed) && u_link.cycle < limit) begin
+        @(posedge clk);
+      end
+      if (u_link.order_ready_rise_edge > closed) begin
+        opened = u_link.order_ready_rise_edge;
+        missing_at_open = u_l2.victims_missing(victims_after);
+      end
+    end
+    limit = u_link.cycle + 200;
+    while (u_link.token_accept[first_token] < 0 && u_link.cycle < limit) begin
+      @(posedge clk);
+    end
+    token_edge = u_link.token_accept[first_token];
+    quad_edge = u_link.quad_accept[first_quad];
+    read_status(status_after);
+
+    if (closed < 0) begin
+      outcome = 0;
+      if (token_edge < 0 || !status_after[STATUS_REFUSED] || status_after[STATUS_FLUSH_BUSY]
+          || status_after[STATUS_FLUSH_DONE] != status_before[STATUS_FLUSH_DONE]
+          || u_l2.victims_missing(victims_after) != 1) begin
+        error($sformatf("flush with a token %0.1f ns after its header: the order port stayed open, token edge %0d, STATUS %h, %0d write-backs missing; expected a refusal at the command and the line kept",
+                        delay, token_edge, status_after, u_l2.victims_missing(victims_after)));
+      end
+    end
+    else if (token_edge >= 0 && token_edge < closed) begin
+      outcome = 1;
+      if (token_edge < closed - 3 || opened < 0 || quad_edge < 0 || quad_edge >= opened
+          || missing_at_open != 0 || status_after[STATUS_REFUSED]
+          || status_after[STATUS_FLUSH_BUSY] || !status_after[STATUS_FLUSH_DONE]
+          || !status_after[STATUS_EMPTY]) begin
+        error($sformatf("flush with a token on edge %0d, its quad on edge %0d, the order port seen low from edge %0d to %0d with %0d write-backs missing then, STATUS %h; expected the token within three edges before the closing, the port open again only after the quad and the line's write-back, and the flush done on an empty cache",
+                        token_edge, quad_edge, closed, opened, missing_at_open, status_after));
+      end
+    end
+    else begin
+      outcome = 2;
+      if (opened < 0 || token_edge < opened || missing_at_open != 1
+          || status_after[STATUS_REFUSED] || status_after[STATUS_FLUSH_BUSY]
+          || !status_after[STATUS_FLUSH_DONE]) begin
+        error($sformatf("flush with a token after the order port closed: closed from edge %0d to %0d, token edge %0d, %0d write-backs missing at the opening, STATUS %h; expected the flush done first, with nothing to write back, and the token after it",
+                        closed, opened, token_edge, missing_at_open, status_after));
+      end
+    end
+    flush_race_outcomes[outcome]++;
+    case (outcome)
+      0: label = "refused at the command";
+      1: label = "token served by the flush";
+      default: label = "token taken after the flush";
+    endcase
+    $display("[%0.1f ns] %s: token %0.1f ns after the flush header: %s (token edge %0d, quad edge %0d, port low %0d to %0d), STATUS %h",
+             $realtime, test, delay, label, token_edge, quad_edge, closed, opened, status_after);
+
+    // the last delay of a sweep checks that every outcome was met
+    if (entry[16] && (flush_race_outcomes[0] == 0 || flush_race_outcomes[1] == 0
+                      || flush_race_outcomes[2] == 0)) begin
+      error($sformatf("the flush sweep gave %0d refusals, %0d tokens served by the flush and %0d tokens after it; every outcome must occur",
+                      flush_race_outcomes[0], flush_race_outcomes[1], flush_race_outcomes[2]));
+    end
+  endtask
+
   task automatic bist(input logic [31:0] expected, input bit overlap, input bit refused,
                       input int next_run);
     logic [31:0] status;
@@ -1842,6 +1982,10 @@ module rop_slice_tb;
         end
         KIND_RACE: begin
           bist_race(entry, next_run_after(index));
+        end
+        KIND_FLUSH_RACE: begin
+          flush_race(entry, next_run_after(index), victims_so_far,
+                     victims_through_flush(index, victims_so_far));
         end
         KIND_RING_RESET: begin
           ring_reset_record();
