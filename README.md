@@ -63,7 +63,7 @@ derated by 10%, so every timing figure that involves them is an estimate.
 | scan shift | every chain flushes | all 16 chains, 2,067 bits with no mismatch and no X (build of 8b5c721; this build's check passed, figure not copied) | `scan-sim` |
 | reset, four-state | no control output unknown | none unknown in 400 cycles after a 20 ns reset (build of 8b5c721; this build's check passed, figure not copied) | `reset-sim` |
 | routing | no violation | 0 router violations after 9 iterations, and 0 after the hold ECO's third attempt; DRC (on 72 of 360 windows) and LVS pass | sign-off `routing`, `drc`, `lvs` |
-| coverage | 90% of lines and branches | 100% of lines (1,447) and of branches (556) | sign-off `coverage` |
+| coverage | 90% of lines and branches | 100% of lines (1,453) and of branches (558) | `signoff run --only` coverage (`make ci-verify`) with the testbench of the flush command sweep (run record Testbench, coverage and mutants) |
 | mutants | 85% of all, 70% of control | 100% of all, 95% of control (survivor 107, argued in the run record Testbench, coverage and mutants) | sign-off `mutants` |
 | netlist against the RTL | proved equal | final netlist proved equal to the synthesised one in full; against the RTL (with `scan_en` at 0) all but 1 of 46,876 compare points proved, the other (`u_scoreboard.s1_found`) resting on 20,000 random cycles with no difference (build of 8b5c721; this build's check passed, figure not copied) | sign-off `equiv`, `rtl` |
 | run time | `make signoff` within 5 hours | 1 h 39 min from an empty folder to the views (detailed routing 56 min at 37.1 GB), and 35 min for `make signoff` over the build (sign-off run 17 min) (build of 8b5c721; this build's check passed, figure not copied) | runs table |
