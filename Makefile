@@ -206,8 +206,8 @@ $(BUILD)/5_3_hold_route.odb: $(BUILD)/5_3_eco_hold.odb $(ROUTE_SETTINGS) flow/ec
 	done; \
 	test -f $@
 
-$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_3_hold_route.odb flow/eco_vt.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
-	CORNERS="ss ff" $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_3_vt.log
+$(BUILD)/5_3_vt_swaps.txt: $(BUILD)/5_3_hold_route.odb flow/eco_vt.tcl flow/port_registers.tcl $(FLOW_LOAD) $(SDC_FUNC) $(SDC_FLOW)
+	CORNERS="ss tt ff" $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_3_vt.log
 $(BUILD)/5_4_eco_route.odb: $(BUILD)/5_3_hold_route.odb $(BUILD)/5_3_vt_swaps.txt flow/eco_vt_apply.tcl $(FLOW_LOAD)
 	$(OPENROAD) flow/eco_vt_apply.tcl 2>&1 | tee $(LOGS)/5_4_eco_route.log
 else
@@ -372,6 +372,17 @@ clock-levels:
 	test -f $(LEVELS_DB)
 	LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF) $(OPENROAD) scripts/clock_levels.tcl 2>&1 | grep "^levels:"
 
-.PHONY: correlate hold-classes clock-nets clock-levels
+# Clock-pin slew by clock net at one corner (TT, as sign-off judges it): extracted from a routed
+# database, estimated on a placed one, or from a SPEF when given
+SLEW_DB     ?= $(BUILD)/6_final.odb
+SLEW_CORNER ?= tt
+SLEW_SPEF   ?=
+SLEW_FLOOR  ?= 50
+clock-slew:
+	test -f $(SLEW_DB)
+	SLEW_DB=$(SLEW_DB) SLEW_CORNER=$(SLEW_CORNER) SLEW_SPEF=$(SLEW_SPEF) SLEW_FLOOR=$(SLEW_FLOOR) \
+	  $(OPENROAD) scripts/clock_slew.tcl 2>&1 | grep "^clock-slew:"
+
+.PHONY: correlate hold-classes clock-nets clock-levels clock-slew
 
 include handoff.mk

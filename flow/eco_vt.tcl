@@ -3,10 +3,12 @@
 # The kit draws each cell alike in its three flavours (RVT, LVT, SLVT): their LEF views differ only
 # in the implant layers of the obstructions, so a swap keeps every pin shape, and the routing
 # stands as it is. The stage times the routed design on the parasitics that the sign-off run
-# extracts, under the functional mode's constraints, at SS and FF. Hold comes first: no cell may
+# extracts, under the functional mode's constraints, at SS, TT and FF. Hold comes first: no cell may
 # enter a collar net, so the clock gate or leaf buffer that clocks the flops launching into a
 # failing SRAM input, or into any other failing endpoint, moves one flavour slower, and a move
-# that breaks hold or setup at those flops is taken back. Then the cells of each path that misses setup (with a small margin)
+# that breaks hold or setup at those flops, makes their latest clock arrival later than the tree's
+# latest before the stage, takes their clock-pin slew at TT over 55 ps, or takes a port register
+# among them over 40 ps from the mean register arrival at SS is taken back. Then the cells of each path that misses setup (with a small margin)
 # move one flavour faster, and the driver of each pin over the slew limit, and any such swap whose
 # cell is left with less than the hold floor at FF is taken back. Flops, latches, clock gates,
 # clock cells, collar cells and the hold delay cells keep their flavour on setup paths; a flop
@@ -183,6 +185,60 @@ proc sink_slacks {driver} {
   return [list $hold $setup]
 }
 
+# Latest clock arrival at SS, worst clock-pin slew at TT, and the farthest arrival of a port
+# register from the mean register arrival at SS, over the clock pins of the registers, clock gates
+# and macros that a clock driver clocks, through clock gates and buffers, in ps. A hold round that
+# slows a clock driver may not take any of them past its bound: the build
+# of 669f957 left an entry gate clone's flops at 76.9 ps of clock-pin slew at TT, against the
+# sign-off limit of 60 ps, its latest flop 46.6 ps later and its port registers 46.8 ps from the
+# mean (against 50) where the build before it, on the same tree stage, read 26.0 ps.
+proc vertex_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? 0.0 : [$path arrival] * 1e12}]
+}
+proc tt_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set text [$vertex slew_scenes_string $rf $::tt_scenes max 0 3]
+      if {![string is double -strict $text]} {
+        error "eco_vt: no TT slew at [get_full_name $pin] ($text)"
+      }
+      set worst [expr {max($worst, $text * 1.0)}]
+    }
+  }
+  return $worst
+}
+proc sink_clock {driver} {
+  # bring the arrivals up to date after a swap: the arrival query alone reads them as they stand
+  sta::find_timing
+  set latest 0.0
+  set slew 0.0
+  set port_offset 0.0
+  set drivers [list [get_cells [$driver getName]]]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set instance [$load instance]
+      set slew [expr {max($slew, [tt_slew $load])}]
+      if {[string match BUF* [get_property $instance ref_name]]} {
+        lappend drivers $instance
+        continue
+      }
+      if {[string match ICG* [get_property $instance ref_name]]} {
+        lappend drivers $instance
+      }
+      set time [vertex_arrival $load]
+      set latest [expr {max($latest, $time)}]
+      if {[dict exists $::port_flops [get_full_name $instance]]} {
+        set port_offset [expr {max($port_offset, abs($time - $::register_mean))}]
+      }
+    }
+  }
+  return [list $latest $slew $port_offset]
+}
+
 # The clock driver of a flop, or of a clock gate or buffer, as a database instance, or NULL
 proc clock_driver {instance} {
   set pin [get_pins -of_objects $instance -filter "name == CLK || name == A"]
@@ -229,6 +285,42 @@ proc undo_hold_breaks {swaps} {
 
 summary before
 report_check_types -max_slew -violators -digits 1 > $build/reports/5_3_vt_slew_before.rpt
+
+# The typical corner's scenes, for clock-pin slew, and the latest clock arrival at SS over every
+# register and macro clock pin before any swap
+set tt_scenes [sta::find_scenes tt]
+if {![llength $tt_scenes]} {
+  error "eco_vt: no typical corner loaded (CORNERS is $::env(CORNERS))"
+}
+set clock_slew_limit 55.0
+set port_offset_limit 40.0
+set tree_latest 0.0
+set register_total 0.0
+set register_count 0
+foreach iterm_inst [$block getInsts] {
+  set register [regexp {^(SDF|DFF|DHL|DLL)} [[$iterm_inst getMaster] getName]]
+  if {!$register && ![[$iterm_inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$iterm_inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set time [vertex_arrival [get_pins "[$iterm_inst getName]/[[$iterm getMTerm] getName]"]]
+      set tree_latest [expr {max($tree_latest, $time)}]
+      if {$register} {
+        set register_total [expr {$register_total + $time}]
+        incr register_count
+      }
+    }
+  }
+}
+set register_mean [expr {$register_total / $register_count}]
+source flow/port_registers.tcl
+set port_flops [dict create]
+foreach pair [port_registers] {
+  dict set port_flops [get_full_name [get_cells [[lindex $pair 1] getName]]] 1
+}
+puts [format "eco_vt: clock arrival at SS before the swaps: latest %.1f ps, register mean %.1f ps; %d port registers held within %.1f ps of the mean, clock-pin slew at TT to %.1f ps" \
+  $tree_latest $register_mean [dict size $port_flops] $port_offset_limit $clock_slew_limit]
 set all_swaps {}
 
 # Hold: each round moves the clock driver of every flop that launches into a failing endpoint (or,
@@ -259,11 +351,17 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     lassign [sink_slacks $driver] hold_before setup_before
+    lassign [sink_clock $driver] latest_before slew_before port_before
     set master [$driver getMaster]
     $driver swapMaster $next
     lassign [sink_slacks $driver] hold_after setup_after
-    if {$hold_after < min(0.0, $hold_before) || $setup_after < min(0.0, $setup_before)} {
-      puts [format "eco_vt: %s stays %s: its flops' hold %.1f ps, setup %.1f ps" [$driver getName] [$master getName] $hold_after $setup_after]
+    lassign [sink_clock $driver] latest_after slew_after port_after
+    if {$hold_after < min(0.0, $hold_before) || $setup_after < min(0.0, $setup_before)
+        || $latest_after > max($tree_latest, $latest_before)
+        || $slew_after > max($clock_slew_limit, $slew_before)
+        || $port_after > max($port_offset_limit, $port_before)} {
+      puts [format "eco_vt: %s stays %s: its flops' hold %.1f ps, setup %.1f ps, latest clock %.1f ps, clock-pin slew at TT %.1f ps, port register offset %.1f ps" \
+        [$driver getName] [$master getName] $hold_after $setup_after $latest_after $slew_after $port_after]
       $driver swapMaster $master
     } else {
       lappend all_swaps [list $driver $master $next]
