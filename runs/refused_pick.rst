@@ -4,8 +4,10 @@ Refused pick, shift-mode hold and rebuild
 The rebuild of the parked-chain mends failed sign-off on one hold endpoint in ``shift`` at FF,
 and the scoreboard could stop taking quads for good after a refused pick whose only candidate was
 then released. The scoreboard now ends the hold of new quads once no candidate is left, the flow
-has a routed hold ECO for the shift mode, and the design was built once more from an empty folder
-and signed off.
+has a routed hold ECO for the shift mode, and the design was built once more from an empty folder.
+That build's sign-off run ended in SIGNOFF FAIL on clock-pin slew at TT (Build and sign-off
+below); the run record Clock-pin slew and the flavour ECO's clock drivers gives the rebuild that
+followed.
 
 Refused pick
 ------------
