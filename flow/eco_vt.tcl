@@ -188,10 +188,11 @@ proc sink_slacks {driver} {
 # Latest clock arrival at SS, worst clock-pin slew at TT, and the farthest arrival of a port
 # register from the mean register arrival at SS, over the clock pins of the registers, clock gates
 # and macros that a clock driver clocks, through clock gates and buffers, in ps. A hold round that
-# slows a clock driver may not take any of them past its bound: the build
-# of 669f957 left an entry gate clone's flops at 76.9 ps of clock-pin slew at TT, against the
-# sign-off limit of 60 ps, its latest flop 46.6 ps later and its port registers 46.8 ps from the
-# mean (against 50) where the build before it, on the same tree stage, read 26.0 ps.
+# slows a clock driver may not take any of them past its bound, since a slower flavour drives the
+# clock pins with more slew and later. The sign-off misses of the build of 669f957 (76.9 ps of
+# clock-pin slew at TT, 448.8 ps of insertion at SS) were later read on the routed database before
+# this stage, so this bound is not what mends them (run record Clock-pin slew and clock tree of
+# the refused-pick build, read by stage).
 proc vertex_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {$path eq "NULL" ? 0.0 : [$path arrival] * 1e12}]

@@ -667,8 +667,16 @@ of their own.
      - 0
      - 0 router violations after 9 iterations (56 min 46 s, 37.1 GB); hold ECO routing stopped twice on DRT-1231 at scan enable pins, third attempt 0 violations after 8 iterations (24 min 36 s, 37.6 GB); DRC and LVS pass
      - SIGNOFF FAIL, 27 checks pass, ``clocks`` fails on clock-pin slew at TT (76.9 ps, 9 pins); clock report 448.8 ps and 216.1 ps at SS; 86,216 cells after synthesis; 13 hold delay cells and 12 slew buffers in the hold ECO; 1,816 flavour swaps; 1,493 hold buffers
+   * - rebuild of the RTL of 669f957 on the flow of 2c0e913 from an empty folder (10 threads), read by stage; not signed off (``clock_read.rst``)
+     - hold ECO routing (flavour ECO not read)
+     - -40.3 at the second global route
+     - -2.38 at the second global route
+     - +1.8 at FF in shift after the hold ECO, on its estimate
+     - 0
+     - 0 router violations (detailed routing 2 h 21 min, 37.4 GB peak, on a machine about 2.5 times slower in the router)
+     - clock report 367.9 ps and 124.6 ps at SS on the tree's estimate, 436.3 and 198.5 ps on the second global route's, 448.9 and 216.3 ps routed before any ECO stage (377.3 and 191.7 ps at TT); clock-pin slew 76.4 ps at TT on 9 pins of two gate clone nets routed before any ECO stage
 
-Records: ``refused_pick.rst`` (the hold of new quads after a refused pick, the routed hold ECO for the shift mode, and the build from an empty folder), ``rebuild.rst`` (new quads decided as they arrive while parked chains wait, the clock tree stage's SRAM trunk and buffer splits, and the build from an empty folder), ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
+Records: ``clock_read.rst`` (the refused-pick design rebuilt and its clock tree and clock-pin slew read at each stage, before either ECO stage), ``refused_pick.rst`` (the hold of new quads after a refused pick, the routed hold ECO for the shift mode, and the build from an empty folder), ``rebuild.rst`` (new quads decided as they arrive while parked chains wait, the clock tree stage's SRAM trunk and buffer splits, and the build from an empty folder), ``port_skew_mend.rst`` (the tree buffer that stood far from its leaves, the trials at the tree stage and the build from the tree that passes sign-off), ``mended_build.rst`` (the three mends of release 1.4's design, the SRAM clock branches rebuilt for the derated checks, and the build that fails sign-off on the port register skew), ``release_1_4.rst`` (the placement's mirroring step made repeatable, and a build equal to release 1.2's from the tree on), ``release_1_3.rst`` (one ``make signoff`` from an empty build, and why it differs from release 1.2), ``release_1_2.rst`` (the release run of 5c744b3), ``tenth_pass.rst`` (two clock trials judged at global route, the latest flops' causes there, and the correlation on release 1.1), ``utilization.rst`` (synthesis buffers taken out at the floorplan), ``release_1_1.rst`` (the release run of aae6a92), ``clock_insertion_study.rst`` (where the tree's insertion delay accumulates, and three changes to the tree stage), ``ninth_pass.rst`` (the threshold-flavour ECO, the SRAM clock advance, the shift-mode D pins and the build of a8b84db), ``release_1_0.rst`` (the release run), ``eighth_pass.rst`` (collar cells held at their pins during global placement), ``seventh_pass.rst`` (the routing hotspot, the east clock detour and the floorplan trials), ``sixth_pass.rst`` (scan links on kept collar nets, collar flop sizing, clock gate spans, the tree's leaf parents, the stopped release run), ``fifth_pass.rst`` (the merged scoreboard placed, the tree rebuilt, repair and routing of the trial builds), ``fourth_pass.rst`` (estimate calibration, hold buffers by class, port and collar placement, IR drop, ECO stage and the trial through the tree), ``scoreboard_timing.rst`` (the scoreboard change on branches ``sb-redesign`` and ``sb-fix``, its review, the alias fixes and the unit timing), ``third_pass.rst`` (power grid, global-route layer adjustments, setup and hold repair on
 global-route parasitics, the ECO's memory, the third pass's routing and sign-off run), ``second_pass.rst`` (clock measure, SLVT and split-gate trees, macro straps, the RTL
 comparison, ECO stage), ``first_full_pass.rst`` (scan, clock tree, routing and the first full sign-off run),
 ``routability.rst`` (global placement setting and CI time), ``channel_taps.rst`` (bank

@@ -1,4 +1,4 @@
-# Clock-pin slew by clock net at one corner, with each net's driver, loads, span and routed length
+# Clock-pin slew by clock net at one corner, with each net's driver, loads and span
 # Usage: SLEW_DB=... [SLEW_CORNER=tt] [SLEW_SPEF=...] [SLEW_FLOOR=50] openroad -exit scripts/clock_slew.tcl
 # A routed database without SLEW_SPEF is extracted as the clock report does; a placed one is
 # estimated. Every clock net whose worst load slew reaches SLEW_FLOOR ps is listed, worst first.
@@ -65,10 +65,8 @@ foreach net [$block getNets] {
   set name [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
   set box [$net getTermBBox]
   set span [expr {double([$box dx] + [$box dy]) / $dbu}]
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
-  lappend rows [list $worst [format "clock-slew: %6.1f ps  %-44s %-22s %-40s loads %3d span %6.1f um routed %7.1f um" \
-    $worst [$net getName] $master $name $loads $span $length]]
+  lappend rows [list $worst [format "clock-slew: %6.1f ps  %-44s %-22s %-40s loads %3d span %6.1f um" \
+    $worst [$net getName] $master $name $loads $span]]
 }
 foreach row [lsort -real -decreasing -index 0 $rows] {
   puts [lindex $row 1]

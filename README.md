@@ -24,9 +24,15 @@ time, of which the hold ECO's three routing attempts took 9, 15 and 29 min). Its
 are committed in 1b58694. `make signoff THREADS=10` on a clean checkout of ec6c548 over that build
 ends in **SIGNOFF FAIL**: 27 checks pass, among them `slack` in `func`, `mbist` and `shift` at
 every corner, and `clocks` fails on clock-pin slew at TT, 76.9 ps against 60 on 9 of 14,591 pins
-(`u_scoreboard.g_entry[6].qx[5]` behind an entry gate clone), whose cause has not been read. Of the
-project's own checks, the clock report fails (pending), and the others pass. The block is not
-signed off.
+(`u_scoreboard.g_entry[6].qx[5]` behind an entry gate clone). Of the project's own checks, the
+clock report fails (pending), and the others pass. The block is not signed off.
+
+The same design was built again from an empty folder on the flow of 2c0e913 and read at each
+stage (run record Clock-pin slew and clock tree of the refused-pick build, read by stage). Up to
+the hold ECO it equals the current build, and its routed database, before either ECO stage,
+already reads both misses: 76.4 ps of clock-pin slew at TT on the same entry gate clone's net, and
+448.9 ps of insertion and 216.3 ps of skew at SS. Neither ECO stage makes them. That build was not
+signed off, and its views are not the committed ones.
 
 The run records in `runs/` give the cause, the fix and the figures of every run that decided
 something, and the runs table (`runs/runs.rst`) lists every run with its record.
@@ -53,7 +59,7 @@ derated by 10%, so every timing figure that involves them is an estimate.
 | hold buffers | fewer than 2,000 routed | 1,493, and 13 delay cells of the hold ECO | `make hold-classes` on the final database |
 | clock insertion | at most 350 ps | 448.8 ps at SS, 377.2 at TT, 342.1 at FF | `make clock-report`, extracted parasitics (fails) |
 | clock skew, flops and SRAM pins | at most 80 ps | 216.1 ps at SS, 191.6 at TT, 181.4 at FF (flops alone 129.0 ps at SS, 319.9 to 448.8 ps) | `make clock-report` (fails) |
-| clock-pin slew | 60 ps at TT | **76.9 ps**, 9 of 14,591 pins over; port register skew 46.8 ps against 50 | sign-off `clocks` (fails) |
+| clock-pin slew | 60 ps at TT | **76.9 ps**, 9 of 14,591 pins over, on two gate clone nets routed with 16.7 and 17.9 fF of wire against a median of 4.4 fF (rebuild of 2c0e913, `make clock-slew` on its routed database); port register skew 46.8 ps against 50 | sign-off `clocks` (fails) |
 | static IR drop | 2% | 1.51% (10.6 mV) | sign-off `ir` |
 | power | (reported) | 200.3 mW at TT on the sustained workload, 166.1 mW of it in the macros' Liberty and stated figures | sign-off `power` |
 | SLVT share | at most 32% | 2.82% of the cells (4.65% of the area) | `check-slvt` |
@@ -79,7 +85,7 @@ and FF, routing, the threshold-flavour ECO, fill and GDS; the hand-off views, re
 compared by the sign-off; the project's own checks (floorplan, chains, scan shift, collar depth,
 reset simulation, utilization, SLVT share, clock insertion and skew), each with a target that
 plants a fault and expects it caught.
-On the current build every sign-off check but `slack` passes, and so do the starting utilization, hold buffer count, collar depth, port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated checks.
+On the current build every sign-off check but `clocks` passes, and so do the starting utilization, hold buffer count, collar depth, port registers, chains, scan shift, reset simulation, SLVT share and the register files' derated checks.
 New quads at positions where nothing is parked are decided as they arrive while parked chains
 wait for their re-decisions, and `chain_traffic` (seed 44, `make bench-extra`), which runs
 several chains of parked quads with other quads behind them, passes on the RTL of this commit.
@@ -90,15 +96,18 @@ reason from a report, a review row or a failing test.
 Open (`signoff/pending` holds the first two with their figures):
 
 - Clock-pin slew at TT is 76.9 ps on 9 of 14,591 pins, against 60 (clock-pin slew row). The
-  cause has not been read. The build of 8b5c721 read 38.0 ps on the same flow before the ECO
-  stages, so the tree of this placement or the hold ECO's routing is the place to look.
+  rebuild of 2c0e913 reads it on the routed database before either ECO stage, on two gate clone
+  nets of the scoreboard and the fill unit whose routes hold about four times the median wire
+  of gate nets of like span. Why the router took them so long was not read, and no stage of the
+  flow mends such a net.
 - Clock insertion and skew miss their limits at SS, and skew at TT and FF (clock rows above). The
   skew over flops and SRAM clock pins together stays over 80 ps by design, because no buffer may
   stand on a collar net and SRAM input hold rests on the SRAM clock advance alone. The tree stage
   keeps the SRAM branches on a trunk buffer of their own and splits tree buffers over 60 ps of
-  load slew (specification, Clock tree). It balances on the placement estimate, which reads about
-  half the routed delay of the level-4 nets with many loads, so the gated branches that it pads
-  come late once routed. Five changes to the tree stage, an H-tree of the plan's own design and
+  load slew (specification, Clock tree). It balances and pads the gated branches on the
+  placement estimate, which reads the gate tree's upper nets (spans up to 145 um, one BUFx16f
+  each) at less than half their routed wire delay, so the sinks below them come late once
+  routed: 367.9 ps of insertion on the tree's estimate, 448.9 ps routed (rebuild of 2c0e913). Five changes to the tree stage, an H-tree of the plan's own design and
   the trials of the run record Parked chains, clock tree and rebuild have missed the limits.
 - The ECO stage that adds cells and routes the design again (`ECO=1`) repairs slew and hold only,
   so the builds use the threshold-flavour ECO (`ECO=0`), which needs no routing.
@@ -164,6 +173,7 @@ with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Pyth
 | `make correlate` | the placement estimate against the extraction on a routed database at SS: the 100 worst endpoints and the wire ratios net by net |
 | `make hold-classes` | the hold buffers of a database (`HOLD_DB`) by the pins that they serve |
 | `make clock-nets` | the worst wire delay on every clock buffer net at SS (`CLOCK_NETS_DB`; with `CLOCK_NETS_SPEF` on extracted parasitics, else on the placement estimate) |
+| `make clock-slew` | clock-pin slew at one corner (`SLEW_CORNER`, TT by default) by clock net, worst first, with each net's driver, loads and span (`SLEW_DB`; extracted when routed, else the placement estimate, or `SLEW_SPEF`) |
 | `make clock-levels` | the clock path of the latest and earliest sinks level by level, and the delay per level over all sinks (`LEVELS_DB`, `LEVELS_SPEF`) |
 | `make synth-units` | synthesis with the unit hierarchy kept, and a table of cells, flops and area per unit set against the flat netlist |
 | `make bench` | the testbench runs on the RTL (`signoff run --only lock,design,bench`) |
@@ -186,7 +196,11 @@ new cell goes into the nearest gap in the fill, and the changed nets and those o
 around them are routed again. A pin that the router finds without an access point (DRT-1231) has
 its net's wiring taken off and routed again, and on the current build that made the router route
 the whole design once more. Then the threshold-flavour ECO runs (`flow/eco_vt.tcl`,
-`5_4_eco_route`): on the parasitics that the sign-off run extracts, the cells of each path below
+`5_4_eco_route`): on the parasitics that the sign-off run extracts, it first moves the clock
+driver of each launch flop of a hold miss one flavour slower, unless that breaks hold or setup at
+the flops it clocks, makes their latest clock arrival later than the tree's latest, takes their
+clock-pin slew at TT over 55 ps, or takes a port register among them over 40 ps from the mean
+register arrival; then the cells of each path below
 5 ps of setup slack at SS and the drivers of pins over the slew limit move one flavour faster
 (RVT to LVT, LVT to SLVT), and a swap that leaves a cell under 5 ps of hold at FF is taken back.
 The kit draws the three flavours of a cell alike but for their implant layers, so the routing
