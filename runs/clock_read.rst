@@ -89,9 +89,13 @@ them over 40 ps from the mean register arrival at SS. It was written before the 
 on the suspicion that those swaps made the misses, which the reading above rules out for this
 build.
 
-The flavour ECO of this build had not finished when this record was written, so whether the
-bound took any swap back on this build was not read. The misses above are in the routed database
-before the stage, so it cannot be what mends them.
+On this build the stage read +1.9 ps of hold with no endpoint below zero before it, so its hold
+rounds had nothing to do and no clock driver changed flavour; the bound acted on nothing. The
+stage then swapped 1,816 cells (1,110 RVT to LVT, 706 LVT to SLVT) for +9.6 ps of setup and
++2.0 ps of hold, the same figures as the refused-pick build. The flavour ECO of ed88b70, run on the
+same hold-routed database in a scratch folder, read the same: 1,816 swaps, +9.6 and +2.0 ps. The
+refused-pick build's clock misses are therefore neither the hold ECO's nor the flavour ECO's. The
+bound stays in the flow for builds whose hold rounds do act.
 
 What was not done
 -----------------
@@ -100,4 +104,6 @@ What was not done
   refused-pick build did. The two nets' routes were not read, and no stage of the flow mends them.
 - The tree stage still balances on the placement estimate; the gate tree's upper nets were not
   repeated or given wider wires, so insertion and skew stay at 448.9 and 216.3 ps at SS.
-- No sign-off run was made on this build, and its hand-off views were not committed.
+- No sign-off run was made on this build, and its hand-off views were not committed. The stages
+  after the flavour ECO (final database, GDS, views) were still running when this record was
+  written.

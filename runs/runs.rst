@@ -668,10 +668,10 @@ of their own.
      - 0 router violations after 9 iterations (56 min 46 s, 37.1 GB); hold ECO routing stopped twice on DRT-1231 at scan enable pins, third attempt 0 violations after 8 iterations (24 min 36 s, 37.6 GB); DRC and LVS pass
      - SIGNOFF FAIL, 27 checks pass, ``clocks`` fails on clock-pin slew at TT (76.9 ps, 9 pins); clock report 448.8 ps and 216.1 ps at SS; 86,216 cells after synthesis; 13 hold delay cells and 12 slew buffers in the hold ECO; 1,816 flavour swaps; 1,493 hold buffers
    * - rebuild of the RTL of 669f957 on the flow of 2c0e913 from an empty folder (10 threads), read by stage; not signed off (``clock_read.rst``)
-     - hold ECO routing (flavour ECO not read)
-     - -40.3 at the second global route
+     - flavour ECO
+     - +9.6 after the flavour ECO on its extraction (1,816 swaps, as the refused-pick build); -40.3 at the second global route
      - -2.38 at the second global route
-     - +1.8 at FF in shift after the hold ECO, on its estimate
+     - +2.0 at FF after the flavour ECO (no hold round had anything to do); +1.8 in shift after the hold ECO, on its estimate
      - 0
      - 0 router violations (detailed routing 2 h 21 min, 37.4 GB peak, on a machine about 2.5 times slower in the router)
      - clock report 367.9 ps and 124.6 ps at SS on the tree's estimate, 436.3 and 198.5 ps on the second global route's, 448.9 and 216.3 ps routed before any ECO stage (377.3 and 191.7 ps at TT); clock-pin slew 76.4 ps at TT on 9 pins of two gate clone nets routed before any ECO stage
